@@ -1,0 +1,223 @@
+Specification
+=============
+
+Zeolite-IMEM is the action instruction memory and decode unit of one match-action stage. Each cycle it takes up to four table results from the match block on its north edge, reads the instructions that they address, and drives 32 bits of controls to each of 192 container ALUs on its south edge. It also carries the pipeline's 512-bit metadata bypass bus from west to east through two register stages. The block is built in ASAP7 and closes at 1.125 GHz at SS, 0.63 V, 100 C.
+
+The ports and registers are specified in the Interface chapter. This chapter gives the function behind them. The floorplan, the power grid and the derivation of sizes and margins are in the Floorplan chapter, and the port budgets of the partitions in the Timing budgets chapter.
+
+Levels
+------
+
+===================  ==============  ====================  =====================
+Level                Module          Instances             Planned cells
+===================  ==============  ====================  =====================
+Top                  ``zeolite_imem``  1                   9,000 of its own
+Action-data unit     ``imem_adu``    ``u_adu``             20,000
+Instruction slice    ``imem_slice``  ``u_slice0`` to ``u_slice3``, west to east  24,000
+===================  ==============  ====================  =====================
+
+The slots per slice, ``NSLOT``, is a constant of ``imem_pkg`` and is 48. The architecture accepts 40 to 48. Lanes, banks and slices are fixed at 4, 3 and 4.
+
+Wrappers keep kit cells and macros out of the logic: ``imem_sram`` (one ``fakeram7_64x256``), ``imem_clock_gate`` (the ASAP7 ICG cell with its test enable), ``imem_sync`` (two-flop synchronizer) and ``imem_reset_sync`` (reset synchronizer).
+
+Pipeline
+--------
+
+Edges are counted from the edge that registers a table result. Cycle ``k`` starts at edge E\ ``k``, so a result that is valid at ``tr_*`` in cycle 0 drives ``alu_ctl`` in cycle 6.
+
+====  ==================  ==============================================================================
+Edge  Place               Registered at this edge
+====  ==================  ==============================================================================
+E1    ``u_adu``           Table results from ``tr_*``
+E2    ``u_adu``           Corrected action word and ECC reports; lane valid and instruction address after the default-table lookup, in a west and an east copy; default field of a miss
+E3    ``u_adu``, slice S0  ``u_adu``: aligned or default field. Slice: lane valid and address from ``bc_*``
+E4    ``u_adu``, SRAM     ``u_adu``: field in a west and an east copy. SRAM: read address (instruction read)
+E5    slice S1            Read data without parity bits, one parity-error bit a lane, lane valid, lane field from ``bc_field``
+E6    slice S2            ``alu_ctl``: merge, immediate select and decode
+====  ==================  ==============================================================================
+
+There is no spare stage, so every path must close inside its own stage. The field does not gate the address. ``u_adu`` corrects the action data between E1 and E2, aligns or substitutes the field between E2 and E3, and sends it from a register at E4, so that the slice registers it at E5 beside the read data.
+
+The bypass bus is registered at stage A (in the channel between ``u_slice0`` and ``u_slice1``) and at stage B (between ``u_slice2`` and ``u_slice3``), so ``byp_out`` is ``byp_in`` delayed by exactly two cycles.
+
+Action-data unit
+----------------
+
+Lane qualification
+~~~~~~~~~~~~~~~~~~
+
+A lane whose ``tr_valid`` bit is 0 at E1 sends a zero address, a zero field and a zero valid bit, and raises no ECC report, whatever its other inputs hold. A miss (valid and ``tr_hit`` at 0) takes its address and field from the default table and raises no ECC report. A valid hit takes its address from ``tr_iaddr`` and its field from the corrected action word.
+
+SEC-DED code
+~~~~~~~~~~~~
+
+Each half of the action data is a (72,64) extended Hamming code word. Data bit ``j`` (0 to 63) sits at Hamming position ``p(j)``, where ``p`` lists the integers from 3 to 71 that are not powers of two in increasing order (``p(0)`` = 3, ``p(1)`` = 5, ``p(2)`` = 6, ``p(3)`` = 7, ``p(4)`` = 9, up to ``p(63)`` = 71). Check bit ``c[i]`` for ``i`` from 0 to 6 is the XOR of every data bit ``j`` whose position ``p(j)`` has bit ``i`` set. Check bit ``c[7]`` is the XOR of all 64 data bits and ``c[6:0]``, so that the whole 72-bit word has even parity. Check bit ``c[i]`` is bit ``64+i`` of the half.
+
+The decoder computes the syndrome ``s[6:0]`` (each received check bit XOR the check bit computed from the received data) and the overall parity ``q`` (the XOR of all 72 received bits).
+
+==========  ================================  ==============  ==============
+``q``       ``s``                             Data passed     Report
+==========  ================================  ==============  ==============
+0           0                                 as received     none
+1           0, or a power of two              as received     corrected
+1           ``p(j)`` for some data bit ``j``  bit ``j`` flipped  corrected
+1           72 to 127                         as received     uncorrectable
+0           not 0                             as received     uncorrectable
+==========  ================================  ==============  ==============
+
+A single-bit error is always corrected and reported as corrected. A double-bit error is always reported as uncorrectable, and the half passes as received. Errors of three or more bits may be reported either way.
+
+The reports ``ecc_corr`` and ``ecc_uncorr`` are registered at E2, bit ``2l+h`` for lane ``l`` and half ``h``, for valid hits only.
+
+Alignment
+~~~~~~~~~
+
+On a hit the field is four halfwords of the corrected 128-bit word, starting at halfword ``offset`` and wrapping modulo 8. Halfword ``k`` of the field (bits ``[16k +: 16]``) is halfword ``(offset + k) mod 8`` of the word, for ``k`` from 0 to 3.
+
+Default table
+~~~~~~~~~~~~~
+
+The default table has 16 entries, one for each logical table ID, of 70 bits: a 6-bit instruction address (bits 69:64) and a 64-bit field (bits 63:0). A miss on lane ``l`` reads entry ``tr_table`` of that lane between E1 and E2, address and field together, so both come from the same version of the entry. An entry is written whole in one cycle through ``dt_we``. A lookup in the cycle in which the entry is written sees the old entry. The table is not reset.
+
+Broadcast
+~~~~~~~~~
+
+``u_adu`` drives two equal copies of valid, address and field, one to the west slices (``bcw_*``) and one to the east slices (``bce_*``). The top branches each copy to its two slices.
+
+Instruction slice
+-----------------
+
+Memories
+~~~~~~~~
+
+A slice holds, for each lane, 64 instructions of ``NSLOT`` slots in three memories (banks) of 64 words of 256 bits. Bank ``b`` of a lane holds slots ``16b`` to ``16b+15``, slot ``16b+m`` in bits ``[16m +: 16]`` of the word. With ``NSLOT`` below 48, the upper slots of bank 2 are stored but not used. The twelve memories are instances ``g_lane[l].g_bank[b].u_sram``.
+
+Slot encoding
+~~~~~~~~~~~~~
+
+A slot is 16 bits, in the manner of a fixed-slot VLIW word with a per-unit write mask (5.5 GFLOPS Vector Units for "Emotion Synthesis", section VLIW mode, whose ``dest`` field masks the elements that an instruction writes).
+
+=====  =====================================================================================
+Bits   Field
+=====  =====================================================================================
+15     Even parity over bits 14:0 (the XOR of all 16 bits is 0)
+14:11  Write mask, one bit for each byte of the ALU's 32-bit container; 0 means that the lane does not drive this slot
+10:7   Opcode
+6:3    Immediate select: lane in bits 6:5, halfword in bits 4:3 of that lane's field
+2:0    Operand modifier
+=====  =====================================================================================
+
+Read and parity
+~~~~~~~~~~~~~~~
+
+At E3 the slice registers lane valid and address from ``bc_valid`` and ``bc_iaddr`` (stage S0). In the cycle that follows, every memory of a valid lane is read at that lane's address. At E5 (stage S1) the slice registers the read data of each valid lane without its parity bits, the lane's valid bit, and one parity-error bit for each lane, which is 1 when the lane is valid and any of its ``NSLOT`` slots has odd parity. The error bits of the three banks are ORed in the read cycle, and the result is registered beside the lane's E5 valid register. The lane fields from ``bc_field`` are registered at E5 as well.
+
+In the base revision a parity error only sets status: the lane stays valid and its slots take part in the merge as read. ``st_perr[l]`` is the E5 error register, so it pulses once for each result set with an error on lane ``l``. ``st_flags[l]`` is sticky.
+
+Merge
+~~~~~
+
+For each slot ``i``, the winning lane is the highest lane ``l`` that is valid at E5 and whose slot ``i`` has a non-zero write mask. A slot that no lane drives issues an all-zero word.
+
+Immediate select
+~~~~~~~~~~~~~~~~
+
+The winner's immediate select picks one of the 16 halfwords of the four lanes' fields of the same result set: lane ``sel[3:2]``, halfword ``sel[1:0]`` of that lane's 64-bit field, where ``sel`` is slot bits 6:3. A lane that is not valid has a zero field, so a selector that points at an idle lane gives an immediate of 0.
+
+Decode
+~~~~~~
+
+The ALU word of a driven slot is the immediate in bits 31:16 and 16 controls in bits 15:0.
+
+=====  ============  ======================================================
+Bits   Name          Value
+=====  ============  ======================================================
+3:0    byte enable   Write mask (slot bits 14:11)
+6:4    modifier      Operand modifier (slot bits 2:0)
+7      immediate     Operand B is the immediate
+9:8    unit          0 logic, 1 arithmetic, 2 shift, 3 move
+11:10  function      Function within the unit
+12     invert B      Operand B is inverted (subtract, and-not, compare)
+13     saturate      The result saturates
+14     compare       The result sets the ALU's condition
+15     issue         1 for every driven slot
+=====  ============  ======================================================
+
+Bits 14:7 follow from the opcode alone.
+
+======  ========  =========  ====  ========  ========  ========  =======
+Opcode  Mnemonic  immediate  unit  function  invert B  saturate  compare
+======  ========  =========  ====  ========  ========  ========  =======
+0       MOV       0          3     0         0         0         0
+1       MOVI      1          3     1         0         0         0
+2       ADD       0          1     0         0         0         0
+3       ADDI      1          1     0         0         0         0
+4       SUB       0          1     0         1         0         0
+5       SUBI      1          1     0         1         0         0
+6       ADDS      0          1     0         0         1         0
+7       SUBS      0          1     0         1         1         0
+8       AND       0          0     0         0         0         0
+9       OR        0          0     1         0         0         0
+10      XOR       0          0     2         0         0         0
+11      ANDN      0          0     0         1         0         0
+12      SHL       0          2     0         0         0         0
+13      SHR       0          2     1         0         0         0
+14      CMPEQ     0          1     1         1         0         1
+15      CMPLT     0          1     2         1         0         1
+======  ========  =========  ====  ========  ========  ========  =======
+
+Every slot issues every cycle, so a slice issues ``NSLOT`` ALU words a cycle and the block 4 x ``NSLOT``, 192 as planned.
+
+Instruction writes
+~~~~~~~~~~~~~~~~~~
+
+Each bank has a 256-bit write buffer, loaded 32 bits at a time over the write port. A commit names lane, bank and address. The slice writes the buffer of that bank into the memory of that lane and bank in the first cycle in which the lane's S0 valid register is 0, so the write never takes a read from a result. The write drives the memory's address, write enable and data in that cycle, and ``iw_done`` pulses on the following edge. A lane that is never idle keeps the commit pending, and a cancel drops it.
+
+Top level
+---------
+
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register port's request is captured in the ``cfg_clk`` domain and carried to the core domain by a four-phase handshake: a request level from ``cfg_clk`` through an ``imem_sync`` into ``clk``, and an acknowledge level back through another. Address, write data and the write bit are held in ``cfg_clk`` registers while the request is high, and the read data is held in ``clk`` registers while the acknowledge is high, so both cross qualified by a synchronized level. The core side performs the access, including the default-table read through ``dt_index`` and ``dt_rdata``.
+
+Each reset is also synchronized into the other domain. The register-port side of the handshake is held in reset while either reset is active, so ``reg_ack`` stays low while the core is in reset. The core side is held in reset while either reset is active, so the register-port reset clears both sides.
+
+Write sequencer
+~~~~~~~~~~~~~~~
+
+The core side turns ``IW_BUF``, ``IW_COMMIT`` and ``IW_CANCEL`` accesses into write-port commands to the addressed slice. It keeps a pending bit and an overrun bit for each slice. A commit sets the pending bit, and ``iw_done`` from the slice or a cancel clears it. A buffer write or a commit to a slice with its pending bit set is not sent, and sets the overrun bit.
+
+Error status
+~~~~~~~~~~~~
+
+The top registers the ECC reports of ``u_adu`` and the parity pulses of the four slices, and keeps the sticky ECC flags and the saturating counters of the register map. The slices keep their own sticky flags, which the top reads through ``st_flags`` and clears through ``st_clear``.
+
+Clocks and resets
+-----------------
+
+=============  ================  ===========================  =========================
+Clock          Port              Mode ``func``                Mode ``scan_shift``
+=============  ================  ===========================  =========================
+``clk``        ``clk``           0.888 ns (1.125 GHz)         10 ns
+``cfg_clk``    ``cfg_clk``       5.0 ns, asynchronous         10 ns
+=============  ================  ===========================  =========================
+
+``func`` holds ``scan_en`` and ``test_mode`` at 0, and ``scan_shift`` holds both at 1. Only the top has ``cfg_clk``.
+
+``rst_n`` and ``cfg_rst_n`` are each synchronized once in the top by ``imem_reset_sync``, asserted asynchronously and released on their own clock. The released core reset passes one register stage in the top and one more in each partition and in the top's own core logic, so every core-domain register leaves reset on the same edge. In ``test_mode`` the reset synchronizers pass their reset port through directly, so that scan controls resets. ASAP7 has no scan flip-flop with an asynchronous reset, so every other flip-flop has a synchronous reset or none.
+
+Scan and clock gating
+---------------------
+
+Scan is full. Flip-flops are mapped to plain flops, swapped for ``SDFH`` scan flops by the flow, and stitched into chains by location, one clock domain a chain, no chain longer than about 650 flops. The synchronizer flops stay out of the chains.
+
+==================  =========  ======
+Level               Chains     Ports
+==================  =========  ======
+``imem_slice``      9          ``scan_in[8:0]``, ``scan_out[8:0]``
+``imem_adu``        6          ``scan_in[5:0]``, ``scan_out[5:0]``
+``zeolite_imem``    46         slices 0 to 35, ``u_adu`` 36 to 41, top ``clk`` 42 to 44, top ``cfg_clk`` 45
+==================  =========  ======
+
+Clock gates are ``imem_clock_gate`` instances with ``scan_en`` on the cell's test enable. The S1 read registers of each lane, the write buffers, the default table, the default-table staging registers and the status registers are gated. The ``alu_ctl`` registers and the bypass are not.
