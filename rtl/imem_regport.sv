@@ -1,0 +1,93 @@
+// Register port, cfg_clk side
+
+module imem_regport (
+  input  logic        cfg_clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        reg_req,
+  input  logic        reg_write,
+  // Address bits 1:0 are ignored.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0] reg_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  output logic        request,
+  output logic        request_write,
+  output logic [15:2] request_addr,
+  output logic [31:0] request_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] response_data
+);
+
+  // acknowledge synchronizer
+  logic acknowledge_sync;
+
+  imem_sync u_ack_sync (
+    .clk   (cfg_clk),
+    .rst_n (rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+  // A new request waits until the core has dropped the previous acknowledge.
+  logic take;
+  logic answer;
+
+  assign take = reg_req && !request && !reg_ack && !acknowledge_sync;
+  assign answer = request && acknowledge_sync && !reg_ack;
+
+  // hold the request for the core
+  logic request_clk;
+
+  imem_clock_gate u_request_gate (
+    .clk         (cfg_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write <= reg_write;
+    request_addr <= reg_addr[15:2];
+    request_wdata <= reg_wdata;
+  end
+
+  // capture the core's read data
+  logic        response_clk;
+  logic [31:0] response_q;
+
+  imem_clock_gate u_response_gate (
+    .clk         (cfg_clk),
+    .enable      (answer),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) response_q <= response_data;
+
+  // Drop reg_ack only once the core has seen the request fall, so a stale acknowledge never answers the next request.
+  always_ff @(posedge cfg_clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      if (take) begin
+        request <= 1'b1;
+      end else if (reg_ack && !reg_req) begin
+        request <= 1'b0;
+      end
+      if (answer) begin
+        reg_ack <= 1'b1;
+      end else if (!request && !acknowledge_sync) begin
+        reg_ack <= 1'b0;
+      end
+    end
+  end
+
+  assign reg_rdata = response_q & {32{reg_ack}};
+
+endmodule
