@@ -6,7 +6,7 @@ This chapter gives everything that can be seen at the ports of ``zeolite_imem`` 
 Conventions
 -----------
 
-Lane ``l`` (0 to 3) of a bus of per-lane width ``w`` occupies bits ``[w*l +: w]``. Slice ``s`` (0 to 3) is ``u_slice0`` to ``u_slice3`` from west to east. ALU ``i`` of a slice (0 to ``NSLOT``-1) owns ``alu_ctl[32*i +: 32]`` at the slice and ``alu_ctl[32*(NSLOT*s + i) +: 32]`` at the top. ``NSLOT`` is 48. Every port is active high unless its name ends in ``_n``. A cycle is one period of ``clk`` unless the text says ``cfg_clk``, and cycle ``k`` of a result is the cycle that starts at edge E\ ``k`` of the pipeline table in the Specification chapter.
+Lane ``l`` (0 to 3) of a bus of per-lane width ``w`` occupies bits ``[w*l +: w]``. Slice ``s`` (0 to 3) is ``u_slice0`` to ``u_slice3`` from west to east. ALU ``i`` of a slice (0 to ``NSLOT``-1) owns ``alu_ctl[32*i +: 32]`` at the slice and ``alu_ctl[32*(NSLOT*s + i) +: 32]`` at the top. ``NSLOT`` is 40. Every port is active high unless its name ends in ``_n``. A cycle is one period of ``clk`` unless the text says ``cfg_clk``, and cycle ``k`` of a result is the cycle that starts at edge E\ ``k`` of the pipeline table in the Specification chapter.
 
 Top-level ports
 ---------------
@@ -37,7 +37,7 @@ ALU controls
 =============  ==================  ==================================================
 Port           Width               Meaning
 =============  ==================  ==================================================
-``alu_ctl``    ``4*NSLOT*32``      32 bits for each of the 192 ALUs, registered (E6)
+``alu_ctl``    ``4*NSLOT*32``      32 bits for each of the 160 ALUs, registered (E6)
 =============  ==================  ==================================================
 
 Bits 31:16 of an ALU's word are its immediate and bits 15:0 its controls. The encoding is in the Specification chapter.
@@ -91,8 +91,8 @@ Port             Width  Meaning
 ``cfg_rst_n``    1      Register-port reset, active low, asynchronous assertion
 ``scan_en``      1      Scan shift enable; 0 in functional operation
 ``test_mode``    1      Test mode; 0 in functional operation
-``scan_in``      46     Scan chain inputs
-``scan_out``     46     Scan chain outputs
+``scan_in``      42     Scan chain inputs
+``scan_out``     42     Scan chain outputs
 ===============  =====  =================================================================
 
 Both clocks must run while their reset is low, because every flip-flop but the reset synchronizers has a synchronous reset or none. Hold each reset low for at least four cycles of its own clock. In functional operation ``scan_en`` and ``test_mode`` are held at 0. In the base netlist the scan chains are not yet stitched and ``scan_out`` is 0.
@@ -134,7 +134,7 @@ Identification and instruction writes
 ===========  ===============  ======  =======================================================
 Address      Name             Access  Fields
 ===========  ===============  ======  =======================================================
-0x0000       ``INFO``         RO      7:0 ``NSLOT`` (48), 11:8 slices (4), 15:12 lanes (4)
+0x0000       ``INFO``         RO      7:0 ``NSLOT`` (40), 11:8 slices (4), 15:12 lanes (4)
 0x0010       ``IW_COMMIT``    WO      1:0 slice, 3:2 lane, 5:4 bank, 11:6 instruction address
 0x0014       ``IW_CANCEL``    WO      1:0 slice
 0x0018       ``IW_STATUS``    RO/W1C  3:0 pending (RO), one bit a slice; 11:8 overrun (W1C), one bit a slice
@@ -229,8 +229,8 @@ Port               Width            Direction  Meaning
 ``rst_n``          1                in         Synchronous core reset, active low
 ``scan_en``        1                in         Scan shift enable
 ``test_mode``      1                in         Test mode
-``scan_in``        9                in         Scan chain inputs
-``scan_out``       9                out        Scan chain outputs
+``scan_in``        8                in         Scan chain inputs
+``scan_out``       8                out        Scan chain outputs
 ``bc_valid``       4                in         Lane valid, from ``u_adu`` (sampled at E3)
 ``bc_iaddr``       24               in         Instruction address a lane (sampled at E3)
 ``bc_field``       256              in         Field a lane (sampled at E5)

@@ -1,7 +1,7 @@
 Specification
 =============
 
-Zeolite-IMEM is the action instruction memory and decode unit of one match-action stage. Each cycle it takes up to four table results from the match block on its north edge, reads the instructions that they address, and drives 32 bits of controls to each of 192 container ALUs on its south edge. It also carries the pipeline's 512-bit metadata bypass bus from west to east through two register stages. The block is built in ASAP7 and closes at 1.125 GHz at SS, 0.63 V, 100 C.
+Zeolite-IMEM is the action instruction memory and decode unit of one match-action stage. Each cycle it takes up to four table results from the match block on its north edge, reads the instructions that they address, and drives 32 bits of controls to each of 160 container ALUs on its south edge. It also carries the pipeline's 512-bit metadata bypass bus from west to east through two register stages. The block is built in ASAP7 and closes at 1.125 GHz at SS, 0.63 V, 100 C.
 
 The ports and registers are specified in the Interface chapter. This chapter gives the function behind them. The floorplan, the power grid and the derivation of sizes and margins are in the Floorplan chapter, and the port budgets of the partitions in the Timing budgets chapter.
 
@@ -16,7 +16,7 @@ Action-data unit     ``imem_adu``    ``u_adu``             20,000
 Instruction slice    ``imem_slice``  ``u_slice0`` to ``u_slice3``, west to east  24,000
 ===================  ==============  ====================  =====================
 
-The slots per slice, ``NSLOT``, is a constant of ``imem_pkg`` and is 48. The architecture accepts 40 to 48. Lanes, banks and slices are fixed at 4, 3 and 4.
+The slots per slice, ``NSLOT``, is a constant of ``imem_pkg``. The architecture accepts 40 to 48, and 40 is used, because it brings the slice nearest its planned 24,000 cells (see Size below). Lanes, banks and slices are fixed at 4, 3 and 4.
 
 Wrappers keep kit cells and macros out of the logic: ``imem_sram`` (one ``fakeram7_64x256``), ``imem_clock_gate`` (the ASAP7 ICG cell with its test enable), ``imem_sync`` (two-flop synchronizer) and ``imem_reset_sync`` (reset synchronizer).
 
@@ -166,7 +166,7 @@ Opcode  Mnemonic  immediate  unit  function  invert B  saturate  compare
 15      CMPLT     0          1     2         1         0         1
 ======  ========  =========  ====  ========  ========  ========  =======
 
-Every slot issues every cycle, so a slice issues ``NSLOT`` ALU words a cycle and the block 4 x ``NSLOT``, 192 as planned.
+Every slot issues every cycle, so a slice issues ``NSLOT`` ALU words a cycle and the block 4 x ``NSLOT``, 160 with ``NSLOT`` at 40.
 
 Instruction writes
 ~~~~~~~~~~~~~~~~~~
@@ -215,9 +215,9 @@ Scan is full. Flip-flops are mapped to plain flops, swapped for ``SDFH`` scan fl
 ==================  =========  ======
 Level               Chains     Ports
 ==================  =========  ======
-``imem_slice``      9          ``scan_in[8:0]``, ``scan_out[8:0]``
+``imem_slice``      8          ``scan_in[7:0]``, ``scan_out[7:0]``
 ``imem_adu``        6          ``scan_in[5:0]``, ``scan_out[5:0]``
-``zeolite_imem``    46         slices 0 to 35, ``u_adu`` 36 to 41, top ``clk`` 42 to 44, top ``cfg_clk`` 45
+``zeolite_imem``    42         slices 0 to 31, ``u_adu`` 32 to 37, top ``clk`` 38 to 40, top ``cfg_clk`` 41
 ==================  =========  ======
 
 Clock gates are ``imem_clock_gate`` instances with ``scan_en`` on the cell's test enable. The S1 read registers of each lane, the write buffers, the default table, the default-table staging registers and the status registers are gated. The ``alu_ctl`` registers and the bypass are not.

@@ -3,7 +3,7 @@
 package imem_pkg;
 
   // slice sizing
-  localparam int NSLOT = 48;
+  localparam int NSLOT = 40;
   localparam int NLANE = 4;
   localparam int NBANK = 3;
   localparam int NSLICE = 4;
@@ -23,7 +23,7 @@ package imem_pkg;
   localparam int BYP_W = 512;
 
   // scan chains per level
-  localparam int SLICE_CHAINS = 9;
+  localparam int SLICE_CHAINS = 8;
   localparam int ADU_CHAINS = 6;
   localparam int TOP_CLK_CHAINS = 3;
   localparam int TOP_CFG_CHAINS = 1;
