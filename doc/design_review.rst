@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the Zeolite-IMEM requirements, by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, clock and power plans, and the design's own hazards. Every finding below was fixed in the plan before the RTL was written, and no requirement was eased. The last column names the bench run or the implementation run that covers the finding, and whether it has run yet. Bench runs are listed in the Verification chapter, implementation runs in ``runs/``.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Lane 2 valid, lane 0 idle with undefined ``tr_adata`` and ``tr_offset``. A lane-2 slot selects halfword 1 of lane 0, so ``alu_ctl`` carries garbage (X in a four-state simulation), and the ECC report can fire on the idle lane.
+     - minor
+     - ``u_adu`` sends address and field as zero for a lane that is not valid, and reports ECC only for valid hits.
+     - Bench runs with idle lanes driven to random values and to X (``test=idle``, ``test=idle,xidle``). The four-state reset simulation follows at the first full pass.
+   * - O2
+     - Lane 1 of a slice fails parity twice with no clear in between. The sticky flag rises once, so a counter built on it reads 1.
+     - minor
+     - ``st_perr[3:0]``, one pulse per lane error, feeds the top's counters beside the sticky flags.
+     - Bench run ``test=parity``: the parity counters against the model.
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Lane 1 carries a result every cycle. A commit for lane 1 never completes, and every later register access waits behind it, including the reads that would diagnose it.
+     - serious
+     - Commits are posted, with a pending bit per slice, a cancel command, and a sticky overrun flag for a buffer write or commit that meets a pending commit.
+     - Bench run ``test=busy``: lane 1 busy in every cycle with a commit pending, status reads and default-table writes still acknowledged, the write completing at the first idle cycle, then cancel and overrun.
+   * - L2
+     - ``cfg_rst_n`` alone while a commit waits: after release the old acknowledge answers a new read with stale data. ``rst_n`` alone: the top's sequencer leaves reset before the slices and sends a commit into a slice that is still in reset.
+     - serious
+     - Each reset is synchronized into the other domain. The register-port reset clears both sides of the handshake, ``reg_ack`` stays low while the core is in reset, and all core-domain logic, the top's included, leaves reset from the same register stage.
+     - Bench runs ``test=core_reset`` and ``test=cfg_reset``: each reset alone in mid-traffic and mid-transfer, and an access in the first cycle after each reset ends.
+   * - L3
+     - A 70-bit entry written as three words lets misses run a new address with an old field, and one result can mix the two if address and field are read in different stages. Rewriting a live instruction bank by bank mixes old and new slots.
+     - serious
+     - Entries are staged and replaced whole in one cycle, address and field are read together at E2, and software writes instructions to a spare address and then switches.
+     - Bench run ``test=dt_update``: an entry rewritten under continuous misses on its table, every miss checked against the whole old or the whole new entry.
+   * - L4
+     - A status read sees slice 1 at 0x01. A lane-2 parity error sets a flag before the clear arrives, and a clear of all eight bits erases it.
+     - serious
+     - ``st_clear[7:0]`` clears bit by bit (write one to clear), and a set wins over a clear in the same cycle.
+     - Bench run ``test=parity``: an error between the read and the clear, and errors in every cycle while the flag is cleared.
+   * - L5
+     - The squash gate was planned at the lane-enable root in E5 to E6, ahead of the priority, selector, 16:1 multiplexer and decode, with pins and clock tree frozen and 300 cells to mend a miss.
+     - serious
+     - The ECO gates the D input of each lane's E5 valid register inside the SRAM read cycle, and the base revision places those registers beside the parity OR.
+     - ECO rehearsal on the base slice database before RTL freeze, reporting the E4 to E5 slack through the new gate. Not run yet: it needs the routed slice of the first full pass.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - At 7 um the slice's south band is 1,750 um² and its flops, crossbar and decoders need about 1,560 um² before growth, while the 256-bit field bus needs more than its 145 M4 tracks.
+     - serious
+     - A 13 um south band, and the outline re-derived at about 1,154 x 124 um.
+     - The slice's placed utilization by region and its global-route congestion map, committed with the run record. The placed figures are in the trial-netlist run record; the congestion map follows at the first full pass.
+   * - B2
+     - About 320 wires must run east and west across a 7 um north band of about 310 tracks to carry one write buffer to all 12 macros.
+     - serious
+     - One 256-bit write buffer per bank group, loaded over the 32-bit write port, with hold buffers at the drivers.
+     - The same congestion map, north band and channels, at the first full pass.
+   * - B3
+     - One R0 master puts every slice's pins at the same place, so over ``u_slice1`` M6 carries the bypass (512), both west broadcasts (568) and their control, about 1,200 wires against about 1,170 tracks once via stacks at every M5 strap are taken out.
+     - serious
+     - One broadcast copy per side, branched in the top, via stacks only in a few bands, and a corridor for the buses.
+     - The top's global route, with the M6 usage over ``u_slice1`` from the congestion report, at the first full pass.
+   * - B4
+     - The SRAM Liberty already gives 3.16 mW per macro at 1.125 GHz, so adding 3 mW doubles it. Feeding the top at bump points gives about 3.1% drop in the top alone.
+     - serious
+     - No added macro power. The top's sources are the crossings with the chip grid above at a stated pitch, and partition supply pins are M5 pads under the via stacks, so each level counts its own metal. The split stays at 1% and 2%.
+     - The IR run at each level and the macro power per instance from the power run, at the first full pass.
+   * - B5
+     - Beside each 12.3 um read-data band the S1 flops and parity trees fill about 78% of the group channel, and hold chains at the pins would add more.
+     - minor
+     - 16 um group channels, hold buffers at the drivers.
+     - The slice's congestion map, at the first full pass.
+   * - B6
+     - The sign-off command counts the macros in its utilization, so a slice reads about 84% there.
+     - minor
+     - The project's own floorplan check measures utilization as the plan defines it. It is not a locked limit.
+     - ``scripts/check_floorplan.py`` in CI, seen to fail once on a bad input (``tests/cases``).

@@ -1,0 +1,1551 @@
+// Zeolite-IMEM top-level testbench
+
+module zeolite_imem_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import imem_pkg::*;
+  import imem_tb_pkg::*;
+
+  localparam int NGOOD = 4;
+  localparam int ACK_LIMIT = 24;
+  localparam int ERROR_LIMIT = 20;
+
+  // run options
+  string test_name = "workload";
+  int seed = 1;
+  logic x_idle = 1'b0;
+  real clk_period_ns = 0.888;
+  int watchdog_cycles = 200000;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+
+  // dut ports
+  logic [NLANE-1:0] tr_valid = '0;
+  logic [NLANE-1:0] tr_hit = '0;
+  logic [NLANE*TABLE_W-1:0] tr_table = '0;
+  logic [NLANE*ADDR_W-1:0] tr_iaddr = '0;
+  logic [NLANE*ADATA_W-1:0] tr_adata = '0;
+  logic [NLANE*OFFSET_W-1:0] tr_offset = '0;
+  logic [ALU_W-1:0] alu_ctl;
+  logic [BYP_W-1:0] byp_in = '0;
+  logic [BYP_W-1:0] byp_out;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  // model outputs
+  logic [ALU_W-1:0] alu_expect;
+  logic [ALU_W-1:0] alu_other;
+  logic alu_other_valid;
+  logic alu_known;
+  logic [BYP_W-1:0] byp_expect;
+  logic byp_known;
+
+  zeolite_imem dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .scan_en   (1'b0),
+    .test_mode (1'b0),
+    .scan_in   ({SCAN_CHAINS{1'b0}}),
+    .scan_out  (scan_out),
+    .tr_valid  (tr_valid),
+    .tr_hit    (tr_hit),
+    .tr_table  (tr_table),
+    .tr_iaddr  (tr_iaddr),
+    .tr_adata  (tr_adata),
+    .tr_offset (tr_offset),
+    .alu_ctl   (alu_ctl),
+    .byp_in    (byp_in),
+    .byp_out   (byp_out),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  imem_model model (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .tr_valid        (tr_valid),
+    .tr_hit          (tr_hit),
+    .tr_table        (tr_table),
+    .tr_iaddr        (tr_iaddr),
+    .tr_adata        (tr_adata),
+    .tr_offset       (tr_offset),
+    .byp_in          (byp_in),
+    .alu_expect      (alu_expect),
+    .alu_other       (alu_other),
+    .alu_other_valid (alu_other_valid),
+    .alu_known       (alu_known),
+    .byp_expect      (byp_expect),
+    .byp_known       (byp_known)
+  );
+
+  // error count and verdict
+  int errors = 0;
+  int clk_count = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR: %t %s", $time, message);
+    if (errors + model.errors >= ERROR_LIMIT) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void expect_value(string name, logic [31:0] got, logic [31:0] expected);
+    if (got !== expected) begin
+      fail($sformatf("%s: read 0x%08h, expected 0x%08h", name, got, expected));
+    end
+  endfunction
+
+  task automatic finish_run();
+    repeat (20) @(posedge clk);
+    $display("%t run %s: %0d bench errors, %0d model errors, %0d core cycles", $time, test_name, errors,
+             model.errors, clk_count);
+    if (errors == 0 && model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // random sources: one for traffic, one for the test sequence
+  logic [63:0] traffic_state = 64'h0;
+  logic [63:0] test_state = 64'h0;
+
+  function automatic logic [31:0] traffic_random();
+    traffic_state = traffic_state ^ (traffic_state << 13);
+    traffic_state = traffic_state ^ (traffic_state >> 7);
+    traffic_state = traffic_state ^ (traffic_state << 17);
+    return traffic_state[63:32];
+  endfunction
+
+  function automatic logic [31:0] test_random();
+    test_state = test_state ^ (test_state << 13);
+    test_state = test_state ^ (test_state >> 7);
+    test_state = test_state ^ (test_state << 17);
+    return test_state[63:32];
+  endfunction
+
+  function automatic int test_range(int count);
+    return int'(test_random() % count);
+  endfunction
+
+  // clocks
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period_ns)) begin
+      $display("clk period %0.3f ns", clk_period_ns);
+    end
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Start cfg_clk off a clk edge, so the two domains drift through every phase.
+  initial begin
+    #1.313;
+    forever begin
+      #2.5;
+      cfg_clk = ~cfg_clk;
+    end
+  end
+
+  // core cycle count and watchdog
+  always @(posedge clk) begin
+    clk_count++;
+    if (clk_count > watchdog_cycles) begin
+      $display("ERROR: watchdog expired after %0d core cycles in run %s", clk_count, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Table results
+
+  logic traffic_on = 1'b0;
+  int valid_percent = 50;
+  int hit_percent = 50;
+  logic [NLANE-1:0] busy_lanes = '0;
+  logic [NLANE-1:0] idle_lanes = '0;
+  logic [NLANE-1:0] skip_lanes = '0;
+  int single_percent = 0;
+  int double_percent = 0;
+  logic split_errors = 1'b0;
+  int hit_pool [8];
+  int hit_pool_size = 1;
+  int table_pool [16];
+  int table_pool_size = 1;
+  int force_address [NLANE];
+  logic [6:0] good_address [NGOOD];
+  logic [6:0] spare_address = 7'd50;
+  logic [6:0] spare2_address = 7'd51;
+  logic [6:0] bad_address = 7'd60;
+
+  // one result set driven by the test sequence
+  logic manual_armed = 1'b0;
+  logic [NLANE-1:0] manual_valid = '0;
+  logic [NLANE-1:0] manual_hit = '0;
+  logic [NLANE*TABLE_W-1:0] manual_table = '0;
+  logic [NLANE*ADDR_W-1:0] manual_iaddr = '0;
+  logic [NLANE*ADATA_W-1:0] manual_adata = '0;
+  logic [NLANE*OFFSET_W-1:0] manual_offset = '0;
+
+  // bypass words: random, or zero with one marked word
+  logic byp_quiet = 1'b0;
+  logic byp_marker_armed = 1'b0;
+
+  initial begin
+    good_address[0] = 7'd3;
+    good_address[1] = 7'd17;
+    good_address[2] = 7'd42;
+    good_address[3] = 7'd58;
+    for (int l = 0; l < NLANE; l++) begin
+      force_address[l] = -1;
+    end
+    use_good_pool();
+    use_all_tables();
+  end
+
+  function automatic void use_good_pool();
+    for (int i = 0; i < NGOOD; i++) begin
+      hit_pool[i] = int'(good_address[i]);
+    end
+    hit_pool_size = NGOOD;
+  endfunction
+
+  function automatic void use_all_tables();
+    for (int e = 0; e < 16; e++) begin
+      table_pool[e] = e;
+    end
+    table_pool_size = 16;
+  endfunction
+
+  // flip one or two distinct bits of a code word
+  function automatic logic [HALF_W-1:0] inject(logic [HALF_W-1:0] half, int flips);
+    int first;
+    int second;
+    first = int'(traffic_random() % HALF_W);
+    second = (first + 1 + int'(traffic_random() % (HALF_W - 1))) % HALF_W;
+    if (flips >= 1) begin
+      half[first] = ~half[first];
+    end
+    if (flips >= 2) begin
+      half[second] = ~half[second];
+    end
+    return half;
+  endfunction
+
+  always @(posedge clk) begin : traffic
+    logic [NLANE-1:0] valid;
+    logic [NLANE-1:0] hit;
+    logic [NLANE*TABLE_W-1:0] table_id;
+    logic [NLANE*ADDR_W-1:0] iaddr;
+    logic [NLANE*ADATA_W-1:0] adata;
+    logic [NLANE*OFFSET_W-1:0] offset;
+    logic [HALF_W-1:0] half;
+    int roll;
+    for (int l = 0; l < NLANE; l++) begin
+      valid[l] = traffic_on && !idle_lanes[l] && !skip_lanes[l] &&
+                 (busy_lanes[l] || (traffic_random() % 100 < valid_percent));
+      hit[l] = traffic_random() % 100 < hit_percent;
+      if (force_address[l] >= 0) begin
+        hit[l] = 1'b1;
+      end
+      table_id[TABLE_W*l +: TABLE_W] = traffic_random();
+      iaddr[ADDR_W*l +: ADDR_W] = traffic_random();
+      offset[OFFSET_W*l +: OFFSET_W] = traffic_random();
+      for (int h = 0; h < 2; h++) begin
+        adata[ADATA_W*l + HALF_W*h +: HALF_W] = {traffic_random(), traffic_random(), traffic_random()};
+      end
+      if (valid[l] && hit[l]) begin
+        iaddr[ADDR_W*l +: ADDR_W] = (force_address[l] >= 0) ? force_address[l] :
+                                    hit_pool[traffic_random() % hit_pool_size];
+        for (int h = 0; h < 2; h++) begin
+          half = ecc_encode({traffic_random(), traffic_random()});
+          roll = int'(traffic_random() % 100);
+          if (split_errors) begin
+            half = inject(half, h + 1);
+          end else if (roll < double_percent) begin
+            half = inject(half, 2);
+          end else if (roll < double_percent + single_percent) begin
+            half = inject(half, 1);
+          end
+          adata[ADATA_W*l + HALF_W*h +: HALF_W] = half;
+        end
+      end else if (valid[l]) begin
+        table_id[TABLE_W*l +: TABLE_W] = table_pool[traffic_random() % table_pool_size];
+      end
+      if (x_idle && !valid[l]) begin
+        hit[l] = 1'bx;
+        table_id[TABLE_W*l +: TABLE_W] = 'x;
+      end
+      if (x_idle && !(valid[l] && hit[l])) begin
+        iaddr[ADDR_W*l +: ADDR_W] = 'x;
+        adata[ADATA_W*l +: ADATA_W] = 'x;
+        offset[OFFSET_W*l +: OFFSET_W] = 'x;
+      end
+    end
+    skip_lanes = '0;
+    if (manual_armed) begin
+      valid = manual_valid;
+      hit = manual_hit;
+      table_id = manual_table;
+      iaddr = manual_iaddr;
+      adata = manual_adata;
+      offset = manual_offset;
+      manual_armed = 1'b0;
+    end
+    tr_valid <= valid;
+    tr_hit <= hit;
+    tr_table <= table_id;
+    tr_iaddr <= iaddr;
+    tr_adata <= adata;
+    tr_offset <= offset;
+
+    if (byp_marker_armed) begin
+      byp_in <= {BYP_W/32{32'hA5C3_0F96}};
+      byp_marker_armed = 1'b0;
+    end else if (byp_quiet) begin
+      byp_in <= '0;
+    end else begin
+      for (int i = 0; i < BYP_W / 32; i++) begin
+        byp_in[32*i +: 32] <= traffic_random();
+      end
+    end
+  end
+
+  // build the manual result set, lane by lane
+  function automatic void manual_clear();
+    manual_valid = '0;
+    manual_hit = '0;
+    for (int l = 0; l < NLANE; l++) begin
+      manual_table[TABLE_W*l +: TABLE_W] = test_random();
+      manual_iaddr[ADDR_W*l +: ADDR_W] = test_random();
+      manual_offset[OFFSET_W*l +: OFFSET_W] = test_random();
+      manual_adata[ADATA_W*l +: ADATA_W] = {test_random(), test_random(), test_random(), test_random(),
+                                            test_random()};
+    end
+  endfunction
+
+  function automatic void manual_hit_lane(int lane, int address, logic [HALF_W-1:0] flips0,
+                                          logic [HALF_W-1:0] flips1);
+    manual_valid[lane] = 1'b1;
+    manual_hit[lane] = 1'b1;
+    manual_iaddr[ADDR_W*lane +: ADDR_W] = address;
+    manual_adata[ADATA_W*lane +: HALF_W] = ecc_encode({test_random(), test_random()}) ^ flips0;
+    manual_adata[ADATA_W*lane + HALF_W +: HALF_W] = ecc_encode({test_random(), test_random()}) ^ flips1;
+  endfunction
+
+  function automatic void manual_miss_lane(int lane, int entry);
+    manual_valid[lane] = 1'b1;
+    manual_hit[lane] = 1'b0;
+    manual_table[TABLE_W*lane +: TABLE_W] = entry;
+  endfunction
+
+  // drive the manual set in the next cycle
+  task automatic send_manual();
+    @(negedge clk);
+    manual_armed = 1'b1;
+    @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Datapath checker
+
+  int mismatches = 0;
+  logic dt_new_seen = 1'b0;
+  int dt_new_sets = 0;
+  int dt_old_sets = 0;
+  logic measure_on = 1'b0;
+  longint measured_ops = 0;
+  int measured_cycles = 0;
+
+  function automatic int issue_count(logic [ALU_W-1:0] controls);
+    int count;
+    count = 0;
+    for (int i = 0; i < NALU; i++) begin
+      if (controls[CTL_W*i + 15] === 1'b1) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void report_alu_mismatch();
+    int shown;
+    shown = 0;
+    for (int i = 0; i < NALU && shown < 4; i++) begin
+      if (alu_ctl[CTL_W*i +: CTL_W] !== alu_expect[CTL_W*i +: CTL_W]) begin
+        $display("  slice %0d ALU %0d: alu_ctl 0x%08h, expected 0x%08h", i / NSLOT, i % NSLOT,
+                 alu_ctl[CTL_W*i +: CTL_W], alu_expect[CTL_W*i +: CTL_W]);
+        shown++;
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (alu_known) begin
+      if (alu_ctl !== alu_expect) begin
+        if (alu_other_valid && alu_ctl === alu_other) begin
+          dt_new_seen = 1'b1;
+          dt_new_sets++;
+        end else begin
+          fail($sformatf("alu_ctl differs from the model in core cycle %0d", clk_count));
+          report_alu_mismatch();
+        end
+      end else if (alu_other_valid && alu_ctl !== alu_other) begin
+        dt_old_sets++;
+        if (dt_new_seen) begin
+          fail($sformatf("alu_ctl shows the old default entry after the new one in core cycle %0d", clk_count));
+        end
+      end
+    end
+    if (byp_known && byp_out !== byp_expect) begin
+      fail($sformatf("byp_out differs from byp_in two cycles earlier in core cycle %0d", clk_count));
+    end
+    if (measure_on) begin
+      measured_ops += issue_count(alu_ctl);
+      measured_cycles++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register port
+
+  logic monitor_on = 1'b0;
+  logic ack_expected = 1'b0;
+  logic transfer_write = 1'b0;
+  int cfg_low_edges = 0;
+  int core_low_edges = 0;
+  logic last_ack = 1'b0;
+  logic [31:0] last_rdata = '0;
+
+  // count cfg_clk edges spent in each reset
+  always @(posedge cfg_clk) begin
+    cfg_low_edges = cfg_rst_n ? 0 : cfg_low_edges + 1;
+    core_low_edges = rst_n ? 0 : core_low_edges + 1;
+  end
+
+  // check the handshake outputs in the middle of every cfg_clk cycle
+  always @(negedge cfg_clk) begin
+    if (monitor_on) begin
+      if (cfg_low_edges >= 2 && (reg_ack !== 1'b0 || reg_rdata !== 32'h0)) begin
+        fail("reg_ack or reg_rdata is not 0 during the register-port reset");
+      end
+      if (core_low_edges >= 3 && reg_ack !== 1'b0) begin
+        fail("reg_ack is not 0 during the core reset");
+      end
+      if (cfg_rst_n) begin
+        if (reg_ack !== 1'b0 && reg_ack !== 1'b1) begin
+          fail("reg_ack is unknown");
+        end
+        if (reg_ack === 1'b1 && !ack_expected) begin
+          fail("reg_ack is high with no request");
+        end
+        if (reg_ack !== 1'b1 && reg_rdata !== 32'h0) begin
+          fail($sformatf("reg_rdata is 0x%08h while reg_ack is low", reg_rdata));
+        end
+        if (reg_ack === 1'b1 && transfer_write && reg_rdata !== 32'h0) begin
+          fail($sformatf("reg_rdata is 0x%08h after a write", reg_rdata));
+        end
+        if (reg_ack === 1'b1 && last_ack && reg_rdata !== last_rdata) begin
+          fail("reg_rdata changed while reg_ack was high");
+        end
+      end
+    end
+    last_ack = (reg_ack === 1'b1);
+    last_rdata = reg_rdata;
+  end
+
+  // Every transfer runs through this one process, so the handshake code exists once.
+  logic port_go = 1'b0;
+  logic port_write = 1'b0;
+  logic [15:0] port_address = '0;
+  logic [31:0] port_wdata = '0;
+  logic [31:0] port_rdata = '0;
+  logic [32:0] port_expected = '0;
+
+  initial begin : port_driver
+    int waited;
+    forever begin
+      wait (port_go === 1'b1);
+      @(posedge cfg_clk);
+      reg_req <= 1'b1;
+      reg_write <= port_write;
+      reg_addr <= port_address;
+      reg_wdata <= port_write ? port_wdata : test_random();
+      ack_expected = 1'b1;
+      transfer_write = port_write;
+      model.access_begin(port_write, port_address, port_wdata);
+      if (port_write && {port_address[15:2], 2'b00} == A_DT_COMMIT) begin
+        dt_new_seen = 1'b0;
+      end
+
+      // wait for the acknowledge, which cannot come from this request within two edges
+      waited = 0;
+      do begin
+        @(negedge cfg_clk);
+        if (rst_n && cfg_rst_n) begin
+          waited++;
+        end
+        if (reg_ack === 1'b1 && waited <= 2) begin
+          fail($sformatf("reg_ack for address 0x%04h came %0d cfg_clk edges after reg_req", port_address, waited));
+        end
+        if (waited > ACK_LIMIT) begin
+          fail($sformatf("no reg_ack within %0d cfg_clk cycles for address 0x%04h", ACK_LIMIT, port_address));
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end while (reg_ack !== 1'b1);
+      port_rdata = reg_rdata;
+      if (port_write) begin
+        model.write_value(port_address, port_wdata);
+        port_expected = {1'b1, 32'h0};
+      end else begin
+        port_expected = model.read_value(port_address);
+      end
+
+      // release and wait for the acknowledge to fall
+      @(posedge cfg_clk);
+      reg_req <= 1'b0;
+      waited = 0;
+      do begin
+        @(negedge cfg_clk);
+        if (rst_n && cfg_rst_n) begin
+          waited++;
+        end
+        if (waited > ACK_LIMIT) begin
+          fail($sformatf("reg_ack stays high for address 0x%04h", port_address));
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end while (reg_ack !== 1'b0);
+      ack_expected = 1'b0;
+      port_go = 1'b0;
+    end
+  end
+
+  task automatic transfer(input logic write, input logic [15:0] address, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output logic [32:0] expected);
+    port_write = write;
+    port_address = address;
+    port_wdata = wdata;
+    port_go = 1'b1;
+    wait (port_go === 1'b0);
+    rdata = port_rdata;
+    expected = port_expected;
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic [32:0] expected;
+    transfer(1'b1, address, wdata, rdata, expected);
+  endtask
+
+  // read and compare with the model
+  task automatic read_register(input logic [15:0] address, output logic [31:0] rdata);
+    logic [32:0] expected;
+    transfer(1'b0, address, 32'h0, rdata, expected);
+    if (expected[32] && rdata !== expected[31:0]) begin
+      fail($sformatf("read of 0x%04h returned 0x%08h, model 0x%08h", address, rdata, expected[31:0]));
+    end
+  endtask
+
+  task automatic check_register(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    read_register(address, rdata);
+    expect_value($sformatf("register 0x%04h", address), rdata, value);
+  endtask
+
+  // compare every status register with the model
+  task automatic check_status();
+    logic [31:0] rdata;
+    read_register(A_IW_STATUS, rdata);
+    read_register(A_ECC_FLAGS, rdata);
+    read_register(A_ECC_CORR_CNT, rdata);
+    read_register(A_ECC_UNCORR_CNT, rdata);
+    for (int s = 0; s < NSLICE; s++) begin
+      read_register(A_SLICE_FLAGS + 16'(4*s), rdata);
+      read_register(A_PERR_CNT + 16'(4*s), rdata);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Instruction and default-table loading
+
+  function automatic logic [SLOT_W-1:0] random_slot(logic allow_idle);
+    logic [31:0] roll;
+    logic [3:0] mask;
+    roll = test_random();
+    mask = roll[3:0];
+    if (allow_idle && roll[31:24] < 8'd110) begin
+      mask = 4'd0;
+    end else if (mask == 4'd0) begin
+      mask = 4'd15;
+    end
+    return slot_with_parity({mask, roll[7:4], roll[11:8], roll[14:12]});
+  endfunction
+
+  function automatic logic [31:0] random_buffer_word(logic allow_idle);
+    return {random_slot(allow_idle), random_slot(allow_idle)};
+  endfunction
+
+  task automatic buffer_word(input int slice, input int bank, input int word, input logic [31:0] value);
+    write_register(iw_buf_address(slice, bank, word), value);
+  endtask
+
+  task automatic commit(input int slice, input int lane, input int bank, input int address);
+    write_register(A_IW_COMMIT, iw_commit_value(slice, lane, bank, address));
+  endtask
+
+  // Lane 0 is loaded first from buffers with every mask set, so that every slot issues
+  // whenever lane 0 is valid. The other lanes drift from there with idle slots mixed in.
+  task automatic load_instructions();
+    $display("%t loading instructions", $time);
+    for (int s = 0; s < NSLICE; s++) begin
+      for (int b = 0; b < NBANK; b++) begin
+        for (int w = 0; w < 8; w++) begin
+          buffer_word(s, b, w, random_buffer_word(1'b0));
+        end
+      end
+    end
+    for (int i = 0; i < NGOOD; i++) begin
+      for (int s = 0; s < NSLICE; s++) begin
+        for (int b = 0; b < NBANK; b++) begin
+          buffer_word(s, b, test_range(8), random_buffer_word(1'b0));
+          commit(s, 0, b, good_address[i]);
+        end
+      end
+    end
+    for (int l = 1; l < NLANE; l++) begin
+      for (int i = 0; i < NGOOD; i++) begin
+        for (int s = 0; s < NSLICE; s++) begin
+          for (int b = 0; b < NBANK; b++) begin
+            buffer_word(s, b, test_range(8), random_buffer_word(1'b1));
+            buffer_word(s, b, test_range(8), random_buffer_word(1'b1));
+            commit(s, l, b, good_address[i]);
+          end
+        end
+      end
+    end
+    wait_commits();
+  endtask
+
+  // one address of one lane in every slice and bank
+  task automatic load_address(input int lane, input int address);
+    for (int s = 0; s < NSLICE; s++) begin
+      for (int b = 0; b < NBANK; b++) begin
+        buffer_word(s, b, test_range(8), random_buffer_word(lane != 0));
+        commit(s, lane, b, address);
+      end
+    end
+    wait_commits();
+  endtask
+
+  task automatic write_entry(input int entry, input logic [5:0] address, input logic [63:0] field);
+    write_register(A_DT_STAGE0, field[31:0]);
+    write_register(A_DT_STAGE1, field[63:32]);
+    write_register(A_DT_STAGE2, {26'h0, address});
+    write_register(A_DT_COMMIT, entry);
+  endtask
+
+  task automatic load_default_table();
+    $display("%t loading the default table", $time);
+    for (int e = 0; e < 16; e++) begin
+      write_entry(e, good_address[e % NGOOD], {test_random(), test_random()});
+    end
+  endtask
+
+  // wait until the model and the block have no commit pending
+  task automatic wait_commits();
+    logic [31:0] rdata;
+    int tries;
+    tries = 0;
+    repeat (8) @(posedge clk);
+    while (model.pending != '0 && tries < 50) begin
+      repeat (16) @(posedge clk);
+      tries++;
+    end
+    read_register(A_IW_STATUS, rdata);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Common steps
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // let the last result sets reach the status registers
+  task automatic settle();
+    wait_cycles(24);
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    busy_lanes = '0;
+    idle_lanes = '0;
+    single_percent = 0;
+    double_percent = 0;
+    split_errors = 1'b0;
+    for (int l = 0; l < NLANE; l++) begin
+      force_address[l] = -1;
+    end
+    use_good_pool();
+    use_all_tables();
+    settle();
+  endtask
+
+  // Both resets fall just after time 0, so the synchronizers see an edge in four-state simulation.
+  task automatic start_up();
+    $display("%t power-up reset", $time);
+    #0.2;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (6) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(posedge cfg_clk);
+    monitor_on = 1'b1;
+    repeat (3) @(posedge cfg_clk);
+  endtask
+
+  // core reset asserted and released at a falling clk edge
+  task automatic core_reset(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    int start;
+    int latency;
+    logic [31:0] rdata;
+    load_instructions();
+    load_default_table();
+
+    // latency of one isolated result
+    byp_quiet = 1'b1;
+    wait_cycles(16);
+    manual_clear();
+    manual_hit_lane(0, good_address[1], '0, '0);
+    @(negedge clk);
+    start = clk_count + 1;
+    manual_armed = 1'b1;
+    latency = -1;
+    while (latency < 0 && clk_count < start + 20) begin
+      @(negedge clk);
+      if (issue_count(alu_ctl) != 0) begin
+        latency = clk_count - start;
+      end
+    end
+    $display("FIGURE latency_cycles %0d", latency);
+    if (latency != 6) begin
+      fail($sformatf("latency is %0d cycles, not 6", latency));
+    end
+
+    // latency of one bypass word
+    @(negedge clk);
+    start = clk_count + 1;
+    byp_marker_armed = 1'b1;
+    latency = -1;
+    while (latency < 0 && clk_count < start + 20) begin
+      @(negedge clk);
+      if (byp_out !== '0) begin
+        latency = clk_count - start;
+      end
+    end
+    $display("FIGURE bypass_cycles %0d", latency);
+    if (latency != 2) begin
+      fail($sformatf("bypass latency is %0d cycles, not 2", latency));
+    end
+    byp_quiet = 1'b0;
+
+    // sustained traffic on all four lanes
+    $display("%t sustained workload", $time);
+    busy_lanes = 4'hF;
+    hit_percent = 60;
+    traffic_on = 1'b1;
+    wait_cycles(32);
+    @(negedge clk);
+    measure_on = 1'b1;
+    wait_cycles(4000);
+    @(negedge clk);
+    measure_on = 1'b0;
+    stop_traffic();
+    $display("FIGURE alu_ops_per_cycle %0.2f", real'(measured_ops) / real'(measured_cycles));
+    $display("FIGURE alu_slots %0d", NALU);
+    $display("FIGURE cycles %0d", measured_cycles);
+    if (measured_ops != longint'(NALU) * measured_cycles) begin
+      fail("not every ALU issued in every measured cycle");
+    end
+    check_status();
+  endtask
+
+  task automatic run_idle();
+    logic [31:0] rdata;
+    load_instructions();
+    load_default_table();
+    $display("%t idle lanes driven with %s values", $time, x_idle ? "unknown" : "random");
+    valid_percent = 45;
+    hit_percent = 50;
+    traffic_on = 1'b1;
+    wait_cycles(2000);
+
+    // lane 2 alone, with lane 0 idle
+    busy_lanes = 4'b0100;
+    idle_lanes = 4'b1011;
+    wait_cycles(300);
+
+    // lane 0 idle under busy lanes
+    busy_lanes = 4'b1110;
+    idle_lanes = 4'b0001;
+    wait_cycles(300);
+    stop_traffic();
+
+    // no report may come from an idle lane or a miss
+    check_register(A_ECC_FLAGS, 32'h0);
+    check_register(A_ECC_CORR_CNT, 32'h0);
+    check_register(A_ECC_UNCORR_CNT, 32'h0);
+    for (int s = 0; s < NSLICE; s++) begin
+      check_register(A_SLICE_FLAGS + 16'(4*s), 32'h0);
+      check_register(A_PERR_CNT + 16'(4*s), 32'h0);
+    end
+  endtask
+
+  // Bad parity at bad_address: slice 1 lanes 1 and 2, slice 2 lane 3, slice 3 every lane.
+  function automatic logic bad_lane(int slice, int lane);
+    return (slice == 1 && (lane == 1 || lane == 2)) || (slice == 2 && lane == 3) || slice == 3;
+  endfunction
+
+  task automatic load_bad_parity();
+    logic [31:0] word;
+    $display("%t loading instructions with bad parity", $time);
+    for (int l = 0; l < NLANE; l++) begin
+      for (int s = 0; s < NSLICE; s++) begin
+        for (int b = 0; b < NBANK; b++) begin
+          word = random_buffer_word(l != 0);
+          if (bad_lane(s, l) && b == (s + l) % NBANK) begin
+            word[16*(l % 2) + 15] = ~word[16*(l % 2) + 15];
+          end
+          buffer_word(s, b, 3, word);
+          commit(s, l, b, bad_address);
+        end
+      end
+    end
+    for (int s = 0; s < NSLICE; s++) begin
+      for (int b = 0; b < NBANK; b++) begin
+        buffer_word(s, b, 3, random_buffer_word(1'b0));
+      end
+    end
+    wait_commits();
+  endtask
+
+  task automatic run_parity();
+    logic [31:0] flags;
+    logic [31:0] rdata;
+    load_instructions();
+    load_default_table();
+    load_bad_parity();
+    check_status();
+
+    // two errors without a clear count two
+    $display("%t two parity errors on lane 1", $time);
+    for (int i = 0; i < 2; i++) begin
+      manual_clear();
+      manual_hit_lane(1, bad_address, '0, '0);
+      send_manual();
+      wait_cycles(5);
+    end
+    settle();
+    check_register(A_PERR_CNT + 16'h4, 32'd2);
+    check_register(A_PERR_CNT + 16'hC, 32'd2);
+    check_register(A_PERR_CNT + 16'h0, 32'd0);
+    check_register(A_SLICE_FLAGS + 16'h4, 32'h2);
+    check_register(A_SLICE_FLAGS + 16'hC, 32'h2);
+
+    // an error between the read and the clear is kept
+    $display("%t error between status read and clear", $time);
+    read_register(A_SLICE_FLAGS + 16'h4, flags);
+    manual_clear();
+    manual_hit_lane(2, bad_address, '0, '0);
+    send_manual();
+    settle();
+    write_register(A_SLICE_FLAGS + 16'h4, flags);
+    check_register(A_SLICE_FLAGS + 16'h4, 32'h4);
+
+    // four lanes in error in one cycle
+    manual_clear();
+    for (int l = 0; l < NLANE; l++) begin
+      manual_hit_lane(l, bad_address, '0, '0);
+    end
+    send_manual();
+    settle();
+    check_register(A_PERR_CNT + 16'hC, 32'd7);
+    check_status();
+
+    // errors every cycle while the flag is cleared
+    $display("%t clears under continuous errors", $time);
+    write_register(A_SLICE_FLAGS + 16'h4, 32'hF);
+    check_register(A_SLICE_FLAGS + 16'h4, 32'h0);
+    busy_lanes = 4'b0100;
+    idle_lanes = 4'b1011;
+    force_address[2] = bad_address;
+    traffic_on = 1'b1;
+    wait_cycles(20);
+    for (int i = 0; i < 4; i++) begin
+      write_register(A_SLICE_FLAGS + 16'h4, 32'h4);
+      read_register(A_SLICE_FLAGS + 16'h4, rdata);
+      if (rdata[2] !== 1'b1) begin
+        fail("a parity flag cleared under continuous errors reads 0");
+      end
+    end
+    stop_traffic();
+    check_register(A_SLICE_FLAGS + 16'h4, 32'h4);
+    write_register(A_SLICE_FLAGS + 16'h4, 32'h4);
+    check_register(A_SLICE_FLAGS + 16'h4, 32'h0);
+    check_status();
+
+    // counters clear on any write, flags on ones only
+    for (int s = 0; s < NSLICE; s++) begin
+      write_register(A_PERR_CNT + 16'(4*s), 32'h0);
+      check_register(A_PERR_CNT + 16'(4*s), 32'h0);
+      write_register(A_SLICE_FLAGS + 16'(4*s), 32'h0);
+      read_register(A_SLICE_FLAGS + 16'(4*s), rdata);
+      write_register(A_SLICE_FLAGS + 16'(4*s), 32'hFFFF_FFFF);
+      check_register(A_SLICE_FLAGS + 16'(4*s), 32'h0);
+    end
+
+    // mixed traffic with a share of bad instructions
+    $display("%t mixed traffic with parity errors", $time);
+    hit_pool[NGOOD] = int'(bad_address);
+    hit_pool_size = NGOOD + 1;
+    valid_percent = 60;
+    hit_percent = 70;
+    traffic_on = 1'b1;
+    wait_cycles(2000);
+    stop_traffic();
+    check_status();
+  endtask
+
+  task automatic run_ecc();
+    logic [31:0] rdata;
+    logic [HALF_W-1:0] flips [2];
+    int doubles;
+    int first;
+    int second;
+    int saturate_cycles;
+    load_instructions();
+    load_default_table();
+
+    // every bit position of every half, one error each
+    $display("%t single-bit errors at every position", $time);
+    for (int position = 0; position < HALF_W; position++) begin
+      manual_clear();
+      for (int l = 0; l < NLANE; l++) begin
+        for (int h = 0; h < 2; h++) begin
+          flips[h] = '0;
+          flips[h][(position + 9 * (2*l + h)) % HALF_W] = 1'b1;
+        end
+        manual_hit_lane(l, good_address[test_range(NGOOD)], flips[0], flips[1]);
+        manual_offset[OFFSET_W*l +: OFFSET_W] = test_random();
+      end
+      send_manual();
+    end
+    settle();
+    check_register(A_ECC_FLAGS, 32'h0000_00FF);
+    check_register(A_ECC_CORR_CNT, 32'd576);
+    check_register(A_ECC_UNCORR_CNT, 32'd0);
+
+    // flags clear bit by bit
+    write_register(A_ECC_FLAGS, 32'h0000_0F0F);
+    check_register(A_ECC_FLAGS, 32'h0000_00F0);
+    write_register(A_ECC_FLAGS, 32'h0000_0000);
+    check_register(A_ECC_FLAGS, 32'h0000_00F0);
+    write_register(A_ECC_FLAGS, 32'hFFFF_FFFF);
+    check_register(A_ECC_FLAGS, 32'h0);
+
+    // double-bit errors on random halves
+    $display("%t double-bit errors", $time);
+    doubles = 0;
+    for (int i = 0; i < 40; i++) begin
+      manual_clear();
+      for (int l = 0; l < NLANE; l++) begin
+        for (int h = 0; h < 2; h++) begin
+          flips[h] = '0;
+          if (test_range(2) == 1) begin
+            first = test_range(HALF_W);
+            second = (first + 1 + test_range(HALF_W - 1)) % HALF_W;
+            flips[h][first] = 1'b1;
+            flips[h][second] = 1'b1;
+            doubles++;
+          end
+        end
+        if (test_range(4) != 0) begin
+          manual_hit_lane(l, good_address[test_range(NGOOD)], flips[0], flips[1]);
+        end else begin
+          doubles -= (flips[0] != '0) + (flips[1] != '0);
+        end
+      end
+      send_manual();
+    end
+    settle();
+    check_register(A_ECC_UNCORR_CNT, doubles);
+    check_register(A_ECC_CORR_CNT, 32'd576);
+    read_register(A_ECC_FLAGS, rdata);
+    write_register(A_ECC_CORR_CNT, 32'h0);
+    check_register(A_ECC_CORR_CNT, 32'h0);
+    write_register(A_ECC_UNCORR_CNT, 32'h0000_1234);
+    check_register(A_ECC_UNCORR_CNT, 32'h0);
+    write_register(A_ECC_FLAGS, 32'h0000_FFFF);
+
+    // random traffic with errors
+    $display("%t random traffic with errors", $time);
+    valid_percent = 70;
+    hit_percent = 70;
+    single_percent = 8;
+    double_percent = 4;
+    traffic_on = 1'b1;
+    wait_cycles(3000);
+    stop_traffic();
+    check_status();
+
+    // both counters stop at 0xFFFF, each taking four halves a cycle
+    if (!$value$plusargs("saturate=%d", saturate_cycles)) begin
+      saturate_cycles = 16400;
+    end
+    $display("%t counters to saturation over %0d cycles", $time, saturate_cycles);
+    write_register(A_ECC_CORR_CNT, 32'h0);
+    write_register(A_ECC_UNCORR_CNT, 32'h0);
+    busy_lanes = 4'hF;
+    hit_percent = 100;
+    split_errors = 1'b1;
+    traffic_on = 1'b1;
+    wait_cycles(saturate_cycles);
+    stop_traffic();
+    check_status();
+    if (saturate_cycles >= 16400) begin
+      check_register(A_ECC_CORR_CNT, 32'h0000_FFFF);
+      check_register(A_ECC_UNCORR_CNT, 32'h0000_FFFF);
+    end
+  endtask
+
+  task automatic run_commit();
+    logic [31:0] rdata;
+    load_instructions();
+    load_default_table();
+    load_address(1, spare_address);
+    load_address(1, spare2_address);
+
+    // lane 1 busy in every cycle, table 15 left out of the misses
+    $display("%t commit on a busy lane", $time);
+    busy_lanes = 4'b0010;
+    valid_percent = 50;
+    table_pool_size = 15;
+    traffic_on = 1'b1;
+    wait_cycles(20);
+    buffer_word(2, 1, 0, random_buffer_word(1'b1));
+    buffer_word(2, 1, 5, random_buffer_word(1'b1));
+    commit(2, 1, 1, spare_address);
+    wait_cycles(100);
+    check_register(A_IW_STATUS, 32'h0000_0004);
+    wait_cycles(300);
+    check_register(A_IW_STATUS, 32'h0000_0004);
+
+    // the register port keeps serving
+    write_entry(15, good_address[2], {test_random(), test_random()});
+    read_register(dt_entry_address(15, 0), rdata);
+    read_register(dt_entry_address(15, 1), rdata);
+    read_register(dt_entry_address(15, 2), rdata);
+    read_register(A_ECC_FLAGS, rdata);
+
+    // overrun from a buffer write and from a commit
+    buffer_word(2, 0, 3, random_buffer_word(1'b1));
+    check_register(A_IW_STATUS, 32'h0000_0404);
+    write_register(A_IW_STATUS, 32'h0000_0400);
+    check_register(A_IW_STATUS, 32'h0000_0004);
+    commit(2, 1, 0, spare2_address);
+    check_register(A_IW_STATUS, 32'h0000_0404);
+    write_register(A_IW_STATUS, 32'hFFFF_FFFF);
+    check_register(A_IW_STATUS, 32'h0000_0004);
+    buffer_word(0, 0, 2, random_buffer_word(1'b0));
+    check_register(A_IW_STATUS, 32'h0000_0004);
+
+    // one idle cycle lets the write through
+    $display("%t one idle cycle on lane 1", $time);
+    @(negedge clk);
+    skip_lanes = 4'b0010;
+    wait_cycles(100);
+    check_register(A_IW_STATUS, 32'h0);
+    force_address[1] = spare_address;
+    wait_cycles(500);
+    force_address[1] = -1;
+
+    // cancel drops the commit
+    $display("%t cancel", $time);
+    buffer_word(0, 2, 6, random_buffer_word(1'b1));
+    commit(0, 1, 2, spare2_address);
+    check_register(A_IW_STATUS, 32'h0000_0001);
+    write_register(A_IW_CANCEL, 32'h0000_0000);
+    check_register(A_IW_STATUS, 32'h0);
+    @(negedge clk);
+    skip_lanes = 4'b0010;
+    wait_cycles(50);
+    write_register(A_IW_CANCEL, 32'h0000_0003);
+    force_address[1] = spare2_address;
+    wait_cycles(300);
+    force_address[1] = -1;
+
+    // every slice pending at once on busy lane 3
+    $display("%t commits pending in every slice", $time);
+    busy_lanes = 4'b1010;
+    wait_cycles(10);
+    for (int s = 0; s < NSLICE; s++) begin
+      commit(s, 3, 0, spare_address);
+    end
+    check_register(A_IW_STATUS, 32'h0000_000F);
+    for (int s = 0; s < NSLICE; s++) begin
+      buffer_word(s, 1, 7, random_buffer_word(1'b1));
+    end
+    check_register(A_IW_STATUS, 32'h0000_0F0F);
+    for (int s = 0; s < NSLICE; s++) begin
+      write_register(A_IW_STATUS, 32'h100 << s);
+      read_register(A_IW_STATUS, rdata);
+    end
+    write_register(A_IW_CANCEL, 32'h1);
+    write_register(A_IW_CANCEL, 32'h3);
+    check_register(A_IW_STATUS, 32'h0000_0005);
+    @(negedge clk);
+    skip_lanes = 4'b1000;
+    wait_cycles(100);
+    check_register(A_IW_STATUS, 32'h0);
+    stop_traffic();
+    check_status();
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    int start;
+    load_instructions();
+    load_default_table();
+    load_address(1, spare_address);
+
+    // status to clear: errors, a pending commit and an overrun
+    valid_percent = 70;
+    busy_lanes = 4'b0010;
+    single_percent = 5;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    single_percent = 0;
+    settle();
+    check_status();
+    buffer_word(3, 0, 1, random_buffer_word(1'b1));
+    commit(3, 1, 0, spare_address);
+    buffer_word(3, 0, 2, random_buffer_word(1'b1));
+    check_register(A_IW_STATUS, 32'h0000_0808);
+
+    // reset in mid-traffic, then an access in the first cfg_clk cycle after it
+    $display("%t core reset under traffic", $time);
+    core_reset(10);
+    check_register(A_IW_STATUS, 32'h0);
+    check_status();
+    force_address[1] = spare_address;
+    wait_cycles(200);
+    force_address[1] = -1;
+
+    // reset while a read is in flight
+    $display("%t core reset during a read", $time);
+    fork
+      read_register(dt_entry_address(7, 0), rdata);
+      begin
+        @(posedge reg_req);
+        #0.7;
+        core_reset(40);
+      end
+    join
+
+    // reset while a write is in flight
+    fork
+      write_register(A_DT_STAGE1, 32'h5A5A_0FF0);
+      begin
+        @(posedge reg_req);
+        #3.1;
+        core_reset(30);
+      end
+    join
+    check_register(A_DT_STAGE1, 32'h5A5A_0FF0);
+
+    // a request raised during the reset waits for the release
+    $display("%t request during core reset", $time);
+    fork
+      core_reset(60);
+      begin
+        repeat (2) @(posedge cfg_clk);
+        read_register(dt_entry_address(9, 1), rdata);
+        if (rst_n !== 1'b1) begin
+          fail("a read completed during the core reset");
+        end
+      end
+    join
+
+    // the first result taken after a reset is the one sampled on the fifth edge
+    $display("%t first result after the core reset", $time);
+    stop_traffic();
+    core_reset(8);
+    start = clk_count;
+    manual_clear();
+    manual_hit_lane(0, good_address[0], '0, '0);
+    repeat (2) @(negedge clk);
+    manual_armed = 1'b1;
+    @(negedge clk);
+    manual_clear();
+    manual_hit_lane(0, good_address[2], '0, '0);
+    manual_armed = 1'b1;
+    while (clk_count < start + 9) begin
+      @(negedge clk);
+    end
+    if (alu_ctl !== '0) begin
+      fail("a result sampled on the fourth edge after the reset reached alu_ctl");
+    end
+    @(negedge clk);
+    if (issue_count(alu_ctl) == 0) begin
+      fail("the result sampled on the fifth edge after the reset did not reach alu_ctl");
+    end
+    settle();
+    check_status();
+  endtask
+
+  task automatic run_cfg_reset();
+    logic [31:0] rdata;
+    logic [31:0] entry3;
+    logic [31:0] entry5;
+    logic [32:0] value;
+    load_instructions();
+    load_default_table();
+    load_address(1, spare_address);
+    value = model.read_value(dt_entry_address(3, 0));
+    entry3 = value[31:0];
+    value = model.read_value(dt_entry_address(5, 0));
+    entry5 = value[31:0];
+
+    // traffic, errors and a pending commit on busy lane 1
+    valid_percent = 70;
+    busy_lanes = 4'b0010;
+    single_percent = 5;
+    double_percent = 2;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    single_percent = 0;
+    double_percent = 0;
+    settle();
+    check_status();
+    buffer_word(2, 0, 4, random_buffer_word(1'b1));
+    commit(2, 1, 0, spare_address);
+    check_register(A_IW_STATUS, 32'h0000_0004);
+
+    // reset in the middle of a read
+    $display("%t register-port reset during a read", $time);
+    @(posedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr <= dt_entry_address(3, 0);
+    ack_expected = 1'b1;
+    transfer_write = 1'b0;
+    repeat (2) @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    @(posedge cfg_clk);
+    reg_req <= 1'b0;
+    repeat (2) @(negedge cfg_clk);
+    ack_expected = 1'b0;
+    repeat (3) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    check_register(dt_entry_address(5, 0), entry5);
+
+    // reset while the acknowledge is high
+    $display("%t register-port reset with reg_ack high", $time);
+    @(posedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr <= dt_entry_address(3, 0);
+    ack_expected = 1'b1;
+    transfer_write = 1'b0;
+    do begin
+      @(negedge cfg_clk);
+    end while (reg_ack !== 1'b1);
+    expect_value("read before the register-port reset", reg_rdata, entry3);
+    cfg_rst_n = 1'b0;
+    @(posedge cfg_clk);
+    reg_req <= 1'b0;
+    repeat (2) @(negedge cfg_clk);
+    ack_expected = 1'b0;
+    repeat (2) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    check_register(dt_entry_address(5, 0), entry5);
+    check_register(A_INFO, INFO_VALUE);
+
+    // reset in the middle of a write, which may or may not land
+    @(posedge cfg_clk);
+    reg_req <= 1'b1;
+    reg_write <= 1'b1;
+    reg_addr <= A_DT_STAGE0;
+    reg_wdata <= 32'hDEAD_0001;
+    ack_expected = 1'b1;
+    transfer_write = 1'b1;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    @(posedge cfg_clk);
+    reg_req <= 1'b0;
+    repeat (2) @(negedge cfg_clk);
+    ack_expected = 1'b0;
+    repeat (4) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    write_register(A_DT_STAGE0, 32'h0BAD_F00D);
+    check_register(A_DT_STAGE0, 32'h0BAD_F00D);
+
+    // the core kept its status and its pending commit
+    check_register(A_IW_STATUS, 32'h0000_0004);
+    check_status();
+    @(negedge clk);
+    skip_lanes = 4'b0010;
+    wait_cycles(100);
+    check_register(A_IW_STATUS, 32'h0);
+    force_address[1] = spare_address;
+    wait_cycles(300);
+    force_address[1] = -1;
+
+    // reset with no transfer under way
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (4) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    check_register(A_INFO, INFO_VALUE);
+    stop_traffic();
+    check_status();
+  endtask
+
+  task automatic run_dt_update();
+    int entry;
+    int updates;
+    logic [31:0] rdata;
+    load_instructions();
+    load_default_table();
+    entry = 6;
+
+    // continuous misses on one table on every lane
+    $display("%t default-table updates under misses on table %0d", $time, entry);
+    busy_lanes = 4'hF;
+    hit_percent = 0;
+    table_pool[0] = entry;
+    table_pool_size = 1;
+    traffic_on = 1'b1;
+    updates = 0;
+    for (int i = 0; i < 12; i++) begin
+      if (i == 8) begin
+        hit_percent = 50;
+      end
+      wait_cycles(20 + test_range(80));
+      write_entry(entry, good_address[(i + 1) % NGOOD], {test_random(), test_random()});
+      updates++;
+    end
+    wait_cycles(50);
+    stop_traffic();
+    $display("%t %0d updates, %0d result sets saw the new entry and %0d the old one before reg_ack",
+             $time, updates, dt_new_sets, dt_old_sets);
+    for (int k = 0; k < 3; k++) begin
+      read_register(dt_entry_address(entry, k), rdata);
+    end
+    check_status();
+  endtask
+
+  task automatic run_regmap();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [15:0] unmapped [20];
+
+    // reset values
+    $display("%t reset values", $time);
+    for (int k = 0; k < 4; k++) begin
+      check_register(A_INFO + 16'(k), INFO_VALUE);
+    end
+    check_register(A_IW_STATUS, 32'h0);
+    check_register(A_ECC_FLAGS, 32'h0);
+    check_register(A_ECC_CORR_CNT, 32'h0);
+    check_register(A_ECC_UNCORR_CNT, 32'h0);
+    for (int s = 0; s < NSLICE; s++) begin
+      check_register(A_SLICE_FLAGS + 16'(4*s), 32'h0);
+      check_register(A_PERR_CNT + 16'(4*s), 32'h0);
+    end
+
+    // write-only and unlisted addresses read 0
+    $display("%t write-only and unlisted addresses", $time);
+    unmapped[0] = 16'h0004;
+    unmapped[1] = 16'h0008;
+    unmapped[2] = 16'h000C;
+    unmapped[3] = 16'h001C;
+    unmapped[4] = 16'h0020;
+    unmapped[5] = 16'h003C;
+    unmapped[6] = 16'h0050;
+    unmapped[7] = 16'h007C;
+    unmapped[8] = 16'h008C;
+    unmapped[9] = 16'h00BC;
+    unmapped[10] = 16'h00E0;
+    unmapped[11] = 16'h00FC;
+    unmapped[12] = 16'h0400;
+    unmapped[13] = 16'h080C;
+    unmapped[14] = 16'h08FC;
+    unmapped[15] = 16'h0900;
+    unmapped[16] = 16'h0FFC;
+    unmapped[17] = 16'h2000;
+    unmapped[18] = 16'h8000;
+    unmapped[19] = 16'hFFFC;
+    for (int i = 0; i < 20; i++) begin
+      check_register(unmapped[i], 32'h0);
+    end
+    check_register(A_IW_COMMIT, 32'h0);
+    check_register(A_IW_CANCEL, 32'h0);
+    check_register(A_DT_COMMIT, 32'h0);
+    check_register(iw_buf_address(0, 0, 0), 32'h0);
+    check_register(iw_buf_address(3, 2, 7), 32'h0);
+    check_register(16'h1060, 32'h0);
+    check_register(16'h1400, 32'h0);
+
+    // staging registers
+    $display("%t staging registers", $time);
+    value = test_random();
+    write_register(A_DT_STAGE0, value);
+    check_register(A_DT_STAGE0, value);
+    value = test_random();
+    write_register(A_DT_STAGE1, value);
+    check_register(A_DT_STAGE1, value);
+    write_register(A_DT_STAGE2, 32'hFFFF_FFFF);
+    check_register(A_DT_STAGE2, 32'h0000_003F);
+    write_register(A_DT_STAGE2, 32'h0000_0015);
+    check_register(A_DT_STAGE2, 32'h0000_0015);
+    value = test_random();
+    write_register(A_DT_STAGE0 + 16'd3, value);
+    check_register(A_DT_STAGE0 + 16'd1, value);
+
+    // every default-table entry reads back
+    $display("%t default-table entries", $time);
+    load_default_table();
+    for (int e = 0; e < 16; e++) begin
+      for (int k = 0; k < 4; k++) begin
+        read_register(dt_entry_address(e, k), rdata);
+      end
+    end
+
+    // read-only registers and unlisted addresses ignore writes
+    $display("%t writes that must have no effect", $time);
+    write_register(A_INFO, 32'hFFFF_FFFF);
+    write_register(dt_entry_address(2, 0), 32'h1234_5678);
+    write_register(dt_entry_address(2, 1), 32'h1234_5678);
+    write_register(dt_entry_address(2, 2), 32'h1234_5678);
+    write_register(A_IW_STATUS, 32'h0000_000F);
+    for (int i = 0; i < 20; i++) begin
+      write_register(unmapped[i], test_random());
+    end
+    check_register(A_INFO, INFO_VALUE);
+    for (int e = 0; e < 16; e++) begin
+      for (int k = 0; k < 3; k++) begin
+        read_register(dt_entry_address(e, k), rdata);
+      end
+    end
+    read_register(A_DT_STAGE0, rdata);
+    read_register(A_DT_STAGE1, rdata);
+    read_register(A_DT_STAGE2, rdata);
+    check_status();
+
+    // a commit to an idle lane completes at once
+    $display("%t instruction writes and one corrected half", $time);
+    for (int l = 0; l < NLANE; l++) begin
+      load_address(l, good_address[0]);
+    end
+    check_register(A_IW_STATUS, 32'h0);
+    manual_clear();
+    manual_hit_lane(2, good_address[0], 72'h1 << 40, '0);
+    manual_hit_lane(0, good_address[0], '0, '0);
+    send_manual();
+    settle();
+    check_register(A_ECC_FLAGS, 32'h0000_0010);
+    check_register(A_ECC_CORR_CNT, 32'h1);
+    write_register(A_ECC_FLAGS, 32'h0000_0000);
+    check_register(A_ECC_FLAGS, 32'h0000_0010);
+    write_register(A_ECC_CORR_CNT, 32'h0);
+    check_register(A_ECC_CORR_CNT, 32'h0);
+    write_register(A_ECC_FLAGS, 32'h0000_0010);
+    check_status();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+
+  initial begin
+    logic [63:0] mixed;
+    $timeformat(-9, 1, " ns", 12);
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    x_idle = $test$plusargs("xidle");
+    mixed = 64'h9E37_79B9_7F4A_7C15 * (64'(seed) + 1);
+    traffic_state = mixed ^ 64'h0123_4567_89AB_CDEF;
+    test_state = mixed ^ 64'hFEDC_BA98_7654_3210;
+    if (test_name == "ecc") begin
+      watchdog_cycles = 400000;
+    end
+    $display("run %s, seed %0d%s", test_name, seed, x_idle ? ", unknown idle inputs" : "");
+
+    start_up();
+    if (test_name == "workload") begin
+      run_workload();
+    end else if (test_name == "idle") begin
+      run_idle();
+    end else if (test_name == "parity") begin
+      run_parity();
+    end else if (test_name == "ecc") begin
+      run_ecc();
+    end else if (test_name == "commit") begin
+      run_commit();
+    end else if (test_name == "core_reset") begin
+      run_core_reset();
+    end else if (test_name == "cfg_reset") begin
+      run_cfg_reset();
+    end else if (test_name == "dt_update") begin
+      run_dt_update();
+    end else if (test_name == "regmap") begin
+      run_regmap();
+    end else begin
+      fail($sformatf("unknown test %s", test_name));
+    end
+    finish_run();
+  end
+
+endmodule
