@@ -33,7 +33,7 @@ module imem_slice
   localparam int STORED_W = SLOT_W - 1;
   localparam int LANE_W = NSLOT * STORED_W;
 
-  // Chains are stitched by the flow.
+  // Tie scan_out low, since the flow stitches the chains.
   assign scan_out = '0;
 
   // register the reset
@@ -41,7 +41,7 @@ module imem_slice
 
   always_ff @(posedge clk) rst_local_n <= rst_n;
 
-  // S0: lane valid and address
+  // S0 lane valid and address
   logic [NLANE-1:0]        valid_s0;
   logic [NLANE*ADDR_W-1:0] address_s0;
 
@@ -78,7 +78,7 @@ module imem_slice
     .write_data    (write_data)
   );
 
-  // E4: read valid
+  // E4 read valid
   logic [NLANE-1:0] read_valid;
 
   always_ff @(posedge clk) begin
@@ -108,7 +108,7 @@ module imem_slice
   for (genvar l = 0; l < NLANE; l++) begin : g_lane
     logic [NBANK-1:0] bank_error;
     logic [LANE_W-1:0] read_stripped;
-    logic [LANE_W-1:0] read_kept;
+    logic [LANE_W-1:0] read_s1;
     logic read_clk;
 
     for (genvar b = 0; b < NBANK; b++) begin : g_bank
@@ -145,12 +145,12 @@ module imem_slice
       .gated_clk   (read_clk)
     );
 
-    always_ff @(posedge read_clk) read_kept <= read_stripped;
+    always_ff @(posedge read_clk) read_s1 <= read_stripped;
 
-    assign read_data_e5[LANE_W*l +: LANE_W] = read_kept;
+    assign read_data_e5[LANE_W*l +: LANE_W] = read_s1;
   end
 
-  // E5: lane valid and parity error
+  // E5 lane valid and parity error
   logic [NLANE-1:0] lane_valid_rd;
   logic [NLANE-1:0] valid_e5;
   logic [NLANE-1:0] perr_e5;
@@ -167,12 +167,12 @@ module imem_slice
     end
   end
 
-  // E5: lane fields
+  // E5 lane fields
   logic [NLANE*FIELD_W-1:0] field_e5;
 
   always_ff @(posedge clk) field_e5 <= bc_field;
 
-  // S2: merge, immediate select and decode
+  // S2 merge and decode
   imem_slice_merge u_merge (
     .clk          (clk),
     .valid_e5     (valid_e5),
@@ -195,7 +195,7 @@ module imem_slice
     end
   end
 
-  // The squash flags have no source before the parity squash is added.
+  // Drive the squash flags low until the parity squash adds their registers.
   assign st_flags = {4'b0, parity_flags};
   assign st_perr = perr_e5;
 

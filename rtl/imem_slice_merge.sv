@@ -47,6 +47,7 @@ module imem_slice_merge
     logic [15:0]         immediate;
     logic [15:0]         controls;
 
+    // find the lanes that drive the slot
     for (genvar l = 0; l < NLANE; l++) begin : g_lane
       assign drive[l] = valid_e5[l] && read_data_e5[LANE_W*l + STORED_W*i + 11 +: 4] != 4'd0;
     end
