@@ -207,6 +207,22 @@ Clock          Port              Mode ``func``                Mode ``scan_shift`
 
 ``rst_n`` and ``cfg_rst_n`` are each synchronized once in the top by ``imem_reset_sync``, asserted asynchronously and released on their own clock. The released core reset passes one register stage in the top and one more in each partition and in the top's own core logic, so every core-domain register leaves reset on the same edge. In ``test_mode`` the reset synchronizers pass their reset port through directly, so that scan controls resets. ASAP7 has no scan flip-flop with an asynchronous reset, so every other flip-flop has a synchronous reset or none.
 
+Size
+----
+
+The planned sizes were estimates, and the first synthesis of each level replaces them. The counts below come from the flow's hierarchical synthesis (yosys with ABC, LVT, before scan, clock tree and repair), with the RTL of commit "Rewrite the slice merge as AND-OR selection and tidy the slice". They include the synthesis buffers and the inverters at the ``QN`` outputs of the ASAP7 flip-flops, and each macro counts as one cell.
+
+==================  ===============  ==============  =======  ==============
+Level               Plan (cells)     Synthesized     Flops    Note
+==================  ===============  ==============  =======  ==============
+``imem_slice``      24,000           33,787          5,549    ``NSLOT`` = 48
+``imem_slice``      24,000           28,342          4,813    ``NSLOT`` = 40, used
+``imem_adu``        20,000           21,875          3,530
+``zeolite_imem``    9,000 of its own 4,363           2,656    without the partitions and the port buffers
+==================  ===============  ==============  =======  ==============
+
+``NSLOT`` = 40 brings the slice nearest its plan within the accepted range, so it is used, and the slice's planned size is corrected to 28,000 cells. The top's own count grows by one buffer for each of its 6,950 or so signal ports in the flow, so its placed count is expected near 11,000.
+
 Scan and clock gating
 ---------------------
 
