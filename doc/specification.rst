@@ -210,13 +210,13 @@ Clock          Port              Mode ``func``                Mode ``scan_shift`
 Size
 ----
 
-The planned sizes were estimates, and the first synthesis of each level replaces them. The counts below come from the flow's hierarchical synthesis (yosys with ABC, LVT, before scan, clock tree and repair), with the RTL of commit "Rewrite the slice merge as AND-OR selection and tidy the slice". They include the synthesis buffers and the inverters at the ``QN`` outputs of the ASAP7 flip-flops, and each macro counts as one cell.
+The planned sizes were estimates, and the first synthesis of each level replaces them. The counts below come from the flow's hierarchical synthesis (yosys with ABC, LVT, before scan, clock tree and repair), with the RTL of commit "Rewrite the slice merge as AND-OR selection and tidy the slice", and for ``NSLOT`` = 40 with the squash-flag registers of the commit after it. They include the synthesis buffers and the inverters at the ``QN`` outputs of the ASAP7 flip-flops, and each macro counts as one cell.
 
 ==================  ===============  ==============  =======  ==============
 Level               Plan (cells)     Synthesized     Flops    Note
 ==================  ===============  ==============  =======  ==============
 ``imem_slice``      24,000           33,787          5,549    ``NSLOT`` = 48
-``imem_slice``      24,000           28,342          4,813    ``NSLOT`` = 40, used
+``imem_slice``      24,000           28,849          4,821    ``NSLOT`` = 40, used
 ``imem_adu``        20,000           21,875          3,530
 ``zeolite_imem``    9,000 of its own 4,363           2,656    without the partitions and the port buffers
 ==================  ===============  ==============  =======  ==============

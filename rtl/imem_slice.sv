@@ -182,21 +182,27 @@ module imem_slice
   );
 
   // status
-  logic [3:0] clear_q;
+  logic [7:0] clear_q;
   logic [3:0] parity_flags;
+  logic [3:0] squash_flags;
+  logic [3:0] lane_squash;
+
+  // The base revision never squashes a lane, so its squash flags only clear.
+  assign lane_squash = '0;
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       clear_q <= '0;
       parity_flags <= '0;
+      squash_flags <= '0;
     end else begin
-      clear_q <= st_clear[3:0];
-      parity_flags <= (parity_flags & ~clear_q) | perr_e5;
+      clear_q <= st_clear;
+      parity_flags <= (parity_flags & ~clear_q[3:0]) | perr_e5;
+      squash_flags <= (squash_flags & ~clear_q[7:4]) | lane_squash;
     end
   end
 
-  // Drive the squash flags low until the parity squash adds their registers.
-  assign st_flags = {4'b0, parity_flags};
+  assign st_flags = {squash_flags, parity_flags};
   assign st_perr = perr_e5;
 
 endmodule
