@@ -141,7 +141,7 @@ Address      Name             Access  Fields
 0x1000       ``IW_BUF``       WO      Write buffers: the address is 0x1000 + 0x100*slice + 0x20*bank + 4*word
 ===========  ===============  ======  =======================================================
 
-Each slice has three write buffers, one for each bank, of 256 bits (eight 32-bit words). Word ``k`` of a buffer is bits ``[32*k +: 32]`` of the 256-bit memory word, so it holds slots ``2k`` and ``2k+1`` of the bank (slot ``2k`` in the low halfword).
+Each slice has three write buffers, one for each bank, of 256 bits (eight 32-bit words). Word ``k`` of a buffer is bits ``[32*k +: 32]`` of the 256-bit memory word, so it holds slots ``2k`` and ``2k+1`` of the bank (slot ``2k`` in the low halfword). A buffer word whose slots are all at ``NSLOT`` or above (words 4 to 7 of bank 2 with ``NSLOT`` at 40) does not exist: a write to it has no effect, and the memory receives zeros in its place.
 
 To write one instruction bank, you fill the buffer of that slice and bank with eight ``IW_BUF`` writes and then write ``IW_COMMIT``. The commit is posted: the register port acknowledges it at once, and ``IW_STATUS.pending`` of the slice is set. The slice writes the 256-bit word into the memory of the named lane and bank, at the named address, in the first cycle in which that lane carries no result at stage S0, and then clears ``pending``. A lane that carries a result in every cycle never frees it, so the commit waits; register accesses go on being served meanwhile.
 

@@ -90,7 +90,7 @@ Instruction slice
 Memories
 ~~~~~~~~
 
-A slice holds, for each lane, 64 instructions of ``NSLOT`` slots in three memories (banks) of 64 words of 256 bits. Bank ``b`` of a lane holds slots ``16b`` to ``16b+15``, slot ``16b+m`` in bits ``[16m +: 16]`` of the word. With ``NSLOT`` below 48, the upper slots of bank 2 are stored but not used. The twelve memories are instances ``g_lane[l].g_bank[b].u_sram``.
+A slice holds, for each lane, 64 instructions of ``NSLOT`` slots in three memories (banks) of 64 words of 256 bits. Bank ``b`` of a lane holds slots ``16b`` to ``16b+15``, slot ``16b+m`` in bits ``[16m +: 16]`` of the word. With ``NSLOT`` below 48, the upper slots of bank 2 are not used. They are written as zero and ignored on a read, parity included. The twelve memories are instances ``g_lane[l].g_bank[b].u_sram``.
 
 Slot encoding
 ~~~~~~~~~~~~~

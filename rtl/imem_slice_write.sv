@@ -59,24 +59,29 @@ module imem_slice_write
   assign cancel = command_valid && command == IW_CANCEL;
 
   // write buffers
+  // Words that hold only slots at NSLOT and above have no buffer, and write zeros.
   for (genvar b = 0; b < NBANK; b++) begin : g_buffer
     for (genvar w = 0; w < BUFFER_WORDS; w++) begin : g_word
-      logic        load;
-      logic        buffer_clk;
-      logic [31:0] buffer_word;
+      if (BANK_SLOTS*b + 2*w < NSLOT) begin : g_used
+        logic        load;
+        logic        buffer_clk;
+        logic [31:0] buffer_word;
 
-      assign load = word_write && command_bank == 2'(b) && command_word == 3'(w);
+        assign load = word_write && command_bank == 2'(b) && command_word == 3'(w);
 
-      imem_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (load),
-        .test_enable (scan_en),
-        .gated_clk   (buffer_clk)
-      );
+        imem_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (load),
+          .test_enable (scan_en),
+          .gated_clk   (buffer_clk)
+        );
 
-      always_ff @(posedge buffer_clk) buffer_word <= command_data;
+        always_ff @(posedge buffer_clk) buffer_word <= command_data;
 
-      assign write_data[WORD_W*b + 32*w +: 32] = buffer_word;
+        assign write_data[WORD_W*b + 32*w +: 32] = buffer_word;
+      end else begin : g_unused
+        assign write_data[WORD_W*b + 32*w +: 32] = '0;
+      end
     end
   end
 
