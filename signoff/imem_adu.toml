@@ -19,3 +19,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after synthesis"
+
+# The bench runs the whole top, whose slices hold the memories
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# port budgets, derived in the Timing budgets chapter
+[[timing.port]]
+name = "tr_*"
+modes = ["func"]
+input_ns = [0.0, 0.415]
+
+[[timing.port]]
+name = "bc*"
+modes = ["func"]
+output_ns = [0.0, 0.681]
+
+[[timing.port]]
+name = "dt_*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "ecc_*"
+modes = ["func"]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.661]
+output_ns = [0.0, 0.661]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -23,3 +23,30 @@ reason = "the flow swaps flops for scan flops and stitches the chains after synt
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+# port budgets, derived in the Timing budgets chapter
+[[timing.port]]
+name = "bc_field*"
+modes = ["func"]
+input_ns = [0.0, 0.561]
+
+[[timing.port]]
+name = "alu_ctl*"
+modes = ["func"]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.661]
+output_ns = [0.0, 0.661]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

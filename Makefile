@@ -1,0 +1,106 @@
+# Zeolite-IMEM build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD := build
+PARTITIONS := imem_slice imem_adu
+
+# The platform sets DONT_USE_CELLS itself, so the whole list goes on the
+# command line. DFFHQx4 has no scan twin, and RVT serves only as the SDC's
+# port driver.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+FLOW_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL *_ASAP7_75t_R
+
+# Synthesis maps to LVT alone, so that SLVT enters only through timing repair
+SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+.PHONY: all synth floorplan place report check image clean FORCE
+all: place
+
+synth: $(addprefix synth-,$(PARTITIONS))
+floorplan: $(addprefix floorplan-,$(PARTITIONS))
+place: $(addprefix place-,$(PARTITIONS))
+report: $(addprefix report-,$(PARTITIONS))
+check: $(addprefix check-,$(PARTITIONS))
+image: $(addprefix image-,$(PARTITIONS))
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(PARTITIONS))
+
+# RTL of a level: the design file's list, else every file in rtl/ with the package first
+rtl_files = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))' 2>/dev/null),rtl/imem_pkg.sv $(filter-out rtl/imem_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+# Copy a file only when its content changed, so that a fresh checkout with
+# new dates rebuilds nothing that was already built from the same sources
+define copy_if_different
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || { echo "copy $<"; cp $< $@; }
+endef
+
+define partition_rules
+$(1)_src := $(BUILD)/$(1)/src
+$(1)_results := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+$(1)_reports := $(BUILD)/$(1)/reports
+$(1)_rtl := $$(call rtl_files,$(1))
+$(1)_flow := $$(filter-out %/timing_report.tcl %/save_image.tcl,\
+  $$(wildcard flow/common/*.tcl flow/common/*.mk flow/$(1)/*.tcl flow/$(1)/*.mk))
+$(1)_sdc := constraints/$(1).func.sdc constraints/$(1).scan_shift.sdc
+$(1)_copies := $$(addprefix $$($(1)_src)/,$$($(1)_rtl) $$($(1)_flow) $$($(1)_sdc))
+$(1)_orfs = $$(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$(abspath $$($(1)_src))/flow/$(1)/config.mk \
+  WORK_HOME=$$(abspath $(BUILD)/$(1)/orfs) NUM_CORES=$(NUM_CORES)
+
+$$($(1)_copies): $$($(1)_src)/%: % FORCE
+	$$(copy_if_different)
+
+$$($(1)_src)/rtl/files.txt: FORCE
+	@mkdir -p $$(@D)
+	@echo $$($(1)_rtl) | tr ' ' '\n' > $$@.new
+	@cmp -s $$@.new $$@ || { echo "file list of $(1) changed"; cp $$@.new $$@; }
+	@rm -f $$@.new
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) report-$(1) check-$(1) image-$(1)
+synth-$(1): $$($(1)_results)/1_synth.odb
+floorplan-$(1): $$($(1)_results)/2_floorplan.odb
+place-$(1): $$($(1)_results)/3_place.odb
+
+# Synthesis
+$$($(1)_results)/1_synth.odb: $$($(1)_src)/rtl/files.txt $$(addprefix $$($(1)_src)/,$$($(1)_rtl) $$($(1)_sdc)) \
+    $$($(1)_src)/flow/common/common.mk $$($(1)_src)/flow/$(1)/config.mk
+	$$($(1)_orfs) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan: outline, pins, scan, macros, taps and supply
+$$($(1)_results)/2_floorplan.odb: $$($(1)_results)/1_synth.odb \
+    $$(addprefix $$($(1)_src)/,$$($(1)_flow))
+	$$($(1)_orfs) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
+
+# Placement through detailed placement, then a copy under a fixed name
+$$($(1)_results)/3_place.odb: $$($(1)_results)/2_floorplan.odb
+	$$($(1)_orfs) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
+	ln -sf orfs/results/asap7/$(1)/base/3_place.odb $(BUILD)/$(1)/$(1).placed.odb
+	ln -sf orfs/results/asap7/$(1)/base/3_place.sdc $(BUILD)/$(1)/$(1).placed.sdc
+
+# Timing at SS in a fresh session, picture and floorplan check
+report-$(1): $$($(1)_results)/3_place.odb $$($(1)_src)/constraints/$(1).func.sdc
+	@mkdir -p $$($(1)_reports)
+	LEVEL=$(1) ODB=$$< SDC=$$($(1)_src)/constraints/$(1).func.sdc FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/common/timing_report.tcl \
+	  2>&1 | tee $$($(1)_reports)/place_timing.txt
+
+image-$(1): $$($(1)_results)/3_place.odb
+	@mkdir -p $$($(1)_reports)
+	ODB=$$< SVG=$$($(1)_reports)/$(1)_placed.svg \
+	  openroad -no_init -exit flow/common/save_image.tcl
+	convert $$($(1)_reports)/$(1)_placed.svg -colors 16 $$($(1)_reports)/$(1)_placed.png
+
+check-$(1): $$($(1)_results)/3_place.odb
+	LEVEL=$(1) ODB=$$< CONFIG=flow/$(1)/config.mk FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
+
+# ---------------------------------------------------------------------------
+# Top level (zeolite_imem): its targets and abstracts come from this file
+# ---------------------------------------------------------------------------
+-include flow/zeolite_imem/zeolite_imem.mk

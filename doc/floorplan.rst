@@ -1,0 +1,140 @@
+Floorplan
+=========
+
+The top, ``zeolite_imem``, is a long rectangle of 1,154.952 by 124.0 um. It places the two partitions as hard blocks, four ``imem_slice`` instances side by side along the south edge and one ``imem_adu`` in the middle, and keeps its own cells in strips along the edges and in the channels between the blocks. The partitions route on M1 to M5 and present their supplies as M5 pads. The top routes signals on M1 to M7, with only M6 and M7 over a partition, and carries power on M8 and M9.
+
+The floorplan is built by the scripts in ``flow/zeolite_imem``. They find the blocks, ports and stages by query, so that a change of a partition's outline or pins moves the top with it. You build the top with these targets of the root Makefile:
+
+==============================  ==============================================================
+Target                          Result
+==============================  ==============================================================
+``abstracts-zeolite_imem``      LEF and slow, fast and typical Liberty of each placed partition
+``synth-zeolite_imem``          Top netlist with the partitions as black boxes
+``place-zeolite_imem``          Floorplan, pins, grid, taps and placement of the top
+``report-zeolite_imem``         Timing at SS in a fresh session, with the partitions' views
+``image-zeolite_imem``          Picture of the placed top
+==============================  ==============================================================
+
+Partitions and strips
+---------------------
+
+Every block is placed R0, so that ALU 0 of each slice is at its west end and the ALU order runs west to east across the die. The slices are ordered by the first ``alu_ctl`` bit that they drive. ``u_adu`` stands between the slices fed by its west broadcast copy (``bcw_*``) and those fed by the east copy (``bce_*``). The slices stand on the south strip and ``u_adu`` hangs from the north strip, because the partitions' supply pads are drawn for exactly those origins. Block corners snap to 0.432 um, which is a multiple of both the site width and the M5 pitch, so every partition pin lies on a track of the top.
+
+=============  ==================  ==================  ===================================================
+Region         x (um)              y (um)              Contents
+=============  ==================  ==================  ===================================================
+West strip     0 to 5.184          4.0 to 117.67       ``byp_in`` port buffers
+``u_slice0``   5.184 to 261.144    4.0 to 117.67       ALUs 0 to 47
+Channel A      261.144 to 271.296  4.0 to 117.67       Bypass stage A, repeaters
+``u_slice1``   271.296 to 527.256  4.0 to 117.67       ALUs 48 to 95
+Channel        527.256 to 537.408  4.0 to 117.67       Register block, repeaters
+``u_adu``      537.408 to 617.382  41.59 to 118.0      Action-data unit
+Middle column  537.408 to 617.382  4.0 to 41.59        Register port, write sequencer, status, reset synchronizers
+Channel        617.382 to 627.696  4.0 to 117.67       Register block, repeaters
+``u_slice2``   627.696 to 883.656  4.0 to 117.67       ALUs 96 to 143
+Channel B      883.656 to 893.808  4.0 to 117.67       Bypass stage B, repeaters
+``u_slice3``   893.808 to 1,149.768  4.0 to 117.67     ALUs 144 to 191
+East strip     1,149.768 to 1,154.952  4.0 to 117.67   ``byp_out`` port buffers
+South strip    full width          0 to 4.0            ``alu_ctl`` port buffers
+North strip    full width          117.67 to 124.0     ``tr_*`` and ``reg_*`` port buffers, repeaters to the slices' north pins
+=============  ==================  ==================  ===================================================
+
+The rows are inset by four sites and one row from the die edge, so that the edge rails stay inside the die. Rows keep 1.0 um from a block's sides and 0.54 um from its top and bottom. Each 10 um channel therefore holds rows 8.1 um wide. ``tapcell`` places an end cap, which is the kit's tap cell, at both ends of every such row, and the tap script then checks every row and adds a tap to any row that has none.
+
+The two bypass stages are fenced into their channels with exclusive regions, 8.1 um wide. Each fence stops 10 um short of the slices' north and south edges, so that the repeaters of the broadcast and write buses can still cross the channel near the slices' pins.
+
+Pins
+----
+
+Every port has its own buffer in the top, which the flow inserts next to the pin. North and south pins are on M5 and west and east pins on M4, one pin every second track.
+
+===========================  =====  ========================================================================
+Ports                        Side   Placement
+===========================  =====  ========================================================================
+``alu_ctl``                  South  Straight below the slice pin that drives the bit, so each slice's ALUs stay in its own span, ALU 0 at the west
+``tr_*``                     North  Straight above the pin of ``u_adu`` that takes the bit
+``clk``, ``rst_n``           North  Above the clock and reset pins of ``u_adu``, at the middle of the die
+``reg_*``                    North  West of the table results, over ``u_adu``
+``cfg_clk``, ``cfg_rst_n``   North  East of the table results, then ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+``byp_in``                   West   Centred on the die height, bit 0 at the south
+``byp_out``                  East   As ``byp_in``
+===========================  =====  ========================================================================
+
+A north or south pin keeps one track clear of the top's M5 supply straps. Where a slice pin sits under such a strap, the port moves to the nearest free track, and the wire takes a short jog on M4 in the strip. Only the slices east of ``u_slice0`` have such pins, because the top's straps follow the straps of the west slice.
+
+Power grid
+----------
+
+===================  =====  ======================================================  =========================
+Layer                Dir.   Shapes                                                  Where
+===================  =====  ======================================================  =========================
+M1, M2               H      Rails on the rows                                       Strips and channels
+M5                   V      0.12 um straps, VSS and VDD 0.192 um apart, 5.4 um pitch  Strips and channels
+M8                   H      Pairs of 1.1 um straps, 1.0 um apart                    Both strips and the three supply bands
+M9                   V      Pairs of 1.6 um straps, 1.0 um apart, 21.6 um pitch      Whole die
+===================  =====  ======================================================  =========================
+
+The top's M5 straps use the partitions' strap width, spacing and pitch, offset so that they line up with the straps of ``u_slice0``. The M8 pairs lie in the south strip (centred at y 2.0), in the north strip (y 121.0) and over the three supply bands that the partitions share (y 10.48, 58.0 and 100.0). Via stacks from M8 down to M5 land where an M8 strap crosses a partition's M5 pad or a top strap in a channel or strip. Between the bands there is no via below M8, and neither M6 nor M7 carries a supply strap anywhere over a partition. The via cut pitch is 0.078 um from M5 to M8 and 0.114 um from M8 to M9, because pdngen's default arrays break the spacing rules of V6 and V8.
+
+The sources for IR analysis are the crossings of the top's M9 straps with the chip grid above, which runs east and west at a pitch of 20 um. On every M9 strap of a net, the sources therefore lie at y 10, 30, 50, 70, 90 and 110 um.
+
+Derivation of sizes and margins
+-------------------------------
+
+Area per level
+~~~~~~~~~~~~~~
+
+The partitions' outlines come from their own first synthesis and are given in the Timing budgets chapter. Their sum fixes most of the die.
+
+======================  ========================  ============  ===============================================
+Level                   Outline (um)              Area (um2)    Note
+======================  ========================  ============  ===============================================
+``imem_slice``          255.96 x 113.67           29,095        Twelve 33.25 x 46.8 um macros, four times
+``imem_adu``            79.974 x 76.41            6,111         Hangs from the north strip
+Top, die                1,154.952 x 124.0         143,214
+Top, outside blocks                               20,725        Strips, channels and middle column
+======================  ========================  ============  ===============================================
+
+The first synthesis of the top (``synth-zeolite_imem``, partitions as black boxes) gave 4,358 cells of its own (657.8 um2), 1,537 of them flip-flops. Placement adds one buffer to each of about 7,980 port bits (6,144 for ``alu_ctl`` alone) and the repair buffers. The port buffers of a slice's ALUs, 1,536 of them, share the slice's 256 um of south strip, about 880 um2 of rows, which leaves them at about 15%. A bypass stage, 512 flip-flops of 0.29 um2 and their inverters, fills about a quarter of its 760 um2 fence. The register block (2,094 cells, 277 um2) and the synchronizers fit in the 3,000 um2 of the middle column below ``u_adu`` with the two channels beside it to spare.
+
+Channels
+~~~~~~~~
+
+A channel must hold a bypass stage or the register block's overflow, with its repeaters and taps, and it may be at most 12 um wide. The plan's 10 um, rounded up to the 0.432 um grid, gives channels of 10.152 um, and 10.314 um east of ``u_adu``, whose width is not a multiple of the grid. The rows in a channel are 8.1 um wide after the keep-outs.
+
+M6 tracks over ``u_slice1``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_slice1`` is the busiest place for M6, because the bypass bus and the west broadcast copy both cross it on their way to ``u_slice0``. M6 has a pitch of 0.064 um, so the 113.67 um height of a slice gives 1,776 horizontal tracks. Each of the three supply bands is 3.2 um high and its via stacks block the M6 tracks within it.
+
+=================================================  ======
+Item                                               Tracks
+=================================================  ======
+M6 tracks over the slice height                    1,776
+Blocked by the three via-stack bands (3 x 3.2 um)  -150
+Free for signals                                   1,626
+Bypass bus                                         512
+West broadcast (4 + 24 + 256 bits)                 284
+Write port, status and scan of ``u_slice0``        about 70
+Demand                                             about 866
+=================================================  ======
+
+The demand is 53% of the free tracks, which leaves room for the router's detours and for the slices' own north pins, which all sit at the same place in every slice. M7 carries the vertical drops from the corridor to the pins.
+
+Power grid pitch and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop limit of 3% of the supply on each rail is shared as 1% inside each partition and 2% in the top, because the drops of the two levels add. At the typical corner (0.7 V) the top may lose 14 mV on each rail. The partitions are charged with their own Liberty power, 3.16 mW for each SRAM at 1.125 GHz, and nothing is added to it.
+
+The estimate below takes 300 mW for the whole die, which is the 152 mW of the 48 SRAMs and an equal share for the logic. That is 0.43 A over 0.143 mm2, or 3.0 uA/um2. Sheet resistance is 0.401 ohm per square on M8 and M9, as sign-off reads it, and a via cut is 8.2 ohm on V6 and V7 and 11.8 ohm on V5.
+
+==========================================================  ==============================================  ==========
+Path                                                        Estimate                                        Drop
+==========================================================  ==============================================  ==========
+M9 strap between sources 20 um apart                        65 uA/um on 0.25 ohm/um, over 20 um             0.8 mV
+M8 strap between M9 straps 21.6 um apart                    135 uA/um for a 45 um share on 0.365 ohm/um     2.9 mV
+Via stack from M8 to a partition pad                        0.6 mA a stack, about 2.4 ohm                   1.4 mV
+Total                                                                                                       5.1 mV
+==========================================================  ==============================================  ==========
+
+The estimate of 0.7% leaves the top well inside its 2%, so the M9 pitch of 21.6 um can grow if the routing needs the room. It is an estimate until the first routed IR run of each level replaces it.

@@ -1,0 +1,5 @@
+# Setup repair before legalization
+
+# Repair setup at the slow corner now; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing_helper -setup

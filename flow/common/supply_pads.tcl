@@ -1,0 +1,50 @@
+# Supply pads in the via-stack bands
+
+source [file join [file dirname [info script]] supply.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set die [$block getDieArea]
+
+# Partition origin in the top, from the strip it stands on
+if {[dict get $::partition_anchor $::env(DESIGN_NAME)] eq "south"} {
+  set origin $::south_strip_top
+} else {
+  set origin [expr {$::north_strip_bottom - [$die dy] / double($dbu)}]
+}
+
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  $bterm setSpecial
+
+  # Cut each M5 strap of the net at every band
+  set pads 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne $m5 || [$box isVia]} continue
+      if {[$box getDY] < [$box getDX]} continue
+      foreach centre $::supply_band_centres {
+        set y0 [expr {round(($centre - $origin - $::supply_band_height / 2.0) * $dbu)}]
+        set y1 [expr {round(($centre - $origin + $::supply_band_height / 2.0) * $dbu)}]
+        set y0 [expr {max($y0, [$box yMin])}]
+        set y1 [expr {min($y1, [$box yMax])}]
+        if {$y1 <= $y0} continue
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $m5 [$box xMin] $y0 [$box xMax] $y1
+        $pin setPlacementStatus FIRM
+        incr pads
+      }
+    }
+  }
+  puts "supply pads: $net_name has $pads pads on M5"
+  if {$pads == 0} {
+    error "no M5 supply pad was made for $net_name"
+  }
+}

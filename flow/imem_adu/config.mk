@@ -1,0 +1,19 @@
+# Action-data unit
+
+export DESIGN_NAME = imem_adu
+export DESIGN_NICKNAME = imem_adu
+
+include $(dir $(DESIGN_CONFIG))/../common/common.mk
+
+# Keep every module, so that the west and east broadcast registers stay two
+# sets. Flattening merges them into one set between the two edges.
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Outline: 1481 sites by 283 rows, rows inset by 4 sites and one row so
+# that the edge rails stay inside the die. The height is sized from the
+# first synthesis for the 52% target, and leaves the middle column below
+# the unit to the top's register block.
+export DIE_AREA = 0 0 79.974 76.41
+export CORE_AREA = 0.216 0.27 79.758 76.14
+
+export PLACE_DENSITY = 0.62

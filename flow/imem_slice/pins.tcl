@@ -1,0 +1,39 @@
+# Slice pin placement
+
+source [file join [file dirname [info script]] ../common/pin_tracks.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set width [expr {[[$block getDieArea] dx] / double($dbu)}]
+
+# Inputs and status at the middle of the north edge, clock in the centre
+set west_pins [concat [bus_bits bc_valid] [bus_bits bc_iaddr] [lrange [bus_bits bc_field] 0 127]]
+set east_pins [concat [lrange [bus_bits bc_field] 128 end] \
+  [bus_bits iw_valid] [bus_bits iw_cmd] [bus_bits iw_bank] [bus_bits iw_word] \
+  [bus_bits iw_lane] [bus_bits iw_addr] [bus_bits iw_wdata] [bus_bits st_clear] \
+  [bus_bits iw_done] [bus_bits st_flags] [bus_bits st_perr] \
+  [bus_bits scan_en] [bus_bits test_mode] [bus_bits scan_in] [bus_bits scan_out]]
+set north_pins [concat $west_pins clk rst_n $east_pins]
+set north_tracks [tracks_around north [expr {$width / 2}] [llength $west_pins] \
+  [llength $north_pins] 3 0 $width]
+place_edge_pins north $north_pins $north_tracks
+puts "pins: [llength $north_pins] on the north edge from [lindex $north_tracks 0] to [lindex $north_tracks end] um"
+
+# ALU controls along the south edge, ALU 0 at the west, each ALU in its own span
+set alu_bits [bus_bits alu_ctl]
+set alus [expr {[llength $alu_bits] / 32}]
+set span [expr {$width / $alus}]
+for {set alu 0} {$alu < $alus} {incr alu} {
+  set lo [expr {$alu * $span}]
+  set tracks [tracks_around south [expr {$lo + $span / 2}] 16 32 2 $lo [expr {$lo + $span}]]
+  place_edge_pins south [lrange $alu_bits [expr {32 * $alu}] [expr {32 * $alu + 31}]] $tracks
+}
+puts "pins: $alus ALUs of 32 bits on the south edge, [format %.3f $span] um each"
+
+# Every port must now be placed
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no pin"
+  }
+}

@@ -1,0 +1,150 @@
+# Top pin placement
+
+source [file join [file dirname [info script]] ../common/pin_tracks.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
+set pitch 0.048
+set spacing [expr {2 * $pitch}]
+
+proc place_port {name edge position} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set north [expr {[$die yMax] / double($dbu) - 0.12}]
+  set east [expr {[$die xMax] / double($dbu) - 0.12}]
+  switch $edge {
+    north { place_pin -pin_name $name -layer M5 -location [list [free_track north $position] $north] -pin_size {0.024 0.24} }
+    south { place_pin -pin_name $name -layer M5 -location [list [free_track south $position] 0.12] -pin_size {0.024 0.24} }
+    west { place_pin -pin_name $name -layer M4 -location [list 0.12 $position] -pin_size {0.24 0.024} }
+    east { place_pin -pin_name $name -layer M4 -location [list $east $position] -pin_size {0.24 0.024} }
+  }
+}
+
+# The top's M5 straps follow those of the west slice, and a north or south
+# pin keeps one track clear of them. free_track returns the free track
+# nearest to x.
+# Align the top's M5 straps with those of the west slice: the first strap of
+# each pair is VSS, and pdngen offsets give its centre.
+set west_slice ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "imem_slice"} continue
+  if {$west_slice eq "" || [[$inst getBBox] xMin] < [[$west_slice getBBox] xMin]} {
+    set west_slice $inst
+  }
+}
+set pad_x {}
+foreach mpin [[[$west_slice getMaster] findMTerm VSS] getMPins] {
+  foreach box [$mpin getGeometry] {
+    lappend pad_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set ::strap_offset [expr {fmod(([[$west_slice getBBox] xMin] + [tcl::mathfunc::min {*}$pad_x]) / double($dbu), $::supply_strap_pitch)}]
+set ::used_tracks {}
+
+proc free_track {edge x} {
+  set pitch 0.048
+  set start [expr {round(($x - 0.012) / $pitch)}]
+  for {set step 0} {$step < 40} {incr step} {
+    foreach track [list [expr {$start + $step}] [expr {$start - $step}]] {
+      set position [expr {0.012 + $track * $pitch}]
+      set phase [expr {fmod($position - $::strap_offset + 100 * $::supply_strap_pitch, $::supply_strap_pitch)}]
+      set reach [expr {$::supply_strap_width / 2 + $pitch}]
+      if {$phase <= $::supply_strap_width + $::supply_strap_spacing + $reach} continue
+      if {$phase >= $::supply_strap_pitch - $reach} continue
+      if {[dict exists $::used_tracks $edge,$track]} continue
+      dict set ::used_tracks $edge,$track 1
+      return $position
+    }
+  }
+  error "no free $edge track near $x"
+}
+
+# The x centre of a partition pin: the named instance's pin of the port's
+# name, or else the partition pin that the port's net reaches
+proc partition_pin_x {port instance} {
+  set block [ord::get_db_block]
+  if {$instance ne ""} {
+    set iterm [[$block findInst $instance] findITerm $port]
+  } else {
+    set iterm ""
+    foreach candidate [[[$block findBTerm $port] getNet] getITerms] {
+      if {[[[$candidate getInst] getMaster] isBlock]} {
+        set iterm $candidate
+        break
+      }
+    }
+    if {$iterm eq ""} {
+      error "port $port reaches no partition"
+    }
+  }
+  set box [$iterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+}
+
+# ALU controls straight below each slice's own pins
+set count 0
+foreach name [bus_bits alu_ctl] {
+  place_port $name south [partition_pin_x $name ""]
+  incr count
+}
+puts "pins: $count ALU control bits on the south edge"
+
+# Table results straight above the action-data unit's own pins, with the
+# clock and core reset above its clock and reset
+set table_pins [concat [bus_bits tr_valid] [bus_bits tr_hit] [bus_bits tr_table] \
+  [bus_bits tr_iaddr] [bus_bits tr_adata] [bus_bits tr_offset]]
+set positions {}
+foreach name $table_pins {
+  set x [partition_pin_x $name ""]
+  place_port $name north $x
+  lappend positions $x
+}
+place_port clk north [partition_pin_x clk u_adu]
+place_port rst_n north [partition_pin_x rst_n u_adu]
+set west_end [tcl::mathfunc::min {*}$positions]
+set east_end [tcl::mathfunc::max {*}$positions]
+puts [format "pins: %d table-result bits, clk and rst_n on the north edge from %.3f to %.3f um" \
+  [llength $table_pins] $west_end $east_end]
+
+# Register port west of the table results
+set register_pins [concat reg_req reg_write [bus_bits reg_addr] [bus_bits reg_wdata] \
+  reg_ack [bus_bits reg_rdata]]
+set x [expr {$west_end - [llength $register_pins] * $spacing}]
+foreach name $register_pins {
+  place_port $name north $x
+  set x [expr {$x + $spacing}]
+}
+puts [format "pins: %d register-port pins on the north edge from %.3f um" \
+  [llength $register_pins] [expr {$west_end - [llength $register_pins] * $spacing}]]
+
+# Port clock, resets and test east of the table results
+set test_pins [concat cfg_clk cfg_rst_n scan_en test_mode [bus_bits scan_in] [bus_bits scan_out]]
+set x [expr {$east_end + $spacing}]
+foreach name $test_pins {
+  place_port $name north $x
+  set x [expr {$x + $spacing}]
+}
+puts [format "pins: %d clock, reset and test pins on the north edge to %.3f um" \
+  [llength $test_pins] [expr {$x - $spacing}]]
+
+# Bypass bus centred on the die height, bit 0 at the south
+foreach {edge bus} {west byp_in east byp_out} {
+  set names [bus_bits $bus]
+  set first [expr {int(ceil(($die_height - [llength $names] * $spacing) / 2.0 / $pitch))}]
+  set y [expr {0.012 + $first * $pitch}]
+  foreach name $names {
+    place_port $name $edge $y
+    set y [expr {$y + $spacing}]
+  }
+  puts [format "pins: %d %s bits on the %s edge from %.3f to %.3f um" [llength $names] $bus $edge \
+    [expr {0.012 + $first * $pitch}] [expr {$y - $spacing}]]
+}
+
+# every port must now be placed
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no pin"
+  }
+}

@@ -1,0 +1,96 @@
+# Zeolite-IMEM top and partition abstracts
+
+zeolite_imem_src := $(BUILD)/zeolite_imem/src
+zeolite_imem_results := $(BUILD)/zeolite_imem/orfs/results/asap7/zeolite_imem/base
+zeolite_imem_reports := $(BUILD)/zeolite_imem/reports
+zeolite_imem_abstract := $(BUILD)/zeolite_imem/abstract
+zeolite_imem_rtl := $(call rtl_files,zeolite_imem)
+zeolite_imem_flow := $(wildcard flow/zeolite_imem/*.tcl flow/zeolite_imem/*.mk) flow/common/supply.tcl flow/common/pin_tracks.tcl
+zeolite_imem_sdc := constraints/zeolite_imem.func.sdc constraints/zeolite_imem.scan_shift.sdc
+zeolite_imem_views := $(foreach block,$(PARTITIONS),$(block).lef $(block)_slow.lib $(block)_fast.lib $(block)_typ.lib)
+zeolite_imem_copies := $(addprefix $(zeolite_imem_src)/,$(zeolite_imem_rtl) $(zeolite_imem_flow) $(zeolite_imem_sdc))
+zeolite_imem_inputs := $(zeolite_imem_src)/rtl/files.txt $(zeolite_imem_copies) \
+  $(addprefix $(zeolite_imem_src)/abstract/,$(zeolite_imem_views))
+zeolite_imem_orfs = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(zeolite_imem_src))/flow/zeolite_imem/config.mk \
+  WORK_HOME=$(abspath $(BUILD)/zeolite_imem/orfs) NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth-zeolite_imem floorplan-zeolite_imem place-zeolite_imem report-zeolite_imem \
+  image-zeolite_imem abstracts-zeolite_imem corridor-zeolite_imem
+synth-zeolite_imem: $(zeolite_imem_results)/1_synth.odb
+floorplan-zeolite_imem: $(zeolite_imem_results)/2_floorplan.odb
+place-zeolite_imem: $(zeolite_imem_results)/3_place.odb
+abstracts-zeolite_imem: $(addprefix $(zeolite_imem_src)/abstract/,$(zeolite_imem_views))
+
+# Sources, copied only when their content changes
+$(zeolite_imem_copies): $(zeolite_imem_src)/%: % FORCE
+	$(copy_if_different)
+
+$(zeolite_imem_src)/rtl/files.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(zeolite_imem_rtl) | tr ' ' '\n' > $@.new
+	@cmp -s $@.new $@ || { echo "file list of zeolite_imem changed"; cp $@.new $@; }
+	@rm -f $@.new
+
+$(zeolite_imem_src)/abstract/%: $(zeolite_imem_abstract)/% FORCE
+	$(copy_if_different)
+
+# Partition abstracts from the placed databases. Each Liberty corner is
+# written in a session of its own, from the partition's SDC without its
+# driving cell, which write_timing_model would otherwise add to every arc.
+define abstract_rules
+$(zeolite_imem_abstract)/$(1).sdc: constraints/$(1).func.sdc
+	@mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $$< > $$@
+
+$(zeolite_imem_abstract)/$(1).lef: $$($(1)_results)/3_place.odb flow/zeolite_imem/abstract.tcl
+	@mkdir -p $$(@D)
+	LEVEL=$(1) ODB=$$< VIEW=lef OUT=$$@ FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/zeolite_imem/abstract.tcl \
+	  > $(zeolite_imem_abstract)/$(1).lef.log 2>&1 || { tail -20 $(zeolite_imem_abstract)/$(1).lef.log; exit 1; }
+
+$(zeolite_imem_abstract)/$(1)_%.lib: $$($(1)_results)/3_place.odb $(zeolite_imem_abstract)/$(1).sdc \
+    flow/zeolite_imem/abstract.tcl
+	LEVEL=$(1) ODB=$$< SDC=$(zeolite_imem_abstract)/$(1).sdc VIEW=lib CORNER=$$* OUT=$$@ \
+	  FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/zeolite_imem/abstract.tcl \
+	  > $(zeolite_imem_abstract)/$(1)_$$*.lib.log 2>&1 || { tail -20 $(zeolite_imem_abstract)/$(1)_$$*.lib.log; exit 1; }
+endef
+
+$(foreach block,$(PARTITIONS),$(eval $(call abstract_rules,$(block))))
+
+# Synthesis with the partitions as black boxes
+$(zeolite_imem_results)/1_synth.odb: $(zeolite_imem_inputs)
+	$(zeolite_imem_orfs) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+	@mkdir -p $(zeolite_imem_reports)
+	cp $(BUILD)/zeolite_imem/orfs/reports/asap7/zeolite_imem/base/synth_stat.txt $(zeolite_imem_reports)/synth_stat.txt
+	ln -sf orfs/results/asap7/zeolite_imem/base/1_2_yosys.v $(BUILD)/zeolite_imem/zeolite_imem.synth.v
+
+# Floorplan: blocks, pins, taps and grid
+$(zeolite_imem_results)/2_floorplan.odb: $(zeolite_imem_results)/1_synth.odb $(zeolite_imem_inputs)
+	$(zeolite_imem_orfs) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
+
+# Placement through detailed placement
+$(zeolite_imem_results)/3_place.odb: $(zeolite_imem_results)/2_floorplan.odb
+	$(zeolite_imem_orfs) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
+	ln -sf orfs/results/asap7/zeolite_imem/base/3_place.odb $(BUILD)/zeolite_imem/zeolite_imem.placed.odb
+
+# Timing at SS in a fresh session, with the partitions' slow views
+report-zeolite_imem: $(zeolite_imem_results)/3_place.odb
+	@mkdir -p $(zeolite_imem_reports)
+	ODB=$< SDC=constraints/zeolite_imem.func.sdc LIBS="$(addprefix $(abspath $(zeolite_imem_src))/abstract/,$(addsuffix _slow.lib,$(PARTITIONS)))" \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(NUM_CORES) -exit flow/zeolite_imem/timing.tcl \
+	  2>&1 | tee $(zeolite_imem_reports)/place_timing.txt
+
+# Picture of the placed top
+image-zeolite_imem: $(zeolite_imem_results)/3_place.odb
+	@mkdir -p $(zeolite_imem_reports)
+	ODB=$< PNG=$(zeolite_imem_reports)/zeolite_imem_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/zeolite_imem/image.tcl 2>&1 | tail -3
+
+# M6 use over u_slice1 from a global route of the placed top
+corridor-zeolite_imem: $(zeolite_imem_results)/3_place.odb
+	@mkdir -p $(zeolite_imem_reports)
+	ODB=$< GUIDES=$(BUILD)/zeolite_imem/place_route.guide FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/zeolite_imem/corridor.tcl \
+	  2>&1 | tee $(zeolite_imem_reports)/place_corridor.txt

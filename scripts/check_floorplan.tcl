@@ -1,0 +1,318 @@
+# Floorplan and scan check
+
+# Targets of the plan: utilization (%) of the core less the macros
+set targets {imem_slice 48 imem_adu 52}
+set tolerance 12
+set top_layer M5
+set max_chain 650
+
+set level $::env(LEVEL)
+set failures 0
+
+proc result {ok what} {
+  if {$ok} {
+    puts "  ok    $what"
+  } else {
+    puts "  FAIL  $what"
+    incr ::failures
+  }
+}
+
+# Read the settings of a config file and the files it includes
+proc read_config {path} {
+  set settings {}
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*include\s+.*/([^/\s]+\.mk)\s*$} $line -> name]} {
+      set included [file join [file dirname $path] ../common $name]
+      set settings [dict merge $settings [read_config $included]]
+    } elseif {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} {
+      dict set settings $key $value
+    }
+  }
+  close $file
+  return $settings
+}
+
+set config [read_config $::env(CONFIG)]
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+puts "check_floorplan: $level, $::env(ODB)"
+
+# Utilization: cells and taps, no fill or decap, over the core less the macros
+puts "utilization"
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set macro_area 0.0
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set target [dict get $targets $level]
+result [expr {abs($utilization - $target) <= $tolerance}] \
+  [format "%.1f%% of %.0f um2 (target %d%%, tolerance %d points)" $utilization [expr {$core_area - $macro_area}] $target $tolerance]
+
+# Macros: inside the core, apart, keep-outs free of cells
+if {[llength $macros]} {
+  puts "macros"
+  set halo_x [expr {round([dict get $config MACRO_ROWS_HALO_X] * $dbu)}]
+  set halo_y [expr {round([dict get $config MACRO_ROWS_HALO_Y] * $dbu)}]
+  set outside {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend outside [$macro getName]
+    }
+  }
+  result [expr {![llength $outside]}] "[llength $macros] macros inside the core ([llength $outside] outside)"
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    foreach macro $macros {
+      set box [$macro getBBox]
+      if {[$cell xMax] > [$box xMin] - $halo_x && [$cell xMin] < [$box xMax] + $halo_x &&
+          [$cell yMax] > [$box yMin] - $halo_y && [$cell yMin] < [$box yMax] + $halo_y} {
+        incr intruders
+        if {$intruders <= 5} {
+          puts "        [$inst getName] inside the keep-out of [$macro getName]"
+        }
+      }
+    }
+  }
+  result [expr {$intruders == 0}] "no cell within [um $halo_x] x [um $halo_y] um of a macro ($intruders found)"
+
+  # Orientation: lanes 0 and 1 R180 in the west column, 2 and 3 R0 in the east column
+  set columns {}
+  set turned {}
+  foreach macro $macros {
+    regexp {g_lane\\?\[(\d+)\\?\]\.g_bank\\?\[(\d+)\\?\]} [$macro getName] -> lane bank
+    set wanted [expr {$lane < 2 ? "R180" : "R0"}]
+    if {[$macro getOrient] ne $wanted} {
+      lappend turned "lane $lane bank $bank [$macro getOrient]"
+    }
+    dict lappend columns $bank [list $lane [[$macro getBBox] xMin]]
+  }
+  result [expr {![llength $turned]}] "lanes 0 and 1 R180, lanes 2 and 3 R0 ([llength $turned] wrong[expr {[llength $turned] ? ": $turned" : ""}])"
+  dict for {bank entries} $columns {
+    set west [lmap entry $entries {if {[lindex $entry 0] < 2} {lindex $entry 1} else continue}]
+    set east [lmap entry $entries {if {[lindex $entry 0] >= 2} {lindex $entry 1} else continue}]
+    result [expr {[llength [lsort -unique $west]] == 1 && [llength [lsort -unique $east]] == 1 && [lindex $west 0] < [lindex $east 0]}] \
+      "bank $bank: lanes 0 and 1 share the west column, lanes 2 and 3 the east column"
+    dict set bank_x $bank [lindex $west 0]
+  }
+  set order [lmap {bank x} [lsort -stride 2 -index 1 -integer $bank_x] {set bank}]
+  result [expr {$order eq [lsort -integer $order]}] "bank groups west to east in bank order ($order)"
+}
+
+# Pin sides
+puts "pins"
+set die [$block getDieArea]
+proc side {bterm} {
+  global die
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  return inside
+}
+set wrong {}
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![llength [$bterm getBPins]]} {
+    incr unplaced
+    continue
+  }
+  set name [$bterm getName]
+  set edge [side $bterm]
+  if {$level eq "imem_slice"} {
+    set wanted [expr {[string match alu_ctl* $name] ? "south" : "north"}]
+  } else {
+    switch -glob $name {
+      bcw_* { set wanted west }
+      bce_* { set wanted east }
+      dt_* - ecc_* { set wanted south }
+      default { set wanted north }
+    }
+  }
+  if {$edge ne $wanted} {
+    lappend wrong "$name on $edge"
+  }
+}
+result [expr {$unplaced == 0}] "every port has a pin ($unplaced without)"
+result [expr {![llength $wrong]}] "every port on its side ([llength $wrong] wrong[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}])"
+
+if {$level eq "imem_slice"} {
+  # Inputs near the middle of the north edge
+  set spread 0
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![llength [$bterm getBPins]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set spread [expr {max($spread, abs(([$box xMin] + [$box xMax]) / 2 - $centre))}]
+  }
+  result [expr {$spread <= [$die dx] / 4}] [format "inputs within %.1f um of the middle (limit a quarter of the width)" [um $spread]]
+
+  # ALU controls in ALU order, each ALU inside its own span
+  set alus [expr {[llength [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] alu_ctl*]] / 32}]
+  set span [expr {[$die dx] / double($alus)}]
+  set misplaced 0
+  set previous -1
+  set unordered 0
+  for {set bit 0} {$bit < 32 * $alus} {incr bit} {
+    set box [[lindex [[$block findBTerm "alu_ctl\[$bit\]"] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set alu [expr {$bit / 32}]
+    if {$x < [$die xMin] + $alu * $span || $x >= [$die xMin] + ($alu + 1) * $span} {
+      incr misplaced
+    }
+    if {$x <= $previous} {
+      incr unordered
+    }
+    set previous $x
+  }
+  result [expr {$misplaced == 0}] "alu_ctl of each of $alus ALUs inside its [format %.2f [um $span]] um span ($misplaced outside)"
+  result [expr {$unordered == 0}] "alu_ctl bits rise from west to east ($unordered out of order)"
+}
+
+# Routing layers
+puts "layers"
+set max_layer [dict get $config MAX_ROUTING_LAYER]
+result [expr {$max_layer eq $top_layer}] "MAX_ROUTING_LAYER is $max_layer (wanted $top_layer)"
+set tech [[ord::get_db] getTech]
+set limit [[$tech findLayer $top_layer] getRoutingLevel]
+set high {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
+        lappend high "[$bterm getName] on [$layer getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
+        lappend high "[$net getName] wire on [$layer getName]"
+      }
+    }
+  }
+}
+result [expr {![llength $high]}] "pins and supply wires on $top_layer or below ([llength $high] above)"
+
+# Scan: every flop is an SDFH scan flop, and the chains are whole
+puts "scan"
+set exclude {}
+if {[dict exists $config SCAN_EXCLUDE]} {
+  set exclude [dict get $config SCAN_EXCLUDE]
+}
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} continue
+  if {[string match ICG* [$master getName]]} continue
+  if {[string match SDFH* [$master getName]]} {
+    dict set scan_flops [$inst getName] 0
+  } elseif {$exclude eq "" || ![regexp $exclude [$inst getName]]} {
+    lappend plain "[$inst getName] ([$master getName])"
+  }
+}
+result [expr {![llength $plain]}] "[dict size $scan_flops] SDFH flops, [llength $plain] other flops[expr {[llength $plain] ? ": [lrange $plain 0 2]" : ""}]"
+
+# Follow a chain net through buffers and inverters to the next scan input
+# or to a scan output port
+proc chain_step {net} {
+  global scan_flops
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [dict exists $scan_flops [$inst getName]]} {
+        return [list flop $inst]
+      }
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+  }
+  return {}
+}
+
+set chains [lsort -dictionary [lmap b [$block getBTerms] {
+  if {[regexp {^scan_in\[\d+\]$} [$b getName]]} {$b getName} else continue
+}]]
+set stitched 0
+foreach port $chains {
+  set net [[$block findBTerm $port] getNet]
+  set length 0
+  set end ""
+  while {$length <= [dict size $scan_flops]} {
+    lassign [chain_step $net] kind object
+    if {$kind ne "flop"} {
+      if {$kind eq "port"} {
+        set end $object
+      }
+      break
+    }
+    incr length
+    dict incr scan_flops [$object getName]
+    set net [[$object findITerm QN] getNet]
+  }
+  if {$length > 0} {
+    incr stitched
+    result [expr {$end ne "" && $length <= $max_chain}] "$port reaches [expr {$end eq "" ? "no scan output" : $end}] through $length flops (limit $max_chain)"
+  }
+}
+if {$stitched} {
+  set loose 0
+  set twice 0
+  dict for {name count} $scan_flops {
+    if {$count == 0} { incr loose }
+    if {$count > 1} { incr twice }
+  }
+  result [expr {$loose == 0 && $twice == 0}] "every scan flop on exactly one chain ($loose on none, $twice on several)"
+} else {
+  puts "  note  scan chains are not stitched"
+}
+
+if {$failures} {
+  puts "check_floorplan: FAIL, $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: PASS"
