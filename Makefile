@@ -14,7 +14,7 @@ FLOW_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL *
 # Synthesis maps to LVT alone, so that SLVT enters only through timing repair
 SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
-.PHONY: all synth floorplan place report check image clean FORCE
+.PHONY: all synth floorplan place report check image clean ci FORCE
 all: place
 
 synth: $(addprefix synth-,$(PARTITIONS))
@@ -23,6 +23,10 @@ place: $(addprefix place-,$(PARTITIONS))
 report: $(addprefix report-,$(PARTITIONS))
 check: $(addprefix check-,$(PARTITIONS))
 image: $(addprefix image-,$(PARTITIONS))
+
+# Checks that continuous integration runs
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(PARTITIONS))

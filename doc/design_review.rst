@@ -42,7 +42,7 @@ Limits, errors and mode changes
      - Lane 1 carries a result every cycle. A commit for lane 1 never completes, and every later register access waits behind it, including the reads that would diagnose it.
      - serious
      - Commits are posted, with a pending bit per slice, a cancel command, and a sticky overrun flag for a buffer write or commit that meets a pending commit.
-     - Bench run ``test=busy``: lane 1 busy in every cycle with a commit pending, status reads and default-table writes still acknowledged, the write completing at the first idle cycle, then cancel and overrun.
+     - Bench run ``test=commit``: lane 1 busy in every cycle with a commit pending, status reads and default-table writes still acknowledged, the write completing at the first idle cycle, then cancel and overrun.
    * - L2
      - ``cfg_rst_n`` alone while a commit waits: after release the old acknowledge answers a new read with stale data. ``rst_n`` alone: the top's sequencer leaves reset before the slices and sends a commit into a slice that is still in reset.
      - serious

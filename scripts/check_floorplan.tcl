@@ -78,6 +78,28 @@ if {[llength $macros]} {
     }
   }
   result [expr {![llength $outside]}] "[llength $macros] macros inside the core ([llength $outside] outside)"
+
+  # Legal macros: placed, on the manufacturing grid, no overlap
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set illegal {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {![$macro isPlaced] || [$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend illegal [$macro getName]
+    }
+  }
+  result [expr {![llength $illegal]}] "macros placed on the [um $grid] um grid ([llength $illegal] off)"
+  set overlaps 0
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMax] > [$b xMin] && [$b xMax] > [$a xMin] && [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin]} {
+        incr overlaps
+      }
+    }
+  }
+  result [expr {$overlaps == 0}] "no two macros overlap ($overlaps pairs)"
   set intruders 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
@@ -218,6 +240,25 @@ foreach net [$block getNets] {
   }
 }
 result [expr {![llength $high]}] "pins and supply wires on $top_layer or below ([llength $high] above)"
+
+# Supply: every supply pin on its net, and each net in one piece
+puts "supply"
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result [expr {![llength $loose]}] "every supply pin on a supply net of its kind ([llength $loose] not[expr {[llength $loose] ? ": [lrange $loose 0 2]" : ""}])"
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  result [expr {[check_power_grid -net [$net getName]] == 1}] "[$net getName] grid in one piece"
+}
 
 # Scan: every flop is an SDFH scan flop, and the chains are whole
 puts "scan"

@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-4}
+out=build/ci
+mkdir -p $out
+passed=0
+failed=0
+missed=()
+
+# Run one step, count it, and keep its log
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > $out/$name.log 2>&1; then
+    echo "   pass ($name)"
+    passed=$((passed + 1))
+  else
+    echo "   FAIL ($name), last lines of $out/$name.log:"
+    tail -15 $out/$name.log | sed 's/^/     /'
+    failed=$((failed + 1))
+    missed+=("$name")
+  fi
+}
+
+# Expect a check to fail on a bad input and say so
+step_fails() {
+  local name=$1
+  local says=$2
+  shift 2
+  echo "== $name (must fail)"
+  if "$@" > $out/$name.log 2>&1; then
+    echo "   FAIL ($name): the check passed a bad input"
+    failed=$((failed + 1))
+    missed+=("$name")
+  elif grep -q "$says" $out/$name.log; then
+    echo "   pass ($name): failed as it should, with '$says'"
+    passed=$((passed + 1))
+  else
+    echo "   FAIL ($name): failed without '$says'"
+    tail -15 $out/$name.log | sed 's/^/     /'
+    failed=$((failed + 1))
+    missed+=("$name")
+  fi
+}
+
+# lock, design, bench and mutants at each level
+for level in imem_slice imem_adu zeolite_imem; do
+  step function_$level signoff run signoff/$level.toml --only lock,design,bench,mutants -j $jobs --out $out/signoff/$level.function
+done
+
+# flow of the partitions through placement, then the top's synthesis
+step flow_partitions make -j 2 place NUM_CORES=$jobs
+step flow_top_synth make synth-zeolite_imem NUM_CORES=$jobs
+
+# floorplan, scan, macro and supply targets on the placed partitions
+step floorplan_imem_slice make check-imem_slice
+step floorplan_imem_adu make check-imem_adu
+step_fails floorplan_bad_layer "MAX_ROUTING_LAYER is M6" \
+  env LEVEL=imem_slice ODB=build/imem_slice/imem_slice.placed.odb CONFIG=tests/cases/check_floorplan_m6.mk \
+  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# constraints, taps and exceptions before routing
+step early_imem_slice signoff run signoff/imem_slice.toml --early build/imem_slice/imem_slice.placed.odb --out $out/signoff/imem_slice.early
+step early_imem_adu signoff run signoff/imem_adu.toml --early build/imem_adu/imem_adu.placed.odb --out $out/signoff/imem_adu.early
+step early_zeolite_imem signoff run signoff/zeolite_imem.toml --early build/zeolite_imem/zeolite_imem.synth.v --out $out/signoff/zeolite_imem.early
+
+if [ ${#missed[@]} -gt 0 ]; then
+  echo "missed: ${missed[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
