@@ -1,0 +1,58 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with 5% derates and 27 ps setup uncertainty, from a fresh STA session. Area is the standard-cell area, taps included, over the core less the macros. Overflow and DRC count are given once routing has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r01_slice_size
+     - imem_slice
+     - 91f6160
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28,342 cells at NSLOT 40
+   * - r02_slice_place_repair
+     - imem_slice (NSLOT 48)
+     - a4af228
+     - detailed placement
+     - -49.5, then -28.1
+     - -420.0, then -344.5
+     - +11.5 (first run)
+     - n/a
+     - n/a
+     - n/a
+   * - r03_partitions_placed
+     - imem_slice
+     - 24d8f6a
+     - detailed placement
+     - 0 (+0.5)
+     - 0
+     - +9.2
+     - n/a
+     - n/a
+     - 43.6%
+   * - r03_partitions_placed
+     - imem_adu
+     - 24d8f6a
+     - detailed placement
+     - 0 (+64.6)
+     - 0
+     - +7.8
+     - n/a
+     - n/a
+     - 49.7%
