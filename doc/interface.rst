@@ -95,7 +95,7 @@ Port             Width  Meaning
 ``scan_out``     42     Scan chain outputs
 ===============  =====  =================================================================
 
-Both clocks must run while their reset is low, because every flip-flop but the reset synchronizers has a synchronous reset or none. Hold each reset low for at least four cycles of its own clock. In functional operation ``scan_en`` and ``test_mode`` are held at 0. In the base netlist the scan chains are not yet stitched and ``scan_out`` is 0.
+Both clocks must run while their reset is low, because every flip-flop but the reset synchronizers has a synchronous reset or none. Hold each reset low for at least four cycles of its own clock. At power-up every output is undefined until the reset has acted: ``alu_ctl`` from the fourth rising ``clk`` edge with ``rst_n`` low, and ``reg_ack`` and ``reg_rdata`` from the third rising ``cfg_clk`` edge with either reset low. In functional operation ``scan_en`` and ``test_mode`` are held at 0. In the base netlist the scan chains are not yet stitched and ``scan_out`` is 0.
 
 Reset behaviour
 ---------------
@@ -110,7 +110,7 @@ While the core domain is in reset:
 * table results are dropped, and no valid result is in the pipeline;
 * ``alu_ctl`` is 0 from the fourth ``clk`` edge after ``rst_n`` falls (the first edge after the fall is edge 1) until results taken after the release reach it;
 * every sticky flag, counter, overrun bit and pending commit is cleared to 0, and a commit that was pending is dropped;
-* the register port holds ``reg_ack`` low, so a request that arrives waits and is served after the release.
+* the register port holds ``reg_ack`` low from the third rising ``cfg_clk`` edge after ``rst_n`` falls, so a request that arrives waits and is served after the release.
 
 The instruction memories, the write buffers, the default table and the default-table staging registers keep their contents. None of them is reset, so after power-up they are undefined until written, and software must write every default-table entry before a miss can reach it. The released reset reaches the top's core logic, ``u_adu`` and all four slices through the same number of register stages, so every core-domain register leaves reset on the same edge.
 
@@ -119,7 +119,7 @@ The first result that is taken after a core reset is the one sampled on the fift
 Register-port reset (``cfg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the register-port domain is in reset, ``reg_ack`` and ``reg_rdata`` are 0, and ``reg_req`` is ignored. The reset clears both sides of the crossing handshake, so a transfer that was in flight is abandoned. A write that had reached the core domain before the reset may or may not have taken effect. The core datapath, the registers of the register map and pending commits are not affected, and a pending commit completes as usual.
+While the register-port domain is in reset, ``reg_ack`` and ``reg_rdata`` are 0 from the third rising ``cfg_clk`` edge after ``cfg_rst_n`` falls, and ``reg_req`` is ignored. The reset clears both sides of the crossing handshake, so a transfer that was in flight is abandoned. A write that had reached the core domain before the reset may or may not have taken effect. The core datapath, the registers of the register map and pending commits are not affected, and a pending commit completes as usual.
 
 A request raised in the first ``cfg_clk`` cycle after the release is served normally.
 

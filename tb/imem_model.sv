@@ -31,6 +31,7 @@ module imem_model
   logic [WORD_W-1:0] memory [NWORD];
   logic memory_known [NWORD];
   logic [WORD_W-1:0] write_buffer [NSLICE*NBANK];
+  logic [7:0] buffer_known [NSLICE*NBANK];
 
   // default table and staging
   logic [ADDR_W-1:0] dt_address [16];
@@ -80,6 +81,9 @@ module imem_model
     for (int e = 0; e < 16; e++) begin
       dt_known[e] = 1'b0;
     end
+    for (int i = 0; i < NSLICE * NBANK; i++) begin
+      buffer_known[i] = '0;
+    end
     stage_known = '0;
     other_active = 1'b0;
     byp_edges = 0;
@@ -102,9 +106,12 @@ module imem_model
     return ((slice * NLANE + lane) * NBANK + bank) * 64 + address;
   endfunction
 
+  // print the first few, since a bad stimulus repeats every cycle
   function automatic void fail(string message);
     errors++;
-    $display("ERROR: %t model: %s", $time, message);
+    if (errors <= 10) begin
+      $display("ERROR: %t model: %s", $time, message);
+    end
   endfunction
 
   function automatic void clear_status();
@@ -173,53 +180,86 @@ module imem_model
     ecc_uncorr_count = saturating_add(ecc_uncorr_count, uncorrectable);
   endfunction
 
+  // used slots of each bank
+  function automatic logic [BANK_SLOTS-1:0] used_slots(int bank);
+    logic [BANK_SLOTS-1:0] used;
+    for (int m = 0; m < BANK_SLOTS; m++) begin
+      used[m] = (BANK_SLOTS*bank + m < NSLOT);
+    end
+    return used;
+  endfunction
+
   // read, merge and decode every slice for the current lane view
   function automatic logic [ALU_W-1:0] slice_outputs();
     logic [ALU_W-1:0] result;
-    logic [SLOT_W-1:0] slot [NLANE];
-    logic [WORD_W-1:0] data;
+    logic [WORD_W-1:0] data [NLANE];
+    logic [WORD_W-1:0] folded;
+    logic [SLOT_W-1:0] slot;
+    logic [SLOT_W-1:0] winning_slot;
+    logic [BANK_SLOTS-1:0] used;
     int index;
     int winner;
     int select;
     result = '0;
     for (int s = 0; s < NSLICE; s++) begin
       lane_parity[s] = '0;
+    end
+    if (lane_valid == '0) begin
+      return result;
+    end
+    for (int s = 0; s < NSLICE; s++) begin
       for (int b = 0; b < NBANK; b++) begin
+        used = used_slots(b);
+
+        // fetch each valid lane's word and fold it to one parity bit a slot
         for (int l = 0; l < NLANE; l++) begin
+          data[l] = '0;
           if (lane_valid[l]) begin
             index = word_index(s, l, b, int'(lane_address[l]));
             if (!memory_known[index]) begin
               fail($sformatf("slice %0d lane %0d bank %0d reads address %0d, which was never written",
                              s, l, b, lane_address[l]));
             end
+            data[l] = memory[index];
+            folded = data[l] ^ (data[l] >> 8);
+            folded = folded ^ (folded >> 4);
+            folded = folded ^ (folded >> 2);
+            folded = folded ^ (folded >> 1);
+            for (int m = 0; m < BANK_SLOTS; m++) begin
+              if (folded[SLOT_W*m] && used[m]) begin
+                lane_parity[s][l] = 1'b1;
+              end
+            end
           end
         end
+
+        // highest valid lane with a write mask wins the slot
         for (int m = 0; m < BANK_SLOTS; m++) begin
-          if (BANK_SLOTS*b + m < NSLOT) begin
+          if (used[m]) begin
             winner = -1;
+            winning_slot = '0;
             for (int l = 0; l < NLANE; l++) begin
-              slot[l] = '0;
-              if (lane_valid[l]) begin
-                data = memory[word_index(s, l, b, int'(lane_address[l]))];
-                slot[l] = data[SLOT_W*m +: SLOT_W];
-                if (slot_parity_error(slot[l])) begin
-                  lane_parity[s][l] = 1'b1;
-                end
-                if (slot[l][14:11] != 4'd0) begin
-                  winner = l;
-                end
+              slot = data[l][SLOT_W*m +: SLOT_W];
+              if (lane_valid[l] && slot[14:11] != 4'd0) begin
+                winner = l;
+                winning_slot = slot;
               end
             end
             if (winner >= 0) begin
-              select = int'(slot[winner][6:3]);
+              select = int'(winning_slot[6:3]);
               result[CTL_W*(NSLOT*s + BANK_SLOTS*b + m) +: CTL_W] =
-                alu_word(slot[winner], lane_field[select / 4][16*(select % 4) +: 16]);
+                alu_word(winning_slot, lane_field[select / 4][16*(select % 4) +: 16]);
             end
           end
         end
       end
     end
     return result;
+  endfunction
+
+  // A buffer word whose two slots are both unused does not exist, and commits write zeros there.
+  function automatic logic word_exists(int bank, int word);
+    return BANK_SLOTS*bank + 2*word < NSLOT;
   endfunction
 
   // apply a committed buffer once its lane is idle at the sampling edge
@@ -230,6 +270,13 @@ module imem_model
         index = word_index(s, int'(commit_lane[s]), int'(commit_bank[s]), int'(commit_address[s]));
         memory[index] = write_buffer[NBANK*s + int'(commit_bank[s])];
         memory_known[index] = 1'b1;
+        for (int w = 0; w < 8; w++) begin
+          if (!word_exists(int'(commit_bank[s]), w)) begin
+            memory[index][32*w +: 32] = '0;
+          end else if (!buffer_known[NBANK*s + int'(commit_bank[s])][w]) begin
+            memory_known[index] = 1'b0;
+          end
+        end
         pending[s] = 1'b0;
       end
     end
@@ -426,8 +473,9 @@ module imem_model
       bank = int'(a[6:5]);
       if (pending[slice]) begin
         overrun[slice] = 1'b1;
-      end else begin
+      end else if (word_exists(bank, int'(a[4:2]))) begin
         write_buffer[NBANK*slice + bank][32*a[4:2] +: 32] = wdata;
+        buffer_known[NBANK*slice + bank][a[4:2]] = 1'b1;
       end
     end else if (a == A_DT_STAGE0) begin
       stage_field[31:0] = wdata;

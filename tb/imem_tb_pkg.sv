@@ -109,10 +109,6 @@ package imem_tb_pkg;
     return {corrected, uncorrectable, data};
   endfunction
 
-  function automatic logic slot_parity_error(logic [SLOT_W-1:0] slot);
-    return ^slot;
-  endfunction
-
   function automatic logic [SLOT_W-1:0] slot_with_parity(logic [14:0] body);
     return {^body, body};
   endfunction

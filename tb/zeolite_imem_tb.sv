@@ -98,6 +98,9 @@ module zeolite_imem_tb;
   // error count and verdict
   int errors = 0;
   int clk_count = 0;
+  int transfers = 0;
+  int ack_edges_min = 1000;
+  int ack_edges_max = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -117,7 +120,9 @@ module zeolite_imem_tb;
 
   task automatic finish_run();
     repeat (20) @(posedge clk);
-    $display("%t run %s: %0d bench errors, %0d model errors, %0d core cycles", $time, test_name, errors,
+    $display("%0d register transfers, reg_ack %0d to %0d cfg_clk edges after reg_req outside resets", transfers,
+             ack_edges_min, ack_edges_max);
+    $display("%t run %0s: %0d bench errors, %0d model errors, %0d core cycles", $time, test_name, errors,
              model.errors, clk_count);
     if (errors == 0 && model.errors == 0) begin
       $display("BENCH PASS");
@@ -127,7 +132,7 @@ module zeolite_imem_tb;
     $finish;
   endtask
 
-  // random sources: one for traffic, one for the test sequence
+  // random sources for traffic and for the test sequence
   logic [63:0] traffic_state = 64'h0;
   logic [63:0] test_state = 64'h0;
 
@@ -173,7 +178,7 @@ module zeolite_imem_tb;
   always @(posedge clk) begin
     clk_count++;
     if (clk_count > watchdog_cycles) begin
-      $display("ERROR: watchdog expired after %0d core cycles in run %s", clk_count, test_name);
+      $display("ERROR: watchdog expired after %0d core cycles in run %0s", clk_count, test_name);
       $display("BENCH FAIL");
       $finish;
     end
@@ -196,10 +201,10 @@ module zeolite_imem_tb;
   int table_pool [16];
   int table_pool_size = 1;
   int force_address [NLANE];
-  logic [6:0] good_address [NGOOD];
-  logic [6:0] spare_address = 7'd50;
-  logic [6:0] spare2_address = 7'd51;
-  logic [6:0] bad_address = 7'd60;
+  logic [ADDR_W-1:0] good_address [NGOOD];
+  logic [ADDR_W-1:0] spare_address = 6'd50;
+  logic [ADDR_W-1:0] spare2_address = 6'd51;
+  logic [ADDR_W-1:0] bad_address = 6'd60;
 
   // one result set driven by the test sequence
   logic manual_armed = 1'b0;
@@ -215,10 +220,10 @@ module zeolite_imem_tb;
   logic byp_marker_armed = 1'b0;
 
   initial begin
-    good_address[0] = 7'd3;
-    good_address[1] = 7'd17;
-    good_address[2] = 7'd42;
-    good_address[3] = 7'd58;
+    good_address[0] = 6'd3;
+    good_address[1] = 6'd17;
+    good_address[2] = 6'd42;
+    good_address[3] = 6'd58;
     for (int l = 0; l < NLANE; l++) begin
       force_address[l] = -1;
     end
@@ -362,17 +367,17 @@ module zeolite_imem_tb;
     manual_table[TABLE_W*lane +: TABLE_W] = entry;
   endfunction
 
-  // drive the manual set in the next cycle
+  // Drive the manual set in the next cycle, and return only once the driver has taken it,
+  // because the caller may start the next set in the same time step.
   task automatic send_manual();
     @(negedge clk);
     manual_armed = 1'b1;
-    @(posedge clk);
+    wait (manual_armed === 1'b0);
   endtask
 
   // ---------------------------------------------------------------------------
   // Datapath checker
 
-  int mismatches = 0;
   logic dt_new_seen = 1'b0;
   int dt_new_sets = 0;
   int dt_old_sets = 0;
@@ -487,6 +492,7 @@ module zeolite_imem_tb;
 
   initial begin : port_driver
     int waited;
+    int edges;
     forever begin
       wait (port_go === 1'b1);
       @(posedge cfg_clk);
@@ -503,13 +509,15 @@ module zeolite_imem_tb;
 
       // wait for the acknowledge, which cannot come from this request within two edges
       waited = 0;
+      edges = 0;
       do begin
         @(negedge cfg_clk);
+        edges++;
         if (rst_n && cfg_rst_n) begin
           waited++;
         end
-        if (reg_ack === 1'b1 && waited <= 2) begin
-          fail($sformatf("reg_ack for address 0x%04h came %0d cfg_clk edges after reg_req", port_address, waited));
+        if (reg_ack === 1'b1 && edges <= 2) begin
+          fail($sformatf("reg_ack for address 0x%04h came %0d cfg_clk edges after reg_req", port_address, edges));
         end
         if (waited > ACK_LIMIT) begin
           fail($sformatf("no reg_ack within %0d cfg_clk cycles for address 0x%04h", ACK_LIMIT, port_address));
@@ -518,6 +526,11 @@ module zeolite_imem_tb;
         end
       end while (reg_ack !== 1'b1);
       port_rdata = reg_rdata;
+      transfers++;
+      if (waited == edges) begin
+        ack_edges_min = (edges < ack_edges_min) ? edges : ack_edges_min;
+        ack_edges_max = (edges > ack_edges_max) ? edges : ack_edges_max;
+      end
       if (port_write) begin
         model.write_value(port_address, port_wdata);
         port_expected = {1'b1, 32'h0};
@@ -618,10 +631,7 @@ module zeolite_imem_tb;
     write_register(A_IW_COMMIT, iw_commit_value(slice, lane, bank, address));
   endtask
 
-  // Lane 0 is loaded first from buffers with every mask set, so that every slot issues
-  // whenever lane 0 is valid. The other lanes drift from there with idle slots mixed in.
-  task automatic load_instructions();
-    $display("%t loading instructions", $time);
+  task automatic fill_buffers();
     for (int s = 0; s < NSLICE; s++) begin
       for (int b = 0; b < NBANK; b++) begin
         for (int w = 0; w < 8; w++) begin
@@ -629,6 +639,13 @@ module zeolite_imem_tb;
         end
       end
     end
+  endtask
+
+  // Lane 0 is loaded first from buffers with every mask set, so that every slot issues
+  // whenever lane 0 is valid. The other lanes drift from there with idle slots mixed in.
+  task automatic load_instructions();
+    $display("%t loading instructions", $time);
+    fill_buffers();
     for (int i = 0; i < NGOOD; i++) begin
       for (int s = 0; s < NSLICE; s++) begin
         for (int b = 0; b < NBANK; b++) begin
@@ -747,7 +764,6 @@ module zeolite_imem_tb;
   task automatic run_workload();
     int start;
     int latency;
-    logic [31:0] rdata;
     load_instructions();
     load_default_table();
 
@@ -796,9 +812,11 @@ module zeolite_imem_tb;
     wait_cycles(32);
     @(negedge clk);
     measure_on = 1'b1;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
     wait_cycles(4000);
     @(negedge clk);
     measure_on = 1'b0;
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
     stop_traffic();
     $display("FIGURE alu_ops_per_cycle %0.2f", real'(measured_ops) / real'(measured_cycles));
     $display("FIGURE alu_slots %0d", NALU);
@@ -810,7 +828,6 @@ module zeolite_imem_tb;
   endtask
 
   task automatic run_idle();
-    logic [31:0] rdata;
     load_instructions();
     load_default_table();
     $display("%t idle lanes driven with %s values", $time, x_idle ? "unknown" : "random");
@@ -1123,6 +1140,16 @@ module zeolite_imem_tb;
     wait_cycles(300);
     force_address[1] = -1;
 
+    // the buffer word dropped by the overrun must not reach the memory
+    commit(2, 1, 0, spare_address);
+    @(negedge clk);
+    skip_lanes = 4'b0010;
+    wait_cycles(100);
+    check_register(A_IW_STATUS, 32'h0);
+    force_address[1] = spare_address;
+    wait_cycles(300);
+    force_address[1] = -1;
+
     // every slice pending at once on busy lane 3
     $display("%t commits pending in every slice", $time);
     busy_lanes = 4'b1010;
@@ -1152,7 +1179,6 @@ module zeolite_imem_tb;
 
   task automatic run_core_reset();
     logic [31:0] rdata;
-    logic [31:0] expected;
     int start;
     load_instructions();
     load_default_table();
@@ -1181,27 +1207,26 @@ module zeolite_imem_tb;
     wait_cycles(200);
     force_address[1] = -1;
 
-    // reset while a read is in flight
-    $display("%t core reset during a read", $time);
-    fork
-      read_register(dt_entry_address(7, 0), rdata);
-      begin
-        @(posedge reg_req);
-        #0.7;
-        core_reset(40);
+    // reset at four points of a transfer in flight, reads and writes in turn
+    for (int delay = 0; delay < 4; delay++) begin
+      $display("%t core reset %0d cfg_clk cycles into a %s", $time, delay, delay % 2 ? "write" : "read");
+      fork
+        if (delay % 2 == 0) begin
+          read_register(dt_entry_address(7 + delay, delay), rdata);
+        end else begin
+          write_register(A_DT_STAGE1, 32'h5A5A_0FF0 + delay);
+        end
+        begin
+          @(posedge reg_req);
+          repeat (delay) @(posedge cfg_clk);
+          #0.7;
+          core_reset(40);
+        end
+      join
+      if (delay % 2 == 1) begin
+        check_register(A_DT_STAGE1, 32'h5A5A_0FF0 + delay);
       end
-    join
-
-    // reset while a write is in flight
-    fork
-      write_register(A_DT_STAGE1, 32'h5A5A_0FF0);
-      begin
-        @(posedge reg_req);
-        #3.1;
-        core_reset(30);
-      end
-    join
-    check_register(A_DT_STAGE1, 32'h5A5A_0FF0);
+    end
 
     // a request raised during the reset waits for the release
     $display("%t request during core reset", $time);
@@ -1244,7 +1269,6 @@ module zeolite_imem_tb;
   endtask
 
   task automatic run_cfg_reset();
-    logic [31:0] rdata;
     logic [31:0] entry3;
     logic [31:0] entry5;
     logic [32:0] value;
@@ -1485,6 +1509,7 @@ module zeolite_imem_tb;
 
     // a commit to an idle lane completes at once
     $display("%t instruction writes and one corrected half", $time);
+    fill_buffers();
     for (int l = 0; l < NLANE; l++) begin
       load_address(l, good_address[0]);
     end
@@ -1492,6 +1517,7 @@ module zeolite_imem_tb;
     manual_clear();
     manual_hit_lane(2, good_address[0], 72'h1 << 40, '0);
     manual_hit_lane(0, good_address[0], '0, '0);
+    manual_miss_lane(1, 4);
     send_manual();
     settle();
     check_register(A_ECC_FLAGS, 32'h0000_0010);
@@ -1521,7 +1547,7 @@ module zeolite_imem_tb;
     if (test_name == "ecc") begin
       watchdog_cycles = 400000;
     end
-    $display("run %s, seed %0d%s", test_name, seed, x_idle ? ", unknown idle inputs" : "");
+    $display("run %0s, seed %0d%0s", test_name, seed, x_idle ? ", unknown idle inputs" : "");
 
     start_up();
     if (test_name == "workload") begin
