@@ -56,15 +56,16 @@ set_output_delay {*}$port_clock -max 2500 $register_outputs
 set_output_delay {*}$port_clock -min 0 $register_outputs
 
 # scan ports
-# Chains 0 to 44 shift on clk and chain 45 on cfg_clk.
+# The last chain shifts on cfg_clk and every other chain on clk.
+set chains [llength [get_ports {scan_in[*]}]]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 45} {incr chain} {
+for {set chain 0} {$chain < $chains - 1} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set port_scan_in [get_ports {scan_in[45]}]
-set port_scan_out [get_ports {scan_out[45]}]
+set port_scan_in [get_ports "scan_in\[[expr {$chains - 1}]\]"]
+set port_scan_out [get_ports "scan_out\[[expr {$chains - 1}]\]"]
 set_input_delay {*}$core_clock -max 444 $core_scan_in
 set_input_delay {*}$core_clock -min 0 $core_scan_in
 set_output_delay {*}$core_clock -max 444 $core_scan_out

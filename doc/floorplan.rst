@@ -18,26 +18,26 @@ Target                          Result
 Partitions and strips
 ---------------------
 
-Every block is placed R0, so that ALU 0 of each slice is at its west end and the ALU order runs west to east across the die. The slices are ordered by the first ``alu_ctl`` bit that they drive. ``u_adu`` stands between the slices fed by its west broadcast copy (``bcw_*``) and those fed by the east copy (``bce_*``). The slices stand on the south strip and ``u_adu`` hangs from the north strip, because the partitions' supply pads are drawn for exactly those origins. Block corners snap to 0.432 um, which is a multiple of both the site width and the M5 pitch, so every partition pin lies on a track of the top.
+Every block is placed R0, so that ALU 0 of each slice is at its west end and the ALU order runs west to east across the die. The slices are ordered by the first ``alu_ctl`` bit that they drive. ``u_adu`` stands between the slices fed by its west broadcast copy (``bcw_*``) and those fed by the east copy (``bce_*``). The slices stand on the south strip and ``u_adu`` hangs from the north strip, because the partitions' supply pads are drawn for exactly those origins. Block corners snap to 0.432 um, which is a multiple of both the site width and the M5 pitch, so every partition pin on M5 lies on a track of the top. ``u_adu`` also has pins on M4, on its west and east edges, and its height of 76.41 um is not a whole number of M4 tracks (0.048 um). It therefore drops 0.022 um below the north strip to the next M4 track, so that those pins lie on the top's tracks too.
 
-=============  ==================  ==================  ===================================================
-Region         x (um)              y (um)              Contents
-=============  ==================  ==================  ===================================================
-West strip     0 to 5.184          4.0 to 117.67       ``byp_in`` port buffers
-``u_slice0``   5.184 to 261.144    4.0 to 117.67       ALUs 0 to 47
-Channel A      261.144 to 271.296  4.0 to 117.67       Bypass stage A, repeaters
-``u_slice1``   271.296 to 527.256  4.0 to 117.67       ALUs 48 to 95
-Channel        527.256 to 537.408  4.0 to 117.67       Register block, repeaters
-``u_adu``      537.408 to 617.382  41.59 to 118.0      Action-data unit
-Middle column  537.408 to 617.382  4.0 to 41.59        Register port, write sequencer, status, reset synchronizers
-Channel        617.382 to 627.696  4.0 to 117.67       Register block, repeaters
-``u_slice2``   627.696 to 883.656  4.0 to 117.67       ALUs 96 to 143
-Channel B      883.656 to 893.808  4.0 to 117.67       Bypass stage B, repeaters
-``u_slice3``   893.808 to 1,149.768  4.0 to 117.67     ALUs 144 to 191
-East strip     1,149.768 to 1,154.952  4.0 to 117.67   ``byp_out`` port buffers
-South strip    full width          0 to 4.0            ``alu_ctl`` port buffers
-North strip    full width          117.67 to 124.0     ``tr_*`` and ``reg_*`` port buffers, repeaters to the slices' north pins
-=============  ==================  ==================  ===================================================
+=============  ======================  =================  ========================================================================
+Region         x (um)                  y (um)             Contents
+=============  ======================  =================  ========================================================================
+West strip     0 to 5.184              4.0 to 117.67      ``byp_in`` port buffers
+``u_slice0``   5.184 to 261.144        4.0 to 117.67      ALUs 0 to 39
+Channel A      261.144 to 271.296      4.0 to 117.67      Bypass stage A, repeaters
+``u_slice1``   271.296 to 527.256      4.0 to 117.67      ALUs 40 to 79
+Channel        527.256 to 537.408      4.0 to 117.67      Register block, repeaters
+``u_adu``      537.408 to 617.382      41.568 to 117.978  Action-data unit
+Middle column  537.408 to 617.382      4.0 to 41.568      Register port, write sequencer, status, reset synchronizers
+Channel        617.382 to 627.696      4.0 to 117.67      Register block, repeaters
+``u_slice2``   627.696 to 883.656      4.0 to 117.67      ALUs 80 to 119
+Channel B      883.656 to 893.808      4.0 to 117.67      Bypass stage B, repeaters
+``u_slice3``   893.808 to 1,149.768    4.0 to 117.67      ALUs 120 to 159
+East strip     1,149.768 to 1,154.952  4.0 to 117.67      ``byp_out`` port buffers
+South strip    full width              0 to 4.0           ``alu_ctl`` port buffers
+North strip    full width              117.67 to 124.0    ``tr_*`` and ``reg_*`` port buffers, repeaters to the slices' north pins
+=============  ======================  =================  ========================================================================
 
 The rows are inset by four sites and one row from the die edge, so that the edge rails stay inside the die. Rows keep 1.0 um from a block's sides and 0.54 um from its top and bottom. Each 10 um channel therefore holds rows 8.1 um wide. ``tapcell`` places an end cap, which is the kit's tap cell, at both ends of every such row, and the tap script then checks every row and adds a tap to any row that has none.
 
@@ -55,28 +55,56 @@ Ports                        Side   Placement
 ``tr_*``                     North  Straight above the pin of ``u_adu`` that takes the bit
 ``clk``, ``rst_n``           North  Above the clock and reset pins of ``u_adu``, at the middle of the die
 ``reg_*``                    North  West of the table results, over ``u_adu``
-``cfg_clk``, ``cfg_rst_n``   North  East of the table results, then ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+Partition scan ports         North  Straight above the partition's own ``scan_in`` or ``scan_out`` pin
+``cfg_clk``, ``cfg_rst_n``   North  East of the table results, then ``scan_en``, ``test_mode`` and the top's own chains
 ``byp_in``                   West   Centred on the die height, bit 0 at the south
 ``byp_out``                  East   As ``byp_in``
 ===========================  =====  ========================================================================
 
-A north or south pin keeps one track clear of the top's M5 supply straps. Where a slice pin sits under such a strap, the port moves to the nearest free track, and the wire takes a short jog on M4 in the strip. Only the slices east of ``u_slice0`` have such pins, because the top's straps follow the straps of the west slice.
+A north or south pin keeps one track clear of the top's M5 supply straps. The straps follow the partition below or above them (see Power grid), so a port straight below a slice pin or above a ``u_adu`` pin nearly always finds a free track. The top keeps a slightly wider margin west of a strap than the partitions do, so six ALU control pins of each slice and three table-result pins move one track (0.048 um) aside. Where two ports would take the same track, the second moves to the nearest free one.
+
+The scan ports of a partition stand straight above its own scan pins, because a chain end that crossed the die would not meet the functional budget of its port.
 
 Power grid
 ----------
 
-===================  =====  ======================================================  =========================
-Layer                Dir.   Shapes                                                  Where
-===================  =====  ======================================================  =========================
-M1, M2               H      Rails on the rows                                       Strips and channels
-M5                   V      0.12 um straps, VSS and VDD 0.192 um apart, 5.4 um pitch  Strips and channels
-M8                   H      Pairs of 1.1 um straps, 1.0 um apart                    Both strips and the three supply bands
-M9                   V      Pairs of 1.6 um straps, 1.0 um apart, 21.6 um pitch      Whole die
-===================  =====  ======================================================  =========================
+======  ====  ========================================================  ======================================
+Layer   Dir.  Shapes                                                    Where
+======  ====  ========================================================  ======================================
+M1, M2  H     Rails on the rows                                         Strips and channels
+M5      V     0.12 um straps, VSS and VDD 0.192 um apart, 5.4 um pitch  Strips and channels
+M8      H     Pairs of 1.1 um straps, 1.0 um apart                      Both strips and the three supply bands
+M9      V     Pairs of 1.6 um straps, 1.0 um apart, 21.6 um pitch       Whole die
+======  ====  ========================================================  ======================================
 
-The top's M5 straps use the partitions' strap width, spacing and pitch, offset so that they line up with the straps of ``u_slice0``. The M8 pairs lie in the south strip (centred at y 2.0), in the north strip (y 121.0) and over the three supply bands that the partitions share (y 10.48, 58.0 and 100.0). Via stacks from M8 down to M5 land where an M8 strap crosses a partition's M5 pad or a top strap in a channel or strip. Between the bands there is no via below M8, and neither M6 nor M7 carries a supply strap anywhere over a partition. The via cut pitch is 0.078 um from M5 to M8 and 0.114 um from M8 to M9, because pdngen's default arrays break the spacing rules of V6 and V8.
+The top's M5 straps use the partitions' strap width, spacing and pitch. The pitch of 5.4 um does not divide the distance between two slices (266.112 um), so the die is cut into one span per partition, from the middle of the channel on its west to the middle of the channel on its east, and the straps in each span line up with those of its partition. A pair that would come within 0.5 um of the next span is left out, which leaves one pair in each channel. The M8 pairs lie in the south strip (centred at y 2.0), in the north strip (y 121.0) and over the three supply bands that the partitions share (y 10.48, 58.0 and 100.0). Each pair is 3.2 um high, exactly the height of a band. Via stacks from M8 down to M5 land where an M8 strap crosses a partition's M5 pad or a top strap in a channel or strip. Between the bands there is no via below M8, and neither M6 nor M7 carries a supply strap anywhere over a partition. The via cut pitch is 0.078 um from M5 to M8 and 0.114 um from M8 to M9, because pdngen's default arrays break the spacing rules of V6 and V8.
 
 The sources for IR analysis are the crossings of the top's M9 straps with the chip grid above, which runs east and west at a pitch of 20 um. On every M9 strap of a net, the sources therefore lie at y 10, 30, 50, 70, 90 and 110 um.
+
+Placement
+---------
+
+Every port gets a buffer (``buffer_ports``) before global placement, and each buffer is moved to the row next to its pin once global placement is done. The detailed placer then spreads the buffers that share a spot. Holding them at their pins as fixed cells through global placement was tried and stalled the placer at an overflow of about 0.17.
+
+Global placement runs with neither the timing nor the routability mode. The routability mode finds its congestion over the partitions, where the top has only M6 and M7 and no cells to move, and each of its rounds returned to an earlier snapshot, which held the bypass fences at an overflow of 0.58. Without it both fences converge within about 200 iterations.
+
+Placement timing estimates signal wires with the resistance and capacitance of M6, because the top's long nets cross the partitions on M6 and M7 only. The platform's average over all layers would charge them nearly three times the resistance of M6. After the flow's own ``repair_design``, a second pass puts a repeater on every net longer than 300 um. The repeaters are put down on the line between their pins, often over a partition, so the detailed placer may move a cell as far as the nearest strip or channel. ``repair_timing`` then repairs setup. Hold is repaired after the clock tree.
+
+You build the placed top with ``make place-zeolite_imem`` and time it in a fresh session with ``make report-zeolite_imem``, which writes ``place_timing.txt`` and ``place_summary.txt`` to ``build/zeolite_imem/reports``. The figures below come from that report on the placed top of this flow, with the partitions' placed databases read as abstracts, ideal clocks and placement parasitics at SS. They are estimates until the top is routed.
+
+==========================================  ==============================================
+Item                                        Placed top
+==========================================  ==============================================
+Setup, worst slack                          +2.9 ps (``u_byp_b`` to ``byp_out[244]``)
+Setup, violating endpoints                  0
+Hold, worst slack                           +6.5 ps
+Cells of the top's own                      16,821 (16,810 LVT, 11 SLVT), and 5,932 taps
+Repeaters of ``repair_design``              4,332 for slew, 1,189 for wire length
+Legalization of the repeaters               8.7 um on average, 105.3 um at most
+Utilization outside the partitions          15.1% (3,024 of 19,966 um2)
+==========================================  ==============================================
+
+The second-worst path, +3.1 ps, runs inside the register map to the write-valid register of ``u_slice2``, through a chain of four repeaters to its pins. The ``scan_en`` net is not buffered yet. It is held constant in both modes, so the flow's repair leaves it alone, and its single driver reaches every partition and clock gate across the die.
 
 Derivation of sizes and margins
 -------------------------------

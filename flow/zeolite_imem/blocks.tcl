@@ -9,6 +9,12 @@ set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 # Corners snap to 0.432 um, a multiple of the site width and of the M5 pitch,
 # so that every partition pin lands on a track of the top.
 set grid 0.432
+
+# A block that hangs from the north strip drops to the next M4 track below
+# it, because its own M4 pins sit on its own tracks and the block's height is
+# not a whole number of them. It leaves a gap of up to 0.048 um under the
+# strip.
+set track_pitch 0.048
 set west_strip 5.0
 set east_strip 5.0
 set channel 10.0
@@ -66,7 +72,7 @@ foreach inst $order {
   if {[dict get $::partition_anchor [$master getName]] eq "south"} {
     set y $::south_strip_top
   } else {
-    set y [expr {$::north_strip_bottom - $height}]
+    set y [expr {floor(($::north_strip_bottom - $height) / $track_pitch + 1e-6) * $track_pitch}]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM

@@ -54,9 +54,17 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.55
-# The top's paths are long wires between fixed pins, and timing-driven
-# global placement with the bypass fences stalled at an overflow of 0.75, so
-# both placement modes are off.
+# The routability mode cannot help here: its congestion lies over the
+# partitions, where the top has only M6 and M7 and no cells to spread, and
+# each of its rounds reverts to a snapshot, which held the bypass fences at an
+# overflow of 0.58. With it off, both fences converge. The timing mode stays
+# off as well, since it has not been tried with this flow.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/fences.tcl
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/port_buffers.tcl
+export PRE_RESIZE_TCL = $(FLOW_LEVEL)/wire_rc.tcl
+export POST_RESIZE_TCL = $(FLOW_LEVEL)/place_repair.tcl
+# Repeaters over a partition are legalized into a strip or channel
+export DETAIL_PLACEMENT_ARGS = -max_displacement {3000 250}

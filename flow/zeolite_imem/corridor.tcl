@@ -1,7 +1,6 @@
 # M6 use over u_slice1
 
 read_db $::env(ODB)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion -verbose

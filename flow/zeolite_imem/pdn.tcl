@@ -1,6 +1,6 @@
 # Top power grid
 
-source [file join [file dirname [info script]] ../common/supply.tcl]
+source [file join [file dirname [info script]] straps.tcl]
 
 # connect supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -10,36 +10,37 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Align the top's M5 straps with those of the west slice: the first strap of
-# each pair is VSS, and pdngen offsets give its centre.
-set west_slice ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "imem_slice"} continue
-  if {$west_slice eq "" || [[$inst getBBox] xMin] < [[$west_slice getBBox] xMin]} {
-    set west_slice $inst
-  }
-}
-set pad_x {}
-foreach mpin [[[$west_slice getMaster] findMTerm VSS] getMPins] {
-  foreach box [$mpin getGeometry] {
-    lappend pad_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  }
-}
 set core [$block getCoreArea]
-set strap_x [expr {([[$west_slice getBBox] xMin] + [tcl::mathfunc::min {*}$pad_x] - [$core xMin]) / double($dbu)}]
-set strap_offset [expr {fmod($strap_x, $::supply_strap_pitch)}]
+set core_west [expr {[$core xMin] / double($dbu)}]
 
-# rails and channel straps
+# rails
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $::supply_strap_width -spacing $::supply_strap_spacing \
-  -pitch $::supply_strap_pitch -offset $strap_offset
+
+# Give each partition's span of strips and channels the phase of that
+# partition's M5 straps, so that every partition pin below or above the top's
+# straps finds a free track. A pair that would come within 0.5 um of the next
+# span is dropped. pdngen offsets give the centre of the first (VSS) strap.
+set pair_west [expr {$::supply_strap_width / 2}]
+set pair_east [expr {1.5 * $::supply_strap_width + $::supply_strap_spacing}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+foreach span [strap_spans] {
+  lassign $span west east centre
+  set west_gap [expr {$west > $core_west ? 0.5 : 0.0}]
+  set east_gap [expr {$east < $core_east ? 0.5 : 0.0}]
+  set first [expr {int(ceil(($west + $west_gap + $pair_west - $centre) / $::supply_strap_pitch))}]
+  set last [expr {int(floor(($east - $east_gap - $pair_east - $centre) / $::supply_strap_pitch))}]
+  set offset [expr {$centre + $first * $::supply_strap_pitch - $core_west}]
+  add_pdn_stripe -grid core -layer M5 -width $::supply_strap_width -spacing $::supply_strap_spacing \
+    -pitch $::supply_strap_pitch -offset $offset -number_of_straps [expr {$last - $first + 1}]
+  puts [format "pdn: M5 pairs from %.3f to %.3f um, first VSS at %.3f um" $west $east [expr {$core_west + $offset}]]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# M8 pairs in the strips and over the partitions' supply bands
+# M8 pairs in the strips and over the partitions' supply bands, each pair
+# centred on its band
 set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set band_width 1.1
 set band_spacing 1.0
@@ -49,7 +50,7 @@ foreach centre $::supply_band_centres {
 }
 foreach centre $centres {
   add_pdn_stripe -grid core -layer M8 -width $band_width -spacing $band_spacing \
-    -offset [expr {$centre - $band_width - $band_spacing / 2 - [$core yMin] / double($dbu)}] \
+    -offset [expr {$centre - ($band_width + $band_spacing) / 2 - [$core yMin] / double($dbu)}] \
     -pitch $die_top -number_of_straps 1
 }
 puts "pdn: M8 pairs at y [join [lmap centre $centres {format %.2f $centre}] {, }] um"

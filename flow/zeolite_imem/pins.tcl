@@ -1,6 +1,7 @@
 # Top pin placement
 
 source [file join [file dirname [info script]] ../common/pin_tracks.tcl]
+source [file join [file dirname [info script]] straps.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,25 +22,10 @@ proc place_port {name edge position} {
   }
 }
 
-# The top's M5 straps follow those of the west slice, and a north or south
-# pin keeps one track clear of them. free_track returns the free track
-# nearest to x.
-# Align the top's M5 straps with those of the west slice: the first strap of
-# each pair is VSS, and pdngen offsets give its centre.
-set west_slice ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "imem_slice"} continue
-  if {$west_slice eq "" || [[$inst getBBox] xMin] < [[$west_slice getBBox] xMin]} {
-    set west_slice $inst
-  }
-}
-set pad_x {}
-foreach mpin [[[$west_slice getMaster] findMTerm VSS] getMPins] {
-  foreach box [$mpin getGeometry] {
-    lappend pad_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  }
-}
-set ::strap_offset [expr {fmod(([[$west_slice getBBox] xMin] + [tcl::mathfunc::min {*}$pad_x]) / double($dbu), $::supply_strap_pitch)}]
+# A north or south pin keeps one track clear of the top's M5 straps, whose
+# phase follows the partition below or above it. free_track returns the free
+# track nearest to x.
+set ::strap_spans [strap_spans]
 set ::used_tracks {}
 
 proc free_track {edge x} {
@@ -48,7 +34,8 @@ proc free_track {edge x} {
   for {set step 0} {$step < 40} {incr step} {
     foreach track [list [expr {$start + $step}] [expr {$start - $step}]] {
       set position [expr {0.012 + $track * $pitch}]
-      set phase [expr {fmod($position - $::strap_offset + 100 * $::supply_strap_pitch, $::supply_strap_pitch)}]
+      set centre [lindex [strap_span_at $::strap_spans $position] 2]
+      set phase [expr {fmod($position - $centre + 100 * $::supply_strap_pitch, $::supply_strap_pitch)}]
       set reach [expr {$::supply_strap_width / 2 + $pitch}]
       if {$phase <= $::supply_strap_width + $::supply_strap_spacing + $reach} continue
       if {$phase >= $::supply_strap_pitch - $reach} continue
@@ -118,14 +105,29 @@ foreach name $register_pins {
 puts [format "pins: %d register-port pins on the north edge from %.3f um" \
   [llength $register_pins] [expr {$west_end - [llength $register_pins] * $spacing}]]
 
-# Port clock, resets and test east of the table results
-set test_pins [concat cfg_clk cfg_rst_n scan_en test_mode [bus_bits scan_in] [bus_bits scan_out]]
+# Scan ports of the partitions straight above the partition pins that they
+# feed or come from, so that no chain end crosses the die
+set top_scan {}
+set count 0
+foreach name [concat [bus_bits scan_in] [bus_bits scan_out]] {
+  if {[catch {partition_pin_x $name ""} x]} {
+    lappend top_scan $name
+    continue
+  }
+  place_port $name north $x
+  incr count
+}
+puts "pins: $count partition scan pins on the north edge"
+
+# Port clock, resets, test controls and the top's own chains east of the
+# table results
+set test_pins [concat cfg_clk cfg_rst_n scan_en test_mode $top_scan]
 set x [expr {$east_end + $spacing}]
 foreach name $test_pins {
   place_port $name north $x
   set x [expr {$x + $spacing}]
 }
-puts [format "pins: %d clock, reset and test pins on the north edge to %.3f um" \
+puts [format "pins: %d clock, reset, test and top scan pins on the north edge to %.3f um" \
   [llength $test_pins] [expr {$x - $spacing}]]
 
 # Bypass bus centred on the die height, bit 0 at the south

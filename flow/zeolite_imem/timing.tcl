@@ -17,10 +17,11 @@ foreach library $libraries {
 read_db $::env(ODB)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
 
 # summary
-puts "\n== zeolite_imem placed, SS 0.63 V 100 C, placement parasitics, partitions by their abstracts"
+puts "\n== zeolite_imem placed, SS 0.63 V 100 C, placement parasitics with M6 signal wires, partitions by their abstracts"
 report_design_area
 report_wns
 report_tns

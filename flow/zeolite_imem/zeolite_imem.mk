@@ -38,18 +38,20 @@ $(zeolite_imem_src)/abstract/%: $(zeolite_imem_abstract)/% FORCE
 # Partition abstracts from the placed databases. Each Liberty corner is
 # written in a session of its own, from the partition's SDC without its
 # driving cell, which write_timing_model would otherwise add to every arc.
+# The rules read the databases that the partitions publish under a fixed
+# name, so that building the top never reruns a partition's flow.
 define abstract_rules
 $(zeolite_imem_abstract)/$(1).sdc: constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$< > $$@
 
-$(zeolite_imem_abstract)/$(1).lef: $$($(1)_results)/3_place.odb flow/zeolite_imem/abstract.tcl
+$(zeolite_imem_abstract)/$(1).lef: $(BUILD)/$(1)/$(1).placed.odb flow/zeolite_imem/abstract.tcl
 	@mkdir -p $$(@D)
 	LEVEL=$(1) ODB=$$< VIEW=lef OUT=$$@ FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/zeolite_imem/abstract.tcl \
 	  > $(zeolite_imem_abstract)/$(1).lef.log 2>&1 || { tail -20 $(zeolite_imem_abstract)/$(1).lef.log; exit 1; }
 
-$(zeolite_imem_abstract)/$(1)_%.lib: $$($(1)_results)/3_place.odb $(zeolite_imem_abstract)/$(1).sdc \
+$(zeolite_imem_abstract)/$(1)_%.lib: $(BUILD)/$(1)/$(1).placed.odb $(zeolite_imem_abstract)/$(1).sdc \
     flow/zeolite_imem/abstract.tcl
 	LEVEL=$(1) ODB=$$< SDC=$(zeolite_imem_abstract)/$(1).sdc VIEW=lib CORNER=$$* OUT=$$@ \
 	  FLOW_HOME=$(FLOW_HOME) \
@@ -75,22 +77,30 @@ $(zeolite_imem_results)/3_place.odb: $(zeolite_imem_results)/2_floorplan.odb
 	$(zeolite_imem_orfs) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
 	ln -sf orfs/results/asap7/zeolite_imem/base/3_place.odb $(BUILD)/zeolite_imem/zeolite_imem.placed.odb
 
-# Timing at SS in a fresh session, with the partitions' slow views
+# Timing at SS in a fresh session, with the partitions' slow views, and its
+# summary
 report-zeolite_imem: $(zeolite_imem_results)/3_place.odb
 	@mkdir -p $(zeolite_imem_reports)
-	ODB=$< SDC=constraints/zeolite_imem.func.sdc LIBS="$(addprefix $(abspath $(zeolite_imem_src))/abstract/,$(addsuffix _slow.lib,$(PARTITIONS)))" \
+	set -o pipefail; ODB=$< SDC=constraints/zeolite_imem.func.sdc \
+	  LIBS="$(addprefix $(abspath $(zeolite_imem_src))/abstract/,$(addsuffix _slow.lib,$(PARTITIONS)))" \
 	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(NUM_CORES) -exit flow/zeolite_imem/timing.tcl \
 	  2>&1 | tee $(zeolite_imem_reports)/place_timing.txt
+	sed -n '/^== zeolite_imem placed/,/^utilization:/p' $(zeolite_imem_reports)/place_timing.txt \
+	  > $(zeolite_imem_reports)/place_summary.txt
+	grep -q '^utilization:' $(zeolite_imem_reports)/place_summary.txt
 
-# Picture of the placed top
+# Picture of the placed top, drawn as SVG without the GUI, whose
+# save_image stops with GUI-0078 in a session without a display
 image-zeolite_imem: $(zeolite_imem_results)/3_place.odb
 	@mkdir -p $(zeolite_imem_reports)
-	ODB=$< PNG=$(zeolite_imem_reports)/zeolite_imem_placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -gui -exit flow/zeolite_imem/image.tcl 2>&1 | tail -3
+	ODB=$< SVG=$(zeolite_imem_reports)/zeolite_imem_placed.svg \
+	  openroad -no_init -exit flow/common/save_image.tcl
+	convert $(zeolite_imem_reports)/zeolite_imem_placed.svg -resize 2400x -colors 16 \
+	  $(zeolite_imem_reports)/zeolite_imem_placed.png
 
 # M6 use over u_slice1 from a global route of the placed top
 corridor-zeolite_imem: $(zeolite_imem_results)/3_place.odb
 	@mkdir -p $(zeolite_imem_reports)
-	ODB=$< GUIDES=$(BUILD)/zeolite_imem/place_route.guide FLOW_HOME=$(FLOW_HOME) \
+	set -o pipefail; ODB=$< GUIDES=$(BUILD)/zeolite_imem/place_route.guide FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/zeolite_imem/corridor.tcl \
 	  2>&1 | tee $(zeolite_imem_reports)/place_corridor.txt
