@@ -140,3 +140,27 @@ Partition         Target    Placed
 ``imem_slice``    48%       43.6% of 10,235 um2
 ``imem_adu``      52%       49.7% of 6,035 um2
 ================  ========  ==========================
+
+Stage budgets
+-------------
+
+Every stage of the pipeline has the same 861 ps of data time at SS: the 888 ps period less 27 ps of setup uncertainty, with cells and nets derated by 5% and the SRAM by 10%. There is no spare stage, so each stage must close inside its own cycle. The table gives the work that each stage carries and its worst setup slack on the placed partitions of runs/r03_partitions_placed.rst (commit 24d8f6a, ideal clocks), as printed by ``scripts/stage_slack.tcl``:
+
+::
+
+    LEVEL=imem_slice ODB=build/imem_slice/imem_slice.placed.odb \
+      SDC=constraints/imem_slice.func.sdc FLOW_HOME=$FLOW_HOME \
+      openroad -no_init -exit scripts/stage_slack.tcl
+
+=====  ==============  ==================================================  ================
+Edge   Level           Work before the edge                                Worst slack (ps)
+=====  ==============  ==================================================  ================
+E2     ``imem_adu``    SEC-DED correction, default-table lookup, address   227.5
+E3     ``imem_adu``    Alignment or default field                          456.8
+E4     ``imem_adu``    Field copies for the two broadcasts                 583.6
+E4     ``imem_slice``  Write arbitration, SRAM address and chip enable     205.7
+E5     ``imem_slice``  SRAM read (218 ps, 240 ps derated), parity OR       476.3
+E6     ``imem_slice``  Merge, immediate select and decode                  0.5
+=====  ==============  ==================================================  ================
+
+The stage into E6 is the one without margin. Its worst path spends 230 ps in the buffer tree that carries each lane's E5 valid bit to the priority logic of all 40 slots, so the clock tree's skew and the routed wires will be charged to it first. The stage into E5 keeps about 476 ps, which is where the parity squash of the later revision adds its gate. The boundary stages (E1, E3 and E5 of the slices' inputs, and ``alu_ctl``) are split between the levels as the tables above give.

@@ -56,3 +56,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - n/a
      - n/a
      - 49.7%
+   * - r04_top_placed
+     - zeolite_imem
+     - 84bfd20
+     - detailed placement
+     - 0 (+2.9)
+     - 0
+     - +6.45
+     - not measured
+     - n/a
+     - 15.1% outside the partitions

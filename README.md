@@ -2,17 +2,17 @@
 
 Zeolite-IMEM is the action instruction memory and decode unit of one match-action stage of a switch pipeline. Each cycle it takes up to four table results from the match block on its north edge, corrects their action data, reads the instructions that they address from 48 SRAM macros, merges the four lanes slot by slot, and drives 32 bits of controls to each of 160 container ALUs on its south edge, six cycles after the result arrived. It also carries the pipeline's 512-bit metadata bypass bus from west to east in exactly two cycles. It is built in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, for 1.125 GHz at SS, 0.63 V, 100 C.
 
-![Placed instruction slice](runs/img/imem_slice_placed.png)
+![Placed top: four slices along the south edge, the action-data unit in the middle, bypass stages in the channels](runs/img/zeolite_imem_placed.png)
 
 The design has three levels: the top `zeolite_imem`, the action-data unit `imem_adu` (one partition) and the instruction slice `imem_slice` (one partition, placed four times, twelve `fakeram7_64x256` each). The specification is in `doc/`: the function in `doc/specification.rst`, every port and register in `doc/interface.rst`, the floorplan and its derivations in `doc/floorplan.rst`, the partitions' port budgets in `doc/budgets.rst`, the review of the plan in `doc/design_review.rst` and the testbench in `doc/verification.rst`.
 
 ## Status
 
-The design is at its trial netlist: full RTL, reference model and testbench, constraints by level and mode, and every partition placed. **Nothing is signed off.** The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and only its SIGNOFF PASS counts. Figures below come from the runs named, at commit 24d8f6a unless the row says otherwise.
+The design is at its trial netlist: full RTL, reference model and testbench, constraints by level and mode, and every level placed at 0.888 ns. **Nothing is signed off.** The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and only its SIGNOFF PASS counts. Figures below come from the runs named, at commit 24d8f6a unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 5% OCV, 27 ps uncertainty | 0.888 ns | slice placed: worst +0.5 ps; adu placed: +64.6 ps (ideal clocks) | runs/r03_partitions_placed.rst |
+| Clock `clk` at SS, 5% OCV, 27 ps uncertainty | 0.888 ns | placed, ideal clocks: slice +0.5 ps, adu +64.6 ps (24d8f6a); top +2.9 ps (84bfd20) | runs/r03_partitions_placed.rst, runs/r04_top_placed.rst |
 | ALU operations a cycle | at least 160 | 160 of 160 slots (`bench_alu_ops_per_cycle`) | signoff bench, commit 9e45761 |
 | Latency, table result to `alu_ctl` | at most 6 cycles | 6 | signoff bench, commit 9e45761 |
 | Bypass, `byp_in` to `byp_out` | exactly 2 cycles | 2 | signoff bench, commit 9e45761 |
@@ -24,11 +24,11 @@ The design is at its trial netlist: full RTL, reference model and testbench, con
 | Scan chains | at most about 650 flops | slice 8 of at most 587, adu 6 of at most 589 | runs/r03_partitions_placed.rst |
 | Channels between partitions | at most 12 um | 10.152 to 10.314 um (top floorplan) | doc/floorplan.rst |
 | Static IR drop | 1% a partition, 2% the top | not run | |
-| Hold at SS and FF | no violation | not run with a clock tree | |
+| Hold at SS and FF | no violation | placed, ideal clocks, SS only: slice +9.2 ps, adu +7.8 ps, top +6.45 ps | runs/r03, runs/r04 |
 
-What is closed: the function checks `lock`, `design` and `bench` at every level; `coverage` at every level; `mutants` at `imem_adu` and `zeolite_imem`; the early sign-off run (`--early`) on both placed partitions.
+What is closed: the function checks `lock`, `design` and `bench` at every level; `coverage` at every level; `mutants` at `imem_adu` and `zeolite_imem`; the early sign-off run (`--early`) on both placed partitions and the placed top.
 
-What is open: `mutants` at `imem_slice` (25 of 30, below the bar of 26); the top's placement; and everything after placement (scan stitching at the top, clock trees, routing, GDS, extraction, timing at every corner, power, IR, DRC and LVS), which the first full pass takes on. Each open item of the sign-off command is listed in `signoff/pending`.
+What is open: `mutants` at `imem_slice` (25 of 30, below the bar of 26); the top's scan flops and chains and its `scan_en` buffer tree; the M6 usage over `u_slice1`; and everything after placement (scan stitching at the top, clock trees, routing, GDS, extraction, timing at every corner, power, IR, DRC and LVS), which the first full pass takes on. Each open item of the sign-off command is listed in `signoff/pending`.
 
 ## Building
 
