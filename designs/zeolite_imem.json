@@ -59,7 +59,9 @@
   "spec": "doc/specification.rst",
   "model": "tb/imem_model.sv",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "imem_slice",
+    "imem_adu"
   ],
   "platform": "asap7",
   "flow": {

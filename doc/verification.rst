@@ -11,7 +11,7 @@ The top level is verified by one self-checking testbench, ``zeolite_imem_tb``, w
      - What it covers
      - Review finding
    * - ``+test=workload``
-     - Latency of one isolated result and of one bypass word, then 4,000 measured cycles with all four lanes valid in every cycle (hits and misses) and every ALU issuing
+     - Latency of one isolated result and of one bypass word, then 4,000 measured cycles with all four lanes valid in every cycle (hits and misses) and every ALU issuing. Then the sweep addresses are written in every lane and read under random traffic for 1,000 cycles, and for 200 cycles each with lane 0, 1 and 2 as the highest valid lane
      - None
    * - ``+test=idle``
      - Lanes idle at random with random values on their inputs, lane 2 alone with lane 0 idle, lane 0 idle under busy lanes, and misses with random action data. No ECC or parity report may appear
@@ -20,13 +20,13 @@ The top level is verified by one self-checking testbench, ``zeolite_imem_tb``, w
      - The same with X on every input that the block must ignore (four-state under Icarus only)
      - O1
    * - ``+test=parity``
-     - Instructions with bad parity. Two errors without a clear count 2 and four lanes in one cycle count 4. An error between a status read and its clear survives the write-back, and a flag cleared under errors in every cycle stays set. Mixed traffic follows
+     - Instructions with bad parity. Two errors without a clear count 2 and four lanes in one cycle count 4. An error between a status read and its clear survives the write-back, and a flag cleared under errors in every cycle stays set. Mixed traffic follows. Then each lane alone reads a bad word in each of the three banks, and every slice must count 3 and flag that lane only. Four lanes on different bad banks count 4 in every slice
      - O2, L4
    * - ``+test=ecc``
-     - A single-bit error at each of the 72 positions of every half, double-bit errors, ``ECC_FLAGS`` cleared bit by bit, counters cleared by any write, random errors under traffic, and both counters driven to saturation
+     - A single-bit error at each of the 72 positions of every half, twice, with the offset set so that the flipped data bit of half 0 and then of half 1 lies in the field. Double-bit errors, ``ECC_FLAGS`` cleared bit by bit, counters cleared by any write, random errors under traffic, and both counters driven to saturation
      - None
    * - ``+test=commit``
-     - A commit to lane 1 while lane 1 carries a result in every cycle, with status reads and a default-table write served meanwhile. Overrun from a buffer write and from a commit, the write going through on one idle cycle, cancel, a later commit that shows the dropped buffer word never landed, and commits pending in all four slices
+     - A commit to lane 1 while lane 1 carries a result in every cycle, with status reads and a default-table write served meanwhile. Overrun from a buffer write and from a commit, and the write going through on one idle cycle. A commit of newly written buffer words is cancelled while it waits, and the old instruction must still be read after the lane goes idle. A commit after the cancel shows that the cancel, sent with undefined bits set, left the buffers alone. A later commit shows that the dropped buffer word never landed, and commits are left pending in all four slices
      - L1
    * - ``+test=core_reset``
      - ``rst_n`` alone under traffic, during a read, during a write and before a request. Status and the pending commit are cleared, the results sampled on the fourth and fifth edges after the release are dropped and taken, and a request in the first ``cfg_clk`` cycle after the release is served
@@ -59,7 +59,13 @@ Testbench
 
 ``clk`` runs with the period given by ``+period_ns`` (0.888 ns when it is absent). ``cfg_clk`` runs at 5.0 ns and starts 1.313 ns after time zero, so the phase between the two clocks drifts through every value during a run. Table results and ``byp_in`` change on the rising ``clk`` edge. Outputs are sampled on the falling edge of their own clock.
 
-The stimulus comes from two xorshift generators seeded by ``+seed`` (1 when it is absent), one for the table results and one for the test sequence. Memories can only be written through the register port, so every run loads four instruction addresses (3, 17, 42 and 58) for every lane, slice and bank, and all 16 default-table entries, before it sends traffic. Lane 0 is loaded from buffers in which every slot has a write mask, so every ALU issues whenever lane 0 is valid. The other lanes carry idle slots. Runs that need more load addresses 50, 51 or 60 for the lanes that use them. Hits and default entries point only at loaded addresses, and the model reports an error if a valid lane ever reads a word that was never written.
+The stimulus comes from two xorshift generators seeded by ``+seed`` (1 when it is absent), one for the table results and one for the test sequence. Memories can only be written through the register port, so every run loads four instruction addresses (3, 17, 42 and 58) for every lane, slice and bank, and all 16 default-table entries, before it sends traffic. Lane 0 is loaded from buffers in which every slot has a write mask, so every ALU issues whenever lane 0 is valid. The other lanes carry idle slots. Runs that need more load addresses 50, 51 or 60 to 63 for the lanes that use them. Hits and default entries point only at loaded addresses, and the model reports an error if a valid lane ever reads a word that was never written.
+
+The loaded words repeat most of their slots from address to address and lane to lane, so the workload run ends with a sweep that varies every slot. The 16 sweep addresses are 0, its six one-bit neighbours (1, 2, 4, 8, 16 and 32) and 5, 6, 7, 9, 10, 12, 20, 24 and 36. Because both words of each neighbour pair are written, a stuck address bit at a memory makes two written words alias. The sweep fills every buffer once in each of 16 rounds. In round ``x`` every slot is driven, slot ``i`` selects halfword ``(i + x) mod 16``, and lane ``l`` is committed to sweep address ``(x + 4l) mod 16``. Over the rounds, every slot of every slice therefore selects each of the 16 halfwords, and no two lanes hold the same word, so a merge that mixes two driving lanes shows. The bank committed last changes from round to round. A commit that also wrote a bank that it did not name would then leave a stale word there.
+
+The model records, for each ALU and select, which immediate bits it has seen at 0 and at 1. The workload run prints the count. With seeds 1 to 5 every one of the 40,960 combinations of ALU, select and bit was seen at both values.
+
+In the ECC run, lane 3 of slice 0 is loaded at the four addresses with every slot driven and slot ``i`` selecting halfword ``i mod 16``. Each result set of the single-bit sweep has all four lanes valid, so lane 3 wins every slot of slice 0 and all 16 field halfwords reach ``alu_ctl``. A wrong correction of any data bit in the field then shows as a mismatch.
 
 The bench checks the following in every run.
 
@@ -116,7 +122,7 @@ The Verilator build takes about two minutes on four threads. Verilator turns X i
 Results
 -------
 
-The runs below were made with the Verilator build of the bench against the RTL of commit ``cd9767f`` (``NSLOT`` at 40), with seed 1. The times are wall-clock times of each run on the shared build machine, build excluded. Together the ten runs took 8.2 s, against the limit of 40 s. All ten also passed with seeds 2 to 5.
+The runs below were made with the Verilator build of the bench against the RTL of commit ``1773fe7`` (``NSLOT`` at 40, RTL unchanged since ``cd9767f``), with seed 1. The times are wall-clock times of each run, build excluded. Together the ten runs took 16.3 s. The shared build machine was at a load average of about 11 on its 15 cores, and the bench before the sweeps were added took 11.8 s under the same load (8.2 s when it was first measured on a quieter machine). All ten also passed with seeds 2 to 5.
 
 .. list-table::
    :header-rows: 1
@@ -127,45 +133,47 @@ The runs below were made with the Verilator build of the bench against the RTL o
      - Time (s)
      - Result
    * - ``+test=workload``
-     - 39,700
-     - 0.79
+     - 145,769
+     - 4.77
      - pass
    * - ``+test=idle``
      - 38,191
-     - 0.72
+     - 1.40
      - pass
    * - ``+test=idle +xidle``
      - 38,191
-     - 0.70
+     - 1.19
      - pass
    * - ``+test=parity``
-     - 47,442
-     - 0.95
+     - 64,457
+     - 1.76
      - pass
    * - ``+test=ecc``
-     - 56,895
-     - 1.22
+     - 58,647
+     - 1.92
      - pass
    * - ``+test=commit``
-     - 42,819
-     - 0.79
+     - 43,421
+     - 1.22
      - pass
    * - ``+test=core_reset``
      - 39,621
-     - 0.72
+     - 1.19
      - pass
    * - ``+test=cfg_reset``
      - 39,626
-     - 0.82
+     - 1.00
      - pass
    * - ``+test=dt_update``
      - 38,951
-     - 0.81
+     - 1.23
      - pass
    * - ``+test=regmap``
      - 25,302
-     - 0.72
+     - 0.65
      - pass
+
+Most of the growth is in the workload run, whose sweep writes 2,048 registers (about 106,000 core cycles) after the measured window.
 
 The workload run printed these figures:
 
@@ -179,7 +187,13 @@ The workload run printed these figures:
    FIGURE alu_slots 160
    FIGURE cycles 4000
 
-``workload_start_ns`` and ``workload_end_ns`` bound the measured window, so that power can be taken from the same cycles. In the default-table run, 173 result sets showed the new entry and 123 the old one while a commit was in flight, so both outcomes were exercised. Outside resets, ``reg_ack`` came 5 to 8 ``cfg_clk`` edges after ``reg_req``.
+``workload_start_ns`` and ``workload_end_ns`` bound the measured window, so that power can be taken from the same cycles. The sweep runs after the window and leaves these figures as they were before it was added. It also printed the following line.
+
+.. code-block:: text
+
+   immediate bits seen at 0 and at 1: 40960 of 40960 (slot, select and bit)
+
+In the default-table run, 173 result sets showed the new entry and 123 the old one while a commit was in flight, so both outcomes were exercised. Outside resets, ``reg_ack`` came 5 to 8 ``cfg_clk`` edges after ``reg_req``.
 
 Under Icarus, ``+test=idle +xidle`` passed in 248 s, so no X reached ``alu_ctl``, the ECC reports or the counters from an idle lane or a miss. Icarus starts every flip-flop, memory word and undriven variable at X, so the Icarus runs also show that no output is judged before reset has acted and that no run reads an instruction word or a buffer word that it never wrote. The table gives every Icarus run that was made.
 
@@ -221,7 +235,7 @@ Under Icarus, ``+test=idle +xidle`` passed in 248 s, so no X reached ``alu_ctl``
      - more than 1,270
      - stopped unfinished
 
-The first four were made before the commit run gained its check of the dropped buffer word, a change that none of them executes. The others used the bench as it stands. The ECC run was stopped after 21 minutes without a verdict, because its 16,400 saturation cycles with every lane in error are slow under Icarus, so it has passed under Verilator only.
+All of them were made before the sweeps and the cancel checks were added, and the first four also before the commit run gained its check of the dropped buffer word, a change that none of them executes. The bench as it stands has not been run under Icarus. The ECC run was stopped after 21 minutes without a verdict, because its 16,400 saturation cycles with every lane in error are slow under Icarus, so it has passed under Verilator only.
 
 Every check of the bench was seen to fail once. Each of the following faults was put into a copy of the model or the bench under ``build/``, and the named run failed on it.
 
@@ -259,6 +273,79 @@ Every check of the bench was seen to fail once. Each of the following faults was
    * - Watchdog at 5,000 cycles
      - ``regmap``
      - watchdog message and ``BENCH FAIL``
+
+Mutation results
+----------------
+
+The sign-off command's mutation check draws mutants in the RTL of one level and runs all ten runs of this bench against each of them. It was run once at each level, one level at a time, with the bench as it stands and the RTL of commit ``1773fe7``.
+
+.. code-block:: sh
+
+   signoff run signoff/imem_slice.toml --only design,bench,mutants -j 4 --out build/so/mut2-slice
+   signoff run signoff/imem_adu.toml --only design,bench,mutants -j 4 --out build/so/mut2-adu
+   signoff run signoff/zeolite_imem.toml --only design,bench,mutants -j 4 --out build/so/mut2-top
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - All modules (26 of 30 needed)
+     - Control logic (14 of 20 needed)
+     - Set aside by the tool's rule
+   * - ``imem_slice``
+     - 30 caught
+     - 20 caught
+     - 3, each a RAM chip enable stuck at 1
+   * - ``imem_adu``
+     - 30 caught
+     - 20 caught
+     - None
+   * - ``zeolite_imem``
+     - 29 caught
+     - 16 caught
+     - 1, a RAM chip enable stuck at 1
+
+Before these additions the slice level caught 25 of 30. The new tests catch the mutants that they were written for, which also shows each new check failing on a bad design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Mutant
+     - Level
+     - Caught by
+   * - Parity error of lane 1, bank 0 stuck at 0
+     - ``imem_slice``
+     - ``parity``
+   * - Immediate select of slots 10 and 35 stuck, immediate bit 2 of slot 20 stuck at 0
+     - ``imem_slice``
+     - ``workload``
+   * - Cancel decode of the slice stuck at 0 or reading a buffer write
+     - ``imem_slice``
+     - ``commit``
+   * - A wrong syndrome constant in the decoder of lane 1, half 1
+     - ``imem_adu``
+     - ``ecc``
+   * - Slot 24 of slice 3 merging every driving lane
+     - ``zeolite_imem``
+     - ``workload``
+   * - Address bit 1 stuck at 1 at lane 2, bank 2 of slice 0
+     - ``zeolite_imem``
+     - ``parity``
+   * - Bank match inverted for lane 3, bank 1 of slice 0
+     - ``zeolite_imem``
+     - ``workload``
+   * - A cancel sent to the slice as a buffer write
+     - ``zeolite_imem``
+     - ``commit``
+
+Five mutants of the top survive. None of them changes anything that the Interface chapter lets you observe.
+
+* ``u_cfg_rst_sync`` with its first stage never reset releases the register-port side one ``cfg_clk`` edge earlier. The Interface chapter gives no release latency for ``cfg_rst_n``, only that a request in the first cycle after the release is served, which holds either way.
+* ``u_cfg_rst_to_core`` with ``test_mode`` stuck at 1 passes ``cfg_rst_n`` to the core side of the crossing without synchronizing it. The core side then enters and leaves reset a few ``clk`` cycles earlier, which no port shows in simulation, and a write caught by the reset may or may not land.
+* ``answer`` in ``imem_regport`` without its ``!reg_ack`` term loads the read data again while ``reg_ack`` is high. The core holds its read data for as long as it holds the acknowledge, so the same value is loaded.
+* The clock-gate enable of ``PERR_CNT`` of slices 1 and 3 stuck at 1 clocks the counter in every cycle, and it then adds zero. The count is the same.
 
 What is not checked
 -------------------

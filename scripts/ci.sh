@@ -16,7 +16,7 @@ step() {
   shift
   echo "== $name"
   if "$@" > $out/$name.log 2>&1; then
-    echo "   pass ($name)"
+    echo "   pass ($name): $(tail -1 $out/$name.log)"
     passed=$((passed + 1))
   else
     echo "   FAIL ($name), last lines of $out/$name.log:"

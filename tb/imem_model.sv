@@ -74,6 +74,10 @@ module imem_model
   logic [FIELD_W-1:0] lane_field [NLANE];
   logic [NLANE-1:0] lane_parity [NSLICE];
 
+  // immediate bits seen at 1 and at 0, for each ALU and select
+  logic [15:0] immediate_ones [NSLICE*NSLOT*16];
+  logic [15:0] immediate_zeros [NSLICE*NSLOT*16];
+
   initial begin
     for (int i = 0; i < NWORD; i++) begin
       memory_known[i] = 1'b0;
@@ -83,6 +87,10 @@ module imem_model
     end
     for (int i = 0; i < NSLICE * NBANK; i++) begin
       buffer_known[i] = '0;
+    end
+    for (int i = 0; i < NSLICE * NSLOT * 16; i++) begin
+      immediate_ones[i] = '0;
+      immediate_zeros[i] = '0;
     end
     stage_known = '0;
     other_active = 1'b0;
@@ -190,12 +198,13 @@ module imem_model
   endfunction
 
   // read, merge and decode every slice for the current lane view
-  function automatic logic [ALU_W-1:0] slice_outputs();
+  function automatic logic [ALU_W-1:0] slice_outputs(logic record);
     logic [ALU_W-1:0] result;
     logic [WORD_W-1:0] data [NLANE];
     logic [WORD_W-1:0] folded;
     logic [SLOT_W-1:0] slot;
     logic [SLOT_W-1:0] winning_slot;
+    logic [15:0] immediate;
     logic [BANK_SLOTS-1:0] used;
     int index;
     int winner;
@@ -247,14 +256,28 @@ module imem_model
             end
             if (winner >= 0) begin
               select = int'(winning_slot[6:3]);
-              result[CTL_W*(NSLOT*s + BANK_SLOTS*b + m) +: CTL_W] =
-                alu_word(winning_slot, lane_field[select / 4][16*(select % 4) +: 16]);
+              immediate = lane_field[select / 4][16*(select % 4) +: 16];
+              result[CTL_W*(NSLOT*s + BANK_SLOTS*b + m) +: CTL_W] = alu_word(winning_slot, immediate);
+              if (record) begin
+                index = (NSLOT*s + BANK_SLOTS*b + m) * 16 + select;
+                immediate_ones[index] = immediate_ones[index] | immediate;
+                immediate_zeros[index] = immediate_zeros[index] | ~immediate;
+              end
             end
           end
         end
       end
     end
     return result;
+  endfunction
+
+  function automatic int immediate_coverage();
+    int count;
+    count = 0;
+    for (int i = 0; i < NSLICE * NSLOT * 16; i++) begin
+      count += $countones(immediate_ones[i] & immediate_zeros[i]);
+    end
+    return count;
   endfunction
 
   // A buffer word whose two slots are both unused does not exist, and commits write zeros there.
@@ -326,7 +349,7 @@ module imem_model
     // new result set
     run_commits(taken);
     lane_lookup(taken);
-    result_main = slice_outputs();
+    result_main = slice_outputs(1'b1);
     for (int s = 0; s < NSLICE; s++) begin
       for (int l = 0; l < NLANE; l++) begin
         if (lane_parity[s][l]) begin
@@ -353,7 +376,7 @@ module imem_model
         for (int s = 0; s < NSLICE; s++) begin
           saved_parity[s] = lane_parity[s];
         end
-        result_other = slice_outputs();
+        result_other = slice_outputs(1'b0);
         for (int s = 0; s < NSLICE; s++) begin
           if (lane_parity[s] != saved_parity[s]) begin
             fail("the entry under update changes parity reports, which the bench cannot judge");

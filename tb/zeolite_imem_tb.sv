@@ -196,7 +196,7 @@ module zeolite_imem_tb;
   int single_percent = 0;
   int double_percent = 0;
   logic split_errors = 1'b0;
-  int hit_pool [8];
+  int hit_pool [16];
   int hit_pool_size = 1;
   int table_pool [16];
   int table_pool_size = 1;
@@ -205,6 +205,10 @@ module zeolite_imem_tb;
   logic [ADDR_W-1:0] spare_address = 6'd50;
   logic [ADDR_W-1:0] spare2_address = 6'd51;
   logic [ADDR_W-1:0] bad_address = 6'd60;
+
+  // Address 0 and its six one-bit neighbours are all written, so a stuck address bit aliases two of them.
+  localparam int NSWEEP = 16;
+  int sweep_address [NSWEEP] = '{0, 1, 2, 4, 8, 16, 32, 5, 6, 7, 9, 10, 12, 20, 24, 36};
 
   // one result set driven by the test sequence
   logic manual_armed = 1'b0;
@@ -706,6 +710,45 @@ module zeolite_imem_tb;
     read_register(A_IW_STATUS, rdata);
   endtask
 
+  // driven slot with a chosen immediate select
+  function automatic logic [SLOT_W-1:0] select_slot(int select);
+    logic [31:0] roll;
+    logic [3:0] mask;
+    roll = test_random();
+    mask = (roll[3:0] == 4'd0) ? 4'd15 : roll[3:0];
+    return slot_with_parity({mask, roll[7:4], 4'(select), roll[10:8]});
+  endfunction
+
+  // fill one bank buffer so that slot i selects halfword (i + rotation) mod 16
+  task automatic select_buffer(input int slice, input int bank, input int rotation);
+    int slot;
+    for (int w = 0; w < 8; w++) begin
+      slot = BANK_SLOTS*bank + 2*w;
+      if (slot < NSLOT) begin
+        buffer_word(slice, bank, w, {select_slot(slot + 1 + rotation), select_slot(slot + rotation)});
+      end
+    end
+  endtask
+
+  // Lane l writes sweep address (x + 4l) mod 16 in round x, so no two lanes hold the same word. The bank
+  // committed last rotates, so that a commit that also wrote another bank leaves a stale word there.
+  task automatic load_sweep();
+    int bank;
+    $display("%t loading %0d sweep addresses in every lane", $time, NSWEEP);
+    for (int x = 0; x < NSWEEP; x++) begin
+      for (int s = 0; s < NSLICE; s++) begin
+        for (int k = 1; k <= NBANK; k++) begin
+          bank = (x + k) % NBANK;
+          select_buffer(s, bank, x);
+          for (int l = 0; l < NLANE; l++) begin
+            commit(s, l, bank, sweep_address[(x + 4*l) % NSWEEP]);
+          end
+        end
+      end
+    end
+    wait_commits();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Common steps
 
@@ -825,6 +868,30 @@ module zeolite_imem_tb;
       fail("not every ALU issued in every measured cycle");
     end
     check_status();
+
+    // every slot takes every halfword, and every lane reads every sweep address
+    load_sweep();
+    $display("%t traffic on the sweep addresses", $time);
+    for (int i = 0; i < NSWEEP; i++) begin
+      hit_pool[i] = sweep_address[i];
+    end
+    hit_pool_size = NSWEEP;
+    valid_percent = 60;
+    hit_percent = 85;
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+
+    // each lane the highest valid lane in turn
+    for (int l = 0; l < NLANE - 1; l++) begin
+      $display("%t lane %0d on top", $time, l);
+      idle_lanes = 4'hF << (l + 1);
+      busy_lanes = 4'h1 << l;
+      wait_cycles(200);
+    end
+    stop_traffic();
+    $display("%t immediate bits seen at 0 and at 1: %0d of %0d (slot, select and bit)", $time,
+             model.immediate_coverage(), NALU * 16 * 16);
+    check_status();
   endtask
 
   task automatic run_idle();
@@ -883,6 +950,35 @@ module zeolite_imem_tb;
       end
     end
     wait_commits();
+  endtask
+
+  // Address 61 + b has one bad slot, in bank b only, for every lane of every slice.
+  task automatic load_bank_parity();
+    int word;
+    logic [31:0] value;
+    $display("%t loading one bad bank at each of addresses 61 to 63", $time);
+    for (int b = 0; b < NBANK; b++) begin
+      for (int s = 0; s < NSLICE; s++) begin
+        for (int l = 0; l < NLANE; l++) begin
+          word = (s + l) % ((NSLOT - BANK_SLOTS*b >= 16) ? 8 : (NSLOT - BANK_SLOTS*b) / 2);
+          value = random_buffer_word(l != 0);
+          value[16*(l % 2) + 15] = ~value[16*(l % 2) + 15];
+          buffer_word(s, b, word, value);
+          for (int k = 0; k < NBANK; k++) begin
+            commit(s, l, k, 61 + b);
+          end
+          buffer_word(s, b, word, random_buffer_word(l != 0));
+        end
+      end
+    end
+    wait_commits();
+  endtask
+
+  task automatic clear_parity_status();
+    for (int s = 0; s < NSLICE; s++) begin
+      write_register(A_SLICE_FLAGS + 16'(4*s), 32'hF);
+      write_register(A_PERR_CNT + 16'(4*s), 32'h0);
+    end
   endtask
 
   task automatic run_parity();
@@ -970,6 +1066,37 @@ module zeolite_imem_tb;
     wait_cycles(2000);
     stop_traffic();
     check_status();
+
+    // each lane alone on the three bad banks, in every slice
+    load_bank_parity();
+    clear_parity_status();
+    for (int l = 0; l < NLANE; l++) begin
+      $display("%t lane %0d reads a bad word in each bank", $time, l);
+      for (int b = 0; b < NBANK; b++) begin
+        manual_clear();
+        manual_hit_lane(l, 61 + b, '0, '0);
+        send_manual();
+      end
+      settle();
+      for (int s = 0; s < NSLICE; s++) begin
+        check_register(A_SLICE_FLAGS + 16'(4*s), 32'h1 << l);
+        check_register(A_PERR_CNT + 16'(4*s), 32'd3);
+      end
+      clear_parity_status();
+    end
+
+    // all four lanes on different bad banks in one cycle
+    manual_clear();
+    for (int l = 0; l < NLANE; l++) begin
+      manual_hit_lane(l, 61 + (l + 1) % NBANK, '0, '0);
+    end
+    send_manual();
+    settle();
+    for (int s = 0; s < NSLICE; s++) begin
+      check_register(A_SLICE_FLAGS + 16'(4*s), 32'hF);
+      check_register(A_PERR_CNT + 16'(4*s), 32'd4);
+    end
+    check_status();
   endtask
 
   task automatic run_ecc();
@@ -982,23 +1109,35 @@ module zeolite_imem_tb;
     load_instructions();
     load_default_table();
 
-    // every bit position of every half, one error each
-    $display("%t single-bit errors at every position", $time);
-    for (int position = 0; position < HALF_W; position++) begin
-      manual_clear();
-      for (int l = 0; l < NLANE; l++) begin
-        for (int h = 0; h < 2; h++) begin
-          flips[h] = '0;
-          flips[h][(position + 9 * (2*l + h)) % HALF_W] = 1'b1;
-        end
-        manual_hit_lane(l, good_address[test_range(NGOOD)], flips[0], flips[1]);
-        manual_offset[OFFSET_W*l +: OFFSET_W] = test_random();
+    // In slice 0, lane 3 drives every slot and its selects reach all 16 halfwords, so every field bit shows.
+    for (int b = 0; b < NBANK; b++) begin
+      select_buffer(0, b, 0);
+      for (int i = 0; i < NGOOD; i++) begin
+        commit(0, 3, b, good_address[i]);
       end
-      send_manual();
+    end
+    wait_commits();
+
+    // every bit position of every half, one error each, with the offset showing the flipped bit of one half
+    $display("%t single-bit errors at every position", $time);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int position = 0; position < HALF_W; position++) begin
+        manual_clear();
+        for (int l = 0; l < NLANE; l++) begin
+          for (int h = 0; h < 2; h++) begin
+            flips[h] = '0;
+            flips[h][(position + 9 * (2*l + h)) % HALF_W] = 1'b1;
+          end
+          manual_hit_lane(l, good_address[test_range(NGOOD)], flips[0], flips[1]);
+          first = (position + 9 * (2*l + pass)) % HALF_W;
+          manual_offset[OFFSET_W*l +: OFFSET_W] = (first < 64) ? 4*pass + first / 16 : test_random();
+        end
+        send_manual();
+      end
     end
     settle();
     check_register(A_ECC_FLAGS, 32'h0000_00FF);
-    check_register(A_ECC_CORR_CNT, 32'd576);
+    check_register(A_ECC_CORR_CNT, 32'd1152);
     check_register(A_ECC_UNCORR_CNT, 32'd0);
 
     // flags clear bit by bit
@@ -1035,7 +1174,7 @@ module zeolite_imem_tb;
     end
     settle();
     check_register(A_ECC_UNCORR_CNT, doubles);
-    check_register(A_ECC_CORR_CNT, 32'd576);
+    check_register(A_ECC_CORR_CNT, 32'd1152);
     read_register(A_ECC_FLAGS, rdata);
     write_register(A_ECC_CORR_CNT, 32'h0);
     check_register(A_ECC_CORR_CNT, 32'h0);
@@ -1128,14 +1267,28 @@ module zeolite_imem_tb;
     // cancel drops the commit
     $display("%t cancel", $time);
     buffer_word(0, 2, 6, random_buffer_word(1'b1));
+    buffer_word(0, 2, 1, random_buffer_word(1'b0));
+    buffer_word(0, 1, 5, random_buffer_word(1'b0));
     commit(0, 1, 2, spare2_address);
     check_register(A_IW_STATUS, 32'h0000_0001);
-    write_register(A_IW_CANCEL, 32'h0000_0000);
+    write_register(A_IW_CANCEL, 32'h0000_0010);
     check_register(A_IW_STATUS, 32'h0);
     @(negedge clk);
     skip_lanes = 4'b0010;
     wait_cycles(50);
     write_register(A_IW_CANCEL, 32'h0000_0003);
+
+    // Word 1 of the bank 2 buffer is new, so a cancelled commit that landed would show.
+    force_address[1] = spare2_address;
+    wait_cycles(300);
+    force_address[1] = -1;
+
+    // the cancel left the buffers as they were
+    commit(0, 1, 1, spare2_address);
+    @(negedge clk);
+    skip_lanes = 4'b0010;
+    wait_cycles(100);
+    check_register(A_IW_STATUS, 32'h0);
     force_address[1] = spare2_address;
     wait_cycles(300);
     force_address[1] = -1;
