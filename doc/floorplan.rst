@@ -112,7 +112,7 @@ Derivation of sizes and margins
 Area per level
 ~~~~~~~~~~~~~~
 
-The partitions' outlines come from their own first synthesis and are given in the Timing budgets chapter. Their sum fixes most of the die.
+The partitions' outlines follow from their contents: the slice's from its twelve macros and its bands, the action-data unit's from its placed cell area at 52% utilization (runs/r03_partitions_placed.rst). Their sum fixes most of the die.
 
 ======================  ========================  ============  ===============================================
 Level                   Outline (um)              Area (um2)    Note
@@ -123,7 +123,7 @@ Top, die                1,154.952 x 124.0         143,214
 Top, outside blocks                               20,725        Strips, channels and middle column
 ======================  ========================  ============  ===============================================
 
-The first synthesis of the top (``synth-zeolite_imem``, partitions as black boxes) gave 4,358 cells of its own (657.8 um2), 1,537 of them flip-flops. Placement adds one buffer to each of about 7,980 port bits (6,144 for ``alu_ctl`` alone) and the repair buffers. The port buffers of a slice's ALUs, 1,536 of them, share the slice's 256 um of south strip, about 880 um2 of rows, which leaves them at about 15%. A bypass stage, 512 flip-flops of 0.29 um2 and their inverters, fills about a quarter of its 760 um2 fence. The register block (2,094 cells, 277 um2) and the synchronizers fit in the 3,000 um2 of the middle column below ``u_adu`` with the two channels beside it to spare.
+The first synthesis of the top (``synth-zeolite_imem``, partitions as black boxes) gave 4,358 cells of its own (657.8 um2), 1,537 of them flip-flops. Placement adds one buffer to each of the 6,939 signal port bits (5,120 for ``alu_ctl`` alone) and the repair buffers. The port buffers of a slice's ALUs, 1,280 of them, share the slice's 256 um of south strip, about 880 um2 of rows, which leaves them at about 15%. A bypass stage, 512 flip-flops of 0.29 um2 and their inverters, fills about a quarter of its 760 um2 fence. The register block (2,094 cells, 277 um2) and the synchronizers fit in the 3,000 um2 of the middle column below ``u_adu`` with the two channels beside it to spare.
 
 Channels
 ~~~~~~~~

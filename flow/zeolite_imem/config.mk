@@ -47,6 +47,7 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
 export MACRO_PLACE_HALO = 0 0
 export FOOTPRINT_TCL = $(FLOW_LEVEL)/blocks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LEVEL)/scan.tcl
 export TAPCELL_TCL = $(FLOW_LEVEL)/taps.tcl
 export PDN_TCL = $(FLOW_LEVEL)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
