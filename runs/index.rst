@@ -66,3 +66,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - not measured
      - n/a
      - 15.1% outside the partitions
+   * - r04_top_placed (scan flops)
+     - zeolite_imem
+     - 4e84f13
+     - detailed placement
+     - -33.4
+     - -56.3
+     - +11.6
+     - not measured
+     - n/a
+     - 15.2% outside the partitions

@@ -12,7 +12,7 @@ The design is at its trial netlist: full RTL, reference model and testbench, con
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 5% OCV, 27 ps uncertainty | 0.888 ns | placed, ideal clocks: slice +0.5 ps, adu +64.6 ps (24d8f6a); top +2.9 ps (84bfd20) | runs/r03_partitions_placed.rst, runs/r04_top_placed.rst |
+| Clock `clk` at SS, 5% OCV, 27 ps uncertainty | 0.888 ns | placed, ideal clocks: slice +0.5 ps, adu +64.6 ps (24d8f6a); top -33.4 ps with scan flops, +2.9 ps before (4e84f13, 84bfd20) | runs/r03_partitions_placed.rst, runs/r04_top_placed.rst |
 | ALU operations a cycle | at least 160 | 160 of 160 slots (`bench_alu_ops_per_cycle`) | signoff bench, commit 9e45761 |
 | Latency, table result to `alu_ctl` | at most 6 cycles | 6 | signoff bench, commit 9e45761 |
 | Bypass, `byp_in` to `byp_out` | exactly 2 cycles | 2 | signoff bench, commit 9e45761 |
@@ -24,7 +24,7 @@ The design is at its trial netlist: full RTL, reference model and testbench, con
 | Scan chains | at most about 650 flops | slice 8 of at most 587, adu 6 of at most 589 | runs/r03_partitions_placed.rst |
 | Channels between partitions | at most 12 um | 10.152 to 10.314 um (top floorplan) | doc/floorplan.rst |
 | Static IR drop | 1% a partition, 2% the top | not run | |
-| Hold at SS and FF | no violation | placed, ideal clocks, SS only: slice +9.2 ps, adu +7.8 ps, top +6.45 ps | runs/r03, runs/r04 |
+| Hold at SS and FF | no violation | placed, ideal clocks, SS only: slice +9.2 ps, adu +7.8 ps, top +11.6 ps | runs/r03, runs/r04 |
 
 What is closed: the function checks `lock`, `design` and `bench` at every level; `coverage` at every level; `mutants` at `imem_adu` and `zeolite_imem`; the early sign-off run (`--early`) on both placed partitions and the placed top.
 
