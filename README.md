@@ -26,9 +26,9 @@ The design is at its trial netlist: full RTL, reference model and testbench, con
 | Static IR drop | 1% a partition, 2% the top | not run | |
 | Hold at SS and FF | no violation | placed, ideal clocks, SS only: slice +9.2 ps, adu +7.8 ps, top +11.6 ps | runs/r03, runs/r04 |
 
-What is closed: the function checks `lock`, `design` and `bench` at every level; `coverage` at every level; `mutants` at `imem_adu` and `zeolite_imem`; the early sign-off run (`--early`) on both placed partitions and the placed top.
+What is closed: the function checks `lock`, `design`, `bench`, `coverage` and `mutants` at every level (mutants at commit 8aa890e: slice 30 of 30 and 20 of 20, adu 30 and 20, top 29 and 16); the size check and the gate-level runs on the synthesized slice; the early sign-off run (`--early`) on both placed partitions and the placed top.
 
-What is open: `mutants` at `imem_slice` (25 of 30, below the bar of 26); the top's scan flops and chains and its `scan_en` buffer tree; the M6 usage over `u_slice1`; and everything after placement (scan stitching at the top, clock trees, routing, GDS, extraction, timing at every corner, power, IR, DRC and LVS), which the first full pass takes on. Each open item of the sign-off command is listed in `signoff/pending`.
+What is open: the top's `scan_en` buffer tree; chains stitched by location; the M6 usage over `u_slice1`; and everything after placement (clock trees, routing, GDS, extraction, timing at every corner, power, IR, DRC and LVS), which the first full pass takes on. Each open item of the sign-off command is listed in `signoff/pending`.
 
 ## Building
 
