@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work against the Zeolite-IMEM requirements, by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, clock and power plans, and the design's own hazards. Every finding below was fixed in the plan before the RTL was written, and no requirement was eased. The last column names the bench run or the implementation run that covers the finding, and whether it has run yet. Bench runs are listed in the Verification chapter, implementation runs in ``runs/``.
+The plan was reviewed before any design work against the Zeolite-IMEM requirements, by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, clock and power plans, and the design's own hazards. Every finding below was fixed in the plan before the RTL was written, and no requirement was eased. The last column names the bench run or the implementation run that covers the finding, and whether it has run yet. The bench runs pass at commit 8aa890e (``signoff run --only design,bench``). Bench runs are listed in the Verification chapter, implementation runs in ``runs/``.
 
 Ordinary operation
 ------------------
@@ -19,12 +19,12 @@ Ordinary operation
      - Lane 2 valid, lane 0 idle with undefined ``tr_adata`` and ``tr_offset``. A lane-2 slot selects halfword 1 of lane 0, so ``alu_ctl`` carries garbage (X in a four-state simulation), and the ECC report can fire on the idle lane.
      - minor
      - ``u_adu`` sends address and field as zero for a lane that is not valid, and reports ECC only for valid hits.
-     - Bench runs with idle lanes driven to random values and to X (``test=idle``, ``test=idle,xidle``). The four-state reset simulation follows at the first full pass.
+     - Bench runs with idle lanes driven to random values and to X (``test=idle``, ``test=idle,xidle``), which pass. The four-state reset simulation follows at the first full pass.
    * - O2
      - Lane 1 of a slice fails parity twice with no clear in between. The sticky flag rises once, so a counter built on it reads 1.
      - minor
      - ``st_perr[3:0]``, one pulse per lane error, feeds the top's counters beside the sticky flags.
-     - Bench run ``test=parity``: the parity counters against the model.
+     - Bench run ``test=parity``: the parity counters against the model. Passes.
 
 Limits, errors and mode changes
 -------------------------------
@@ -42,22 +42,22 @@ Limits, errors and mode changes
      - Lane 1 carries a result every cycle. A commit for lane 1 never completes, and every later register access waits behind it, including the reads that would diagnose it.
      - serious
      - Commits are posted, with a pending bit per slice, a cancel command, and a sticky overrun flag for a buffer write or commit that meets a pending commit.
-     - Bench run ``test=commit``: lane 1 busy in every cycle with a commit pending, status reads and default-table writes still acknowledged, the write completing at the first idle cycle, then cancel and overrun.
+     - Bench run ``test=commit``: lane 1 busy in every cycle with a commit pending, status reads and default-table writes still acknowledged, the write completing at the first idle cycle, then cancel and overrun. Passes.
    * - L2
      - ``cfg_rst_n`` alone while a commit waits: after release the old acknowledge answers a new read with stale data. ``rst_n`` alone: the top's sequencer leaves reset before the slices and sends a commit into a slice that is still in reset.
      - serious
      - Each reset is synchronized into the other domain. The register-port reset clears both sides of the handshake, ``reg_ack`` stays low while the core is in reset, and all core-domain logic, the top's included, leaves reset from the same register stage.
-     - Bench runs ``test=core_reset`` and ``test=cfg_reset``: each reset alone in mid-traffic and mid-transfer, and an access in the first cycle after each reset ends.
+     - Bench runs ``test=core_reset`` and ``test=cfg_reset``: each reset alone in mid-traffic and mid-transfer, and an access in the first cycle after each reset ends. Both pass.
    * - L3
      - A 70-bit entry written as three words lets misses run a new address with an old field, and one result can mix the two if address and field are read in different stages. Rewriting a live instruction bank by bank mixes old and new slots.
      - serious
      - Entries are staged and replaced whole in one cycle, address and field are read together at E2, and software writes instructions to a spare address and then switches.
-     - Bench run ``test=dt_update``: an entry rewritten under continuous misses on its table, every miss checked against the whole old or the whole new entry.
+     - Bench run ``test=dt_update``: an entry rewritten under continuous misses on its table, every miss checked against the whole old or the whole new entry. Passes.
    * - L4
      - A status read sees slice 1 at 0x01. A lane-2 parity error sets a flag before the clear arrives, and a clear of all eight bits erases it.
      - serious
      - ``st_clear[7:0]`` clears bit by bit (write one to clear), and a set wins over a clear in the same cycle.
-     - Bench run ``test=parity``: an error between the read and the clear, and errors in every cycle while the flag is cleared.
+     - Bench run ``test=parity``: an error between the read and the clear, and errors in every cycle while the flag is cleared. Passes.
    * - L5
      - The squash gate was planned at the lane-enable root in E5 to E6, ahead of the priority, selector, 16:1 multiplexer and decode, with pins and clock tree frozen and 300 cells to mend a miss.
      - serious
@@ -80,7 +80,7 @@ Budgets
      - At 7 um the slice's south band is 1,750 um² and its flops, crossbar and decoders need about 1,560 um² before growth, while the 256-bit field bus needs more than its 145 M4 tracks.
      - serious
      - A 13 um south band, and the outline re-derived at about 1,154 x 124 um.
-     - The slice's placed utilization by region and its global-route congestion map, committed with the run record. The placed figures are in the trial-netlist run record; the congestion map follows at the first full pass.
+     - The slice's placed utilization by region and its global-route congestion map, committed with the run record. The placed utilization of the whole slice is in runs/r03_partitions_placed.rst (43.6%); the utilization by region and the congestion map follow at the first full pass.
    * - B2
      - About 320 wires must run east and west across a 7 um north band of about 310 tracks to carry one write buffer to all 12 macros.
      - serious
