@@ -50,7 +50,7 @@ $(1)_flow := $$(filter-out %/timing_report.tcl %/save_image.tcl,\
   $$(wildcard flow/common/*.tcl flow/common/*.mk flow/$(1)/*.tcl flow/$(1)/*.mk))
 $(1)_sdc := constraints/$(1).func.sdc constraints/$(1).scan_shift.sdc
 $(1)_copies := $$(addprefix $$($(1)_src)/,$$($(1)_rtl) $$($(1)_flow) $$($(1)_sdc))
-$(1)_orfs = $$(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+$(1)_orfs = $$(MAKE) -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(abspath $$($(1)_src))/flow/$(1)/config.mk \
   WORK_HOME=$$(abspath $(BUILD)/$(1)/orfs) NUM_CORES=$(NUM_CORES)
 
@@ -82,6 +82,10 @@ $$($(1)_results)/2_floorplan.odb: $$($(1)_results)/1_synth.odb \
 $$($(1)_results)/3_place.odb: $$($(1)_results)/2_floorplan.odb
 	$$($(1)_orfs) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
 	ln -sf orfs/results/asap7/$(1)/base/3_place.odb $(BUILD)/$(1)/$(1).placed.odb
+
+# The placed database under a fixed name, for the top's abstracts
+$(BUILD)/$(1)/$(1).placed.odb: $$($(1)_results)/3_place.odb
+	ln -sf orfs/results/asap7/$(1)/base/3_place.odb $$@
 	ln -sf orfs/results/asap7/$(1)/base/3_place.sdc $(BUILD)/$(1)/$(1).placed.sdc
 
 # Timing at SS in a fresh session, picture and floorplan check

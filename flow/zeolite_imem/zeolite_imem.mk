@@ -11,7 +11,7 @@ zeolite_imem_views := $(foreach block,$(PARTITIONS),$(block).lef $(block)_slow.l
 zeolite_imem_copies := $(addprefix $(zeolite_imem_src)/,$(zeolite_imem_rtl) $(zeolite_imem_flow) $(zeolite_imem_sdc))
 zeolite_imem_inputs := $(zeolite_imem_src)/rtl/files.txt $(zeolite_imem_copies) \
   $(addprefix $(zeolite_imem_src)/abstract/,$(zeolite_imem_views))
-zeolite_imem_orfs = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+zeolite_imem_orfs = $(MAKE) -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(zeolite_imem_src))/flow/zeolite_imem/config.mk \
   WORK_HOME=$(abspath $(BUILD)/zeolite_imem/orfs) NUM_CORES=$(NUM_CORES)
 
