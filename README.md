@@ -42,4 +42,4 @@ You need the build machine's tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenR
 | `make check-imem_slice` | The floorplan and scan check of the placed slice |
 | `make ci` | The checks of continuous integration (the test command) |
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants` at each level, the partitions' flow through placement and the top's synthesis, the floorplan check and its failing case, and `signoff run --early` at each level, and ends with a line `N passed, N failed`.
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants` at each level, the partitions' flow through placement and the top's synthesis, the floorplan check and its failing case, and `signoff run --early` at each level, and ends with a line `N passed, N failed`. From an empty build folder it took 38 minutes with `CI_JOBS=4` and ended `11 passed, 0 failed` (commit f16e264, run on the build machine in a fresh clone with an empty HOME).
