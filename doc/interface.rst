@@ -147,7 +147,9 @@ To write one instruction bank, you fill the buffer of that slice and bank with e
 
 ``IW_CANCEL`` drops the pending commit of the slice and clears ``pending`` at once. If the slice wrote the memory in the same cycle, the write stands.
 
-An ``IW_BUF`` write or an ``IW_COMMIT`` to a slice whose ``pending`` bit is set is dropped, and sets that slice's ``overrun`` bit. ``overrun`` is sticky until you clear it by writing a one to it. The buffer contents stay as they were, so a buffer is never changed under a pending commit. Buffer words keep their value after a commit, so that you can write the same word to several lanes or addresses with one commit each.
+The ``IW_BUF`` window of a slice holds banks 0 to 2 (offsets 0x00 to 0x5F). Offsets 0x60 to 0xFF are not listed. An ``IW_COMMIT`` that names bank 3 is ignored like a write to an unlisted address: it sets neither ``pending`` nor ``overrun``. An ``IW_CANCEL`` to a slice with nothing pending has no effect.
+
+An ``IW_BUF`` write or an ``IW_COMMIT`` to a slice whose ``pending`` bit is set is dropped, and sets that slice's ``overrun`` bit. This holds for every listed ``IW_BUF`` offset, including the words of bank 2 that do not exist. ``overrun`` is sticky until you clear it by writing a one to it. The buffer contents stay as they were, so a buffer is never changed under a pending commit. Buffer words keep their value after a commit, so that you can write the same word to several lanes or addresses with one commit each.
 
 Software rule: never rewrite an instruction address that a live table entry or default entry points at. Write a spare address, wait until ``pending`` is clear, and then switch the table entry or the default entry. The block does not detect a rewrite of a live address, and a result set that reads the word while it is written may see the old or the new banks.
 
