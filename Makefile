@@ -14,12 +14,15 @@ FLOW_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL *
 # Synthesis maps to LVT alone, so that SLVT enters only through timing repair
 SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
-.PHONY: all synth floorplan place report check image clean ci FORCE
+.PHONY: all synth floorplan place cts route final report check image clean ci FORCE
 all: place
 
 synth: $(addprefix synth-,$(PARTITIONS))
 floorplan: $(addprefix floorplan-,$(PARTITIONS))
 place: $(addprefix place-,$(PARTITIONS))
+cts: $(addprefix cts-,$(PARTITIONS))
+route: $(addprefix route-,$(PARTITIONS))
+final: $(addprefix final-,$(PARTITIONS))
 report: $(addprefix report-,$(PARTITIONS))
 check: $(addprefix check-,$(PARTITIONS))
 image: $(addprefix image-,$(PARTITIONS))
@@ -54,6 +57,17 @@ $(1)_orfs = $$(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(abspath $$($(1)_src))/flow/$(1)/config.mk \
   WORK_HOME=$$(abspath $(BUILD)/$(1)/orfs) NUM_CORES=$(NUM_CORES)
 
+# Flow files by the stage that reads them. The stages from the clock tree on
+# read the level's route.mk, which adds their settings to config.mk, so that
+# a change to them leaves synthesis, floorplan and placement alone.
+$(1)_floorplan_flow := $$(filter-out %/route.mk,$$(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk)) \
+  $$(addprefix flow/common/,common.mk supply.tcl pin_tracks.tcl scan.tcl taps.tcl pdn.tcl supply_pads.tcl)
+$(1)_place_flow := flow/common/place_repair.tcl
+$(1)_cts_flow := flow/$(1)/route.mk $$(addprefix flow/common/,route.mk cts_pre.tcl cts_post.tcl scan_chains.tcl)
+$(1)_late_orfs = $$(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$(abspath $$($(1)_src))/flow/$(1)/route.mk \
+  WORK_HOME=$$(abspath $(BUILD)/$(1)/orfs) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
 $$($(1)_copies): $$($(1)_src)/%: % FORCE
 	$$(copy_if_different)
 
@@ -63,10 +77,15 @@ $$($(1)_src)/rtl/files.txt: FORCE
 	@cmp -s $$@.new $$@ || { echo "file list of $(1) changed"; cp $$@.new $$@; }
 	@rm -f $$@.new
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) report-$(1) check-$(1) image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) \
+  report-$(1) check-$(1) image-$(1) image-routed-$(1)
 synth-$(1): $$($(1)_results)/1_synth.odb
 floorplan-$(1): $$($(1)_results)/2_floorplan.odb
 place-$(1): $$($(1)_results)/3_place.odb
+cts-$(1): $$($(1)_results)/4_cts.odb
+grt-$(1): $$($(1)_results)/5_1_grt.odb
+route-$(1): $$($(1)_results)/5_2_route.odb
+final-$(1): $$($(1)_results)/6_final.gds
 
 # Synthesis
 $$($(1)_results)/1_synth.odb: $$($(1)_src)/rtl/files.txt $$(addprefix $$($(1)_src)/,$$($(1)_rtl) $$($(1)_sdc)) \
@@ -75,14 +94,34 @@ $$($(1)_results)/1_synth.odb: $$($(1)_src)/rtl/files.txt $$(addprefix $$($(1)_sr
 
 # Floorplan: outline, pins, scan, macros, taps and supply
 $$($(1)_results)/2_floorplan.odb: $$($(1)_results)/1_synth.odb \
-    $$(addprefix $$($(1)_src)/,$$($(1)_flow))
+    $$(addprefix $$($(1)_src)/,$$($(1)_floorplan_flow))
 	$$($(1)_orfs) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
 
 # Placement through detailed placement, then a copy under a fixed name
-$$($(1)_results)/3_place.odb: $$($(1)_results)/2_floorplan.odb
+$$($(1)_results)/3_place.odb: $$($(1)_results)/2_floorplan.odb \
+    $$(addprefix $$($(1)_src)/,$$($(1)_place_flow))
 	$$($(1)_orfs) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
 	ln -sf orfs/results/asap7/$(1)/base/3_place.odb $(BUILD)/$(1)/$(1).placed.odb
 	ln -sf orfs/results/asap7/$(1)/base/3_place.sdc $(BUILD)/$(1)/$(1).placed.sdc
+
+# Clock tree with the scan chains stitched again by location, then timing
+# repair at both corners against the propagated clock
+$$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb \
+    $$(addprefix $$($(1)_src)/,$$($(1)_cts_flow) constraints/$(1).func.sdc)
+	$$($(1)_late_orfs) do-cts
+
+# Global route alone, to judge congestion before a detailed route is spent
+$$($(1)_results)/5_1_grt.odb: $$($(1)_results)/4_cts.odb
+	$$($(1)_late_orfs) do-5_1_grt
+
+$$($(1)_results)/5_2_route.odb: $$($(1)_results)/5_1_grt.odb
+	$$($(1)_late_orfs) do-5_2_route
+
+# Filler, final report and GDS, then the routed database under a fixed name
+$$($(1)_results)/6_final.gds: $$($(1)_results)/5_2_route.odb
+	$$($(1)_late_orfs) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	ln -sf orfs/results/asap7/$(1)/base/6_final.odb $(BUILD)/$(1)/$(1).final.odb
+	ln -sf orfs/results/asap7/$(1)/base/6_final.gds $(BUILD)/$(1)/$(1).final.gds
 
 # Timing at SS in a fresh session, picture and floorplan check
 report-$(1): $$($(1)_results)/3_place.odb $$($(1)_src)/constraints/$(1).func.sdc
@@ -96,6 +135,12 @@ image-$(1): $$($(1)_results)/3_place.odb
 	ODB=$$< SVG=$$($(1)_reports)/$(1)_placed.svg \
 	  openroad -no_init -exit flow/common/save_image.tcl
 	convert $$($(1)_reports)/$(1)_placed.svg -colors 16 $$($(1)_reports)/$(1)_placed.png
+
+image-routed-$(1): $$($(1)_results)/5_2_route.odb
+	@mkdir -p $$($(1)_reports)
+	ODB=$$< SVG=$$($(1)_reports)/$(1)_routed.svg \
+	  openroad -no_init -exit flow/common/save_image.tcl
+	convert $$($(1)_reports)/$(1)_routed.svg -colors 16 $$($(1)_reports)/$(1)_routed.png
 
 check-$(1): $$($(1)_results)/3_place.odb
 	LEVEL=$(1) ODB=$$< CONFIG=flow/$(1)/config.mk FLOW_HOME=$(FLOW_HOME) \

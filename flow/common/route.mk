@@ -1,0 +1,10 @@
+# Partition settings from the clock tree on
+
+# Clock tree. Timing repair runs in the post-tree script, after the SDC has
+# been read again, because the port budgets follow the tree.
+export PRE_CTS_TCL = $(FLOW_COMMON)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_COMMON)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(SDC_FILE)
+export CLOCK_WIRE_LAYER = M5
+export HOLD_SLACK_MARGIN = 5
