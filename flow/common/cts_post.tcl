@@ -20,12 +20,16 @@ proc inside_pin {block bterm} {
 proc registers_below {net} {
   set registers {}
   set leaves {}
+  set nets {}
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     set places {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
+      if {[$iterm isOutputSignal]} {
+        lappend nets [list $net [$iterm getInst]]
+        continue
+      }
       set inst [$iterm getInst]
       set name [[$inst getMaster] getName]
       if {[string match BUF* $name]} {
@@ -43,38 +47,12 @@ proc registers_below {net} {
       lappend leaves [list $net $places]
     }
   }
-  return [list $registers $leaves]
+  return [list $registers $leaves $nets]
 }
 
-# Find the leaves of the free-running tree, so that no SRAM lands behind a
-# clock gate
-lassign [registers_below [$clock_port getNet]] free_registers leaves
+# Find the free-running tree, so that no SRAM lands behind a clock gate
+lassign [registers_below [$clock_port getNet]] free_registers leaves tree_nets
 puts "clock tree: [llength $leaves] leaf nets and [llength $free_registers] registers on the free-running clock"
-
-# Hang each SRAM clock pin on the leaf with the nearest register
-foreach entry $::sram_clock_pins {
-  set iterm [[$block findInst [lindex $entry 0]] findITerm clk]
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set distance 0
-  foreach leaf $leaves {
-    foreach place [lindex $leaf 1] {
-      set d [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-      if {$best eq "" || $d < $distance} {
-        set best [lindex $leaf 0]
-        set distance $d
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "no register leaf for the SRAM clock pin of [lindex $entry 0]"
-  }
-  $iterm connect $best
-  puts [format "clock tree: %s/clk on %s, %.1f um from its nearest register" \
-    [lindex $entry 0] [$best getName] [expr {$distance / double($dbu)}]]
-}
 
 # Return the mean latency at SS of the named registers, in ps
 proc mean_latency {latencies names} {
@@ -143,6 +121,66 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "clock tree: $delays buffers ahead of [dict size $gates] clock gates"
 
+# Clock each SRAM through a buffer of its own, fed from the tree net whose
+# arrival lies the lead ahead of the registers. An SRAM on a register leaf
+# came 100 ps late, which failed setup out of the SRAM and left 220 ps of
+# hold on every data input.
+if {[llength $::sram_clock_pins]} {
+  estimate_parasitics -placement
+  set free [mean_latency [register_latencies] $free_registers]
+  set want [expr {$free - $::env(SRAM_CLOCK_LEAD) - 25.0}]
+  set sources {}
+  foreach entry $tree_nets {
+    lassign $entry net driver
+    set pin [get_pins [$driver getName]/Y]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrival clk slow]} continue
+    lappend sources [list $net [sta::time_sta_ui [dict get $arrival clk slow]] [$driver getLocation]]
+  }
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set count 0
+  foreach entry $::sram_clock_pins {
+    set iterm [[$block findInst [lindex $entry 0]] findITerm clk]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set score 0
+    foreach source $sources {
+      lassign $source net arrival place
+      set distance [expr {(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / double($dbu)}]
+      set cost [expr {abs($arrival - $want) + 0.3 * $distance}]
+      if {$best eq "" || $cost < $score} {
+        set best $source
+        set score $cost
+      }
+    }
+    if {$best eq ""} {
+      error "clock tree: no tree net for the SRAM clock pin of [lindex $entry 0]"
+    }
+    set inst [odb::dbInst_create $block $master sram_clock_buffer_$count]
+    $inst setLocation [expr {$x - 3000}] $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_net_$count]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [lindex $best 0]
+    [$inst findITerm Y] connect $net
+    $iterm connect $net
+    incr count
+    puts [format "clock tree: %s/clk from %s (%.1f ps, wanted %.1f)" [lindex $entry 0] \
+      [[lindex $best 0] getName] [lindex $best 1] $want]
+  }
+  estimate_parasitics -placement
+  foreach entry $::sram_clock_pins {
+    set pin [get_pins [lindex $entry 0]/clk]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $arrival clk slow]} {
+      puts [format "clock tree: %s/clk at %.1f ps, registers at %.1f ps" [lindex $entry 0] \
+        [sta::time_sta_ui [dict get $arrival clk slow]] $free]
+    }
+  }
+}
+
 # Measure the tree
 estimate_parasitics -placement
 puts [format "clock tree: mean insertion delay %.1f ps at slow, %.1f ps at fast" \
@@ -179,9 +217,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 unset_case_analysis [get_ports scan_en]
 
-# Repair setup and hold at both corners
+# Repair setup and hold at both corners. A repair that stops at its buffer
+# limit is reported and the flow goes on, so that the routed result shows
+# what is left.
 estimate_parasitics -placement
-repair_timing_helper
+if {[catch {repair_timing_helper -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT)} message]} {
+  puts "clock tree: timing repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -2,3 +2,7 @@
 
 include $(dir $(DESIGN_CONFIG))/config.mk
 include $(dir $(DESIGN_CONFIG))/../common/route.mk
+
+# Clock the SRAMs ahead of the registers (ps at SS), which hold on their
+# inputs needs more than setup
+export SRAM_CLOCK_LEAD = 80
