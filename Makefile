@@ -64,6 +64,7 @@ $(1)_floorplan_flow := $$(filter-out %/route.mk,$$(wildcard flow/$(1)/*.tcl flow
   $$(addprefix flow/common/,common.mk supply.tcl pin_tracks.tcl scan.tcl taps.tcl pdn.tcl supply_pads.tcl)
 $(1)_place_flow := flow/common/place_repair.tcl
 $(1)_cts_flow := flow/$(1)/route.mk $$(addprefix flow/common/,route.mk cts_pre.tcl cts_post.tcl scan_chains.tcl)
+$(1)_grt_flow := flow/common/global_route.tcl
 $(1)_late_orfs = $$(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(abspath $$($(1)_src))/flow/$(1)/route.mk \
   WORK_HOME=$$(abspath $(BUILD)/$(1)/orfs) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
@@ -111,8 +112,8 @@ $$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb \
 	$$($(1)_late_orfs) do-cts
 
 # Global route alone, to judge congestion before a detailed route is spent
-$$($(1)_results)/5_1_grt.odb: $$($(1)_results)/4_cts.odb
-	$$($(1)_late_orfs) do-5_1_grt
+$$($(1)_results)/5_1_grt.odb: $$($(1)_results)/4_cts.odb $$(addprefix $$($(1)_src)/,$$($(1)_grt_flow))
+	$$($(1)_late_orfs) PRE_GLOBAL_ROUTE_TCL=$$(abspath $$($(1)_src))/flow/common/global_route.tcl do-5_1_grt
 
 $$($(1)_results)/5_2_route.odb: $$($(1)_results)/5_1_grt.odb
 	$$($(1)_late_orfs) do-5_2_route
