@@ -79,9 +79,9 @@ proc register_latencies {} {
 }
 
 # Delay each clock gate's input until its registers meet the free-running
-# ones. The tree builder puts the gates on a tree of their own, which
-# clocked the gated registers up to 270 ps early and left thousands of hold
-# repairs.
+# ones on average. The tree builder puts the gates on a tree of their own
+# and does not balance it against the registers, which left the slice's
+# gated registers up to 49 ps early.
 set gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
