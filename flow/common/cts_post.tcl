@@ -1,0 +1,237 @@
+# After the clock tree
+
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm clk]
+
+# Return a point just inside the core next to a port's pin
+proc inside_pin {block bterm} {
+  set core [$block getCoreArea]
+  set margin 2000
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  return [list $x $y]
+}
+
+# Return the registers below a net, through buffers only, and the leaf nets
+# that drive them, each with the places of its registers
+proc registers_below {net} {
+  set registers {}
+  set leaves {}
+  set nets {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set places {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend nets [list $net [$iterm getInst]]
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match BUF* $name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} $name]} {
+        lappend registers [string map {\\ {}} [$inst getName]]
+        lappend places [$inst getLocation]
+      }
+    }
+    if {[llength $places]} {
+      lappend leaves [list $net $places]
+    }
+  }
+  return [list $registers $leaves $nets]
+}
+
+# Find the free-running tree, so that no SRAM lands behind a clock gate
+lassign [registers_below [$clock_port getNet]] free_registers leaves tree_nets
+puts "clock tree: [llength $leaves] leaf nets and [llength $free_registers] registers on the free-running clock"
+
+# Return the mean latency at SS of the named registers, in ps
+proc mean_latency {latencies names} {
+  set sum 0.0
+  set count 0
+  foreach name $names {
+    if {![dict exists $latencies $name]} continue
+    set sum [expr {$sum + [dict get $latencies $name]}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+proc register_latencies {} {
+  set latencies {}
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {[dict exists $all clk]} {
+    dict for {pin corners} [dict get $all clk] {
+      dict set latencies [sta::get_full_name [$pin instance]] \
+        [expr {[sta::time_sta_ui [dict get $corners slow]]}]
+    }
+  }
+  return $latencies
+}
+
+# Delay each clock gate's input until its registers meet the free-running
+# ones on average. The tree builder puts the gates on a tree of their own
+# and does not balance it against the registers, which left the slice's
+# gated registers up to 49 ps early.
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  if {[$output getNet] eq "NULL"} continue
+  dict set gates [$inst getName] [lindex [registers_below [$output getNet]] 0]
+}
+set_propagated_clock [all_clocks]
+set delays 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set latencies [register_latencies]
+  set free [mean_latency $latencies $free_registers]
+  set changed 0
+  dict for {gate registers} $gates {
+    set short [expr {$free - [mean_latency $latencies $registers]}]
+    if {$round == 0} {
+      puts [format "clock tree: %s registers %.1f ps early" $gate $short]
+    }
+    set count [expr {round($short / 18.0)}]
+    if {$round == 0 && $count > 1} {
+      incr count -1
+    }
+    set location [lmap value [[$block findInst $gate] getLocation] {expr {$value / double($dbu)}}]
+    set pin [get_pins $gate/CLK]
+    if {[llength $pin] != 1} {
+      error "clock tree: no single clock pin for $gate"
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
+        -location $location -buffer_name clock_gate_delay_$delays -net_name clock_gate_delay_net_$delays
+      incr delays
+      set changed 1
+    }
+  }
+  if {!$changed} break
+}
+puts "clock tree: $delays buffers ahead of [dict size $gates] clock gates"
+
+# Clock each SRAM through a buffer of its own, fed from the tree net whose
+# arrival lies the lead ahead of the registers. An SRAM on a register leaf
+# came 100 ps late, which failed setup out of the SRAM and left 220 ps of
+# hold on every data input.
+if {[llength $::sram_clock_pins]} {
+  estimate_parasitics -placement
+  set free [mean_latency [register_latencies] $free_registers]
+  set want [expr {$free - $::env(SRAM_CLOCK_LEAD) - 25.0}]
+  set sources {}
+  foreach entry $tree_nets {
+    lassign $entry net driver
+    set pin [get_pins [$driver getName]/Y]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrival clk slow]} continue
+    lappend sources [list $net [sta::time_sta_ui [dict get $arrival clk slow]] [$driver getLocation]]
+  }
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set count 0
+  foreach entry $::sram_clock_pins {
+    set iterm [[$block findInst [lindex $entry 0]] findITerm clk]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set score 0
+    foreach source $sources {
+      lassign $source net arrival place
+      set distance [expr {(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / double($dbu)}]
+      set cost [expr {abs($arrival - $want) + 0.3 * $distance}]
+      if {$best eq "" || $cost < $score} {
+        set best $source
+        set score $cost
+      }
+    }
+    if {$best eq ""} {
+      error "clock tree: no tree net for the SRAM clock pin of [lindex $entry 0]"
+    }
+    set inst [odb::dbInst_create $block $master sram_clock_buffer_$count]
+    $inst setLocation [expr {$x - 3000}] $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_net_$count]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [lindex $best 0]
+    [$inst findITerm Y] connect $net
+    $iterm connect $net
+    incr count
+    puts [format "clock tree: %s/clk from %s (%.1f ps, wanted %.1f)" [lindex $entry 0] \
+      [[lindex $best 0] getName] [lindex $best 1] $want]
+  }
+  estimate_parasitics -placement
+  foreach entry $::sram_clock_pins {
+    set pin [get_pins [lindex $entry 0]/clk]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $arrival clk slow]} {
+      puts [format "clock tree: %s/clk at %.1f ps, registers at %.1f ps" [lindex $entry 0] \
+        [sta::time_sta_ui [dict get $arrival clk slow]] $free]
+    }
+  }
+}
+
+# Measure the tree
+estimate_parasitics -placement
+puts [format "clock tree: mean insertion delay %.1f ps at slow, %.1f ps at fast" \
+  [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+
+# Bring the tree up to the common insertion delay with buffers at the root,
+# so that every partition presents the same latency to the top. The slice
+# sets that delay and has no target of its own.
+set target 0
+if {[info exists ::env(CLOCK_INSERTION_DELAY)]} {
+  set target $::env(CLOCK_INSERTION_DELAY)
+}
+set added 0
+while {[mean_clock_arrival clk slow] < $target - 6.0} {
+  if {$added == 40} {
+    error "clock tree: 40 root buffers still short of $target ps"
+  }
+  insert_buffer -net [[$clock_port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [lmap value [inside_pin $block $clock_port] {expr {$value / double($dbu)}}] \
+    -buffer_name clock_delay_$added -net_name clock_delay_net_$added
+  incr added
+  estimate_parasitics -placement
+}
+puts [format "clock tree: %d root buffers, mean insertion delay %.1f ps at slow, %.1f ps at fast, target %s ps" \
+  $added [mean_clock_arrival clk slow] [mean_clock_arrival clk fast] $target]
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -digits 1
+
+# Read the constraints again now that the tree is built, so that port delays
+# count from the mean arrival. Scan enable is left free here, so that the
+# shift paths get hold repair too.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+unset_case_analysis [get_ports scan_en]
+
+# Repair setup and hold at both corners. A repair that stops at its buffer
+# limit is reported and the flow goes on, so that the routed result shows
+# what is left.
+estimate_parasitics -placement
+if {[catch {repair_timing_helper -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT)} message]} {
+  puts "clock tree: timing repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the repaired tree
+estimate_parasitics -placement
+puts [format "clock tree: after repair, mean insertion delay %.1f ps at slow, %.1f ps at fast" \
+  [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
