@@ -76,3 +76,23 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - not measured
      - n/a
      - 15.2% outside the partitions
+   * - r05_partitions_routed
+     - imem_slice
+     - 5e089c8
+     - global route (stopped)
+     - -35.2 after the tree
+     - -107.3
+     - -1.6 SS, -18.6 FF
+     - 64,599 (stopped)
+     - n/a
+     - n/a
+   * - r05_partitions_routed
+     - imem_adu
+     - 5e089c8
+     - global route
+     - -14.2 after the tree
+     - -54.2
+     - +20.0 SS, +5.0 FF
+     - 59
+     - n/a
+     - n/a

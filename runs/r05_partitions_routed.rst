@@ -8,7 +8,7 @@ Before the tree, the scan chains are stitched again by location (``flow/common/s
 Results
 -------
 
-Clock figures are from ``4_cts.odb`` with one corner loaded at a time, the committed functional SDC and placement parasitics (``build/excerpts/r05_clock_tree.txt``). Latency is the mean arrival at the registers, skew the spread of register arrivals reported by ``report_clock_latency``.
+Clock figures are from ``4_cts.odb`` with one corner loaded at a time, the committed functional SDC and placement parasitics (``runs/excerpts/r05_clock_tree.txt``). Latency is the mean arrival at the registers, skew the spread of register arrivals reported by ``report_clock_latency``.
 
 =========================================  ====================  ====================
 Figure                                     ``imem_slice``        ``imem_adu``
@@ -41,7 +41,7 @@ The clock gates are balanced against the free-running registers before repair. I
 Slice routing
 -------------
 
-The slice does not route on M2 to M5. Its global route was stopped in the fifth of 30 extra iterations, with the first 20,000 overflowing gcell edges holding 64,599 of overflow (``build/excerpts/r05_imem_slice_congestion.txt``):
+The slice does not route on M2 to M5. Its global route was stopped in the fifth of 30 extra iterations, with the first 20,000 overflowing gcell edges holding 64,599 of overflow (``runs/excerpts/r05_imem_slice_congestion.txt``):
 
 ==============  ===========  ==============  ==========
 Region          Direction    Edges listed    Overflow
