@@ -96,3 +96,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - 59
      - n/a
      - n/a
+   * - r06_slice_group_regions
+     - imem_slice
+     - 2b32916 and a scratch hook
+     - global placement (failed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -28,7 +28,7 @@ The design is at its trial netlist: full RTL, reference model and testbench, con
 
 What is closed: the function checks `lock`, `design`, `bench`, `coverage` and `mutants` at every level (mutants at commit 8aa890e: slice 30 of 30 and 20 of 20, adu 30 and 20, top 29 and 16); the size check and the gate-level runs on the synthesized slice; the early sign-off run (`--early`) on both placed partitions and the placed top.
 
-What is open: the top's `scan_en` buffer tree; chains stitched by location; the M6 usage over `u_slice1`; and everything after placement (clock trees, routing, GDS, extraction, timing at every corner, power, IR, DRC and LVS), which the first full pass takes on. Each open item of the sign-off command is listed in `signoff/pending`.
+What is open: the routing of the partitions, and everything after it (GDS, extraction, timing at every corner, power, IR, DRC and LVS), which the first full pass takes on. Both partitions have a clock tree (slice -35.2 ps setup and -18.6 ps hold at FF after it, adu -14.2 ps), but neither routes yet: the slice's global route overflows by about 65,000 over its macros, because only M5 crosses a macro and the placer spreads each bank group's merge logic over the other channels, and the adu's by 59 in its north-west corner (runs/r05_partitions_routed.rst). Holding each group's registers in its channel by placement regions failed in global placement (runs/r06_slice_group_regions.rst). Also open: the top's `scan_en` buffer tree, the top's chains by location, and the M6 usage over `u_slice1`, whose global route estimate did not converge in the time it was given. Each open item of the sign-off command is listed in `signoff/pending`.
 
 ## Building
 
