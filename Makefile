@@ -31,6 +31,10 @@ image: $(addprefix image-,$(PARTITIONS))
 ci:
 	bash scripts/ci.sh
 
+# Four-state reset check of the RTL
+xcheck:
+	bash scripts/reset_xcheck.sh
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(PARTITIONS))
 

@@ -52,6 +52,10 @@ for level in imem_slice imem_adu zeolite_imem; do
   step function_$level signoff run signoff/$level.toml --only lock,design,bench,mutants -j $jobs --out $out/signoff/$level.function
 done
 
+# four-state reset check, and its failing case
+step reset_xcheck bash scripts/reset_xcheck.sh
+step_fails reset_xcheck_bad "XCHECK FAIL" bash scripts/reset_xcheck.sh tests/cases/xcheck_lost_reset.patch
+
 # flow of the partitions through placement, then the top's synthesis
 step flow_partitions make -j 2 place NUM_CORES=$jobs
 step flow_top_synth make synth-zeolite_imem NUM_CORES=$jobs
