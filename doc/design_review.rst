@@ -19,7 +19,7 @@ Ordinary operation
      - Lane 2 valid, lane 0 idle with undefined ``tr_adata`` and ``tr_offset``. A lane-2 slot selects halfword 1 of lane 0, so ``alu_ctl`` carries garbage (X in a four-state simulation), and the ECC report can fire on the idle lane.
      - minor
      - ``u_adu`` sends address and field as zero for a lane that is not valid, and reports ECC only for valid hits.
-     - Bench runs with idle lanes driven to random values and to X (``test=idle``, ``test=idle,xidle``), which pass. The four-state reset simulation follows at the first full pass.
+     - Bench runs with idle lanes driven to random values and to X (``test=idle``, ``test=idle,xidle``), which pass. The four-state reset check (``scripts/reset_xcheck.sh``) drives every ignored input to X from power-up and passes on the RTL; its run on the routed netlists follows at the first full pass.
    * - O2
      - Lane 1 of a slice fails parity twice with no clear in between. The sticky flag rises once, so a counter built on it reads 1.
      - minor
