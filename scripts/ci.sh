@@ -67,6 +67,11 @@ step_fails floorplan_bad_layer "MAX_ROUTING_LAYER is M6" \
   env LEVEL=imem_slice ODB=build/imem_slice/imem_slice.placed.odb CONFIG=tests/cases/check_floorplan_m6.mk \
   openroad -no_init -exit scripts/check_floorplan.tcl
 
+# scan shift through every chain of the placed partitions, and a broken copy
+step scan_shift_imem_slice bash scripts/scan_shift_sim.sh imem_slice
+step scan_shift_imem_adu bash scripts/scan_shift_sim.sh imem_adu
+step_fails scan_shift_bad "SCAN FAIL" bash scripts/scan_shift_sim.sh --break tests/cases/scan_shift_broken.txt imem_slice
+
 # constraints, taps and exceptions before routing
 step early_imem_slice signoff run signoff/imem_slice.toml --early build/imem_slice/imem_slice.placed.odb --out $out/signoff/imem_slice.early
 step early_imem_adu signoff run signoff/imem_adu.toml --early build/imem_adu/imem_adu.placed.odb --out $out/signoff/imem_adu.early
