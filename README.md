@@ -26,7 +26,7 @@ The design is at its trial netlist: full RTL, reference model and testbench, con
 | Static IR drop | 1% a partition, 2% the top | not run | |
 | Hold at SS and FF | no violation | placed, ideal clocks, SS only: slice +9.2 ps, adu +7.8 ps, top +11.6 ps | runs/r03, runs/r04 |
 
-What is closed: the function checks `lock`, `design`, `bench`, `coverage` and `mutants` at every level (mutants at commit 8aa890e: slice 30 of 30 and 20 of 20, adu 30 and 20, top 29 and 16); the size check and the gate-level runs on the synthesized slice; the project's four-state reset check on the RTL (`make xcheck`, which fails on its bad input in CI); the early sign-off run (`--early`) on both placed partitions and the placed top.
+What is closed: the function checks `lock`, `design`, `bench`, `coverage` and `mutants` at every level (mutants at commit 8aa890e: slice 30 of 30 and 20 of 20, adu 30 and 20, top 29 and 16); the size check and the gate-level runs on the synthesized slice; the project's four-state reset check on the RTL (`make xcheck`, which fails on its bad input in CI); the scan shift simulation through every chain of both placed partitions (`scripts/scan_shift_sim.sh`, slice 8 of 8 and adu 6 of 6 chains, which fails on its broken copy in CI); the early sign-off run (`--early`) on both placed partitions and the placed top.
 
 What is open: the routing of the partitions, and everything after it (GDS, extraction, timing at every corner, power, IR, DRC and LVS), which the first full pass takes on. Both partitions have a clock tree (slice -35.2 ps setup and -18.6 ps hold at FF after it, adu -14.2 ps), but neither routes yet: the slice's global route overflows by about 65,000 over its macros, because only M5 crosses a macro and the placer spreads each bank group's merge logic over the other channels, and the adu's by 59 in its north-west corner (runs/r05_partitions_routed.rst). Holding each group's registers in its channel by placement regions failed in global placement (runs/r06_slice_group_regions.rst). Also open: the top's `scan_en` buffer tree, the top's chains by location, and the M6 usage over `u_slice1`, whose global route estimate did not converge in the time it was given. Each open item of the sign-off command is listed in `signoff/pending`.
 
@@ -43,4 +43,4 @@ You need the build machine's tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenR
 | `make xcheck` | The four-state reset check of the RTL in Icarus |
 | `make ci` | The checks of continuous integration (the test command) |
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants` at each level, the four-state reset check and its failing case, the partitions' flow through placement and the top's synthesis, the floorplan check and its failing case, and `signoff run --early` at each level, and ends with a line `N passed, N failed`. From an empty build folder it took 38 minutes with `CI_JOBS=4` and ended `11 passed, 0 failed` (commit f16e264, run on the build machine in a fresh clone with an empty HOME).
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants` at each level, the four-state reset check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, a failing case for each of the project's own checks, and `signoff run --early` at each level, and ends with a line `N passed, N failed`. From an empty build folder it took 38 minutes with `CI_JOBS=4` and ended `11 passed, 0 failed` at commit f16e264, before the reset and scan checks joined it (run on the build machine in a fresh clone with an empty HOME).
