@@ -106,3 +106,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - n/a
      - n/a
      - n/a
+   * - r07_slice_register_anchors
+     - imem_slice
+     - 2b32916 and a scratch hook
+     - global route (placement only)
+     - -20.8
+     - -20.8
+     - +8.5
+     - 321,164 (177,740 without anchors)
+     - n/a
+     - n/a
