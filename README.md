@@ -28,7 +28,7 @@ The design is at its trial netlist: full RTL, reference model and testbench, con
 
 What is closed: the function checks `lock`, `design`, `bench`, `coverage` and `mutants` at every level (mutants at commit 8aa890e: slice 30 of 30 and 20 of 20, adu 30 and 20, top 29 and 16); the size check and the gate-level runs on the synthesized slice; the project's four-state reset check on the RTL (`make xcheck`, which fails on its bad input in CI); the scan shift simulation through every chain of both placed partitions (`scripts/scan_shift_sim.sh`, slice 8 of 8 and adu 6 of 6 chains, which fails on its broken copy in CI); the early sign-off run (`--early`) on both placed partitions and the placed top.
 
-What is open: the routing of the partitions, and everything after it (GDS, extraction, timing at every corner, power, IR, DRC and LVS), which the first full pass takes on. Both partitions have a clock tree (slice -35.2 ps setup and -18.6 ps hold at FF after it, adu -14.2 ps), but neither routes yet: the slice's global route overflows by about 65,000 over its macros, because only M5 crosses a macro and the placer spreads each bank group's merge logic over the other channels, and the adu's by 59 in its north-west corner (runs/r05_partitions_routed.rst). Holding each group's registers in its channel by placement regions failed in global placement (runs/r06_slice_group_regions.rst). Also open: the top's `scan_en` buffer tree, the top's chains by location, and the M6 usage over `u_slice1`, whose global route estimate did not converge in the time it was given. Each open item of the sign-off command is listed in `signoff/pending`.
+What is open: the routing of the partitions, and everything after it (GDS, extraction, timing at every corner, power, IR, DRC and LVS), which the first full pass takes on. Both partitions have a clock tree (slice -35.2 ps setup and -18.6 ps hold at FF after it, adu -14.2 ps), but neither routes yet: the slice's global route overflows by about 65,000 over its macros, because only M5 crosses a macro and the placer spreads each bank group's merge logic over the other channels, and the adu's by 59 in its north-west corner (runs/r05_partitions_routed.rst). Holding each group's registers in its channel by placement regions failed in global placement (runs/r06_slice_group_regions.rst), and holding the S1 and `alu_ctl` registers at their pins raised the overflow from 177,740 to 321,164 (runs/r07_slice_register_anchors.rst): the merge logic stays in the south band, where the plan's ALU order puts every group's outputs across its neighbours' macro columns. Also open: the top's `scan_en` buffer tree, the top's chains by location, and the M6 usage over `u_slice1`, whose global route estimate did not converge in the time it was given. Each open item of the sign-off command is listed in `signoff/pending`.
 
 ## Building
 
