@@ -356,8 +356,17 @@ What is not checked
 * That a report is lost in the cycle in which its counter is cleared. Counters are cleared only when no report is in flight.
 * Errors of three or more bits in one half, whose report the Specification leaves open.
 * Saturation of ``PERR_CNT``. It would need 16,384 cycles with four lanes in error in one slice, and only the ECC counters are driven to 0xFFFF.
-* ``IW_BUF`` writes to the buffer words that do not exist (words 4 to 7 of bank 2 with ``NSLOT`` at 40) while a commit is pending. The Interface chapter does not say whether they set ``overrun``, so the runs write those words only when nothing is pending. Their effect is not visible at the ports, because the slots that they would hold drive no ALU and raise no parity error.
+* ``IW_BUF`` writes to the buffer words that do not exist (words 4 to 7 of bank 2 with ``NSLOT`` at 40) while a commit is pending. The Interface chapter now says that they set ``overrun`` like any listed offset, but the runs write those words only when nothing is pending.
 * The exact core cycle of a commit, of ``iw_done`` and of the clearing of ``pending``. Software cannot observe these, and the runs compare ``pending`` only where it is stable.
 * Whether a write abandoned by a register-port reset takes effect. The run writes the register again and checks that value.
 * ``IW_BUF`` addresses of bank 3 and above ``0x13FF`` are only read, never written, because the Interface chapter does not list them.
-* Scan. ``scan_en`` and ``test_mode`` are held at 0 and ``scan_out`` is not compared, so the reset bypass in ``test_mode`` and the test enable of the clock gates are not exercised.
+* Scan. ``scan_en`` and ``test_mode`` are held at 0 and ``scan_out`` is not compared, so the reset bypass in ``test_mode`` and the test enable of the clock gates are not exercised by the bench. The scan shift simulation below covers shifting.
+
+Other checks
+------------
+
+Two checks of the project's own stand beside the bench, and CI runs both with a failing case.
+
+The four-state reset check (``make xcheck``, ``scripts/reset_xcheck.sh``) simulates the top's RTL in Icarus from power-up with both resets low and every input that the block must ignore driven to X. After the resets are released it checks in every cycle that ``alu_ctl``, ``reg_ack`` and ``reg_rdata`` carry no unknown bit, and it reads every register that reset defines. It passes on the RTL, and it fails on ``tests/cases/xcheck_lost_reset.patch``, which takes the reset off the slice's parity flags.
+
+The scan shift simulation (``scripts/scan_shift_sim.sh LEVEL``) writes a placed partition's gate netlist, traces every chain from ``scan_in`` to ``scan_out``, and shifts a random pattern through all chains at once with ``scan_en`` and ``test_mode`` at 1, using the kit's cell models. On the placed partitions every chain passes: 8 of 8 in ``imem_slice`` (586 or 587 flops) and 6 of 6 in ``imem_adu`` (588 or 589). It fails on ``tests/cases/scan_shift_broken.txt``, which swaps two chains' scan inputs and cuts a third in the simulated copy. It is a zero-delay simulation, so shift timing is left to STA, and a mis-stitch that still forms a clean chain is followed by the trace and passes.
