@@ -143,7 +143,7 @@ Address      Name             Access  Fields
 
 Each slice has three write buffers, one for each bank, of 256 bits (eight 32-bit words). Word ``k`` of a buffer is bits ``[32*k +: 32]`` of the 256-bit memory word, so it holds slots ``2k`` and ``2k+1`` of the bank (slot ``2k`` in the low halfword). A buffer word whose slots are all at ``NSLOT`` or above (words 4 to 7 of bank 2 with ``NSLOT`` at 40) does not exist: a write to it has no effect, and the memory receives zeros in its place.
 
-To write one instruction bank, you fill the buffer of that slice and bank with eight ``IW_BUF`` writes and then write ``IW_COMMIT``. The commit is posted: the register port acknowledges it at once, and ``IW_STATUS.pending`` of the slice is set. The slice writes the 256-bit word into the memory of the named lane and bank, at the named address, in the first cycle in which that lane carries no result at stage S0, and then clears ``pending``. A lane that carries a result in every cycle never frees it, so the commit waits; register accesses go on being served meanwhile.
+To write one instruction bank, you fill the buffer of that slice and bank with eight ``IW_BUF`` writes and then write ``IW_COMMIT``. The commit is posted: the register port acknowledges it at once, and ``IW_STATUS.pending`` of the slice is set. The slice writes the 256-bit word into the memory of the named lane and bank, at the named address, in the first cycle in which that lane carries no result at stage S0, and then clears ``pending``. A lane that carries a result in every cycle never frees it, so the commit waits; register accesses go on being served meanwhile. Because the write takes only a cycle in which its lane carries no result, it never meets a read of the same lane, whatever the address. A result of that lane that reaches stage S0 in any later cycle reads the new word.
 
 ``IW_CANCEL`` drops the pending commit of the slice and clears ``pending`` at once. If the slice wrote the memory in the same cycle, the write stands.
 
