@@ -13,9 +13,9 @@ The design is at its trial netlist: full RTL, reference model and testbench, con
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock `clk` at SS, 5% OCV, 27 ps uncertainty | 0.888 ns | placed, ideal clocks: slice +0.5 ps, adu +64.6 ps (24d8f6a); top -33.4 ps with scan flops, +2.9 ps before (4e84f13, 84bfd20) | runs/r03_partitions_placed.rst, runs/r04_top_placed.rst |
-| ALU operations a cycle | at least 160 | 160 of 160 slots (`bench_alu_ops_per_cycle`) | signoff bench, commit 9e45761 |
-| Latency, table result to `alu_ctl` | at most 6 cycles | 6 | signoff bench, commit 9e45761 |
-| Bypass, `byp_in` to `byp_out` | exactly 2 cycles | 2 | signoff bench, commit 9e45761 |
+| ALU operations a cycle | at least 160 | 160 of 160 slots (`bench_alu_ops_per_cycle`) | signoff bench in CI, commit 0bb3236 |
+| Latency, table result to `alu_ctl` | at most 6 cycles | 6 | signoff bench in CI, commit 0bb3236 |
+| Bypass, `byp_in` to `byp_out` | exactly 2 cycles | 2 | signoff bench in CI, commit 0bb3236 |
 | Slice size | 24,000 cells planned | 28,849 at synthesis with NSLOT 40 | runs/r01_slice_size.rst |
 | Action-data unit size | 20,000 cells planned | 21,875 at synthesis | doc/specification.rst, Size |
 | Utilization, slice | 48% | 43.6% placed | runs/r03_partitions_placed.rst |
@@ -43,4 +43,4 @@ You need the build machine's tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenR
 | `make xcheck` | The four-state reset check of the RTL in Icarus |
 | `make ci` | The checks of continuous integration (the test command) |
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants` at each level, the four-state reset check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, a failing case for each of the project's own checks, and `signoff run --early` at each level, and ends with a line `N passed, N failed`. From an empty build folder it took 38 minutes with `CI_JOBS=4` and ended `11 passed, 0 failed` at commit f16e264, before the reset and scan checks joined it (run on the build machine in a fresh clone with an empty HOME).
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants` at each level, the four-state reset check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, a failing case for each of the project's own checks, and `signoff run --early` at each level, and ends with a line `N passed, N failed`. From an empty build folder it took 45 minutes with `CI_JOBS=4` and ended `16 passed, 0 failed` at commit 0bb3236 (run on the build machine in a fresh clone with an empty HOME). Later commits change only documents and run records.
