@@ -47,9 +47,9 @@ step_fails() {
   fi
 }
 
-# lock, design, bench and mutants at each level
+# lock, design, bench, coverage and mutants at each level
 for level in imem_slice imem_adu zeolite_imem; do
-  step function_$level signoff run signoff/$level.toml --only lock,design,bench,mutants -j $jobs --out $out/signoff/$level.function
+  step function_$level signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j $jobs --out $out/signoff/$level.function
 done
 
 # four-state reset check, and its failing case
