@@ -205,6 +205,7 @@ module zeolite_imem_tb;
   logic [ADDR_W-1:0] spare_address = 6'd50;
   logic [ADDR_W-1:0] spare2_address = 6'd51;
   logic [ADDR_W-1:0] bad_address = 6'd60;
+  logic [ADDR_W-1:0] lost_address = 6'd9;
 
   // Address 0 and its six one-bit neighbours are all written, so a stuck address bit aliases two of them.
   localparam int NSWEEP = 16;
@@ -1418,6 +1419,52 @@ module zeolite_imem_tb;
       fail("the result sampled on the fifth edge after the reset did not reach alu_ctl");
     end
     settle();
+    check_status();
+    run_lost_commit();
+  endtask
+
+  // A core reset drops the commit that busy lane 2 holds pending, and IW_STATUS must say so.
+  task automatic run_lost_commit();
+    logic [31:0] rdata;
+    $display("%t core reset with a commit pending on busy lane 2", $time);
+    load_address(2, lost_address);
+    busy_lanes = 4'b0100;
+    valid_percent = 50;
+    traffic_on = 1'b1;
+    wait_cycles(20);
+    for (int w = 0; w < 8; w++) begin
+      buffer_word(1, 1, w, random_buffer_word(1'b1));
+    end
+    commit(1, 2, 1, lost_address);
+    wait_cycles(50);
+    check_register(A_IW_STATUS, 32'h0000_0002);
+    core_reset(10);
+    check_register(A_IW_STATUS, 32'h0001_0000);
+
+    // the flag stays until a one is written to it
+    read_register(A_INFO, rdata);
+    write_register(A_IW_STATUS, 32'hFFFE_FFFF);
+    write_register(A_DT_STAGE0, 32'h0001_0000);
+    check_register(A_IW_STATUS, 32'h0001_0000);
+    check_register(A_DT_STAGE0, 32'h0001_0000);
+
+    // the old word still runs at the address
+    force_address[2] = lost_address;
+    wait_cycles(200);
+    force_address[2] = -1;
+
+    // clear the flag and commit again from the buffer, which the reset kept
+    write_register(A_IW_STATUS, 32'h0001_0000);
+    check_register(A_IW_STATUS, 32'h0);
+    commit(1, 2, 1, lost_address);
+    check_register(A_IW_STATUS, 32'h0000_0002);
+    @(negedge clk);
+    skip_lanes = 4'b0100;
+    wait_cycles(100);
+    check_register(A_IW_STATUS, 32'h0);
+    force_address[2] = lost_address;
+    wait_cycles(200);
+    stop_traffic();
     check_status();
   endtask
 
