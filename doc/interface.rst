@@ -110,6 +110,7 @@ While the core domain is in reset:
 * table results are dropped, and no valid result is in the pipeline;
 * ``alu_ctl`` is 0 from the fourth ``clk`` edge after ``rst_n`` falls (the first edge after the fall is edge 1) until results taken after the release reach it;
 * every sticky flag, counter, overrun bit and pending commit is cleared to 0, and a commit that was pending is dropped;
+* ``IW_STATUS.core_reset`` is set, so that software can tell a dropped commit from a completed one;
 * the register port holds ``reg_ack`` low from the third rising ``cfg_clk`` edge after ``rst_n`` falls, so a request that arrives waits and is served after the release.
 
 The instruction memories, the write buffers, the default table and the default-table staging registers keep their contents. None of them is reset, so after power-up they are undefined until written, and software must write every default-table entry before a miss can reach it. The released reset reaches the top's core logic, ``u_adu`` and all four slices through the same number of register stages, so every core-domain register leaves reset on the same edge.
@@ -119,7 +120,7 @@ The first result that is taken after a core reset is the one sampled on the fift
 Register-port reset (``cfg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the register-port domain is in reset, ``reg_ack`` and ``reg_rdata`` are 0 from the third rising ``cfg_clk`` edge after ``cfg_rst_n`` falls, and ``reg_req`` is ignored. The reset clears both sides of the crossing handshake, so a transfer that was in flight is abandoned. A write that had reached the core domain before the reset may or may not have taken effect. The core datapath, the registers of the register map and pending commits are not affected, and a pending commit completes as usual.
+While the register-port domain is in reset, ``reg_ack`` and ``reg_rdata`` are 0 from the third rising ``cfg_clk`` edge after ``cfg_rst_n`` falls, and ``reg_req`` is ignored. The reset clears both sides of the crossing handshake, so a transfer that was in flight is abandoned. A write that had reached the core domain before the reset may or may not have taken effect. The core datapath, the registers of the register map, ``IW_STATUS.core_reset`` and pending commits are not affected, and a pending commit completes as usual.
 
 A request raised in the first ``cfg_clk`` cycle after the release is served normally.
 
@@ -137,7 +138,7 @@ Address      Name             Access  Fields
 0x0000       ``INFO``         RO      7:0 ``NSLOT`` (40), 11:8 slices (4), 15:12 lanes (4)
 0x0010       ``IW_COMMIT``    WO      1:0 slice, 3:2 lane, 5:4 bank, 11:6 instruction address
 0x0014       ``IW_CANCEL``    WO      1:0 slice
-0x0018       ``IW_STATUS``    RO/W1C  3:0 pending (RO), one bit a slice; 11:8 overrun (W1C), one bit a slice
+0x0018       ``IW_STATUS``    RO/W1C  3:0 pending (RO), one bit a slice; 11:8 overrun (W1C), one bit a slice; 16 core reset (W1C)
 0x1000       ``IW_BUF``       WO      Write buffers: the address is 0x1000 + 0x100*slice + 0x20*bank + 4*word
 ===========  ===============  ======  =======================================================
 
@@ -150,6 +151,8 @@ To write one instruction bank, you fill the buffer of that slice and bank with e
 The ``IW_BUF`` window of a slice holds banks 0 to 2 (offsets 0x00 to 0x5F). Offsets 0x60 to 0xFF are not listed. An ``IW_COMMIT`` that names bank 3 is ignored like a write to an unlisted address: it sets neither ``pending`` nor ``overrun``. An ``IW_CANCEL`` to a slice with nothing pending has no effect.
 
 An ``IW_BUF`` write or an ``IW_COMMIT`` to a slice whose ``pending`` bit is set is dropped, and sets that slice's ``overrun`` bit. This holds for every listed ``IW_BUF`` offset, including the words of bank 2 that do not exist. ``overrun`` is sticky until you clear it by writing a one to it. The buffer contents stay as they were, so a buffer is never changed under a pending commit. Buffer words keep their value after a commit, so that you can write the same word to several lanes or addresses with one commit each.
+
+``IW_STATUS.core_reset`` (bit 16) is set by every core reset, so it reads 1 after power-up. It is kept in the register-port domain, where the core reset cannot clear it, and it stays 1 until you write a one to it. A register-port reset leaves it unchanged. A core reset drops a pending commit and clears ``pending`` without writing the memory, so a ``pending`` bit at 0 means that the word was written only if ``core_reset`` reads 0 in the same read. Clear the flag once after power-up, and again each time you find it set. After a clear, commit again every commit that you had not yet seen complete. The write buffers keep their contents through a core reset, so the commit alone is repeated.
 
 Software rule: never rewrite an instruction address that a live table entry or default entry points at. Write a spare address, wait until ``pending`` is clear, and then switch the table entry or the default entry. The block does not detect a rewrite of a live address, and a result set that reads the word while it is written may see the old or the new banks.
 

@@ -183,10 +183,12 @@ The register port's request is captured in the ``cfg_clk`` domain and carried to
 
 Each reset is also synchronized into the other domain. The register-port side of the handshake is held in reset while either reset is active, so ``reg_ack`` stays low while the core is in reset. The core side is held in reset while either reset is active, so the register-port reset clears both sides.
 
+The register-port side also keeps the core-reset flag of ``IW_STATUS``. The flag is a ``cfg_clk`` flip-flop without a reset of its own. It is set in every ``cfg_clk`` cycle in which the synchronized core reset is active and cleared when a write of ``IW_STATUS`` with bit 16 at 1 is acknowledged, so a set wins. A read of ``IW_STATUS`` takes the flag into bit 16 of the response as the response is captured, beside ``pending`` and ``overrun`` from the core.
+
 Write sequencer
 ~~~~~~~~~~~~~~~
 
-The core side turns ``IW_BUF``, ``IW_COMMIT`` and ``IW_CANCEL`` accesses into write-port commands to the addressed slice. It keeps a pending bit and an overrun bit for each slice. A commit sets the pending bit, and ``iw_done`` from the slice or a cancel clears it. A buffer write or a commit to a slice with its pending bit set is not sent, and sets the overrun bit.
+The core side turns ``IW_BUF``, ``IW_COMMIT`` and ``IW_CANCEL`` accesses into write-port commands to the addressed slice. It keeps a pending bit and an overrun bit for each slice. A commit sets the pending bit, and ``iw_done`` from the slice or a cancel clears it. A buffer write or a commit to a slice with its pending bit set is not sent, and sets the overrun bit. A core reset clears both bits in every slice and the slices drop their waiting commits, so the core-reset flag of the register port records the loss.
 
 Error status
 ~~~~~~~~~~~~

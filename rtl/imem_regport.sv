@@ -3,6 +3,7 @@
 module imem_regport (
   input  logic        cfg_clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
 
   input  logic        reg_req,
@@ -22,6 +23,9 @@ module imem_regport (
   input  logic        acknowledge,
   input  logic [31:0] response_data
 );
+
+  localparam logic [15:2] STATUS_ADDR = 14'h0006;
+  localparam int CORE_RESET_BIT = 16;
 
   // acknowledge synchronizer
   logic acknowledge_sync;
@@ -67,7 +71,26 @@ module imem_regport (
     .gated_clk   (response_clk)
   );
 
-  always_ff @(posedge response_clk) response_q <= response_data;
+  // Keep the core-reset flag on this side, because the core reset clears every core register.
+  logic status_access;
+  logic core_reset_seen;
+
+  assign status_access = request_addr == STATUS_ADDR;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end else if (answer && status_access && request_write && request_wdata[CORE_RESET_BIT]) begin
+      core_reset_seen <= 1'b0;
+    end
+  end
+
+  // merge the flag into an IW_STATUS read
+  logic [31:0] port_status;
+
+  assign port_status = 32'(status_access && !request_write && core_reset_seen) << CORE_RESET_BIT;
+
+  always_ff @(posedge response_clk) response_q <= response_data | port_status;
 
   // Drop reg_ack only once the core has seen the request fall, so a stale acknowledge never answers the next request.
   always_ff @(posedge cfg_clk) begin

@@ -45,6 +45,8 @@ module zeolite_imem
   assign scan_out[TOP_SCAN +: TOP_CHAINS] = '0;
 
   // reset synchronizers
+  // Each output asserts asynchronously, so exactly one flop on its own clock samples it,
+  // and every synchronous reset or gating term behind that flop changes on a clock edge.
   logic core_rst_sync_n;
   logic cfg_rst_sync_n;
   logic core_rst_cfg_n;
@@ -91,9 +93,16 @@ module zeolite_imem
   end
 
   // register-port side reset, either domain
+  logic cfg_rst_port_n;
+  logic core_rst_port_n;
   logic rst_port_n;
 
-  always_ff @(posedge cfg_clk) rst_port_n <= cfg_rst_sync_n && core_rst_cfg_n;
+  always_ff @(posedge cfg_clk) begin
+    cfg_rst_port_n <= cfg_rst_sync_n;
+    core_rst_port_n <= core_rst_cfg_n;
+  end
+
+  assign rst_port_n = cfg_rst_port_n && core_rst_port_n;
 
   // bypass bus, stages A and B
   logic [BYP_W-1:0] bypass_a;
@@ -271,6 +280,7 @@ module zeolite_imem
   imem_regport u_regport (
     .cfg_clk       (cfg_clk),
     .rst_n         (rst_port_n),
+    .core_rst_n    (core_rst_port_n),
     .scan_en       (scan_en),
     .reg_req       (reg_req),
     .reg_write     (reg_write),

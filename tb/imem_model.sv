@@ -44,6 +44,7 @@ module imem_model
   // write sequencer and status
   logic [NSLICE-1:0] pending;
   logic [NSLICE-1:0] overrun;
+  logic core_reset_seen;
   logic [1:0] commit_lane [NSLICE];
   logic [1:0] commit_bank [NSLICE];
   logic [ADDR_W-1:0] commit_address [NSLICE];
@@ -93,6 +94,7 @@ module imem_model
       immediate_zeros[i] = '0;
     end
     stage_known = '0;
+    core_reset_seen = 1'b0;
     other_active = 1'b0;
     byp_edges = 0;
     low_edges = 0;
@@ -392,9 +394,10 @@ module imem_model
     pipe_other[0] = result_other;
     pipe_other_valid[0] = use_other;
 
-    // core reset clears status, and alu_ctl from the fourth edge
+    // core reset clears status and raises the flag, and clears alu_ctl from the fourth edge
     if (!rst_n) begin
       clear_status();
+      core_reset_seen = 1'b1;
     end
     if (low_edges >= 4) begin
       for (int i = 0; i < DEPTH; i++) begin
@@ -431,7 +434,7 @@ module imem_model
       return {1'b1, INFO_VALUE};
     end
     if (a == A_IW_STATUS) begin
-      return {1'b1, {20'h0, overrun, 4'h0, pending}};
+      return {1'b1, {15'h0, core_reset_seen, 4'h0, overrun, 4'h0, pending}};
     end
     if (a == A_DT_STAGE0) begin
       return {stage_known[0], stage_field[31:0]};
@@ -491,6 +494,9 @@ module imem_model
       pending[wdata[1:0]] = 1'b0;
     end else if (a == A_IW_STATUS) begin
       overrun = overrun & ~wdata[11:8];
+      if (wdata[16]) begin
+        core_reset_seen = 1'b0;
+      end
     end else if (a >= A_IW_BUF && a < A_IW_BUF + 16'h400 && a[7:0] < 8'h60) begin
       slice = int'(a[9:8]);
       bank = int'(a[6:5]);

@@ -792,6 +792,12 @@ module zeolite_imem_tb;
     repeat (3) @(posedge cfg_clk);
     monitor_on = 1'b1;
     repeat (3) @(posedge cfg_clk);
+
+    // the power-up core reset leaves the flag set until it is cleared
+    check_register(A_IW_STATUS, 32'h0001_0000);
+    check_register(A_INFO, INFO_VALUE);
+    write_register(A_IW_STATUS, 32'h0001_0000);
+    check_register(A_IW_STATUS, 32'h0);
   endtask
 
   // core reset asserted and released at a falling clk edge
@@ -1355,7 +1361,7 @@ module zeolite_imem_tb;
     // reset in mid-traffic, then an access in the first cfg_clk cycle after it
     $display("%t core reset under traffic", $time);
     core_reset(10);
-    check_register(A_IW_STATUS, 32'h0);
+    check_register(A_IW_STATUS, 32'h0001_0000);
     check_status();
     force_address[1] = spare_address;
     wait_cycles(200);
@@ -1428,6 +1434,7 @@ module zeolite_imem_tb;
     logic [31:0] rdata;
     $display("%t core reset with a commit pending on busy lane 2", $time);
     load_address(2, lost_address);
+    write_register(A_IW_STATUS, 32'h0001_0000);
     busy_lanes = 4'b0100;
     valid_percent = 50;
     traffic_on = 1'b1;
