@@ -207,7 +207,9 @@ Clock          Port              Mode ``func``                Mode ``scan_shift`
 
 ``func`` holds ``scan_en`` and ``test_mode`` at 0, and ``scan_shift`` holds both at 1. Only the top has ``cfg_clk``.
 
-``rst_n`` and ``cfg_rst_n`` are each synchronized once in the top by ``imem_reset_sync``, asserted asynchronously and released on their own clock. The released core reset passes one register stage in the top and one more in each partition and in the top's own core logic, so every core-domain register leaves reset on the same edge. In ``test_mode`` the reset synchronizers pass their reset port through directly, so that scan controls resets. ASAP7 has no scan flip-flop with an asynchronous reset, so every other flip-flop has a synchronous reset or none.
+``rst_n`` and ``cfg_rst_n`` are each synchronized once in the top by ``imem_reset_sync``, asserted asynchronously and released on their own clock. The released core reset passes one register stage in the top and one more in each partition and in the top's own core logic, so every core-domain register leaves reset on the same edge.
+
+Every synchronizer output, the two that cross into the other domain included, is sampled by exactly one plain flip-flop on its own clock, and every synchronous reset, handshake clear and gating term is taken from behind that flip-flop. An assertion that falls inside the setup window can then upset only that one flip-flop, which has a whole period to resolve, and all the logic behind it sees the same decision on the same edge. The core side of the handshake takes the AND of the core reset and the crossed register-port reset in one such flip-flop. The register-port side takes the AND of its two capture flip-flops, one for each synchronizer of its domain. In ``test_mode`` the reset synchronizers pass their reset port through directly, so that scan controls resets. ASAP7 has no scan flip-flop with an asynchronous reset, so every other flip-flop has a synchronous reset or none.
 
 Size
 ----

@@ -1578,8 +1578,94 @@ module zeolite_imem_tb;
     repeat (4) @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     check_register(A_INFO, INFO_VALUE);
+    run_dt_commit_cut();
     stop_traffic();
     check_status();
+  endtask
+
+  // Drop cfg_rst_n 20 ps before each of the first twelve clk edges of a DT_COMMIT transfer, under misses on the
+  // entry. Each time the entry must read back, and reach alu_ctl, as the whole old or the whole new entry.
+  task automatic run_dt_commit_cut();
+    int entry;
+    int landed;
+    logic [31:0] rdata;
+    logic [32:0] expected;
+    logic [31:0] old_words [3];
+    logic [31:0] new_words [3];
+    logic [31:0] read_words [3];
+    logic is_old;
+    logic is_new;
+    logic [63:0] field;
+    logic [5:0] address;
+    entry = 11;
+    landed = 0;
+    $display("%t register-port reset before a clk edge during a default-table commit", $time);
+    table_pool[0] = entry;
+    table_pool_size = 1;
+    hit_percent = 30;
+    for (int edges = 0; edges < 12; edges++) begin
+      for (int k = 0; k < 3; k++) begin
+        expected = model.read_value(dt_entry_address(entry, k));
+        old_words[k] = expected[31:0];
+      end
+      address = good_address[(edges + 1) % NGOOD];
+      if (address == old_words[2][5:0]) begin
+        address = good_address[(edges + 2) % NGOOD];
+      end
+      field = {~old_words[1], ~old_words[0]};
+      new_words[0] = field[31:0];
+      new_words[1] = field[63:32];
+      new_words[2] = {26'h0, address};
+      write_register(A_DT_STAGE0, field[31:0]);
+      write_register(A_DT_STAGE1, field[63:32]);
+      write_register(A_DT_STAGE2, {26'h0, address});
+
+      // raise the commit by hand, and cut it with the reset
+      @(posedge cfg_clk);
+      reg_req <= 1'b1;
+      reg_write <= 1'b1;
+      reg_addr <= A_DT_COMMIT;
+      reg_wdata <= entry;
+      ack_expected = 1'b1;
+      transfer_write = 1'b1;
+      model.access_begin(1'b1, A_DT_COMMIT, entry);
+      dt_new_seen = 1'b0;
+      @(posedge cfg_clk);
+      repeat (edges) @(posedge clk);
+      #(clk_period_ns - 0.02);
+      cfg_rst_n = 1'b0;
+      @(posedge cfg_clk);
+      reg_req <= 1'b0;
+      repeat (2) @(negedge cfg_clk);
+      ack_expected = 1'b0;
+      repeat (3) @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+
+      // read the entry back without the model, which does not know the outcome yet
+      is_old = 1'b1;
+      is_new = 1'b1;
+      for (int k = 0; k < 3; k++) begin
+        transfer(1'b0, dt_entry_address(entry, k), 32'h0, read_words[k], expected);
+        is_old = is_old && read_words[k] === old_words[k];
+        is_new = is_new && read_words[k] === new_words[k];
+      end
+      if (is_new) begin
+        model.write_value(A_DT_COMMIT, entry);
+        landed++;
+      end else if (is_old) begin
+        model.other_active = 1'b0;
+      end else begin
+        fail($sformatf("entry %0d reads %h %h %h, neither the old nor the new entry", entry, read_words[2],
+                       read_words[1], read_words[0]));
+        model.write_value(A_DT_COMMIT, entry);
+      end
+    end
+    $display("%t the commit landed %0d times of 12 and was abandoned %0d times", $time, landed, 12 - landed);
+    if (landed == 0 || landed == 12) begin
+      fail("the resets did not fall on both sides of the commit's decode");
+    end
+    use_all_tables();
+    check_register(A_IW_STATUS, 32'h0);
   endtask
 
   task automatic run_dt_update();

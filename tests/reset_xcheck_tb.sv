@@ -60,6 +60,30 @@ module reset_xcheck_tb;
   always #0.444 clk = ~clk;
   always #2.5 cfg_clk = ~cfg_clk;
 
+  // Every synchronous reset and gating term behind the reset synchronizers must
+  // change only on its own clock edge, including when a reset asserts.
+  realtime clk_edge = -1.0;
+  realtime cfg_clk_edge = -1.0;
+
+  always @(posedge clk) clk_edge = $realtime;
+  always @(posedge cfg_clk) cfg_clk_edge = $realtime;
+
+  task automatic edge_error(input string name);
+    $display("XCHECK error: %s changed at %0.3f ns, off its clock edge", name, $realtime);
+    errors++;
+  endtask
+
+  always @(dut.rst_dist_n) if ($realtime != clk_edge) edge_error("rst_dist_n");
+  always @(dut.rst_core_n) if ($realtime != clk_edge) edge_error("rst_core_n");
+  always @(dut.rst_access_n) if ($realtime != clk_edge) edge_error("rst_access_n");
+  always @(dut.u_adu.rst_local_n) if ($realtime != clk_edge) edge_error("u_adu.rst_local_n");
+  always @(dut.u_slice0.rst_local_n) if ($realtime != clk_edge) edge_error("u_slice0.rst_local_n");
+  always @(dut.u_slice1.rst_local_n) if ($realtime != clk_edge) edge_error("u_slice1.rst_local_n");
+  always @(dut.u_slice2.rst_local_n) if ($realtime != clk_edge) edge_error("u_slice2.rst_local_n");
+  always @(dut.u_slice3.rst_local_n) if ($realtime != clk_edge) edge_error("u_slice3.rst_local_n");
+  always @(dut.rst_port_n) if ($realtime != cfg_clk_edge) edge_error("rst_port_n");
+  always @(dut.core_rst_port_n) if ($realtime != cfg_clk_edge) edge_error("core_rst_port_n");
+
   // Check the control outputs for unknown bits
   task automatic check(input string when);
     if ($isunknown(alu_ctl)) begin
@@ -131,6 +155,32 @@ module reset_xcheck_tb;
       @(negedge clk);
       check("after the reads");
     end
+
+    // assert each reset alone 20 ps before a clk edge and then before a cfg_clk edge
+    $display("XCHECK each reset alone, asserted just before a clock edge");
+    @(posedge clk);
+    #0.868 cfg_rst_n = 1'b0;
+    repeat (6) @(posedge cfg_clk);
+    #1.0 cfg_rst_n = 1'b1;
+    repeat (4) @(posedge cfg_clk);
+    @(posedge cfg_clk);
+    #4.98 rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    #0.2 rst_n = 1'b1;
+    repeat (4) @(posedge cfg_clk);
+    @(posedge clk);
+    #0.868 rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    #0.2 rst_n = 1'b1;
+    @(posedge cfg_clk);
+    #4.98 cfg_rst_n = 1'b0;
+    repeat (6) @(posedge cfg_clk);
+    #1.0 cfg_rst_n = 1'b1;
+    repeat (200) begin
+      @(negedge clk);
+      check("after the single resets");
+    end
+    read(16'h0018);
 
     if (errors == 0) begin
       $display("XCHECK PASS");
