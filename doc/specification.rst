@@ -179,7 +179,7 @@ Top level
 Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The register port's request is captured in the ``cfg_clk`` domain and carried to the core domain by a four-phase handshake: a request level from ``cfg_clk`` through an ``imem_sync`` into ``clk``, and an acknowledge level back through another. Address, write data and the write bit are held in ``cfg_clk`` registers while the request is high, and the read data is held in ``clk`` registers while the acknowledge is high, so both cross qualified by a synchronized level. The core side performs the access, including the default-table read through ``dt_index`` and ``dt_rdata``.
+The register port's request is captured in the ``cfg_clk`` domain and carried to the core domain by a four-phase handshake: a request level from ``cfg_clk`` through an ``imem_sync`` into ``clk``, and an acknowledge level back through another. Address, write data and the write bit are held in ``cfg_clk`` registers while the request is high, and the read data is held in ``clk`` registers while the acknowledge is high, so both cross qualified by a synchronized level. The core side captures the request, decodes the address into registers in the next cycle, and performs the access in the cycle after that, including the default-table read through ``dt_index`` and ``dt_rdata``.
 
 Each reset is also synchronized into the other domain. The register-port side of the handshake is held in reset while either reset is active, so ``reg_ack`` stays low while the core is in reset. The core side is held in reset while either reset is active, so the register-port reset clears both sides.
 

@@ -59,6 +59,7 @@ module imem_regmap
   localparam logic [2:0] WAIT_ENTRY = 3'd3;
   localparam logic [2:0] READ_ENTRY = 3'd4;
   localparam logic [2:0] RESPOND = 3'd5;
+  localparam logic [2:0] PERFORM = 3'd6;
 
   // add reports to a counter that stops at all ones
   function automatic logic [COUNT_W-1:0] saturating_add(input logic [COUNT_W-1:0] count, input logic [2*NLANE-1:0] reports);
@@ -91,7 +92,7 @@ module imem_regmap
   logic       respond_load;
 
   assign start = state == IDLE && request_sync;
-  assign perform = state == DECODE;
+  assign perform = state == PERFORM;
   assign respond_load = (perform && !table_read) || state == READ_ENTRY;
 
   always_ff @(posedge clk) begin
@@ -106,6 +107,9 @@ module imem_regmap
           end
         end
         DECODE: begin
+          state <= PERFORM;
+        end
+        PERFORM: begin
           if (table_read) begin
             state <= WAIT_INDEX;
           end else begin
@@ -159,32 +163,46 @@ module imem_regmap
 
   assign address = {access_addr, 2'b00};
 
-  // decode the address
-  logic       is_iw_commit;
-  logic       is_iw_cancel;
-  logic       is_iw_status;
-  logic       is_iw_buffer;
-  logic       is_dt_commit;
-  logic       is_table_entry;
-  logic       is_ecc_flags;
-  logic       is_ecc_corr_count;
-  logic       is_ecc_uncorr_count;
-  logic       is_slice_flags;
-  logic       is_perr_count;
-  logic [1:0] word_index;
+  // Decode the address into registers in the DECODE cycle, so the read multiplexer starts from flops.
+  logic              is_info;
+  logic              is_iw_commit;
+  logic              is_iw_cancel;
+  logic              is_iw_status;
+  logic              is_iw_buffer;
+  logic              is_dt_stage0;
+  logic              is_dt_stage1;
+  logic              is_dt_stage2;
+  logic              is_dt_commit;
+  logic              is_table_entry;
+  logic              is_ecc_flags;
+  logic              is_ecc_corr_count;
+  logic              is_ecc_uncorr_count;
+  logic [NSLICE-1:0] is_slice_flags;
+  logic [NSLICE-1:0] is_perr_count;
+  logic [2:0]        entry_word;
 
-  assign is_iw_commit = address == ADDR_IW_COMMIT;
-  assign is_iw_cancel = address == ADDR_IW_CANCEL;
-  assign is_iw_status = address == ADDR_IW_STATUS;
-  assign is_iw_buffer = address[15:10] == 6'b000100 && !address[7] && address[6:5] != 2'd3;
-  assign is_dt_commit = address == ADDR_DT_COMMIT;
-  assign is_table_entry = address[15:8] == 8'h08 && address[3:2] != 2'd3;
-  assign is_ecc_flags = address == ADDR_ECC_FLAGS;
-  assign is_ecc_corr_count = address == ADDR_ECC_CORR_CNT;
-  assign is_ecc_uncorr_count = address == ADDR_ECC_UNCORR_CNT;
-  assign is_slice_flags = address[15:4] == 12'h00C;
-  assign is_perr_count = address[15:4] == 12'h00D;
-  assign word_index = address[3:2];
+  always_ff @(posedge clk) begin
+    is_info <= address == ADDR_INFO;
+    is_iw_commit <= address == ADDR_IW_COMMIT;
+    is_iw_cancel <= address == ADDR_IW_CANCEL;
+    is_iw_status <= address == ADDR_IW_STATUS;
+    is_iw_buffer <= address[15:10] == 6'b000100 && !address[7] && address[6:5] != 2'd3;
+    is_dt_stage0 <= address == ADDR_DT_STAGE0;
+    is_dt_stage1 <= address == ADDR_DT_STAGE1;
+    is_dt_stage2 <= address == ADDR_DT_STAGE2;
+    is_dt_commit <= address == ADDR_DT_COMMIT;
+    is_table_entry <= address[15:8] == 8'h08 && address[3:2] != 2'd3;
+    is_ecc_flags <= address == ADDR_ECC_FLAGS;
+    is_ecc_corr_count <= address == ADDR_ECC_CORR_CNT;
+    is_ecc_uncorr_count <= address == ADDR_ECC_UNCORR_CNT;
+    for (int s = 0; s < NSLICE; s++) begin
+      is_slice_flags[s] <= address[15:4] == 12'h00C && address[3:2] == 2'(s);
+      is_perr_count[s] <= address[15:4] == 12'h00D && address[3:2] == 2'(s);
+    end
+    for (int w = 0; w < 3; w++) begin
+      entry_word[w] <= address[3:2] == 2'(w);
+    end
+  end
 
   assign write_access = perform && access_write;
   assign table_read = perform && !access_write && is_table_entry;
@@ -272,7 +290,7 @@ module imem_regmap
       st_clear <= '0;
     end else begin
       for (int s = 0; s < NSLICE; s++) begin
-        st_clear[8*s +: 8] <= write_access && is_slice_flags && word_index == 2'(s) ? access_wdata[7:0] : 8'h00;
+        st_clear[8*s +: 8] <= write_access && is_slice_flags[s] ? access_wdata[7:0] : 8'h00;
       end
     end
   end
@@ -287,21 +305,21 @@ module imem_regmap
 
   imem_clock_gate u_stage_low_gate (
     .clk         (clk),
-    .enable      (write_access && address == ADDR_DT_STAGE0),
+    .enable      (write_access && is_dt_stage0),
     .test_enable (scan_en),
     .gated_clk   (stage_low_clk)
   );
 
   imem_clock_gate u_stage_high_gate (
     .clk         (clk),
-    .enable      (write_access && address == ADDR_DT_STAGE1),
+    .enable      (write_access && is_dt_stage1),
     .test_enable (scan_en),
     .gated_clk   (stage_high_clk)
   );
 
   imem_clock_gate u_stage_address_gate (
     .clk         (clk),
-    .enable      (write_access && address == ADDR_DT_STAGE2),
+    .enable      (write_access && is_dt_stage2),
     .test_enable (scan_en),
     .gated_clk   (stage_address_clk)
   );
@@ -382,7 +400,7 @@ module imem_regmap
     logic               count_clk;
     logic [COUNT_W-1:0] count;
 
-    assign count_clear = !rst_core_n || (write_access && is_perr_count && word_index == 2'(s));
+    assign count_clear = !rst_core_n || (write_access && is_perr_count[s]);
 
     imem_clock_gate u_gate (
       .clk         (clk),
@@ -402,38 +420,41 @@ module imem_regmap
 
   always_comb begin
     read_data = '0;
-    if (!access_write) begin
-      if (address == ADDR_INFO) begin
-        read_data = {16'h0000, 4'(NLANE), 4'(NSLICE), 8'(NSLOT)};
+    if (is_info) begin
+      read_data = {16'h0000, 4'(NLANE), 4'(NSLICE), 8'(NSLOT)};
+    end
+    if (is_iw_status) begin
+      read_data[NSLICE-1:0] = pending;
+      read_data[8 +: NSLICE] = overrun;
+    end
+    if (is_dt_stage0) begin
+      read_data = stage_low;
+    end
+    if (is_dt_stage1) begin
+      read_data = stage_high;
+    end
+    if (is_dt_stage2) begin
+      read_data[ADDR_W-1:0] = stage_address;
+    end
+    if (is_ecc_flags) begin
+      read_data[4*NLANE-1:0] = ecc_flags;
+    end
+    if (is_ecc_corr_count) begin
+      read_data[COUNT_W-1:0] = corr_count;
+    end
+    if (is_ecc_uncorr_count) begin
+      read_data[COUNT_W-1:0] = uncorr_count;
+    end
+    for (int s = 0; s < NSLICE; s++) begin
+      if (is_slice_flags[s]) begin
+        read_data[7:0] = flags_q[8*s +: 8];
       end
-      if (is_iw_status) begin
-        read_data[NSLICE-1:0] = pending;
-        read_data[8 +: NSLICE] = overrun;
+      if (is_perr_count[s]) begin
+        read_data[COUNT_W-1:0] = perr_count[COUNT_W*s +: COUNT_W];
       end
-      if (address == ADDR_DT_STAGE0) begin
-        read_data = stage_low;
-      end
-      if (address == ADDR_DT_STAGE1) begin
-        read_data = stage_high;
-      end
-      if (address == ADDR_DT_STAGE2) begin
-        read_data[ADDR_W-1:0] = stage_address;
-      end
-      if (is_ecc_flags) begin
-        read_data[4*NLANE-1:0] = ecc_flags;
-      end
-      if (is_ecc_corr_count) begin
-        read_data[COUNT_W-1:0] = corr_count;
-      end
-      if (is_ecc_uncorr_count) begin
-        read_data[COUNT_W-1:0] = uncorr_count;
-      end
-      if (is_slice_flags) begin
-        read_data[7:0] = flags_q[8*word_index +: 8];
-      end
-      if (is_perr_count) begin
-        read_data[COUNT_W-1:0] = perr_count[COUNT_W*word_index +: COUNT_W];
-      end
+    end
+    if (access_write) begin
+      read_data = '0;
     end
   end
 
@@ -447,11 +468,16 @@ module imem_regmap
   assign entry_address = {{(32 - ADDR_W){1'b0}}, dt_rdata[DT_W-1:FIELD_W]};
 
   always_comb begin
-    case (word_index)
-      2'd0: entry_data = entry_field_low;
-      2'd1: entry_data = entry_field_high;
-      default: entry_data = entry_address;
-    endcase
+    entry_data = '0;
+    if (entry_word[0]) begin
+      entry_data = entry_field_low;
+    end
+    if (entry_word[1]) begin
+      entry_data = entry_field_high;
+    end
+    if (entry_word[2]) begin
+      entry_data = entry_address;
+    end
   end
 
   // hold the response while the acknowledge is high
