@@ -1779,6 +1779,17 @@ module zeolite_imem_tb;
       end
     end
 
+    // every entry bit at both values, then the loaded table again
+    $display("%t default-table entries complemented", $time);
+    for (int e = 0; e < 16; e++) begin
+      value = model.read_value(dt_entry_address(e, 2));
+      write_entry(e, ~value[5:0], ~{model.dt_field[e]});
+      for (int k = 0; k < 3; k++) begin
+        read_register(dt_entry_address(e, k), rdata);
+      end
+    end
+    load_default_table();
+
     // read-only registers and unlisted addresses ignore writes
     $display("%t writes that must have no effect", $time);
     write_register(A_INFO, 32'hFFFF_FFFF);
