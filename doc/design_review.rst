@@ -106,3 +106,28 @@ Budgets
      - minor
      - The project's own floorplan check measures utilization as the plan defines it. It is not a locked limit.
      - ``scripts/check_floorplan.py`` in CI, seen to fail once on a bad input (``tests/cases``).
+
+Second review
+-------------
+
+A second review of the plan was made once the RTL and the bench stood, again by working concrete cases through it. Each case was first tested on the RTL as it stood. The first was already handled by the RTL. The second failed and was fixed in the RTL and in the Interface chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``cfg_rst_n`` falls just before a ``clk`` edge while a ``DT_COMMIT`` is decoded. If the synchronizer output, which drops at once, reached the synchronous resets of the handshake and sequencer flops directly, some of them would take the reset value in that edge and others the functional value, and a default entry could be written with a wrong index or wrong data. Zero-delay simulation and STA from the reset port show nothing.
+     - serious
+     - None needed in the RTL. Each synchronizer output is sampled by exactly one flop on its own clock, and every synchronous reset and gating term comes from behind that flop, so one decision reaches all of them on one edge. The Specification chapter now states the rule.
+     - ``tests/reset_fanout.py`` passes and fails on ``tests/cases/reset_async_fanout.patch``. The reset-edge monitor of the four-state reset check passes and fails on the same patch. Bench run ``test=cfg_reset`` cuts a ``DT_COMMIT`` before each of twelve ``clk`` edges and passes (9 landed, 3 abandoned). All have run.
+   * - R2
+     - Lane 2 is busy and a commit to slice 1, lane 2, address 9 is acknowledged and pending. ``rst_n`` alone clears the pending bit and the slice's waiting commit. The next poll returns ``pending`` at 0, as for a completed write, and after the switch the old instruction runs with good parity.
+     - serious
+     - ``IW_STATUS.core_reset`` (bit 16) is kept in the register-port domain, set by every core reset and cleared only by writing a one to it. ``pending`` at 0 means written only while it reads 0.
+     - Bench run ``test=core_reset``. It failed on the RTL before the fix (``IW_STATUS`` read 0 against ``0x0001_0000``) and passes after it.

@@ -29,16 +29,16 @@ The top level is verified by one self-checking testbench, ``zeolite_imem_tb``, w
      - A commit to lane 1 while lane 1 carries a result in every cycle, with status reads and a default-table write served meanwhile. Overrun from a buffer write and from a commit, and the write going through on one idle cycle. A commit of newly written buffer words is cancelled while it waits, and the old instruction must still be read after the lane goes idle. A commit after the cancel shows that the cancel, sent with undefined bits set, left the buffers alone. A later commit shows that the dropped buffer word never landed, and commits are left pending in all four slices
      - L1
    * - ``+test=core_reset``
-     - ``rst_n`` alone under traffic, during a read, during a write and before a request. Status and the pending commit are cleared, the results sampled on the fourth and fifth edges after the release are dropped and taken, and a request in the first ``cfg_clk`` cycle after the release is served
-     - L2
+     - ``rst_n`` alone under traffic, during a read, during a write and before a request. Status and the pending commit are cleared, the results sampled on the fourth and fifth edges after the release are dropped and taken, and a request in the first ``cfg_clk`` cycle after the release is served. Then a commit to slice 1, lane 2, address 9 waits on busy lane 2 and ``rst_n`` alone drops it. ``IW_STATUS`` must read ``core_reset`` at 1 with ``pending`` at 0, the flag must survive a write of zeros to it and a write of bit 16 to another register, the old word must still run at the address, and the commit repeated after the clear must land
+     - L2, R2
    * - ``+test=cfg_reset``
-     - ``cfg_rst_n`` alone during a read, with ``reg_ack`` high, during a write and with no transfer, while traffic runs and a commit waits. A request in the first ``cfg_clk`` cycle after each release must return its own data
-     - L2
+     - ``cfg_rst_n`` alone during a read, with ``reg_ack`` high, during a write and with no transfer, while traffic runs and a commit waits. A request in the first ``cfg_clk`` cycle after each release must return its own data. Then a ``DT_COMMIT`` is cut by ``cfg_rst_n`` falling 20 ps before each of the first twelve ``clk`` edges after ``reg_req`` is sampled, under misses on the entry. Each time the entry must read back as the whole old or the whole new entry, the misses must show one of the two and never the old after the new, and both outcomes must occur over the twelve
+     - L2, R1
    * - ``+test=dt_update``
      - Twelve updates of one default-table entry under continuous misses on that table. Each result set shows the whole old or the whole new entry, never the old after the new
      - L3
    * - ``+test=regmap``
-     - ``INFO``, reset values, write-only and unlisted addresses, ignored address bits and undefined bits, staging and entry readback, writes to read-only registers, and one corrected half
+     - ``INFO``, reset values, write-only and unlisted addresses, ignored address bits and undefined bits, staging and entry readback, every entry read back again with its address and field complemented, writes to read-only registers, and one corrected half
      - None
 
 Testbench
@@ -71,6 +71,7 @@ The bench checks the following in every run.
 
 * ``alu_ctl`` (all bits) and ``byp_out`` are compared with the model in every ``clk`` cycle.
 * Every register read is compared with the model. Many reads are also compared with a value written into the run itself.
+* ``IW_STATUS`` reads ``0x0001_0000`` after power-up, because the power-up core reset sets ``core_reset``. Every run then clears it and reads 0.
 * ``reg_rdata`` is 0 while ``reg_ack`` is low and after a write, and does not change while ``reg_ack`` is high.
 * ``reg_ack`` rises only while a request is open, never within two ``cfg_clk`` edges of the request, and within 24 ``cfg_clk`` cycles of it while both resets are released.
 * ``reg_ack`` is 0 from the third ``cfg_clk`` edge of a core reset, and ``reg_ack`` and ``reg_rdata`` are 0 from the second ``cfg_clk`` edge of a register-port reset.
@@ -122,7 +123,7 @@ The Verilator build takes about two minutes on four threads. Verilator turns X i
 Results
 -------
 
-The runs below were made with the Verilator build of the bench against the RTL of commit ``1773fe7`` (``NSLOT`` at 40, RTL unchanged since ``cd9767f``), with seed 1. The times are wall-clock times of each run, build excluded. Together the ten runs took 16.3 s. The shared build machine was at a load average of about 11 on its 15 cores, and the bench before the sweeps were added took 11.8 s under the same load (8.2 s when it was first measured on a quieter machine). All ten also passed with seeds 2 to 5.
+The runs below were made with the Verilator build of the bench and RTL of commit ``75c6fe9``, with seed 1. The times are wall-clock times of each run, build excluded. Together the ten runs took 18.6 s, with the shared build machine at a load average of about 13 on its 15 cores. Under the RTL of commit ``1773fe7``, before the core-reset flag, the cut default-table commits and the complemented entries were added, they took 16.3 s at a load average of about 11. All ten also passed with seeds 2 to 5.
 
 .. list-table::
    :header-rows: 1
@@ -133,44 +134,44 @@ The runs below were made with the Verilator build of the bench against the RTL o
      - Time (s)
      - Result
    * - ``+test=workload``
-     - 145,769
-     - 4.77
+     - 145,972
+     - 4.39
      - pass
    * - ``+test=idle``
-     - 38,191
-     - 1.40
+     - 38,393
+     - 1.10
      - pass
    * - ``+test=idle +xidle``
-     - 38,191
-     - 1.19
+     - 38,393
+     - 1.48
      - pass
    * - ``+test=parity``
-     - 64,457
-     - 1.76
+     - 64,666
+     - 1.93
      - pass
    * - ``+test=ecc``
-     - 58,647
-     - 1.92
+     - 58,849
+     - 2.57
      - pass
    * - ``+test=commit``
-     - 43,421
-     - 1.22
+     - 43,624
+     - 1.41
      - pass
    * - ``+test=core_reset``
-     - 39,621
-     - 1.19
+     - 43,438
+     - 1.30
      - pass
    * - ``+test=cfg_reset``
-     - 39,626
-     - 1.00
+     - 44,379
+     - 1.50
      - pass
    * - ``+test=dt_update``
-     - 38,951
-     - 1.23
+     - 39,142
+     - 1.56
      - pass
    * - ``+test=regmap``
-     - 25,302
-     - 0.65
+     - 34,694
+     - 1.33
      - pass
 
 Most of the growth is in the workload run, whose sweep writes 2,048 registers (about 106,000 core cycles) after the measured window.
@@ -181,19 +182,19 @@ The workload run printed these figures:
 
    FIGURE latency_cycles 6
    FIGURE bypass_cycles 2
-   FIGURE workload_start_ns 31123.5
-   FIGURE workload_end_ns 34675.5
+   FIGURE workload_start_ns 31303.8
+   FIGURE workload_end_ns 34855.8
    FIGURE alu_ops_per_cycle 160.00
    FIGURE alu_slots 160
    FIGURE cycles 4000
 
-``workload_start_ns`` and ``workload_end_ns`` bound the measured window, so that power can be taken from the same cycles. The sweep runs after the window and leaves these figures as they were before it was added. It also printed the following line.
+``workload_start_ns`` and ``workload_end_ns`` bound the measured window, so that power can be taken from the same cycles. The sweep runs after the window, so it does not move these figures. The window starts 180 ns later than under commit ``1773fe7``, because every run now reads and clears ``IW_STATUS.core_reset`` at start-up. It also printed the following line.
 
 .. code-block:: text
 
    immediate bits seen at 0 and at 1: 40960 of 40960 (slot, select and bit)
 
-In the default-table run, 173 result sets showed the new entry and 123 the old one while a commit was in flight, so both outcomes were exercised. Outside resets, ``reg_ack`` came 5 to 8 ``cfg_clk`` edges after ``reg_req``.
+In the default-table run, 157 result sets showed the new entry and 140 the old one while a commit was in flight, so both outcomes were exercised. In the register-port reset run, 9 of the 12 cut commits landed and 3 were abandoned, with every seed. Outside resets, ``reg_ack`` came 5 to 8 ``cfg_clk`` edges after ``reg_req``, with the access one ``clk`` cycle longer since the register map decodes the address into registers first.
 
 Under Icarus, ``+test=idle +xidle`` passed in 248 s, so no X reached ``alu_ctl``, the ECC reports or the counters from an idle lane or a miss. Icarus starts every flip-flop, memory word and undriven variable at X, so the Icarus runs also show that no output is judged before reset has acted and that no run reads an instruction word or a buffer word that it never wrote. The table gives every Icarus run that was made.
 
@@ -237,7 +238,7 @@ Under Icarus, ``+test=idle +xidle`` passed in 248 s, so no X reached ``alu_ctl``
 
 All of them were made before the sweeps and the cancel checks were added, and the first four also before the commit run gained its check of the dropped buffer word, a change that none of them executes. The bench as it stands has not been run under Icarus. The ECC run was stopped after 21 minutes without a verdict, because its 16,400 saturation cycles with every lane in error are slow under Icarus, so it has passed under Verilator only.
 
-Every check of the bench was seen to fail once. Each of the following faults was put into a copy of the model or the bench under ``build/``, and the named run failed on it.
+Every check of the bench was seen to fail once. Each of the following faults was put into a copy of the model or the bench under ``build/``, and the named run failed on it. The last two are in the RTL. The first is the RTL as it stood before the core-reset flag, and the second is a copy under ``build/`` that gates the address bits of ``dt_wdata`` with the core side's register-port reset.
 
 .. list-table::
    :header-rows: 1
@@ -273,17 +274,25 @@ Every check of the bench was seen to fail once. Each of the following faults was
    * - Watchdog at 5,000 cycles
      - ``regmap``
      - watchdog message and ``BENCH FAIL``
+   * - A core reset drops a pending commit and leaves no trace (the RTL before ``IW_STATUS.core_reset``)
+     - ``core_reset``
+     - ``IW_STATUS`` 0 against ``0x0001_0000``
+   * - A ``DT_COMMIT`` cut by ``cfg_rst_n`` at its decode writes the new field with address 0
+     - ``cfg_reset``
+     - ``alu_ctl`` mismatch
 
 Mutation results
 ----------------
 
-The sign-off command's mutation check draws mutants in the RTL of one level and runs all ten runs of this bench against each of them. It was run once at each level, one level at a time, with the bench as it stands and the RTL of commit ``1773fe7``.
+The sign-off command's mutation check draws mutants in the RTL of one level and runs all ten runs of this bench against each of them. It was run at each level with the bench and RTL of commit ``75c6fe9``, the top beside one partition at a time.
 
 .. code-block:: sh
 
-   signoff run signoff/imem_slice.toml --only design,bench,mutants -j 4 --out build/so/mut2-slice
-   signoff run signoff/imem_adu.toml --only design,bench,mutants -j 4 --out build/so/mut2-adu
-   signoff run signoff/zeolite_imem.toml --only design,bench,mutants -j 4 --out build/so/mut2-top
+   signoff run signoff/zeolite_imem.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_top2
+   signoff run signoff/imem_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_slice2
+   signoff run signoff/imem_adu.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_adu2
+
+The same runs passed ``lock``, ``design``, ``bench`` and ``coverage`` at every level. At the top, coverage reached 99.1% of lines and 98.5% of branches. The state decoder's ``default`` arm of the register map is not reached, and neither is the ``test_mode`` arm of the reset synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +315,7 @@ The sign-off command's mutation check draws mutants in the RTL of one level and 
      - 16 caught
      - 1, a RAM chip enable stuck at 1
 
-Before these additions the slice level caught 25 of 30. The new tests catch the mutants that they were written for, which also shows each new check failing on a bad design.
+Before these additions the slice level caught 25 of 30. The new tests catch the mutants that they were written for, which also shows each new check failing on a bad design. A first run with the core-reset flag caught 28 of 30 at the top. The extra start-up transfers had moved the random stream, and a stuck bit of default-table entry 14 then met no run that read it at 0. The regmap run now reads every entry back with its bits complemented, and the top catches 29 of 30 again.
 
 .. list-table::
    :header-rows: 1
@@ -339,6 +348,9 @@ Before these additions the slice level caught 25 of 30. The new tests catch the 
    * - A cancel sent to the slice as a buffer write
      - ``zeolite_imem``
      - ``commit``
+   * - Field bit 29 of default-table entry 14 stuck at 1
+     - ``zeolite_imem``
+     - ``regmap``
 
 Five mutants of the top survive. None of them changes anything that the Interface chapter lets you observe.
 
@@ -360,13 +372,16 @@ What is not checked
 * The exact core cycle of a commit, of ``iw_done`` and of the clearing of ``pending``. Software cannot observe these, and the runs compare ``pending`` only where it is stable.
 * Whether a write abandoned by a register-port reset takes effect. The run writes the register again and checks that value.
 * ``IW_BUF`` addresses of bank 3 and above ``0x13FF`` are only read, never written, because the Interface chapter does not list them.
+* Setup-window effects and metastability when a reset asserts. Simulation has no setup window, so the reset fan-out check and the reset-edge monitor below stand in. They show that each asynchronously asserted net is sampled by one flip-flop, and that everything behind it changes on a clock edge.
 * Scan. ``scan_en`` and ``test_mode`` are held at 0 and ``scan_out`` is not compared, so the reset bypass in ``test_mode`` and the test enable of the clock gates are not exercised by the bench. The scan shift simulation below covers shifting.
 
 Other checks
 ------------
 
-Two checks of the project's own stand beside the bench, and CI runs both with a failing case.
+Three checks of the project's own stand beside the bench. CI runs the first two with a failing case, and the reset fan-out check is not in CI yet.
 
-The four-state reset check (``make xcheck``, ``scripts/reset_xcheck.sh``) simulates the top's RTL in Icarus from power-up with both resets low and every input that the block must ignore driven to X. After the resets are released it checks in every cycle that ``alu_ctl``, ``reg_ack`` and ``reg_rdata`` carry no unknown bit, and it reads every register that reset defines. It passes on the RTL, and it fails on ``tests/cases/xcheck_lost_reset.patch``, which takes the reset off the slice's parity flags.
+The four-state reset check (``make xcheck``, ``scripts/reset_xcheck.sh``) simulates the top's RTL in Icarus from power-up with both resets low and every input that the block must ignore driven to X. After the resets are released it checks in every cycle that ``alu_ctl``, ``reg_ack`` and ``reg_rdata`` carry no unknown bit, and it reads every register that reset defines. It then asserts each reset alone 20 ps before a ``clk`` edge and 20 ps before a ``cfg_clk`` edge. Throughout, it fails if a synchronous reset or gating net behind the synchronizers changes at any time other than a rising edge of its own clock (``rst_dist_n``, ``rst_core_n``, ``rst_access_n`` and the partitions' ``rst_local_n`` on ``clk``, ``rst_port_n`` and ``core_rst_port_n`` on ``cfg_clk``). It passes on the RTL. It fails on ``tests/cases/xcheck_lost_reset.patch``, which takes the reset off the slice's parity flags, and on ``tests/cases/reset_async_fanout.patch``, which takes the core side's reset straight from the crossed register-port synchronizer (``rst_access_n`` changed twice off a ``clk`` edge).
+
+The reset fan-out check (``python3 tests/reset_fanout.py [PATCH]``) elaborates the top's RTL with yosys, with ``imem_reset_sync`` kept as a black box, and follows each synchronizer output through combinational logic to the first sequential inputs. Each output must reach exactly one flip-flop, by its D input, on the synchronizer's own clock, and no clock or asynchronous pin, macro, clock gate or output port. On the RTL each output reaches exactly its capture flop (``rst_dist_n``, ``rst_access_n``, ``cfg_rst_port_n`` and ``core_rst_port_n``), and the check passes in about 7 s. It fails on ``tests/cases/reset_async_fanout.patch``, where the crossed register-port reset reaches four flip-flops of the core side.
 
 The scan shift simulation (``scripts/scan_shift_sim.sh LEVEL``) writes a placed partition's gate netlist, traces every chain from ``scan_in`` to ``scan_out``, and shifts a random pattern through all chains at once with ``scan_en`` and ``test_mode`` at 1, using the kit's cell models. On the placed partitions every chain passes: 8 of 8 in ``imem_slice`` (586 or 587 flops) and 6 of 6 in ``imem_adu`` (588 or 589). It fails on ``tests/cases/scan_shift_broken.txt``, which swaps two chains' scan inputs and cuts a third in the simulated copy. It is a zero-delay simulation, so shift timing is left to STA, and a mis-stitch that still forms a clean chain is followed by the trace and passes.
