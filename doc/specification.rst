@@ -179,14 +179,16 @@ Top level
 Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The register port's request is captured in the ``cfg_clk`` domain and carried to the core domain by a four-phase handshake: a request level from ``cfg_clk`` through an ``imem_sync`` into ``clk``, and an acknowledge level back through another. Address, write data and the write bit are held in ``cfg_clk`` registers while the request is high, and the read data is held in ``clk`` registers while the acknowledge is high, so both cross qualified by a synchronized level. The core side performs the access, including the default-table read through ``dt_index`` and ``dt_rdata``.
+The register port's request is captured in the ``cfg_clk`` domain and carried to the core domain by a four-phase handshake: a request level from ``cfg_clk`` through an ``imem_sync`` into ``clk``, and an acknowledge level back through another. Address, write data and the write bit are held in ``cfg_clk`` registers while the request is high, and the read data is held in ``clk`` registers while the acknowledge is high, so both cross qualified by a synchronized level. The core side captures the request, decodes the address into registers in the next cycle, and performs the access in the cycle after that, including the default-table read through ``dt_index`` and ``dt_rdata``.
 
 Each reset is also synchronized into the other domain. The register-port side of the handshake is held in reset while either reset is active, so ``reg_ack`` stays low while the core is in reset. The core side is held in reset while either reset is active, so the register-port reset clears both sides.
+
+The register-port side also keeps the core-reset flag of ``IW_STATUS``. The flag is a ``cfg_clk`` flip-flop without a reset of its own. It is set in every ``cfg_clk`` cycle in which the synchronized core reset is active and cleared when a write of ``IW_STATUS`` with bit 16 at 1 is acknowledged, so a set wins. A read of ``IW_STATUS`` takes the flag into bit 16 of the response as the response is captured, beside ``pending`` and ``overrun`` from the core.
 
 Write sequencer
 ~~~~~~~~~~~~~~~
 
-The core side turns ``IW_BUF``, ``IW_COMMIT`` and ``IW_CANCEL`` accesses into write-port commands to the addressed slice. It keeps a pending bit and an overrun bit for each slice. A commit sets the pending bit, and ``iw_done`` from the slice or a cancel clears it. A buffer write or a commit to a slice with its pending bit set is not sent, and sets the overrun bit.
+The core side turns ``IW_BUF``, ``IW_COMMIT`` and ``IW_CANCEL`` accesses into write-port commands to the addressed slice. It keeps a pending bit and an overrun bit for each slice. A commit sets the pending bit, and ``iw_done`` from the slice or a cancel clears it. A buffer write or a commit to a slice with its pending bit set is not sent, and sets the overrun bit. A core reset clears both bits in every slice and the slices drop their waiting commits, so the core-reset flag of the register port records the loss.
 
 Error status
 ~~~~~~~~~~~~
@@ -205,7 +207,9 @@ Clock          Port              Mode ``func``                Mode ``scan_shift`
 
 ``func`` holds ``scan_en`` and ``test_mode`` at 0, and ``scan_shift`` holds both at 1. Only the top has ``cfg_clk``.
 
-``rst_n`` and ``cfg_rst_n`` are each synchronized once in the top by ``imem_reset_sync``, asserted asynchronously and released on their own clock. The released core reset passes one register stage in the top and one more in each partition and in the top's own core logic, so every core-domain register leaves reset on the same edge. In ``test_mode`` the reset synchronizers pass their reset port through directly, so that scan controls resets. ASAP7 has no scan flip-flop with an asynchronous reset, so every other flip-flop has a synchronous reset or none.
+``rst_n`` and ``cfg_rst_n`` are each synchronized once in the top by ``imem_reset_sync``, asserted asynchronously and released on their own clock. The released core reset passes one register stage in the top and one more in each partition and in the top's own core logic, so every core-domain register leaves reset on the same edge.
+
+Every synchronizer output, the two that cross into the other domain included, is sampled by exactly one plain flip-flop on its own clock, and every synchronous reset, handshake clear and gating term is taken from behind that flip-flop. An assertion that falls inside the setup window can then upset only that one flip-flop, which has a whole period to resolve, and all the logic behind it sees the same decision on the same edge. The core side of the handshake takes the AND of the core reset and the crossed register-port reset in one such flip-flop. The register-port side takes the AND of its two capture flip-flops, one for each synchronizer of its domain. In ``test_mode`` the reset synchronizers pass their reset port through directly, so that scan controls resets. ASAP7 has no scan flip-flop with an asynchronous reset, so every other flip-flop has a synchronous reset or none.
 
 Size
 ----
