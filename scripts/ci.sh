@@ -56,6 +56,11 @@ done
 step reset_xcheck bash scripts/reset_xcheck.sh
 step_fails reset_xcheck_bad "XCHECK FAIL" bash scripts/reset_xcheck.sh tests/cases/xcheck_lost_reset.patch
 
+# one capture flop behind each asynchronously asserted reset, and its failing cases
+step reset_fanout python3 tests/reset_fanout.py
+step_fails reset_fanout_bad "RESET FANOUT FAIL" python3 tests/reset_fanout.py tests/cases/reset_async_fanout.patch
+step_fails reset_xcheck_fanout "XCHECK FAIL" bash scripts/reset_xcheck.sh tests/cases/reset_async_fanout.patch
+
 # flow of the partitions through placement, then the top's synthesis
 step flow_partitions make -j 2 place NUM_CORES=$jobs
 step flow_top_synth make synth-zeolite_imem NUM_CORES=$jobs
