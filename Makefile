@@ -162,3 +162,4 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
 # Top level (zeolite_imem): its targets and abstracts come from this file
 # ---------------------------------------------------------------------------
 -include flow/zeolite_imem/zeolite_imem.mk
+-include flow/signoff.mk

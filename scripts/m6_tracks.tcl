@@ -26,6 +26,17 @@ foreach net [$block getNets] {
     break
   }
 }
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set wired 1
+    break
+  }
+}
+if {!$guided && $wired} {
+  puts "M6_TRACKS FAIL: the database is routed but kept no guides, and its wires are not read"
+  exit 1
+}
 if {$guided} {
   puts "m6_tracks: reading the guides stored in the database"
 } else {

@@ -5,8 +5,9 @@
 #        scripts/macro_power.sh [--limit MW] --signoff OUT
 #        scripts/macro_power.sh [--limit MW] --odb ODB [--spef FILE]
 # --table reads a power table by instance (instance, cell, internal,
-# switching, leakage and total power in W), such as power/instances.tsv of a
-# sign-off run, which --signoff finds under its output folder. --odb times
+# switching, leakage and total power in W, lines starting with # left out),
+# such as power/instances.tsv of a sign-off run, which --signoff finds under
+# its output folder. --odb times
 # the database at TT in OpenROAD with the level's functional SDC and default
 # activity, with its routed SPEF or else with placement parasitics.
 set -uo pipefail
@@ -56,7 +57,7 @@ echo "macro_power: $table"
 python3 - "$table" "$limit" <<'PYTHON'
 import sys
 path, limit = sys.argv[1], float(sys.argv[2])
-lines = open(path).read().splitlines()
+lines = [line for line in open(path).read().splitlines() if not line.startswith("#")]
 if not lines or lines[0].split("\t")[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
     sys.exit(f"MACRO_POWER FAIL: {path} has no header of instance, cell, internal_w, switching_w, leakage_w and total_w")
 rows = []
