@@ -31,7 +31,7 @@ done
 
 out=build/checks
 mkdir -p $out
-log=$out/$check.$(basename "$odb" .odb).log
+log=$out/$check.$(realpath -s --relative-to=. "$odb" | sed "s|^\(\.\./\)*||; s|/|.|g").log
 echo "$check: $odb, log $log"
 
 # Run the check, then make sure that it gave its verdict
@@ -42,5 +42,5 @@ verdict=$(grep -E "^$label (PASS|FAIL)" $log | tail -1)
 if [ $status -eq 0 ] && [[ $verdict == "$label PASS"* ]]; then
   exit 0
 fi
-[ -n "$verdict" ] || echo "$label FAIL: openroad stopped with status $status before a verdict, see $log"
+[[ $verdict == "$label FAIL"* ]] || echo "$label FAIL: openroad stopped with status $status, see $log"
 exit 1
