@@ -115,14 +115,14 @@ foreach side {max min} {
   foreach {name selection} $boundaries {
     set started [clock seconds]
     set paths [find_timing_paths {*}[subst $selection] -path_delay $side -group_path_count 1]
-    puts "    ([expr {[clock seconds] - $started}] s)"
+    set seconds [expr {[clock seconds] - $started}]
     if {![llength $paths]} {
-      puts [format "  %-22s no constrained path" $name]
+      puts [format "  %-22s no constrained path (%d s)" $name $seconds]
       continue
     }
     set path [lindex $paths 0]
-    puts [format "  %-22s %8.1f ps  %s -> %s" $name [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    puts [format "  %-22s %8.1f ps  %s -> %s (%d s)" $name [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $seconds]
     lappend worst $side [subst $selection]
   }
 }
