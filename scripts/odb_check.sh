@@ -2,7 +2,8 @@
 # Database check runner
 #
 # Usage: scripts/odb_check.sh CHECK ODB [NAME=VALUE ...]
-# Runs scripts/CHECK.tcl on ODB in a fresh OpenROAD session. Each NAME=VALUE
+# Runs scripts/CHECK.tcl on ODB (slvt_share also reads a DEF) in a fresh
+# OpenROAD session. Each NAME=VALUE
 # reaches the script as an environment variable in capitals (for example
 # tolerance=1 as TOLERANCE). The last line is the check's verdict.
 set -uo pipefail

@@ -2,7 +2,17 @@
 
 set limit [expr {[info exists ::env(LIMIT)] ? $::env(LIMIT) : 28}]
 
-read_db $::env(ODB)
+# Read a database, or a DEF with the kit's cells
+if {[string match *.def $::env(ODB)]} {
+  set lef $::env(FLOW_HOME)/platforms/asap7/lef
+  read_lef $lef/asap7_tech_1x_201209.lef
+  foreach flavor {R L SL} {
+    read_lef $lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  read_def $::env(ODB)
+} else {
+  read_db $::env(ODB)
+}
 set block [ord::get_db_block]
 set level [$block getName]
 set dbu [$block getDbUnitsPerMicron]

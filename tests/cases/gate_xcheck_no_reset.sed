@@ -1,3 +1,3 @@
-# deliberate test bug: the core reset port is cut from its input buffer, so
-# the buffer reads an unknown value and scripts/gate_xcheck.sh must fail
-s/\.A(rst_n)/.A(1'bx)/
+# deliberate test bug: every cell pin on the core reset port is cut from it
+# and reads an unknown value, so scripts/gate_xcheck.sh must fail
+s/\.\([A-Z][A-Za-z0-9]*\)(rst_n)/.\1(1'bx)/g
