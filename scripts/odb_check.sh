@@ -3,9 +3,9 @@
 #
 # Usage: scripts/odb_check.sh CHECK ODB [NAME=VALUE ...]
 # Runs scripts/CHECK.tcl on ODB (slvt_share also reads a DEF) in a fresh
-# OpenROAD session. Each NAME=VALUE
-# reaches the script as an environment variable in capitals (for example
-# tolerance=1 as TOLERANCE). The last line is the check's verdict.
+# OpenROAD session. Each NAME=VALUE reaches the script as an environment
+# variable in capitals (for example tolerance=1 as TOLERANCE). The last line
+# is the check's verdict.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
