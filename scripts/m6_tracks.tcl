@@ -44,6 +44,10 @@ if {$guided} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -allow_congestion -congestion_iterations 10
+  if {[info exists ::env(SAVE)]} {
+    write_db $::env(SAVE)
+    puts "m6_tracks: wrote the routed database with its guides to $::env(SAVE)"
+  }
 }
 
 # Collect each signal net's M6 spans over the slice
@@ -81,11 +85,17 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      set boxes [expr {[$sbox isVia] ? [$sbox getViaBoxes] : [list $sbox]}]
-      foreach box $boxes {
-        if {[$box getTechLayer] eq $m6} {
-          lappend supply [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
         }
+        set touches [expr {[$via getBottomLayer] eq $m6 || [$via getTopLayer] eq $m6}]
+      } else {
+        set touches [expr {[$sbox getTechLayer] eq $m6}]
+      }
+      if {$touches} {
+        lappend supply [list [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]]
       }
     }
   }
