@@ -370,3 +370,136 @@ Two checks of the project's own stand beside the bench, and CI runs both with a 
 The four-state reset check (``make xcheck``, ``scripts/reset_xcheck.sh``) simulates the top's RTL in Icarus from power-up with both resets low and every input that the block must ignore driven to X. After the resets are released it checks in every cycle that ``alu_ctl``, ``reg_ack`` and ``reg_rdata`` carry no unknown bit, and it reads every register that reset defines. It passes on the RTL, and it fails on ``tests/cases/xcheck_lost_reset.patch``, which takes the reset off the slice's parity flags.
 
 The scan shift simulation (``scripts/scan_shift_sim.sh LEVEL``) writes a placed partition's gate netlist, traces every chain from ``scan_in`` to ``scan_out``, and shifts a random pattern through all chains at once with ``scan_en`` and ``test_mode`` at 1, using the kit's cell models. On the placed partitions every chain passes: 8 of 8 in ``imem_slice`` (586 or 587 flops) and 6 of 6 in ``imem_adu`` (588 or 589). It fails on ``tests/cases/scan_shift_broken.txt``, which swaps two chains' scan inputs and cuts a third in the simulated copy. It is a zero-delay simulation, so shift timing is left to STA, and a mis-stitch that still forms a clean chain is followed by the trace and passes.
+
+Sign-off scripts
+----------------
+
+The sign-off command leaves a few of the project's targets to the project: timing of the whole die with every partition flat, the plan's utilization, the SLVT share, the channel widths, the M6 tracks over ``u_slice1``, the latency and bypass figures, the power of each SRAM and a four-state check of the gate-level netlist. A script in ``scripts/`` measures each of them. Every script prints its progress, ends with one line ``NAME PASS`` or ``NAME FAIL`` that gives the figure and the limit, and exits with a non-zero status on failure. A missing tool, file, report section or figure fails the script.
+
+By default the scripts read the routed results of each level (``6_final.odb``, ``6_final.v`` and ``6_final.spef`` in the level's ORFS results folder). Until the levels are routed, you run them on the placed databases with the options given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Command
+     - Figure
+     - Limit
+   * - ``scripts/flat_timing.sh``
+     - Setup and hold WNS and TNS of the top read flat with one netlist copy and one SPEF for each of ``u_slice0`` to ``u_slice3`` and ``u_adu``, in each mode, one corner a session. Also the worst path of each partition boundary, and clock insertion and skew at every flop
+     - Setup at SS, hold at SS and FF, at least 0 ps
+   * - ``scripts/odb_check.sh utilization ODB``
+     - Standard cells and taps, without fill and decap, over the core less the macros. Also the die area that the target gives for the measured cell area
+     - 48% for ``imem_slice``, 52% for ``imem_adu``, within 2 points
+   * - ``scripts/odb_check.sh slvt_share ODB``
+     - SLVT cells over all standard cells, by count and by area, without taps, fill and decap
+     - At most 28% of the cells
+   * - ``scripts/odb_check.sh channels ODB``
+     - Width of the four channels between ``u_slice0``, ``u_slice1``, ``u_adu``, ``u_slice2`` and ``u_slice3``
+     - At most 12 um each
+   * - ``scripts/odb_check.sh m6_tracks ODB``
+     - Nets on M6 against the free M6 tracks (those outside the supply via stacks), at cuts 5 um apart across ``u_slice1``, from the guides of a globally routed top
+     - Nets at most the free tracks at every cut
+   * - ``scripts/bench_latency.sh``
+     - ``FIGURE latency_cycles`` and ``FIGURE bypass_cycles`` of ``+test=workload``, which must also print ``BENCH PASS``
+     - Latency at most 6 cycles, bypass exactly 2
+   * - ``scripts/macro_power.sh``
+     - Power of each ``fakeram7_64x256`` instance, from the sign-off run's ``power/instances.tsv`` (``--signoff OUT``) or from OpenROAD at TT with the level's functional SDC and default activity (``--odb``)
+     - At most 3 mW each
+   * - ``scripts/gate_xcheck.sh LEVEL``
+     - Control outputs with unknown bits in Icarus, with the kit's cell models, from the 12th cycle of a 24-cycle reset through 300 cycles after it. Inputs that start an action are held at 0 and every other input is X, as in ``make xcheck``
+     - No unknown bit in ``alu_ctl``, ``iw_done``, ``st_flags``, ``st_perr`` (slice), ``bcw_valid``, ``bce_valid``, ``ecc_corr``, ``ecc_uncorr`` (``u_adu``) or ``alu_ctl``, ``reg_ack``, ``reg_rdata`` (top)
+
+``scripts/odb_check.sh`` runs ``scripts/CHECK.tcl`` on the database in a fresh OpenROAD session and passes each ``NAME=VALUE`` after it to the script, for example ``tolerance=12`` for utilization or ``limit=10`` for the channels. ``slvt_share`` also reads a DEF with the kit's cells. Logs go to ``build/checks``.
+
+Placed designs
+~~~~~~~~~~~~~~
+
+Before routing, you give each script its placed input:
+
+.. code-block:: sh
+
+   scripts/flat_timing.sh --estimate
+   scripts/odb_check.sh utilization build/imem_slice/imem_slice.placed.odb tolerance=12
+   scripts/odb_check.sh m6_tracks build/zeolite_imem/zeolite_imem.placed.odb save=build/checks/zeolite_imem.placed_grt.odb
+   scripts/macro_power.sh --odb build/imem_slice/imem_slice.placed.odb
+   scripts/gate_xcheck.sh --synth imem_slice
+
+With ``--estimate`` the flat timing writes each level's netlist and placement parasitics from its placed database (the top's signal wires as M6, as in its own placement timing) and times with ideal clocks, so its clock insertion and skew are those of the unbuffered clock nets. Once routed, the default reads the extracted SPEF and propagates the clocks, and ``--netlist LEVEL=FILE`` and ``--spef LEVEL=FILE`` take the sign-off command's ``layout/final.v`` and ``parasitics/CORNER.spef`` instead. A placed top has no guides, so ``m6_tracks`` routes it globally (the top's routing layers, adjustment 0.25, at most 10 congestion iterations) and ``save`` keeps that result for the next run. A database that is routed must keep its guides, because the check does not read detailed wires. A tolerance of 12 points applies before the clock tree and the repairs, as in ``make check-imem_slice``.
+
+The table gives what each script printed on the placed databases of ``make place`` and ``make place-zeolite_imem``, run with the scripts as committed on this branch. These are placement estimates, and the routed run replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Script
+     - Result on the placed design
+     - Verdict
+   * - ``flat_timing.sh --estimate``
+     - SS func: setup -33.4 ps (4 endpoints, all ``byp_out`` paths inside the top, the same path that the top's own placed timing reports), hold +11.6 ps. SS scan_shift: setup +650.5 ps, hold +22.1 ps. FF func: hold -14.8 ps, TNS -15,770.8 ps at 2,839 endpoints, before any hold repair. FF scan_shift: hold +5.3 ps. 19 minutes for the four sessions
+     - FAIL
+   * - ``utilization``
+     - ``imem_slice`` 43.6% (-4.4 points, 4,461.3 of 10,234.7 um2, die at 48% 28,148.5 um2); ``imem_adu`` 49.7% (-2.3 points, 2,996.8 of 6,034.9 um2, die at 52% 5,835.7 um2)
+     - PASS with ``tolerance=12``, FAIL with the default 2
+   * - ``slvt_share``
+     - ``imem_slice`` 3 of 31,442 cells, ``imem_adu`` 0 of 21,490, top 4 of 16,354
+     - PASS
+   * - ``channels``
+     - 10.152, 10.152, 10.314 and 10.152 um from west to east
+     - PASS
+   * - ``bench_latency.sh``
+     - Latency 6 cycles, bypass 2 cycles
+     - PASS
+   * - ``macro_power.sh --odb``
+     - 3.164 to 3.165 mW for each of the 12 SRAMs of the slice (3.036 mW internal and 0.129 mW leakage). The clock pin toggles in every cycle whatever the activity, so the Liberty view alone exceeds the 3 mW budget at 1.125 GHz
+     - FAIL
+   * - ``gate_xcheck.sh``
+     - No unknown control bit in 311 checked cycles at each level, on the netlists written from the placed databases, and on the synthesized slice
+     - PASS
+
+The setup and hold misses at FF are expected before the clock tree, because hold is repaired only after it. The flat run shows every boundary path of the result's way with margin. The worst setup path from ``tr_*`` into ``u_adu`` has 356.7 ps of slack at SS, from ``u_adu`` to the slices 426.6 ps and from the slices to ``alu_ctl`` 223.0 ps.
+
+Failing cases
+~~~~~~~~~~~~~
+
+Each script was seen to fail on the bad input below. The ones that need no layout can run in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Command
+     - Message
+     - Needs
+   * - ``scripts/flat_timing.sh --estimate --corner SS --mode func --spef imem_adu=build/flat_timing/imem_slice.spef``
+     - ``FLAT_TIMING FAIL: ... does not fit the netlist``
+     - Placed levels, 21 s
+   * - ``scripts/odb_check.sh utilization build/imem_slice/imem_slice.placed.odb tolerance=1``
+     - ``UTILIZATION FAIL: imem_slice 43.6%``
+     - Placed slice
+   * - ``scripts/odb_check.sh slvt_share tests/cases/slvt_heavy.def``
+     - ``SLVT_SHARE FAIL: slvt_heavy 4 of 10 cells SLVT``
+     - Nothing
+   * - ``scripts/odb_check.sh channels build/zeolite_imem/zeolite_imem.placed.odb limit=10``
+     - ``CHANNELS FAIL: widest channel 10.314 um``
+     - Placed top
+   * - ``scripts/odb_check.sh m6_tracks build/checks/zeolite_imem.placed_grt.odb share=40``
+     - ``M6_TRACKS FAIL``
+     - A global route of the top
+   * - ``scripts/bench_latency.sh --log tests/cases/bench_latency_slow.log``
+     - ``BENCH_LATENCY FAIL: latency 7 cycles (limit 6), bypass 3 cycles``
+     - Nothing
+   * - ``scripts/macro_power.sh --table tests/cases/macro_power_over.tsv``
+     - ``MACRO_POWER FAIL: 1 of 3 SRAMs over 3 mW``
+     - Nothing
+   * - ``scripts/gate_xcheck.sh --synth --edit tests/cases/gate_xcheck_no_reset.sed imem_slice``
+     - ``GATE_XCHECK FAIL: imem_slice: 311 cycles checked, 622 checks found unknown control bits``
+     - Synthesized slice, 15 s
+
+The sed script cuts every cell pin from ``rst_n`` in a copy of the netlist. ``u_adu`` is no test for it, because its control outputs follow ``tr_valid`` within a cycle whether or not reset acts.
+
+Full sign-off
+~~~~~~~~~~~~~
+
+``make signoff`` builds every level to GDS (``final-imem_slice``, ``final-imem_adu`` and then the top's ``TOP_FINAL_TARGET``, ``final-zeolite_imem`` unless you set it), runs ``signoff run`` on each level's configuration, which covers both modes, with its own ``--out`` under ``build/signoff_all/signoff``, and then every script above and the scan shift simulation of both routed partitions. Each step keeps its log in ``build/signoff_all`` and adds its last line to ``build/signoff_all/summary.txt``. A failed step does not stop the others, and the target fails if any step failed. ``make signoff-checks`` repeats the checks without building. The macro power check reads the slice's sign-off power table, and the M6 check reads the top's ``5_1_grt.odb``. None of this has been run yet, because no level is routed.
