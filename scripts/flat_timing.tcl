@@ -109,7 +109,6 @@ set boundaries {
   "top into u_adu" {-through {[get_pins -filter "direction == input" u_adu/*]}}
   "u_adu into the top" {-through {[get_pins -filter "direction == output" u_adu/*]}}
 }
-set worst {}
 foreach side {max min} {
   puts "\nworst [expr {$side eq "max" ? "setup" : "hold"}] path of each boundary"
   foreach {name selection} $boundaries {
@@ -123,7 +122,6 @@ foreach side {max min} {
     set path [lindex $paths 0]
     puts [format "  %-22s %8.1f ps  %s -> %s (%d s)" $name [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $seconds]
-    lappend worst $side [subst $selection]
   }
 }
 
@@ -141,8 +139,11 @@ puts "\nworst setup path"
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 puts "\nworst hold path"
 report_checks -path_delay min -fields {fanout cap slew} -digits 1
-foreach {side selection} $worst {
-  report_checks {*}$selection -path_delay $side -format end
+foreach {name selection} $boundaries {
+  foreach side {max min} {
+    puts "\nworst [expr {$side eq "max" ? "setup" : "hold"}] path, $name"
+    report_checks {*}[subst $selection] -path_delay $side -fields {fanout cap slew} -digits 1
+  }
 }
 
 # Judge setup at SS, hold at every corner
