@@ -502,4 +502,4 @@ The sed script cuts every cell pin from ``rst_n`` in a copy of the netlist. ``u_
 Full sign-off
 ~~~~~~~~~~~~~
 
-``make signoff`` builds every level to GDS (``final-imem_slice``, ``final-imem_adu`` and then the top's ``TOP_FINAL_TARGET``, ``final-zeolite_imem`` unless you set it), runs ``signoff run`` on each level's configuration, which covers both modes, with its own ``--out`` under ``build/signoff_all/signoff``, and then every script above and the scan shift simulation of both routed partitions. Each step keeps its log in ``build/signoff_all`` and adds its last line to ``build/signoff_all/summary.txt``. A failed step does not stop the others, and the target fails if any step failed. ``make signoff-checks`` repeats the checks without building. The macro power check reads the slice's sign-off power table, and the M6 check reads the top's ``5_1_grt.odb``. None of this has been run yet, because no level is routed.
+``make signoff`` builds every level to GDS (``final-imem_slice``, ``final-imem_adu`` and then the top's ``TOP_FINAL_TARGET``, ``final-zeolite_imem`` unless you set it), runs ``signoff run`` on each level's configuration, which covers both modes, with its own ``--out`` under ``build/signoff_all/signoff``, and then every script above and the scan shift simulation of both routed partitions. Each step keeps its log in ``build/signoff_all`` and adds its last line to ``build/signoff_all/summary.txt``. A failed step does not stop the others, and the target fails if any step failed. ``make signoff-checks`` repeats the checks without building. The macro power check reads the slice's sign-off power table, and the M6 check reads the top's ``5_1_grt.odb``. No level is routed yet, so the whole target has not been run. A trial of ``make signoff-checks SIGNOFF_LEVELS= PARTITIONS=``, which leaves out the per-level steps, failed the flat timing, channel, M6 and macro power steps on their missing files, passed the bench latency step and failed the target, as it should.
