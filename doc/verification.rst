@@ -374,7 +374,7 @@ The scan shift simulation (``scripts/scan_shift_sim.sh LEVEL``) writes a placed 
 Sign-off scripts
 ----------------
 
-The sign-off command leaves a few of the project's targets to the project: timing of the whole die with every partition flat, the plan's utilization, the SLVT share, the channel widths, the M6 tracks over ``u_slice1``, the latency and bypass figures, the power of each SRAM and a four-state check of the gate-level netlist. A script in ``scripts/`` measures each of them. Every script prints its progress, ends with one line ``NAME PASS`` or ``NAME FAIL`` that gives the figure and the limit, and exits with a non-zero status on failure. A missing tool, file, report section or figure fails the script.
+The sign-off command leaves a few of the project's targets to the project: timing of the whole die with every partition flat, utilization without the macros, the SLVT share, the channel widths, the M6 tracks over ``u_slice1``, the latency and bypass figures, the power of each SRAM and a four-state check of the gate-level netlist. A script in ``scripts/`` measures each of them. Every script prints its progress, ends with one line ``NAME PASS`` or ``NAME FAIL`` that gives the figure and the limit, and exits with a non-zero status on failure. A missing tool, file, report section or figure fails the script.
 
 By default the scripts read the routed results of each level (``6_final.odb``, ``6_final.v`` and ``6_final.spef`` in the level's ORFS results folder). Until the levels are routed, you run them on the placed databases with the options given below.
 

@@ -1,4 +1,4 @@
-# Utilization against the plan's target
+# Utilization against its target
 
 set targets {imem_slice 48 imem_adu 52}
 set tolerance [expr {[info exists ::env(TOLERANCE)] ? $::env(TOLERANCE) : 2}]
