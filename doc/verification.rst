@@ -458,6 +458,8 @@ The table gives what each script printed on the placed databases of ``make place
      - No unknown control bit in 311 checked cycles at each level, on the netlists written from the placed databases, and on the synthesized slice
      - PASS
 
+The M6 check has no figure yet. Its first run routed the placed top globally in just under 30 minutes (134,505 M6 guides, 32,688 of them over ``u_slice1``) and then stopped on an error in reading the supply via stacks, which was fixed and tried alone on the same database (1,440 supply shapes over ``u_slice1`` touch M6). The second run reached the runner's limit of 30 minutes inside the global route and failed with status 124, so its figure and its failing case with ``share=40`` are still to be seen. Give it ``timeout=3600`` on the placed top.
+
 The setup and hold misses at FF are expected before the clock tree, because hold is repaired only after it. The flat run shows every boundary path of the result's way with margin. The worst setup path from ``tr_*`` into ``u_adu`` has 356.7 ps of slack at SS, from ``u_adu`` to the slices 426.6 ps and from the slices to ``alu_ctl`` 223.0 ps.
 
 Failing cases
@@ -485,7 +487,7 @@ Each script was seen to fail on the bad input below. The ones that need no layou
      - ``CHANNELS FAIL: widest channel 10.314 um``
      - Placed top
    * - ``scripts/odb_check.sh m6_tracks build/checks/zeolite_imem.placed_grt.odb share=40``
-     - ``M6_TRACKS FAIL``
+     - Not seen yet, see below
      - A global route of the top
    * - ``scripts/bench_latency.sh --log tests/cases/bench_latency_slow.log``
      - ``BENCH_LATENCY FAIL: latency 7 cycles (limit 6), bypass 3 cycles``

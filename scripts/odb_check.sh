@@ -4,8 +4,9 @@
 # Usage: scripts/odb_check.sh CHECK ODB [NAME=VALUE ...]
 # Runs scripts/CHECK.tcl on ODB (slvt_share also reads a DEF) in a fresh
 # OpenROAD session. Each NAME=VALUE reaches the script as an environment
-# variable in capitals (for example tolerance=1 as TOLERANCE). The last line
-# is the check's verdict.
+# variable in capitals (for example tolerance=1 as TOLERANCE), and timeout
+# sets the session's limit in seconds (1800 by default). The last line is
+# the check's verdict.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -36,7 +37,7 @@ log=$out/$check.$(realpath -s --relative-to=. "$odb" | sed "s|^\(\.\./\)*||; s|/
 echo "$check: $odb, log $log"
 
 # Run the check, then make sure that it gave its verdict
-ODB=$(realpath "$odb") FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} timeout 1800 \
+ODB=$(realpath "$odb") FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} timeout ${TIMEOUT:-1800} \
   openroad -no_init -no_splash -threads 4 -exit $script 2>&1 | tee $log
 status=${PIPESTATUS[0]}
 verdict=$(grep -E "^$label (PASS|FAIL)" $log | tail -1)
