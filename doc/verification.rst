@@ -421,7 +421,7 @@ Before routing, you give each script its placed input:
 
    scripts/flat_timing.sh --estimate
    scripts/odb_check.sh utilization build/imem_slice/imem_slice.placed.odb tolerance=12
-   scripts/odb_check.sh m6_tracks build/zeolite_imem/zeolite_imem.placed.odb save=build/checks/zeolite_imem.placed_grt.odb
+   scripts/odb_check.sh m6_tracks build/zeolite_imem/zeolite_imem.placed.odb timeout=3600 save=build/checks/zeolite_imem.placed_grt.odb
    scripts/macro_power.sh --odb build/imem_slice/imem_slice.placed.odb
    scripts/gate_xcheck.sh --synth imem_slice
 
