@@ -65,6 +65,17 @@ step_fails reset_xcheck_fanout "XCHECK FAIL" bash scripts/reset_xcheck.sh tests/
 step flow_partitions make -j 2 place NUM_CORES=$jobs
 step flow_top_synth make synth-zeolite_imem NUM_CORES=$jobs
 
+# own sign-off scripts: a failing case of each that CI can afford, and the
+# four-state check of each synthesized netlist
+step_fails slvt_bad "SLVT_SHARE FAIL" bash scripts/odb_check.sh slvt_share tests/cases/slvt_heavy.def
+step_fails bench_latency_bad "BENCH_LATENCY FAIL" bash scripts/bench_latency.sh --log tests/cases/bench_latency_slow.log
+step_fails macro_power_bad "MACRO_POWER FAIL" bash scripts/macro_power.sh --table tests/cases/macro_power_over.tsv
+step_fails utilization_bad "UTILIZATION FAIL" bash scripts/odb_check.sh utilization build/imem_slice/imem_slice.placed.odb tolerance=1
+step_fails gate_xcheck_bad "GATE_XCHECK FAIL" bash scripts/gate_xcheck.sh --synth --edit tests/cases/gate_xcheck_no_reset.sed imem_slice
+for level in imem_slice imem_adu zeolite_imem; do
+  step gate_xcheck_$level bash scripts/gate_xcheck.sh --synth $level
+done
+
 # floorplan, scan, macro and supply targets on the placed partitions
 step floorplan_imem_slice make check-imem_slice
 step floorplan_imem_adu make check-imem_adu
