@@ -64,7 +64,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/global_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/placed.tcl
 export PRE_RESIZE_TCL = $(FLOW_LEVEL)/wire_rc.tcl
 export POST_RESIZE_TCL = $(FLOW_LEVEL)/place_repair.tcl
 # Repeaters over a partition are legalized into a strip or channel

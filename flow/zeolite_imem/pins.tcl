@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] straps.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 set pitch 0.048
 set spacing [expr {2 * $pitch}]
 
@@ -130,17 +129,23 @@ foreach name $test_pins {
 puts [format "pins: %d clock, reset, test and top scan pins on the north edge to %.3f um" \
   [llength $test_pins] [expr {$x - $spacing}]]
 
-# Bypass bus centred on the die height, bit 0 at the south
+# Bypass bus spread over the slices' height at the widest whole-track step,
+# bit 0 at the south. The bus crosses the slices on M6, which the supply
+# bands interrupt, and a bus packed at every second track piled its wires
+# into a few M6 gcells at the middle of the die.
 foreach {edge bus} {west byp_in east byp_out} {
   set names [bus_bits $bus]
-  set first [expr {int(ceil(($die_height - [llength $names] * $spacing) / 2.0 / $pitch))}]
+  set height [expr {$::north_strip_bottom - $::south_strip_top}]
+  set step [expr {max(2, int(floor($height / [llength $names] / $pitch))) * $pitch}]
+  set centre [expr {($::north_strip_bottom + $::south_strip_top) / 2.0}]
+  set first [expr {int(ceil(($centre - ([llength $names] - 1) * $step / 2.0 - 0.012) / $pitch))}]
   set y [expr {0.012 + $first * $pitch}]
   foreach name $names {
     place_port $name $edge $y
-    set y [expr {$y + $spacing}]
+    set y [expr {$y + $step}]
   }
-  puts [format "pins: %d %s bits on the %s edge from %.3f to %.3f um" [llength $names] $bus $edge \
-    [expr {0.012 + $first * $pitch}] [expr {$y - $spacing}]]
+  puts [format "pins: %d %s bits on the %s edge from %.3f to %.3f um, every %.3f um" [llength $names] $bus $edge \
+    [expr {0.012 + $first * $pitch}] [expr {$y - $step}] $step]
 }
 
 # every port must now be placed

@@ -1,9 +1,29 @@
 # Repeaters and setup repair
 
 source [file join [file dirname [info script]] wire_rc.tcl]
+source [file join [file dirname [info script]] flop_sizing.tcl]
+
+# Free the test controls, so that repair builds their buffer trees. Both
+# modes hold them constant, which hides them from repair, and buffer_ports
+# skips them for the same reason.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach port {scan_en test_mode} {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 2000) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000) / double($dbu)}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set loads [llength [[[$buffer findITerm Y] getNet] getITerms]]
+  puts "place repair: $port buffered at its pin, [expr {$loads - 1}] loads"
+}
 estimate_parasitics -placement
 
-# add repeaters to the long nets
+# add repeaters to the long nets and build the test-control trees
 repair_design -max_wire_length 300 -verbose
 
 # Legalize the repeaters before timing them. They were put down on the
@@ -12,7 +32,9 @@ repair_design -max_wire_length 300 -verbose
 detailed_placement -max_displacement {3000 250}
 estimate_parasitics -placement
 
-# repair setup now; hold waits for the clock tree
+# size the launching scan flops, then repair setup; hold waits for the tree
+upsize_launch_flops
+estimate_parasitics -placement
 repair_timing_helper -setup
 
 # tie the new buffers to the supply nets

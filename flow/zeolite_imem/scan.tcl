@@ -1,4 +1,4 @@
-# Top scan flop swap and chains
+# Top scan flop swap
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -6,39 +6,7 @@ set db [ord::get_db]
 # The synchronizers' flops stay plain and out of the chains
 set exclude {u_(req|ack)_sync}
 
-# Find a port's net, making one if the port drives nothing yet
-proc port_net {block name} {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "no port $name"
-  }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
-# Name the clock port behind a clock pin, through clock gates
-proc clock_domain {net} {
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set source ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        set source [[[$iterm getInst] findITerm CLK] getNet]
-      }
-    }
-    if {$source eq ""} {
-      return ""
-    }
-    set net $source
-  }
-  return ""
-}
+source [file join [file dirname [info script]] scan_nets.tcl]
 
 # Swap DFFHQN for its SDFH twin, keeping name and nets
 set domains {clk {} cfg_clk {}}
@@ -74,54 +42,11 @@ foreach inst [$block getInsts] {
 }
 puts "scan: swapped [llength [dict get $domains clk]] clk and [llength [dict get $domains cfg_clk]] cfg_clk flops, kept $kept synchronizer flops plain"
 
-# Tie every scan enable to the port
+# Tie every scan enable to the port. The chains are stitched by location
+# after global placement (chains.tcl), so scan inputs stay open until then.
 set scan_enable [port_net $block scan_en]
 dict for {domain flops} $domains {
   foreach flop $flops {
     [[lindex $flop 1] findITerm SE] connect $scan_enable
-  }
-}
-
-# The partitions own the low chains; the top's clk chains follow, and the
-# last chain carries the cfg_clk flops alone
-set ports [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^scan_in\[\d+\]$}]]
-set cfg_chain [expr {$ports - 1}]
-set clk_chains 3
-set plan [list clk [expr {$cfg_chain - $clk_chains}] $clk_chains cfg_clk $cfg_chain 1]
-
-# Stitch each domain's chains in name order, split evenly
-foreach {domain base count} $plan {
-  set flops [lsort -dictionary -index 0 [dict get $domains $domain]]
-  set total [llength $flops]
-  for {set offset 0} {$offset < $count} {incr offset} {
-    set chain [expr {$base + $offset}]
-    set first [expr {$offset * $total / $count}]
-    set last [expr {($offset + 1) * $total / $count - 1}]
-    set net [port_net $block "scan_in\[$chain\]"]
-    for {set k $first} {$k <= $last} {incr k} {
-      set inst [lindex $flops $k 1]
-      [$inst findITerm SI] connect $net
-      set net [[$inst findITerm QN] getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_chain_${chain}_$k"]
-        [$inst findITerm QN] connect $net
-      }
-    }
-
-    # Move the scan output off its tie cell and onto the last flop
-    set bterm [$block findBTerm "scan_out\[$chain\]"]
-    set old [$bterm getNet]
-    if {$old ne "NULL"} {
-      $bterm disconnect
-      if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-        set driver [[lindex [$old getITerms] 0] getInst]
-        if {[string match TIE* [[$driver getMaster] getName]]} {
-          odb::dbInst_destroy $driver
-          odb::dbNet_destroy $old
-        }
-      }
-    }
-    $bterm connect $net
-    puts "scan: chain $chain ($domain) from scan_in\[$chain\] to scan_out\[$chain\], [expr {$last - $first + 1}] flops"
   }
 }

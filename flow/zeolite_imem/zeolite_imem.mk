@@ -5,21 +5,45 @@ zeolite_imem_results := $(BUILD)/zeolite_imem/orfs/results/asap7/zeolite_imem/ba
 zeolite_imem_reports := $(BUILD)/zeolite_imem/reports
 zeolite_imem_abstract := $(BUILD)/zeolite_imem/abstract
 zeolite_imem_rtl := $(call rtl_files,zeolite_imem)
-zeolite_imem_flow := $(wildcard flow/zeolite_imem/*.tcl flow/zeolite_imem/*.mk) flow/common/supply.tcl flow/common/pin_tracks.tcl
+zeolite_imem_flow := $(filter-out %/abstract.tcl %/timing.tcl,$(wildcard flow/zeolite_imem/*.tcl flow/zeolite_imem/*.mk)) \
+  flow/common/supply.tcl flow/common/pin_tracks.tcl
 zeolite_imem_sdc := constraints/zeolite_imem.func.sdc constraints/zeolite_imem.scan_shift.sdc
 zeolite_imem_views := $(foreach block,$(PARTITIONS),$(block).lef $(block)_slow.lib $(block)_fast.lib $(block)_typ.lib)
 zeolite_imem_copies := $(addprefix $(zeolite_imem_src)/,$(zeolite_imem_rtl) $(zeolite_imem_flow) $(zeolite_imem_sdc))
-zeolite_imem_inputs := $(zeolite_imem_src)/rtl/files.txt $(zeolite_imem_copies) \
-  $(addprefix $(zeolite_imem_src)/abstract/,$(zeolite_imem_views))
+zeolite_imem_lefs := $(addprefix $(zeolite_imem_src)/abstract/,$(addsuffix .lef,$(PARTITIONS)))
+zeolite_imem_libs := $(filter %.lib,$(addprefix $(zeolite_imem_src)/abstract/,$(zeolite_imem_views)))
+
+# Flow files by the stage that reads them, so that a change to a late hook
+# leaves the early stages alone. The stages from the clock tree on read
+# route.mk, which adds their settings to config.mk.
+zeolite_imem_stage_files = $(addprefix $(zeolite_imem_src)/,$(1))
+zeolite_imem_synth_flow := $(call zeolite_imem_stage_files,$(zeolite_imem_rtl) $(zeolite_imem_sdc) \
+  flow/zeolite_imem/config.mk flow/zeolite_imem/synth_blackboxes.tcl) $(zeolite_imem_src)/rtl/files.txt
+zeolite_imem_floorplan_flow := $(call zeolite_imem_stage_files,$(addprefix flow/zeolite_imem/,blocks.tcl \
+  pins.tcl straps.tcl scan.tcl scan_nets.tcl taps.tcl pdn.tcl) flow/common/supply.tcl flow/common/pin_tracks.tcl)
+zeolite_imem_place_flow := $(call zeolite_imem_stage_files,$(addprefix flow/zeolite_imem/,global_place.tcl \
+  fences.tcl placed.tcl port_buffers.tcl chains.tcl wire_rc.tcl place_repair.tcl flop_sizing.tcl))
+zeolite_imem_cts_flow := $(call zeolite_imem_stage_files,$(addprefix flow/zeolite_imem/,route.mk cts_pre.tcl \
+  cts_post.tcl clock_balance.tcl flop_sizing.tcl wire_rc.tcl))
+zeolite_imem_grt_flow := $(call zeolite_imem_stage_files,$(addprefix flow/zeolite_imem/,global_route.tcl corridor.tcl))
+zeolite_imem_final_flow := $(call zeolite_imem_stage_files,flow/zeolite_imem/final_report.tcl)
 zeolite_imem_orfs = $(MAKE) -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(zeolite_imem_src))/flow/zeolite_imem/config.mk \
   WORK_HOME=$(abspath $(BUILD)/zeolite_imem/orfs) NUM_CORES=$(NUM_CORES)
+zeolite_imem_late_orfs = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(zeolite_imem_src))/flow/zeolite_imem/route.mk \
+  WORK_HOME=$(abspath $(BUILD)/zeolite_imem/orfs) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth-zeolite_imem floorplan-zeolite_imem place-zeolite_imem report-zeolite_imem \
-  image-zeolite_imem abstracts-zeolite_imem corridor-zeolite_imem
+.PHONY: synth-zeolite_imem floorplan-zeolite_imem place-zeolite_imem cts-zeolite_imem grt-zeolite_imem \
+  route-zeolite_imem final-zeolite_imem report-zeolite_imem image-zeolite_imem image-routed-zeolite_imem \
+  abstracts-zeolite_imem corridor-zeolite_imem
 synth-zeolite_imem: $(zeolite_imem_results)/1_synth.odb
 floorplan-zeolite_imem: $(zeolite_imem_results)/2_floorplan.odb
 place-zeolite_imem: $(zeolite_imem_results)/3_place.odb
+cts-zeolite_imem: $(zeolite_imem_results)/4_cts.odb
+grt-zeolite_imem: $(zeolite_imem_results)/5_1_grt.odb
+route-zeolite_imem: $(zeolite_imem_results)/5_2_route.odb
+final-zeolite_imem: $(zeolite_imem_results)/6_final.gds
 abstracts-zeolite_imem: $(addprefix $(zeolite_imem_src)/abstract/,$(zeolite_imem_views))
 
 # Sources, copied only when their content changes
@@ -61,21 +85,48 @@ endef
 
 $(foreach block,$(PARTITIONS),$(eval $(call abstract_rules,$(block))))
 
-# Synthesis with the partitions as black boxes
-$(zeolite_imem_results)/1_synth.odb: $(zeolite_imem_inputs)
-	$(zeolite_imem_orfs) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+# Synthesis with the partitions as black boxes. The netlist does not depend
+# on the views, but its database holds their LEF, so new views redo only
+# the database and the stages after it.
+$(zeolite_imem_results)/1_2_yosys.v: $(zeolite_imem_synth_flow)
+	$(zeolite_imem_orfs) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
 	@mkdir -p $(zeolite_imem_reports)
 	cp $(BUILD)/zeolite_imem/orfs/reports/asap7/zeolite_imem/base/synth_stat.txt $(zeolite_imem_reports)/synth_stat.txt
 	ln -sf orfs/results/asap7/zeolite_imem/base/1_2_yosys.v $(BUILD)/zeolite_imem/zeolite_imem.synth.v
 
-# Floorplan: blocks, pins, taps and grid
-$(zeolite_imem_results)/2_floorplan.odb: $(zeolite_imem_results)/1_synth.odb $(zeolite_imem_inputs)
+$(zeolite_imem_results)/1_synth.odb: $(zeolite_imem_results)/1_2_yosys.v $(zeolite_imem_lefs)
+	$(zeolite_imem_orfs) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-1_synth
+
+# Floorplan: blocks, pins, scan flops, taps and grid
+$(zeolite_imem_results)/2_floorplan.odb: $(zeolite_imem_results)/1_synth.odb $(zeolite_imem_floorplan_flow) \
+    $(zeolite_imem_libs)
 	$(zeolite_imem_orfs) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
 
-# Placement through detailed placement
-$(zeolite_imem_results)/3_place.odb: $(zeolite_imem_results)/2_floorplan.odb
+# Placement through detailed placement, with the chains stitched by location
+$(zeolite_imem_results)/3_place.odb: $(zeolite_imem_results)/2_floorplan.odb $(zeolite_imem_place_flow)
 	$(zeolite_imem_orfs) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
 	ln -sf orfs/results/asap7/zeolite_imem/base/3_place.odb $(BUILD)/zeolite_imem/zeolite_imem.placed.odb
+
+# Clock tree balanced to the partitions' views, then timing repair at both
+# corners against the propagated clock
+$(zeolite_imem_results)/4_cts.odb: $(zeolite_imem_results)/3_place.odb $(zeolite_imem_cts_flow)
+	$(zeolite_imem_late_orfs) do-cts
+
+# Global route alone, with the M6 use over u_slice1
+$(zeolite_imem_results)/5_1_grt.odb: $(zeolite_imem_results)/4_cts.odb $(zeolite_imem_grt_flow)
+	$(zeolite_imem_late_orfs) do-5_1_grt
+	@mkdir -p $(zeolite_imem_reports)
+	grep '^corridor:' $(BUILD)/zeolite_imem/orfs/logs/asap7/zeolite_imem/base/5_1_grt.log \
+	  > $(zeolite_imem_reports)/corridor.txt
+
+$(zeolite_imem_results)/5_2_route.odb: $(zeolite_imem_results)/5_1_grt.odb
+	$(zeolite_imem_late_orfs) do-5_2_route
+
+# Filler, final report and GDS, then the routed database under a fixed name
+$(zeolite_imem_results)/6_final.gds: $(zeolite_imem_results)/5_2_route.odb $(zeolite_imem_final_flow)
+	$(zeolite_imem_late_orfs) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	ln -sf orfs/results/asap7/zeolite_imem/base/6_final.odb $(BUILD)/zeolite_imem/zeolite_imem.final.odb
+	ln -sf orfs/results/asap7/zeolite_imem/base/6_final.gds $(BUILD)/zeolite_imem/zeolite_imem.final.gds
 
 # Timing at SS in a fresh session, with the partitions' slow views, and its
 # summary
@@ -98,9 +149,18 @@ image-zeolite_imem: $(zeolite_imem_results)/3_place.odb
 	convert $(zeolite_imem_reports)/zeolite_imem_placed.svg -resize 2400x -colors 16 \
 	  $(zeolite_imem_reports)/zeolite_imem_placed.png
 
-# M6 use over u_slice1 from a global route of the placed top
-corridor-zeolite_imem: $(zeolite_imem_results)/3_place.odb
+# Picture of the routed top
+image-routed-zeolite_imem: $(zeolite_imem_results)/6_final.gds
 	@mkdir -p $(zeolite_imem_reports)
-	set -o pipefail; ODB=$< GUIDES=$(BUILD)/zeolite_imem/place_route.guide FLOW_HOME=$(FLOW_HOME) \
+	ODB=$(zeolite_imem_results)/6_final.odb SVG=$(zeolite_imem_reports)/zeolite_imem_routed.svg \
+	  openroad -no_init -exit flow/common/save_image.tcl
+	convert $(zeolite_imem_reports)/zeolite_imem_routed.svg -resize 2400x -colors 16 \
+	  $(zeolite_imem_reports)/zeolite_imem_routed.png
+
+# M6 use over u_slice1, again in a fresh session, from the global route's
+# guides
+corridor-zeolite_imem: $(zeolite_imem_results)/5_1_grt.odb
+	@mkdir -p $(zeolite_imem_reports)
+	set -o pipefail; ODB=$< GUIDES=$(zeolite_imem_results)/route.guide \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/zeolite_imem/corridor.tcl \
-	  2>&1 | tee $(zeolite_imem_reports)/place_corridor.txt
+	  2>&1 | tee $(zeolite_imem_reports)/corridor.txt

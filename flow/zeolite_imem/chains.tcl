@@ -1,0 +1,164 @@
+# Top scan chains by location
+
+source [file join [file dirname [info script]] scan_nets.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# collect the scan flops of each clock with their centres
+set domains {clk {} cfg_clk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set domain [clock_domain [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domains $domain]} {
+    error "chains: [$inst getName] has no clock port behind it"
+  }
+  set box [$inst getBBox]
+  dict lappend domains $domain [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+}
+
+# Split flops sorted by x into count groups at the widest gaps in x, so that
+# no chain runs from one channel to another. An even split by count is
+# taken if a group would pass the longest chain allowed.
+proc split_at_gaps {flops count longest} {
+  set flops [lsort -integer -index 0 $flops]
+  set gaps {}
+  for {set k 1} {$k < [llength $flops]} {incr k} {
+    lappend gaps [list [expr {[lindex $flops $k 0] - [lindex $flops [expr {$k - 1}] 0]}] $k]
+  }
+  set cuts [lsort -integer [lmap gap [lrange [lsort -integer -decreasing -index 0 $gaps] 0 [expr {$count - 2}]] {lindex $gap 1}]]
+  set groups {}
+  set first 0
+  foreach cut [concat $cuts [llength $flops]] {
+    lappend groups [lrange $flops $first [expr {$cut - 1}]]
+    set first $cut
+  }
+  set fits 1
+  foreach group $groups {
+    if {[llength $group] == 0 || [llength $group] > $longest} {
+      set fits 0
+    }
+  }
+  if {$fits} {
+    return $groups
+  }
+  set total [llength $flops]
+  set groups {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend groups [lrange $flops [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+  }
+  return $groups
+}
+
+# Order a group as a loop that starts and ends at its north edge: south
+# through the west half in bands of eight rows, alternating in x, and back
+# north through the east half
+proc loop_order {flops dbu} {
+  set band [expr {round(2.16 * $dbu)}]
+  set flops [lsort -integer -index 0 $flops]
+  set middle [expr {[llength $flops] / 2}]
+  set order {}
+  foreach half [list [lrange $flops 0 [expr {$middle - 1}]] [lrange $flops $middle end]] \
+      direction {-decreasing -increasing} {
+    set rows {}
+    foreach flop $half {
+      dict lappend rows [expr {[lindex $flop 1] / $band}] $flop
+    }
+    set eastward 1
+    foreach row [lsort -integer $direction [dict keys $rows]] {
+      set sorted [lsort -integer -index 0 [dict get $rows $row]]
+      if {!$eastward} {
+        set sorted [lreverse $sorted]
+      }
+      lappend order {*}$sorted
+      set eastward [expr {!$eastward}]
+    }
+  }
+  return $order
+}
+
+# Return the net that feeds a chain from its scan_in port, past the port's
+# buffer if it has one
+proc chain_head {block chain} {
+  set net [port_net $block "scan_in\[$chain\]"]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^input\d+$} [$inst getName]]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "[$inst getName]_out"]
+      }
+      return [$output getNet]
+    }
+  }
+  return $net
+}
+
+# Drive a chain's scan_out port from net, through the port's buffer if it
+# has one, and remove the tie cell that drove it before
+proc chain_tail {block chain net} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set old [$bterm getNet]
+  set sink $bterm
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^output\d+$} [[$iterm getInst] getName]]} {
+        set sink [[$iterm getInst] findITerm A]
+        set old [$sink getNet]
+      }
+    }
+  }
+  $sink disconnect
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set drivers {}
+    foreach iterm [$old getITerms] {
+      lappend drivers [$iterm getInst]
+    }
+    if {[llength $drivers] == 1 && [string match TIE* [[[lindex $drivers 0] getMaster] getName]]} {
+      odb::dbInst_destroy [lindex $drivers 0]
+      odb::dbNet_destroy $old
+    } elseif {[llength $drivers] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $sink connect $net
+}
+
+# The partitions own the low chains. The top's clk chains follow, and the
+# last chain carries the cfg_clk flops alone.
+set ports [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^scan_in\[\d+\]$}]]
+set cfg_chain [expr {$ports - 1}]
+set clk_chains 3
+set longest 650
+set plan [list clk [expr {$cfg_chain - $clk_chains}] $clk_chains cfg_clk $cfg_chain 1]
+
+foreach {domain base count} $plan {
+  set groups [split_at_gaps [dict get $domains $domain] $count $longest]
+  set chain $base
+  foreach group $groups {
+    set order [loop_order $group $dbu]
+    set net [chain_head $block $chain]
+    set length 0
+    set previous ""
+    foreach flop $order {
+      set inst [lindex $flop 2]
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_link_[$inst getId]"]
+        [$inst findITerm QN] connect $net
+      }
+      if {$previous ne ""} {
+        incr length [expr {abs([lindex $flop 0] - [lindex $previous 0]) + abs([lindex $flop 1] - [lindex $previous 1])}]
+      }
+      set previous $flop
+    }
+    chain_tail $block $chain $net
+    set xs [lmap flop $order {lindex $flop 0}]
+    puts [format "chains: chain %d (%s), %d flops from x %.1f to %.1f um, %.0f um between flops" \
+      $chain $domain [llength $order] [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] \
+      [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}] [expr {$length / double($dbu)}]]
+    incr chain
+  }
+}

@@ -1,0 +1,34 @@
+# Zeolite-IMEM top from the clock tree on
+
+include $(dir $(DESIGN_CONFIG))/config.mk
+
+# Clock tree. The partitions' views carry their own insertion delay, which
+# the flow balances after the tree, so the tree builder ignores it. Timing
+# repair runs after the SDC has been read again, because the port budgets
+# follow the tree.
+export PRE_CTS_TCL = $(FLOW_LEVEL)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_LEVEL)/cts_post.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(SDC_FILE)
+export CLOCK_WIRE_LAYER = M6
+export HOLD_SLACK_MARGIN = 5
+export REPAIR_BUFFER_PERCENT = 30
+export CLOCK_BALANCE_TOLERANCE = 8
+
+# Global route. Repair at global route is left out: its incremental
+# reroute of the die-wide nets had not ended after 20 minutes on a
+# partition, and the repair after the tree already works at both corners.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/corridor.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed route, stopped after 30 iterations so that a run with markers
+# left still reaches the GDS and shows them
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# Final report and GDS. The partitions have no GDS of their own yet.
+export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL)/final_report.tcl
+export GDS_ALLOW_EMPTY = imem_slice|imem_adu|fakeram.*
+export SKIP_REPORT_METRICS = 1
