@@ -57,13 +57,15 @@ Ports                        Side   Placement
 ``reg_*``                    North  West of the table results, over ``u_adu``
 Partition scan ports         North  Straight above the partition's own ``scan_in`` or ``scan_out`` pin
 ``cfg_clk``, ``cfg_rst_n``   North  East of the table results, then ``scan_en``, ``test_mode`` and the top's own chains
-``byp_in``                   West   Centred on the die height, bit 0 at the south
+``byp_in``                   West   Spread over the slices' height at every fourth track, bit 0 at the south
 ``byp_out``                  East   As ``byp_in``
 ===========================  =====  ========================================================================
 
 A north or south pin keeps one track clear of the top's M5 supply straps. The straps follow the partition below or above them (see Power grid), so a port straight below a slice pin or above a ``u_adu`` pin nearly always finds a free track. The top keeps a slightly wider margin west of a strap than the partitions do, so six ALU control pins of each slice and three table-result pins move one track (0.048 um) aside. Where two ports would take the same track, the second moves to the nearest free one.
 
 The scan ports of a partition stand straight above its own scan pins, because a chain end that crossed the die would not meet the functional budget of its port.
+
+The bypass bus crosses the slices on M6, where the three supply bands interrupt the tracks. Packed at every second track around the middle of the die, it piled its wires into a few gcells there, so its pins are spread at the widest whole-track step that fits between the strips (0.192 um).
 
 Power grid
 ----------
@@ -90,6 +92,10 @@ Global placement runs with neither the timing nor the routability mode. The rout
 
 Placement timing estimates signal wires with the resistance and capacitance of M6, because the top's long nets cross the partitions on M6 and M7 only. The platform's average over all layers would charge them nearly three times the resistance of M6. After the flow's own ``repair_design``, a second pass puts a repeater on every net longer than 300 um. The repeaters are put down on the line between their pins, often over a partition, so the detailed placer may move a cell as far as the nearest strip or channel. ``repair_timing`` then repairs setup. Hold is repaired after the clock tree.
 
+The flops are swapped for scan flops at the floorplan and their scan inputs stay open through global placement. Once the cells have their places, ``flow/zeolite_imem/chains.tcl`` stitches the chains by location. The ``clk`` flops are sorted by x and cut at the two widest gaps into three chains (38 to 40), which are bypass stage A, the middle column and bypass stage B. The ``cfg_clk`` flops form chain 41. Each chain runs south through the west half of its group and back north through the east half, so that both ends lie near the north edge. The synchronizer flops stay plain and out of the chains.
+
+Both modes hold ``scan_en`` and ``test_mode`` constant, which hides them from repair. The placement repair therefore lifts the case analysis, puts a ``BUFx4`` at each pin and lets ``repair_design`` build the two trees. The resizer may not swap scan flops, because ``SDF*`` is on the dont-use list that keeps them out of synthesis, so the flow swaps every scan flop that launches a failing path to ``SDFHx4`` itself, before setup repair at placement and again after the clock tree.
+
 You build the placed top with ``make place-zeolite_imem`` and time it in a fresh session with ``make report-zeolite_imem``, which writes ``place_timing.txt`` and ``place_summary.txt`` to ``build/zeolite_imem/reports``. The figures below come from that report on the placed top of this flow, with the partitions' placed databases read as abstracts, ideal clocks and placement parasitics at SS. They are estimates until the top is routed.
 
 ==========================================  ==============================================
@@ -105,6 +111,19 @@ Utilization outside the partitions          15.1% (3,024 of 19,966 um2)
 ==========================================  ==============================================
 
 The second-worst path, +3.1 ps, runs inside the register map to the write-valid register of ``u_slice2``, through a chain of four repeaters to its pins. The ``scan_en`` net is not buffered yet. It is held constant in both modes, so the flow's repair leaves it alone, and its single driver reaches every partition and clock gate across the die.
+
+Clock tree and routing
+----------------------
+
+The stages after placement read ``flow/zeolite_imem/route.mk`` and are built with ``make cts-zeolite_imem``, ``grt-zeolite_imem``, ``route-zeolite_imem`` and ``final-zeolite_imem``. Each stage reruns only when a file that it reads changes, and new partition views (LEF and Liberty in ``build/zeolite_imem/abstract``) rerun the top from the database after synthesis with no edits, because the blocks, pins, straps and clock feeds are found from the views.
+
+The tree builder sees only the top's registers. The partitions' clock pins are held off the clock net while the tree is built, because in views of placed partitions each one carries its whole unbuffered clock net (about 1.1 pF) and the builder then clocked them 0.3 to 2.1 ns after the registers. ``flow/zeolite_imem/clock_balance.tcl`` then feeds each partition's clock pin from the clock port through a ``BUFx24`` of its own in the strip beside the pin. The partition's own registers are taken to arrive at its pin arrival plus the insertion delay of its view (``min_clock_tree_path`` at SS, 0 for a view written with ideal clocks). Buffers at the root of the registers' tree bring the top's registers to the latest partition, and buffers ahead of each feed bring the other partitions to it, so that the paths from ``u_adu`` to the slices see little skew. With views of routed partitions, whose trees come before their registers, the same steps delay the feeds instead of the registers. ``cfg_clk`` gets a tree of its own in the middle column.
+
+After the tree the SDC is read again, so that the port budgets count from the mean arrival, and setup and hold are repaired at SS and FF with the test controls left free, so that the shift paths get hold repair too. Repair at global route is left out, since its incremental reroute of the die-wide nets did not end within 20 minutes on a partition.
+
+Global routing keeps the platform's adjustment of 0.25 on M2 to M5 and takes 0.10 on M6 and M7, which carry no pins and are the only layers over the partitions. At 0.25 on every layer the bypass bus and the broadcast had too few M6 tracks over the slices and the route did not converge. The hook after global routing counts the M6 guides that cross the middle of ``u_slice1`` against the free M6 tracks over its height (``corridor.tcl``, also ``make corridor-zeolite_imem``).
+
+Sign-off reads the IR sources at the crossings of the top's M9 straps with the chip grid above. ``flow/zeolite_imem/ir_sources.tcl`` writes them from the database for ``signoff/zeolite_imem.toml``. The final report gives M8 and M9 the extraction rules' resistance, which the platform leaves out.
 
 Derivation of sizes and margins
 -------------------------------

@@ -1,8 +1,11 @@
 # Clock balance against the partitions
 
 source /opt/signoff/sdc.tcl
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set ::block [ord::get_db_block]
+set ::dbu [$::block getDbUnitsPerMicron]
+set ::tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+set block $::block
+set dbu $::dbu
 
 # Return the earliest insertion delay (ps) of a partition's clock pin at
 # the slow corner, from its view's min_clock_tree_path. A view written with
@@ -27,6 +30,7 @@ proc view_insertion {master pin} {
 
 # Return the arrival (ps) of a rising clock at a pin at the slow corner
 proc pin_arrival {name} {
+  sta::worst_slack_cmd max
   set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
   if {![dict exists $arrival clk slow]} {
     error "clock balance: no clk arrival at $name"
@@ -34,94 +38,87 @@ proc pin_arrival {name} {
   return [sta::time_sta_ui [dict get $arrival clk slow]]
 }
 
-# Return {name arrival insertion} for every partition on clk
-proc partition_clocks {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} continue
-    set name [$inst getName]
-    lappend found [list $name [pin_arrival $name/clk] [view_insertion [$master getName] clk]]
-  }
-  return $found
-}
-
-# Return the clock leaf nets of the free-running and gated registers
-proc register_leaves {} {
-  set leaves {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-      dict lappend leaves [$net getName] $pin
-    }
-  }
-  return $leaves
+# Return the arrival (ps) of a partition's own registers
+proc partition_arrival {name} {
+  return [expr {[pin_arrival $name/clk] + [dict get $::insertions $name]}]
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
-
-# report where the tree left the partitions and the registers
-set registers [mean_clock_arrival clk slow]
-set partitions [partition_clocks]
-foreach entry $partitions {
-  lassign $entry name arrival insertion
-  puts [format "clock balance: %-9s clk pin at %.1f ps, view insertion %.1f ps, registers inside at %.1f ps" \
-    $name $arrival $insertion [expr {$arrival + $insertion}]]
+set ::insertions {}
+foreach name $::partition_clock_pins {
+  dict set ::insertions $name [view_insertion [[[$block findInst $name] getMaster] getName] clk]
 }
-puts [format "clock balance: top registers at %.1f ps on average" $registers]
+puts [format "clock balance: top registers at %.1f ps on average" [mean_clock_arrival clk slow]]
 
-# Bring every partition's registers to the latest of them and of the top's
-# registers, one buffer at a time ahead of the partition's clock pin
-set target [tcl::mathfunc::max $registers {*}[lmap entry $partitions {expr {[lindex $entry 1] + [lindex $entry 2]}}]]
-set added 0
-foreach entry $partitions {
-  set name [lindex $entry 0]
-  set pin_box [[[$block findInst $name] findITerm clk] getBBox]
-  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[[$block getCoreArea] yMax] / double($dbu) - 2.0}]]
-  for {set count 0} {$count < 20} {incr count} {
-    set arrival [expr {[pin_arrival $name/clk] + [lindex $entry 2]}]
-    if {$arrival >= $target - $tolerance} break
-    insert_buffer -load_pins [get_pins $name/clk] -buffer_cell BUFx12f_ASAP7_75t_L -location $location \
-      -buffer_name ${name}_clock_delay_$count -net_name ${name}_clock_delay_net_$count
-    incr added
-    estimate_parasitics -placement
-  }
+# Feed each partition's clock pin from the clock port, ahead of the
+# registers' tree, through a BUFx24 of its own in the strip beside the pin,
+# so that either side can then be delayed to meet the other
+set port_net [[$block findBTerm clk] getNet]
+set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set core [$block getCoreArea]
+set feeds {}
+foreach name $::partition_clock_pins {
+  set inst [$block findInst $name]
+  set box [[$inst findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$box yMax] > ([$core yMax] + [$core yMin]) / 2 ? [$core yMax] - 2000 : [$core yMin] + 2000}]
+  set driver [odb::dbInst_create $block $master ${name}_clock_driver]
+  $driver setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect $port_net
+  [$driver findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  lappend feeds [list $name $x $y]
 }
 
-# Bring the top's registers to the partitions, one buffer a round ahead
-# of every register leaf. This is the case of views from routed
-# partitions, whose trees come before their registers.
+# buffer the long feed wires as the tree's own
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 200
+estimate_parasitics -placement
+
+# Delay the top's registers by a chain of buffers at the root of their
+# tree. A buffer at every leaf was tried first: leaves of different sizes
+# took different delays, and 14 rounds left 273 ps of hold between
+# neighbours on a scan chain.
+set latest [tcl::mathfunc::max {*}[lmap feed $feeds {partition_arrival [lindex $feed 0]}]]
+set root [get_pins clkbuf_0_clk/A]
+if {[llength $root] != 1} {
+  error "clock balance: no root buffer clkbuf_0_clk"
+}
+set location [lmap value [[$block findInst clkbuf_0_clk] getLocation] {expr {$value / double($dbu)}}]
 set rounds 0
-while {[mean_clock_arrival clk slow] < $target - $tolerance} {
-  if {$rounds == 40} {
-    error "clock balance: top registers still short of $target ps after 40 rounds"
+while {[mean_clock_arrival clk slow] < $latest - $::tolerance} {
+  if {$rounds == 60} {
+    error "clock balance: top registers still short of $latest ps after 60 root buffers"
   }
-  dict for {net pins} [register_leaves] {
-    set driver ""
-    foreach iterm [[$block findNet $net] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} continue
-    set location [lmap value [$driver getLocation] {expr {$value / double($dbu)}}]
-    insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -location $location \
-      -buffer_name register_clock_delay_${rounds}_[incr added] -net_name register_clock_delay_net_${rounds}_$added
-  }
+  insert_buffer -load_pins $root -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+    -buffer_name register_clock_delay_$rounds -net_name register_clock_delay_net_$rounds
   incr rounds
   estimate_parasitics -placement
 }
 
-set registers [mean_clock_arrival clk slow]
-set spread {}
-foreach entry $partitions {
-  lassign $entry name arrival insertion
-  lappend spread [expr {[pin_arrival $name/clk] + $insertion}]
-  puts [format "clock balance: %-9s registers inside at %.1f ps" $name [lindex $spread end]]
+# Pad every partition to the later of the registers and the latest
+# partition, so that paths between partitions see little skew
+set target [expr {max($latest, [mean_clock_arrival clk slow])}]
+set added 0
+foreach feed $feeds {
+  lassign $feed name x y
+  for {set count 0} {$count < 40} {incr count} {
+    if {[partition_arrival $name] >= $target - $::tolerance} break
+    insert_buffer -load_pins [get_pins ${name}_clock_driver/A] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${name}_clock_delay_$count -net_name ${name}_clock_delay_net_$count
+    incr added
+    estimate_parasitics -placement
+  }
+  puts [format "clock balance: %-9s clock pin at %.1f ps, view insertion %.1f ps, target %.1f ps, %d delay buffers" \
+    $name [pin_arrival $name/clk] [dict get $::insertions $name] $target $count]
 }
-puts [format "clock balance: %d buffers, %d register rounds; top registers at %.1f ps, partitions %.1f to %.1f ps, target %.1f ps" \
-  $added $rounds $registers [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target]
+global_connect
+
+set inside [lmap feed $feeds {partition_arrival [lindex $feed 0]}]
+puts [format "clock balance: %d root and %d feed buffers; top registers at %.1f ps, partitions' registers %.1f to %.1f ps" \
+  $rounds $added [mean_clock_arrival clk slow] [tcl::mathfunc::min {*}$inside] [tcl::mathfunc::max {*}$inside]]

@@ -1,6 +1,6 @@
 # IR source points for sign-off
 
-# Print the [power] sources of signoff/zeolite_imem.toml: every crossing of
+# Write the [power] sources of signoff/zeolite_imem.toml to OUT: every crossing of
 # the top's M9 straps with the chip grid above, which runs east and west at
 # a pitch of 20 um, first line at y 10 um.
 read_db $::env(ODB)
@@ -11,7 +11,8 @@ set die [$block getDieArea]
 set pitch 20.0
 set first 10.0
 
-puts "\[power\]"
+set out [open $::env(OUT) w]
+puts $out "\[power\]"
 foreach name {VDD VSS} {
   set centres {}
   foreach swire [[$block findNet $name] getSWires] {
@@ -31,6 +32,7 @@ foreach name {VDD VSS} {
       lappend points [format {["M9", %.3f, %.1f]} $x $y]
     }
   }
-  puts "sources.$name = \[\n  [join $points ",\n  "],\n\]"
-  puts stderr "ir sources: $name, [llength $centres] M9 straps, [llength $points] points"
+  puts $out "sources.$name = \[\n  [join $points ",\n  "],\n\]"
+  puts "ir sources: $name, [llength $centres] M9 straps, [llength $points] points"
 }
+close $out
