@@ -116,3 +116,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - 321,164 (177,740 without anchors)
      - n/a
      - n/a
+   * - r09_top_routed
+     - zeolite_imem
+     - e7e14c3
+     - clock tree (hold repair at its limit)
+     - +9.2 placed, +4.6 after the tree
+     - 0 placed
+     - -149.2 after the tree
+     - not run
+     - n/a
+     - 16.3% outside the partitions (placed)
