@@ -17,3 +17,11 @@ export DIE_AREA = 0 0 79.974 76.41
 export CORE_AREA = 0.216 0.27 79.758 76.14
 
 export PLACE_DENSITY = 0.62
+
+# Hold the north band below full density in global placement. The table
+# results enter there, and their registers take about 2,600 hold buffers
+# after the clock tree, which filled the band and overflowed global route.
+export NORTH_BAND_HEIGHT ?= 12.0
+export NORTH_BAND_DENSITY ?= 50
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/north_band.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/north_band_release.tcl
