@@ -2,15 +2,41 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_db $::env(ODB)
+set block [ord::get_db_block]
 
-# write the LEF
+# Name the database behind the view, routed or placed
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+puts "abstract: $::env(LEVEL) $::env(VIEW) from $::env(ODB) ([expr {$routed ? "routed" : "placed"}])"
+
+# Write the LEF
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)
   puts "abstract: wrote $::env(OUT)"
   exit
 }
 
-# load one corner only
+# Write the netlist without fill, taps and other cells that have no logic
+if {$::env(VIEW) eq "verilog"} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(OUT)
+  puts "abstract: wrote $::env(OUT)"
+  exit
+}
+
+# Load one corner only
 set kit_corner [dict get {slow SS fast FF typ TT} $::env(CORNER)]
 set libraries {}
 foreach vt {LVT SLVT} {
@@ -24,21 +50,36 @@ foreach library $libraries {
 }
 puts "abstract: $::env(LEVEL) at $kit_corner from [llength $libraries] libraries"
 
-# time the placed partition
-read_sdc $::env(SDC)
+# Extract the routed wires, or estimate the placed ones, before the SDC
+# measures the mean clock arrival
 source $platform/setRC.tcl
-set unplaced 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![$inst isPlaced]} {
-    incr unplaced
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  puts "abstract: parasitics extracted from the routed wires"
+} else {
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+  }
+  if {$unplaced == 0} {
+    estimate_parasitics -placement
+    puts "abstract: parasitics estimated from placement"
+  } else {
+    puts "abstract: $unplaced instances are not placed, so wires are ideal"
   }
 }
-if {$unplaced == 0} {
-  estimate_parasitics -placement
-} else {
-  puts "abstract: $unplaced instances are not placed, so wires are ideal"
+
+# Time the partition, with the clock through its tree once it is built
+set ::clock_tree_built $routed
+read_sdc $::env(SDC)
+if {$routed} {
+  set_propagated_clock [all_clocks]
 }
 report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
 
 # The model must carry no source latency, only the tree inside the block.
 set_clock_latency -source 0 [all_clocks]

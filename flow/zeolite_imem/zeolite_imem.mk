@@ -35,23 +35,32 @@ $(zeolite_imem_src)/rtl/files.txt: FORCE
 $(zeolite_imem_src)/abstract/%: $(zeolite_imem_abstract)/% FORCE
 	$(copy_if_different)
 
-# Partition abstracts from the placed databases. Each Liberty corner is
-# written in a session of its own, from the partition's SDC without its
-# driving cell, which write_timing_model would otherwise add to every arc.
-# The rules read the databases that the partitions publish under a fixed
-# name, so that building the top never reruns a partition's flow.
+# Partition abstracts from the routed database where the partition has one,
+# else from the placed one. Each Liberty corner is written in a session of
+# its own, from the partition's SDC without its driving cell, which
+# write_timing_model would otherwise add to every arc. The rules read the
+# databases that the partitions publish under a fixed name, so that building
+# the top never reruns a partition's flow.
 define abstract_rules
+$(1)_abstract_odb := $$(firstword $$(wildcard $(BUILD)/$(1)/$(1).final.odb) $(BUILD)/$(1)/$(1).placed.odb)
+
 $(zeolite_imem_abstract)/$(1).sdc: constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$< > $$@
 
-$(zeolite_imem_abstract)/$(1).lef: $(BUILD)/$(1)/$(1).placed.odb flow/zeolite_imem/abstract.tcl
+$(zeolite_imem_abstract)/$(1).lef: $$($(1)_abstract_odb) flow/zeolite_imem/abstract.tcl
 	@mkdir -p $$(@D)
 	LEVEL=$(1) ODB=$$< VIEW=lef OUT=$$@ FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/zeolite_imem/abstract.tcl \
 	  > $(zeolite_imem_abstract)/$(1).lef.log 2>&1 || { tail -20 $(zeolite_imem_abstract)/$(1).lef.log; exit 1; }
 
-$(zeolite_imem_abstract)/$(1)_%.lib: $(BUILD)/$(1)/$(1).placed.odb $(zeolite_imem_abstract)/$(1).sdc \
+$(zeolite_imem_abstract)/$(1).v: $$($(1)_abstract_odb) flow/zeolite_imem/abstract.tcl
+	@mkdir -p $$(@D)
+	LEVEL=$(1) ODB=$$< VIEW=verilog OUT=$$@ FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/zeolite_imem/abstract.tcl \
+	  > $(zeolite_imem_abstract)/$(1).v.log 2>&1 || { tail -20 $(zeolite_imem_abstract)/$(1).v.log; exit 1; }
+
+$(zeolite_imem_abstract)/$(1)_%.lib: $$($(1)_abstract_odb) $(zeolite_imem_abstract)/$(1).sdc \
     flow/zeolite_imem/abstract.tcl
 	LEVEL=$(1) ODB=$$< SDC=$(zeolite_imem_abstract)/$(1).sdc VIEW=lib CORNER=$$* OUT=$$@ \
 	  FLOW_HOME=$(FLOW_HOME) \
