@@ -77,7 +77,27 @@ Detailed route started on the same database and is the slow step. With three thr
     Short                0    907     25    234      8     61      4     10
     eolKeepOut           0   2847      0    355      0    163      0      0
 
-The second pass stood at 5,316 markers at 60%, 33 minutes in.
+The second pass ended with 1,398 markers after another 56 minutes, again mostly end-of-line keep-out on M2 and spacing on M3:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 1398.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Metal Spacing        1     25      0    175      0     19      0      3
+    Short                0     48      1     45      0     19      0      0
+    eolKeepOut           0    507      0     49      0     54      0      3
+
+The run goes on through fill, the final report and the GDS (``make final-imem_adu``), which then publish ``build/imem_adu/imem_adu.final.odb`` and ``imem_adu.final.gds``. The router's slow first passes suggest that M2 is crowded around the pins. A higher global-route adjustment on M2 is worth a trial at global route before the next full run.
+
+An early sign-off run on the globally routed database (``signoff run signoff/imem_adu.toml -j 3 --early .../5_1_grt.odb``) judged the constraints and taps only, with ideal clocks and no parasitics:
+
+::
+
+    PASS  placement    2 of 2 items passed, 6 s
+    PASS  exceptions   3 of 3 items passed, 118 s
+    PASS  constrained  19 of 19 items passed, 119 s
+    PASS  sdc          22 of 22 items passed, 120 s
+    SIGNOFF PARTIAL imem_adu (not signed off): 5 passed; not run: design, bench, ...
 
 Partition views
 ---------------
