@@ -87,7 +87,7 @@ The second pass ended with 1,398 markers after another 56 minutes, again mostly 
     Short                0     48      1     45      0     19      0      0
     eolKeepOut           0    507      0     49      0     54      0      3
 
-The run goes on through fill, the final report and the GDS (``make final-imem_adu``), which then publish ``build/imem_adu/imem_adu.final.odb`` and ``imem_adu.final.gds``. The router's slow first passes suggest that M2 is crowded around the pins. A higher global-route adjustment on M2 is worth a trial at global route before the next full run.
+The run goes on through fill, the final report and the GDS (``make final-imem_adu``), which then publish ``build/imem_adu/imem_adu.final.odb`` and ``imem_adu.final.gds``. Most markers are on M2, which global route left 48% used. A higher global-route adjustment on M2 is worth a trial at global route before the next full run.
 
 An early sign-off run on the globally routed database (``signoff run signoff/imem_adu.toml -j 3 --early .../5_1_grt.odb``) judged the constraints and taps only, with ideal clocks and no parasitics:
 
