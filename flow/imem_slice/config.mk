@@ -8,10 +8,10 @@ MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 include $(dir $(DESIGN_CONFIG))/../common/common.mk
 
-# Outline: 4740 sites by 421 rows, rows inset by 4 sites and one row so
+# Outline: 4740 sites by 458 rows, rows inset by 4 sites and one row so
 # that the edge rails stay inside the die
-export DIE_AREA = 0 0 255.96 113.67
-export CORE_AREA = 0.216 0.27 255.744 113.4
+export DIE_AREA = 0 0 255.96 124.2
+export CORE_AREA = 0.216 0.27 255.744 123.93
 export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54

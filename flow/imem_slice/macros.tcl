@@ -5,10 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 
-# Bank groups of two columns facing a 16 um channel, above a 13 um south band
-set channel 16.0
-set south_band 12.96
-set group_pitch [expr {$die_width / 3.0}]
+source [file join [file dirname [info script]] geometry.tcl]
 
 set count 0
 foreach inst [$block getInsts] {
@@ -18,23 +15,17 @@ foreach inst [$block getInsts] {
   if {![regexp {g_lane\\?\[(\d+)\\?\]\.g_bank\\?\[(\d+)\\?\]} $name -> lane bank]} {
     error "cannot read lane and bank from $name"
   }
-  set width [expr {[$master getWidth] / double($dbu)}]
-  set height [expr {[$master getHeight] / double($dbu)}]
 
-  # Split the group's spare width between its two back edges, on the site grid
-  set back [expr {floor(($group_pitch - 2 * $width - $channel) / 2.0 / 0.054) * 0.054}]
-  set x [expr {$bank * $group_pitch + $back}]
-  set y [expr {$south_band + ($lane % 2) * $height}]
-
-  # Lanes 0 and 1 west with pins east, lanes 2 and 3 east with pins west.
-  # R180 moves the pins off the M4 tracks by half a pitch, so that column
-  # is raised by 24 nm.
+  # Lanes 0 and 1 west with pins east, lanes 2 and 3 east with pins west
+  set row [expr {$lane % 2}]
+  set x [group_west $bank]
+  set y [lindex $::sram_row_y $row]
   if {$lane < 2} {
     set orientation R180
-    set y [expr {$y + 0.024}]
+    set y [expr {$y + $::sram_flip_raise}]
   } else {
     set orientation R0
-    set x [expr {$x + $width + $channel}]
+    set x [expr {$x + $::sram_width + [lindex $::group_channels $bank]}]
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM

@@ -15,20 +15,25 @@ set east_pins [concat [lrange [bus_bits bc_field] 128 end] \
   [bus_bits scan_en] [bus_bits test_mode] [bus_bits scan_in] [bus_bits scan_out]]
 set north_pins [concat $west_pins clk rst_n $east_pins]
 set north_tracks [tracks_around north [expr {$width / 2}] [llength $west_pins] \
-  [llength $north_pins] 3 0 $width]
+  [llength $north_pins] 9 0 $width]
 place_edge_pins north $north_pins $north_tracks
 puts "pins: [llength $north_pins] on the north edge from [lindex $north_tracks 0] to [lindex $north_tracks end] um"
 
-# ALU controls along the south edge, ALU 0 at the west, each ALU in its own span
+# ALU controls along the south edge, ALU 0 at the west. Each bank group's
+# ALUs share the span under that group, so that its results stay in it.
+source [file join [file dirname [info script]] geometry.tcl]
 set alu_bits [bus_bits alu_ctl]
 set alus [expr {[llength $alu_bits] / 32}]
-set span [expr {$width / $alus}]
 for {set alu 0} {$alu < $alus} {incr alu} {
-  set lo [expr {$alu * $span}]
+  set bank [expr {$alu / 16}]
+  set group_alus [expr {min(16, $alus - 16 * $bank)}]
+  lassign [group_span $bank $width] group_low group_high
+  set span [expr {($group_high - $group_low) / $group_alus}]
+  set lo [expr {$group_low + ($alu - 16 * $bank) * $span}]
   set tracks [tracks_around south [expr {$lo + $span / 2}] 16 32 2 $lo [expr {$lo + $span}]]
   place_edge_pins south [lrange $alu_bits [expr {32 * $alu}] [expr {32 * $alu + 31}]] $tracks
 }
-puts "pins: $alus ALUs of 32 bits on the south edge, [format %.3f $span] um each"
+puts "pins: $alus ALUs of 32 bits on the south edge, grouped under their bank groups"
 
 # Every port must now be placed
 foreach bterm [$block getBTerms] {
