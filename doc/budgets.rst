@@ -24,7 +24,7 @@ Boundary                      Outside        Top           Partition         SDC
 Broadcast to the slices
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``u_adu`` registers the lane valid and the address at E2 and the field at E4, and drives one copy west (``bcw_*``) and one east (``bce_*``). The top carries each copy up to about 450 um across the channels and over the slices, and branches it to two slices. The slice registers valid and address at E3 in its north band, next to its input pins. The field is registered at E5 in the south band, about 100 um below the pins, so the slice keeps 100 ps more for it and the top 100 ps less.
+``u_adu`` registers the lane valid and the address at E2 and the field at E4, and drives one copy west (``bcw_*``) and one east (``bce_*``). The top carries each copy up to about 450 um across the channels and over the slices, and branches it to two slices. The slice registers valid, address and field in the band under its macros, about 95 um below its input pins. The field has the longest way to its 40 slots, so the slice keeps 100 ps more for it and the top 100 ps less.
 
 =================================================  ============  ===========  ===============  ==================
 Boundary                                           ``u_adu``     Top          Slice            SDC
@@ -87,17 +87,17 @@ Both outlines are built on the ASAP7 placement grid of 0.054 um sites and 0.27 u
 Instruction slice
 ~~~~~~~~~~~~~~~~~
 
-The 12 macros (33.25 x 46.8 um) stand in three bank groups. A group is two columns of two macros facing a 16 um channel, which is 82.5 um wide. The four slices sit 266 um apart in the top with 10 um channels, so a group gets a third of 256 um, and the spare width is split between the two pinless back edges of the group (1.404 um each, on the site grid). The height is the 12.96 um south band (48 rows), two macros, and a north band that rounds the total up to a whole row.
+The 12 macros (33.25 x 46.8 um) stand in three bank groups, each two columns facing a channel, and both macro rows stand against the north edge. Under them a 30 um band holds the field, S0 and ALU-control registers, the immediate crossbar, the decoders and the write sequencing. Groups 0 and 1 hold 16 slots each and get 21 um channels; group 2 holds 8 slots and gets 14 um. Neighbouring groups stand back to back, since their back edges carry no pins. Each group's ALU pins take the span of the south edge under that group, so that its results do not cross a neighbour's macros. The band height and the channel widths come from global-route trials (runs/r10_slice_floorplan.rst). The first outline, with a 13 um south band, a 7 um north band and 16 um channels, overflowed by 177,740 at global route, and this one by 66,308.
 
-=========================  ====================================  ===========
-Dimension                  Derivation                            Value
-=========================  ====================================  ===========
-Group width                2 x 33.25 + 16                        82.5 um
-Group pitch                4740 sites / 3                        85.32 um
-Width                      3 x 85.32                             255.96 um
-Height                     12.96 + 2 x 46.8 + 7.11 (421 rows)    113.67 um
-Core less macros           255.528 x 113.13 - 12 x 1556.1        10,235 um2
-=========================  ====================================  ===========
+=========================  =======================================  ===========
+Dimension                  Derivation                               Value
+=========================  =======================================  ===========
+Width                      4740 sites                               255.96 um
+Macro columns              6 x 33.25                                199.5 um
+Channels                   21.006 + 21.006 + 13.986                 56.0 um
+Height                     30.02 + 2 x 46.8 + 0.58 (458 rows)       124.2 um
+Core less macros           255.528 x 123.66 - 12 x 1556.1           12,925 um2
+=========================  =======================================  ===========
 
 Lanes 0 and 1 take the west column of each group (R180, pins east) and lanes 2 and 3 the east column (R0, pins west), with the lower lane number at the south. The R180 column stands 24 nm higher than the R0 column, because turning the macro moves its M4 pins off the track grid by half a pitch. Rows keep 1.0 um from the macro sides and 0.54 um from their top and bottom, which leaves 13.92 um rows in the channels and no rows at the back edges. The tap script adds a tap wherever tapcell leaves a point of a row more than 25 um from a tap of its own row.
 

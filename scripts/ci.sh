@@ -72,6 +72,9 @@ step_fails bench_latency_bad "BENCH_LATENCY FAIL" bash scripts/bench_latency.sh 
 step_fails macro_power_bad "MACRO_POWER FAIL" bash scripts/macro_power.sh --table tests/cases/macro_power_over.tsv
 step_fails utilization_bad "UTILIZATION FAIL" bash scripts/odb_check.sh utilization build/imem_slice/imem_slice.placed.odb tolerance=1
 step_fails gate_xcheck_bad "GATE_XCHECK FAIL" bash scripts/gate_xcheck.sh --synth --edit tests/cases/gate_xcheck_no_reset.sed imem_slice
+step_fails eco_rehearsal_bad "ECO_REHEARSAL FAIL" env ODB=build/imem_slice/imem_slice.placed.odb \
+  SDC=constraints/imem_slice.func.sdc PERIOD_PS=700 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
+  openroad -no_init -exit scripts/eco_rehearsal.tcl
 for level in imem_slice imem_adu zeolite_imem; do
   step gate_xcheck_$level bash scripts/gate_xcheck.sh --synth $level
 done
