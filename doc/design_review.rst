@@ -62,7 +62,7 @@ Limits, errors and mode changes
      - The squash gate was planned at the lane-enable root in E5 to E6, ahead of the priority, selector, 16:1 multiplexer and decode, with pins and clock tree frozen and 300 cells to mend a miss.
      - serious
      - The ECO gates the D input of each lane's E5 valid register inside the SRAM read cycle, and the base revision places those registers beside the parity OR.
-     - ECO rehearsal on the base slice database before RTL freeze, reporting the E4 to E5 slack through the new gate. Not run yet: it needs the routed slice of the first full pass.
+     - ECO rehearsal on the base slice database before RTL freeze, reporting the E4 to E5 slack through the new gate (``scripts/eco_rehearsal.tcl``, which fails in CI at a 700 ps period). On the first floorplan's placed slice the worst slack through the gate was +13.5 ps (lane 2, from an SRAM read pin of bank 1), far less than the several hundred picoseconds the plan assumed.
 
 Budgets
 -------
@@ -80,12 +80,12 @@ Budgets
      - At 7 um the slice's south band is 1,750 um² and its flops, crossbar and decoders need about 1,560 um² before growth, while the 256-bit field bus needs more than its 145 M4 tracks.
      - serious
      - A 13 um south band, and the outline re-derived at about 1,154 x 124 um.
-     - The slice's placed utilization by region and its global-route congestion map, committed with the run record. The placed utilization of the whole slice is in runs/r03_partitions_placed.rst (43.6%); the utilization by region and the congestion map follow at the first full pass.
+     - The slice's placed utilization by region and its global-route congestion map, committed with the run record. The 13 um band did not route: its global route overflowed by 177,740 (runs/r07_slice_register_anchors.rst). The first full pass moved both macro rows to the north edge over one 30 um band, which lowered the overflow to 66,308 in the same trial route (runs/r10_slice_floorplan.rst). The slice still does not route clean, so this finding stays open.
    * - B2
      - About 320 wires must run east and west across a 7 um north band of about 310 tracks to carry one write buffer to all 12 macros.
      - serious
      - One 256-bit write buffer per bank group, loaded over the 32-bit write port, with hold buffers at the drivers.
-     - The same congestion map, north band and channels, at the first full pass.
+     - The trial routes of runs/r10_slice_floorplan.rst. With the write buffers in the band, the write data of a group runs up its own channel; holding the buffers in the channels made the overflow worse (trial E7). There is no north band in the new outline.
    * - B3
      - One R0 master puts every slice's pins at the same place, so over ``u_slice1`` M6 carries the bypass (512), both west broadcasts (568) and their control, about 1,200 wires against about 1,170 tracks once via stacks at every M5 strap are taken out.
      - serious
@@ -100,7 +100,7 @@ Budgets
      - Beside each 12.3 um read-data band the S1 flops and parity trees fill about 78% of the group channel, and hold chains at the pins would add more.
      - minor
      - 16 um group channels, hold buffers at the drivers.
-     - The slice's congestion map, at the first full pass.
+     - The channel cut counts and trial routes of runs/r10_slice_floorplan.rst. A 21 um channel has about 841 vertical tracks, and holding the S1 registers, lane select and parity trees in it took 1,470 to 1,750 nets across its lowest cut. The channels are now 21, 21 and 14 um, and the S1 registers are left to the placer.
    * - B6
      - The sign-off command counts the macros in its utilization, so a slice reads about 84% there.
      - minor
