@@ -163,7 +163,7 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set edge [side $bterm]
   if {$level eq "imem_slice"} {
-    set wanted [expr {[string match alu_ctl* $name] ? "south" : "north"}]
+    set wanted [expr {[string match alu_ctl* $name] || $name eq "clk" ? "south" : "north"}]
   } else {
     switch -glob $name {
       bcw_* { set wanted west }

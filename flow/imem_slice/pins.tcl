@@ -6,14 +6,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set width [expr {[[$block getDieArea] dx] / double($dbu)}]
 
-# Inputs and status at the middle of the north edge, clock in the centre
+# Inputs and status spread over the north edge
 set west_pins [concat [bus_bits bc_valid] [bus_bits bc_iaddr] [lrange [bus_bits bc_field] 0 127]]
 set east_pins [concat [lrange [bus_bits bc_field] 128 end] \
   [bus_bits iw_valid] [bus_bits iw_cmd] [bus_bits iw_bank] [bus_bits iw_word] \
   [bus_bits iw_lane] [bus_bits iw_addr] [bus_bits iw_wdata] [bus_bits st_clear] \
   [bus_bits iw_done] [bus_bits st_flags] [bus_bits st_perr] \
   [bus_bits scan_en] [bus_bits test_mode] [bus_bits scan_in] [bus_bits scan_out]]
-set north_pins [concat $west_pins clk rst_n $east_pins]
+set north_pins [concat $west_pins rst_n $east_pins]
 set north_tracks [tracks_around north [expr {$width / 2}] [llength $west_pins] \
   [llength $north_pins] 9 0 $width]
 place_edge_pins north $north_pins $north_tracks
@@ -34,6 +34,15 @@ for {set alu 0} {$alu < $alus} {incr alu} {
   place_edge_pins south [lrange $alu_bits [expr {32 * $alu}] [expr {32 * $alu + 31}]] $tracks
 }
 puts "pins: $alus ALUs of 32 bits on the south edge, grouped under their bank groups"
+
+# Clock on the south edge between the middle group's two halves. The tree
+# then starts in the band, where every branch finds rows; from the north
+# edge its first branches ran over the macros, where none could be placed.
+lassign [group_span 1 $width] group_low group_high
+set middle [expr {($group_low + $group_high) / 2}]
+set clock_tracks [edge_tracks south [expr {$middle - 0.3}] [expr {$middle + 0.3}]]
+place_edge_pins south clk [list [lindex $clock_tracks [expr {[llength $clock_tracks] / 2}]]]
+puts "pins: clk on the south edge at [lindex $clock_tracks [expr {[llength $clock_tracks] / 2}]] um"
 
 # Every port must now be placed
 foreach bterm [$block getBTerms] {
