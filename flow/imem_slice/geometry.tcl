@@ -7,10 +7,12 @@ set ::sram_width 33.25
 set ::sram_height 46.8
 set ::group_channels {21.006 21.006 13.986}
 
-# Both macro rows stand against the north edge, so that the band under them
-# is one block of rows, 30 um high. R180 puts a macro's pins half an M4
-# pitch off the track grid, so the west columns are raised by 24 nm.
-set ::sram_row_y {30.288 77.088}
+# Both macro rows stand near the north edge, so that the band under them is
+# one block of rows, 28 um high. Five rows stay above them, where the clock
+# tree's buffers over the macros can be legalized. R180 puts a macro's pins
+# half an M4 pitch off the track grid, so the west columns are raised by
+# 24 nm.
+set ::sram_row_y {28.272 75.072}
 set ::sram_flip_raise 0.024
 
 # West edge of each group's west column (um)
