@@ -116,6 +116,16 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - 321,164 (177,740 without anchors)
      - n/a
      - n/a
+   * - r08_adu_routed
+     - imem_adu
+     - cb54401
+     - global route (detailed route stopped with its session)
+     - +4.3 after the tree, +5.1 at global route
+     - 0
+     - +18.4 SS, -7.2 FF after the tree
+     - 0
+     - n/a
+     - 58% at global route
    * - r09_top_routed
      - zeolite_imem
      - e7e14c3
@@ -126,3 +136,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - not run
      - n/a
      - 16.3% outside the partitions (placed)
+   * - r10_slice_floorplan
+     - imem_slice
+     - scratch copies of 0bb3236 to dc3aaef
+     - global route of thirteen trial placements
+     - -25.1 (trial E1 only)
+     - n/a
+     - n/a
+     - 66,308 best (trial x4), 261,256 worst
+     - n/a
+     - n/a
