@@ -5,6 +5,14 @@
 # table-result inputs meet their hold buffers, and by 59 at 0.15.
 set_global_routing_layer_adjustment M2-M5 0.15
 
+# The slice's overflow did not fall from the 5th to the 20th congestion
+# iteration, and the incremental routes after repair cannot pass congestion,
+# so its first full pass takes the route after three iterations, unrepaired
+if {$::env(DESIGN_NAME) eq "imem_slice"} {
+  set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 3 -congestion_report_iter_step 1 -verbose"
+  set ::env(SKIP_INCREMENTAL_REPAIR) 1
+}
+
 # Let the detailed router take what overflow is left. Stop the run instead
 # when the global route reports more than a few hundred.
 append ::env(GLOBAL_ROUTE_ARGS) " -allow_congestion"
