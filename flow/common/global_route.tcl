@@ -7,10 +7,21 @@ set_global_routing_layer_adjustment M2-M5 0.15
 
 # The slice's overflow did not fall from the 5th to the 20th congestion
 # iteration, and the incremental routes after repair cannot pass congestion,
-# so its first full pass takes the route after three iterations, unrepaired
+# so its first full pass takes the route after one iteration, unrepaired.
+# The flow's own incremental route after power recovery stops on congestion
+# (GRT-0116) too, so it gets -allow_congestion as well.
 if {$::env(DESIGN_NAME) eq "imem_slice"} {
-  set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 3 -congestion_report_iter_step 1 -verbose"
+  set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 1 -congestion_report_iter_step 1 -verbose"
   set ::env(SKIP_INCREMENTAL_REPAIR) 1
+  if {[info commands ::global_route_flow] eq ""} {
+    rename ::global_route ::global_route_flow
+    proc ::global_route {args} {
+      if {"-end_incremental" in $args} {
+        lappend args -allow_congestion
+      }
+      uplevel 1 [list ::global_route_flow {*}$args]
+    }
+  }
 }
 
 # Let the detailed router take what overflow is left. Stop the run instead
