@@ -9,10 +9,12 @@ set_global_routing_layer_adjustment M2-M5 0.15
 # iteration, and the incremental routes after repair cannot pass congestion,
 # so its first full pass takes the route after one iteration, unrepaired.
 # The flow's own incremental route after power recovery stops on congestion
-# (GRT-0116) too, so it gets -allow_congestion as well.
+# (GRT-0116) too, so it gets -allow_congestion as well, and the antenna step
+# after it, which finds no diode cell, left no route to estimate (EST-0005).
 if {$::env(DESIGN_NAME) eq "imem_slice"} {
   set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 1 -congestion_report_iter_step 1 -verbose"
   set ::env(SKIP_INCREMENTAL_REPAIR) 1
+  set ::env(SKIP_ANTENNA_REPAIR) 1
   if {[info commands ::global_route_flow] eq ""} {
     rename ::global_route ::global_route_flow
     proc ::global_route {args} {
