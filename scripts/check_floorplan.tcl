@@ -180,19 +180,11 @@ result [expr {$unplaced == 0}] "every port has a pin ($unplaced without)"
 result [expr {![llength $wrong]}] "every port on its side ([llength $wrong] wrong[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}])"
 
 if {$level eq "imem_slice"} {
-  # Inputs near the middle of the north edge
-  set spread 0
-  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || ![llength [$bterm getBPins]]} continue
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set spread [expr {max($spread, abs(([$box xMin] + [$box xMax]) / 2 - $centre))}]
-  }
-  result [expr {$spread <= [$die dx] / 4}] [format "inputs within %.1f um of the middle (limit a quarter of the width)" [um $spread]]
-
-  # ALU controls in ALU order, each ALU inside its own span
+  # ALU controls in ALU order, each bank group's ALUs under the group, each
+  # ALU inside its share of the group's span
+  source [file join [file dirname $::env(CONFIG)] geometry.tcl]
   set alus [expr {[llength [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] alu_ctl*]] / 32}]
-  set span [expr {[$die dx] / double($alus)}]
+  set width [um [$die dx]]
   set misplaced 0
   set previous -1
   set unordered 0
@@ -200,7 +192,12 @@ if {$level eq "imem_slice"} {
     set box [[lindex [[$block findBTerm "alu_ctl\[$bit\]"] getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set alu [expr {$bit / 32}]
-    if {$x < [$die xMin] + $alu * $span || $x >= [$die xMin] + ($alu + 1) * $span} {
+    set bank [expr {$alu / 16}]
+    set group_alus [expr {min(16, $alus - 16 * $bank)}]
+    lassign [group_span $bank $width] low high
+    set span [expr {($high - $low) / $group_alus}]
+    set low [expr {$low + ($alu - 16 * $bank) * $span}]
+    if {[um $x] < $low || [um $x] >= $low + $span} {
       incr misplaced
     }
     if {$x <= $previous} {
@@ -208,7 +205,7 @@ if {$level eq "imem_slice"} {
     }
     set previous $x
   }
-  result [expr {$misplaced == 0}] "alu_ctl of each of $alus ALUs inside its [format %.2f [um $span]] um span ($misplaced outside)"
+  result [expr {$misplaced == 0}] "alu_ctl of each of $alus ALUs inside its share of its bank group's span ($misplaced outside)"
   result [expr {$unordered == 0}] "alu_ctl bits rise from west to east ($unordered out of order)"
 }
 

@@ -103,7 +103,8 @@ $(zeolite_imem_results)/1_2_yosys.v: $(zeolite_imem_synth_flow)
 	cp $(BUILD)/zeolite_imem/orfs/reports/asap7/zeolite_imem/base/synth_stat.txt $(zeolite_imem_reports)/synth_stat.txt
 	ln -sf orfs/results/asap7/zeolite_imem/base/1_2_yosys.v $(BUILD)/zeolite_imem/zeolite_imem.synth.v
 
-$(zeolite_imem_results)/1_synth.odb: $(zeolite_imem_results)/1_2_yosys.v $(zeolite_imem_lefs)
+# The netlist is read at both corners, the partitions' views with it
+$(zeolite_imem_results)/1_synth.odb: $(zeolite_imem_results)/1_2_yosys.v $(zeolite_imem_lefs) $(zeolite_imem_libs)
 	$(zeolite_imem_orfs) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-1_synth
 
 # Floorplan: blocks, pins, scan flops, taps and grid
