@@ -94,6 +94,9 @@ endef
 
 $(foreach block,$(PARTITIONS),$(eval $(call abstract_rules,$(block))))
 
+# Keep the views once built, which make would otherwise delete as intermediates
+.SECONDARY: $(addprefix $(zeolite_imem_abstract)/,$(zeolite_imem_views))
+
 # Synthesis with the partitions as black boxes. The netlist does not depend
 # on the views, but its database holds their LEF, so new views redo only
 # the database and the stages after it.
