@@ -15,5 +15,5 @@ set ::supply_band_height 3.2
 # The slices stand on the top's south strip and u_adu hangs from its north
 # strip, which fixes each partition's origin in the top
 set ::south_strip_top 4.0
-set ::north_strip_bottom 118.0
+set ::north_strip_bottom 128.53
 set ::partition_anchor {imem_slice south imem_adu north}

@@ -40,14 +40,30 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # M8 pairs in the strips and over the partitions' supply bands, each pair
-# centred on its band
+# centred on its band. The bands are read from the pads of the blocks as
+# placed, because a block built for another strip height brings its pads at
+# other heights than supply.tcl gives.
 set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set band_width 1.1
 set band_spacing 1.0
-set centres [list [expr {$::south_strip_top / 2}] [expr {($::north_strip_bottom + $die_top) / 2}]]
-foreach centre $::supply_band_centres {
-  lappend centres $centre
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set bands {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set origin [[$inst getBBox] yMin]
+  foreach mpin [[$master findMTerm VSS] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $m5} continue
+      dict set bands [format %.2f [expr {($origin + ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]] 1
+    }
+  }
 }
+if {![dict size $bands]} {
+  error "pdn: no M5 supply pads on the partitions"
+}
+set centres [list [expr {$::south_strip_top / 2}] [expr {($::north_strip_bottom + $die_top) / 2}]]
+lappend centres {*}[lsort -real [dict keys $bands]]
 foreach centre $centres {
   add_pdn_stripe -grid core -layer M8 -width $band_width -spacing $band_spacing \
     -offset [expr {$centre - ($band_width + $band_spacing) / 2 - [$core yMin] / double($dbu)}] \

@@ -94,6 +94,10 @@ endef
 
 $(foreach block,$(PARTITIONS),$(eval $(call abstract_rules,$(block))))
 
+# Keep the views once copied, because sign-off reads them here and make
+# would otherwise delete them as intermediates and write them again
+.SECONDARY: $(addprefix $(zeolite_imem_abstract)/,$(zeolite_imem_views))
+
 # Synthesis with the partitions as black boxes. The netlist does not depend
 # on the views, but its database holds their LEF, so new views redo only
 # the database and the stages after it.
