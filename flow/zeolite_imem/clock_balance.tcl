@@ -51,10 +51,29 @@ foreach name $::partition_clock_pins {
 }
 puts [format "clock balance: top registers at %.1f ps on average" [mean_clock_arrival clk slow]]
 
+# Hang every root of the registers' tree on one buffer ahead of the feeds,
+# so that the delay chain below never holds a feed. The tree builder gives
+# the clock gates' trees roots of their own.
+set port_net [[$block findBTerm clk] getNet]
+set roots {}
+set location {}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  lappend roots [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  if {$location eq ""} {
+    set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+  }
+}
+if {![llength $roots]} {
+  error "clock balance: no tree root on the clock port's net"
+}
+set root_count [llength $roots]
+set head [insert_buffer -load_pins $roots -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+  -buffer_name register_clock_delay_0 -net_name register_clock_delay_net_0]
+
 # Feed each partition's clock pin from the clock port, ahead of the
 # registers' tree, through a BUFx24 of its own in the strip beside the pin,
 # so that either side can then be delayed to meet the other
-set port_net [[$block findBTerm clk] getNet]
 set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set core [$block getCoreArea]
 set feeds {}
@@ -84,21 +103,17 @@ estimate_parasitics -placement
 # took different delays, and 14 rounds left 273 ps of hold between
 # neighbours on a scan chain.
 set latest [tcl::mathfunc::max {*}[lmap feed $feeds {partition_arrival [lindex $feed 0]}]]
-set root [get_pins clkbuf_0_clk/A]
-if {[llength $root] != 1} {
-  error "clock balance: no root buffer clkbuf_0_clk"
-}
-set location [lmap value [[$block findInst clkbuf_0_clk] getLocation] {expr {$value / double($dbu)}}]
-set rounds 0
+set rounds 1
 while {[mean_clock_arrival clk slow] < $latest - $::tolerance} {
   if {$rounds == 60} {
     error "clock balance: top registers still short of $latest ps after 60 root buffers"
   }
-  insert_buffer -load_pins $root -buffer_cell BUFx4_ASAP7_75t_L -location $location \
-    -buffer_name register_clock_delay_$rounds -net_name register_clock_delay_net_$rounds
+  set head [insert_buffer -load_pins [get_pins [get_full_name $head]/A] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location $location -buffer_name register_clock_delay_$rounds -net_name register_clock_delay_net_$rounds]
   incr rounds
   estimate_parasitics -placement
 }
+puts "clock balance: $root_count tree roots delayed by $rounds buffers"
 
 # Pad every partition to the later of the registers and the latest
 # partition, so that paths between partitions see little skew

@@ -2,13 +2,15 @@
 
 include $(dir $(DESIGN_CONFIG))/config.mk
 
-# Clock tree. The partitions' views carry their own insertion delay, which
-# the flow balances after the tree, so the tree builder ignores it. Timing
-# repair runs after the SDC has been read again, because the port budgets
-# follow the tree.
+# Clock tree. The partitions' clock pins are off the net while it is built
+# and are balanced afterwards. The builder must count the trees behind the
+# register map's clock gates: with -no_insertion_delay it took each gate's
+# clock pin for a register, and the registers behind the response gate came
+# 300 ps after their scan neighbours. Timing repair runs after the SDC has
+# been read again, because the port budgets follow the tree.
 export PRE_CTS_TCL = $(FLOW_LEVEL)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_LEVEL)/cts_post.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(SDC_FILE)
 export CLOCK_WIRE_LAYER = M6
@@ -24,9 +26,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/corridor.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed route, stopped after 30 iterations so that a run with markers
+# Detailed route, stopped after 10 iterations so that a run with markers
 # left still reaches the GDS and shows them
-export DETAILED_ROUTE_END_ITERATION = 30
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # Final report and GDS. The partitions have no GDS of their own yet.
 export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL)/final_report.tcl
