@@ -23,8 +23,29 @@ report_worst_slack -min -digits 1
 # goes on, so that the routed result shows what is left.
 upsize_launch_flops
 estimate_parasitics -placement
+
+# Leave hold at the partitions' inputs to the partitions while their views
+# come from placed databases. Those views carry none of the partitions' own
+# hold buffers, and the first tree of r11 put 7,579 of them in the top
+# instead, most on the tr_* inputs of u_adu in the north strip.
+set partition_inputs {}
+if {!$::env(PARTITION_INPUT_HOLD)} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+        lappend partition_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set_false_path -hold -to $partition_inputs
+  puts "cts post: hold at [llength $partition_inputs] partition inputs left to the partitions"
+}
 if {[catch {repair_timing_helper -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT)} message]} {
   puts "cts post: timing repair stopped: $message"
+}
+if {[llength $partition_inputs]} {
+  unset_path_exceptions -hold -to $partition_inputs
 }
 detailed_placement -max_displacement {3000 250}
 check_placement -verbose

@@ -17,13 +17,17 @@ export CLOCK_WIRE_LAYER = M6
 export HOLD_SLACK_MARGIN = 5
 export REPAIR_BUFFER_PERCENT = 30
 export CLOCK_BALANCE_TOLERANCE = 8
+# Set to 1 once the partitions' views come from routed databases
+export PARTITION_INPUT_HOLD = 0
 
 # Global route. Repair at global route is left out: its incremental
 # reroute of the die-wide nets had not ended after 20 minutes on a
 # partition, and the repair after the tree already works at both corners.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/corridor.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+# Ten rounds of rip-up at about 2.5 minutes each, and the overflow left is
+# passed to the detailed router, so that the pass reaches the GDS.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed route, stopped after 10 iterations so that a run with markers
