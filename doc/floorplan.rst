@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The top, ``zeolite_imem``, is a long rectangle of 1,154.952 by 124.0 um. It places the two partitions as hard blocks, four ``imem_slice`` instances side by side along the south edge and one ``imem_adu`` in the middle, and keeps its own cells in strips along the edges and in the channels between the blocks. The partitions route on M1 to M5 and present their supplies as M5 pads. The top routes signals on M1 to M7, with only M6 and M7 over a partition, and carries power on M8 and M9.
+The top, ``zeolite_imem``, is a long rectangle of 1,154.952 by 134.53 um. It places the two partitions as hard blocks, four ``imem_slice`` instances side by side along the south edge and one ``imem_adu`` in the middle, and keeps its own cells in strips along the edges and in the channels between the blocks. The partitions route on M1 to M5 and present their supplies as M5 pads. The top routes signals on M1 to M7, with only M6 and M7 over a partition, and carries power on M8 and M9.
 
 The floorplan is built by the scripts in ``flow/zeolite_imem``. They find the blocks, ports and stages by query, so that a change of a partition's outline or pins moves the top with it. You build the top with these targets of the root Makefile:
 
@@ -18,25 +18,25 @@ Target                          Result
 Partitions and strips
 ---------------------
 
-Every block is placed R0, so that ALU 0 of each slice is at its west end and the ALU order runs west to east across the die. The slices are ordered by the first ``alu_ctl`` bit that they drive. ``u_adu`` stands between the slices fed by its west broadcast copy (``bcw_*``) and those fed by the east copy (``bce_*``). The slices stand on the south strip and ``u_adu`` hangs from the north strip, because the partitions' supply pads are drawn for exactly those origins. Block corners snap to 0.432 um, which is a multiple of both the site width and the M5 pitch, so every partition pin on M5 lies on a track of the top. ``u_adu`` also has pins on M4, on its west and east edges, and its height of 76.41 um is not a whole number of M4 tracks (0.048 um). It therefore drops 0.022 um below the north strip to the next M4 track, so that those pins lie on the top's tracks too.
+Every block is placed R0, so that ALU 0 of each slice is at its west end and the ALU order runs west to east across the die. The slices are ordered by the first ``alu_ctl`` bit that they drive. ``u_adu`` stands between the slices fed by its west broadcast copy (``bcw_*``) and those fed by the east copy (``bce_*``). The slices stand on the south strip and ``u_adu`` hangs from the north strip, because the partitions' supply pads are drawn for exactly those origins. Block corners snap to 0.432 um, which is a multiple of both the site width and the M5 pitch, so every partition pin on M5 lies on a track of the top. ``u_adu`` also has pins on M4, on its west and east edges, and its height of 76.41 um is not a whole number of M4 tracks (0.048 um). It therefore drops 0.04 um below the north strip to the next M4 track, so that those pins lie on the top's tracks too.
 
 =============  ======================  =================  ========================================================================
 Region         x (um)                  y (um)             Contents
 =============  ======================  =================  ========================================================================
-West strip     0 to 5.184              4.0 to 117.67      ``byp_in`` port buffers
-``u_slice0``   5.184 to 261.144        4.0 to 117.67      ALUs 0 to 39
-Channel A      261.144 to 271.296      4.0 to 117.67      Bypass stage A, repeaters
-``u_slice1``   271.296 to 527.256      4.0 to 117.67      ALUs 40 to 79
-Channel        527.256 to 537.408      4.0 to 117.67      Register block, repeaters
-``u_adu``      537.408 to 617.382      41.568 to 117.978  Action-data unit
-Middle column  537.408 to 617.382      4.0 to 41.568      Register port, write sequencer, status, reset synchronizers
-Channel        617.382 to 627.696      4.0 to 117.67      Register block, repeaters
-``u_slice2``   627.696 to 883.656      4.0 to 117.67      ALUs 80 to 119
-Channel B      883.656 to 893.808      4.0 to 117.67      Bypass stage B, repeaters
-``u_slice3``   893.808 to 1,149.768    4.0 to 117.67      ALUs 120 to 159
-East strip     1,149.768 to 1,154.952  4.0 to 117.67      ``byp_out`` port buffers
+West strip     0 to 5.184              4.0 to 128.2       ``byp_in`` port buffers
+``u_slice0``   5.184 to 261.144        4.0 to 128.2       ALUs 0 to 39
+Channel A      261.144 to 271.296      4.0 to 128.2       Bypass stage A, repeaters
+``u_slice1``   271.296 to 527.256      4.0 to 128.2       ALUs 40 to 79
+Channel        527.256 to 537.408      4.0 to 128.2       Register block, repeaters
+``u_adu``      537.408 to 617.382      52.08 to 128.49    Action-data unit
+Middle column  537.408 to 617.382      4.0 to 52.08       Register port, write sequencer, status, reset synchronizers
+Channel        617.382 to 627.696      4.0 to 128.2       Register block, repeaters
+``u_slice2``   627.696 to 883.656      4.0 to 128.2       ALUs 80 to 119
+Channel B      883.656 to 893.808      4.0 to 128.2       Bypass stage B, repeaters
+``u_slice3``   893.808 to 1,149.768    4.0 to 128.2       ALUs 120 to 159
+East strip     1,149.768 to 1,154.952  4.0 to 128.2       ``byp_out`` port buffers
 South strip    full width              0 to 4.0           ``alu_ctl`` port buffers
-North strip    full width              117.67 to 124.0    ``tr_*`` and ``reg_*`` port buffers, repeaters to the slices' north pins
+North strip    full width              128.53 to 134.53   ``tr_*`` and ``reg_*`` port buffers, repeaters to the slices' north pins
 =============  ======================  =================  ========================================================================
 
 The rows are inset by four sites and one row from the die edge, so that the edge rails stay inside the die. Rows keep 1.0 um from a block's sides and 0.54 um from its top and bottom. Each 10 um channel therefore holds rows 8.1 um wide. ``tapcell`` places an end cap, which is the kit's tap cell, at both ends of every such row, and the tap script then checks every row and adds a tap to any row that has none.
@@ -65,7 +65,7 @@ A north or south pin keeps one track clear of the top's M5 supply straps. The st
 
 The scan ports of a partition stand straight above its own scan pins, because a chain end that crossed the die would not meet the functional budget of its port.
 
-The bypass bus crosses the slices on M6, where the three supply bands interrupt the tracks. Packed at every second track around the middle of the die, it piled its wires into a few gcells there, so its pins are spread at the widest whole-track step that fits between the strips (0.192 um).
+The bypass bus crosses the slices on M6, where the three supply bands interrupt the tracks. Packed at every second track around the middle of the die, it piled its wires into a few gcells there, so its pins are spread at the widest whole-track step that fits between the strips (0.240 um).
 
 Power grid
 ----------
@@ -75,13 +75,13 @@ Layer   Dir.  Shapes                                                    Where
 ======  ====  ========================================================  ======================================
 M1, M2  H     Rails on the rows                                         Strips and channels
 M5      V     0.12 um straps, VSS and VDD 0.192 um apart, 5.4 um pitch  Strips and channels
-M8      H     Pairs of 1.1 um straps, 1.0 um apart                      Both strips and the three supply bands
+M8      H     Pairs of 1.1 um straps, 1.0 um apart                      Both strips and the partitions' supply bands
 M9      V     Pairs of 1.6 um straps, 1.0 um apart, 21.6 um pitch       Whole die
 ======  ====  ========================================================  ======================================
 
-The top's M5 straps use the partitions' strap width, spacing and pitch. The pitch of 5.4 um does not divide the distance between two slices (266.112 um), so the die is cut into one span per partition, from the middle of the channel on its west to the middle of the channel on its east, and the straps in each span line up with those of its partition. A pair that would come within 0.5 um of the next span is left out, which leaves one pair in each channel. The M8 pairs lie in the south strip (centred at y 2.0), in the north strip (y 121.0) and over the three supply bands that the partitions share (y 10.48, 58.0 and 100.0). Each pair is 3.2 um high, exactly the height of a band. Via stacks from M8 down to M5 land where an M8 strap crosses a partition's M5 pad or a top strap in a channel or strip. Between the bands there is no via below M8, and neither M6 nor M7 carries a supply strap anywhere over a partition. The via cut pitch is 0.078 um from M5 to M8 and 0.114 um from M8 to M9, because pdngen's default arrays break the spacing rules of V6 and V8.
+The top's M5 straps use the partitions' strap width, spacing and pitch. The pitch of 5.4 um does not divide the distance between two slices (266.112 um), so the die is cut into one span per partition, from the middle of the channel on its west to the middle of the channel on its east, and the straps in each span line up with those of its partition. A pair that would come within 0.5 um of the next span is left out, which leaves one pair in each channel. The M8 pairs lie in the south strip (centred at y 2.0), in the north strip (y 131.53) and over every band in which a partition has M5 pads. The bands are read from the blocks as placed, not from ``flow/common/supply.tcl``. The slices' pads lie at y 10.48, 58.0 and 100.0. A ``u_adu`` built for the old north strip at 118.0 um brings its pads 10.49 um higher than a new one would, at y 68.49 and 110.49, and gets two pairs of its own there. Each pair is 3.2 um high, exactly the height of a band. Via stacks from M8 down to M5 land where an M8 strap crosses a partition's M5 pad or a top strap in a channel or strip. Between the bands there is no via below M8, and neither M6 nor M7 carries a supply strap anywhere over a partition. The via cut pitch is 0.078 um from M5 to M8 and 0.114 um from M8 to M9, because pdngen's default arrays break the spacing rules of V6 and V8.
 
-The sources for IR analysis are the crossings of the top's M9 straps with the chip grid above, which runs east and west at a pitch of 20 um. On every M9 strap of a net, the sources therefore lie at y 10, 30, 50, 70, 90 and 110 um.
+The sources for IR analysis are the crossings of the top's M9 straps with the chip grid above, which runs east and west at a pitch of 20 um. On every M9 strap of a net, the sources therefore lie at y 10, 30, 50, 70, 90, 110 and 130 um.
 
 Placement
 ---------
@@ -117,9 +117,9 @@ Clock tree and routing
 
 The stages after placement read ``flow/zeolite_imem/route.mk`` and are built with ``make cts-zeolite_imem``, ``grt-zeolite_imem``, ``route-zeolite_imem`` and ``final-zeolite_imem``. Each stage reruns only when a file that it reads changes, and new partition views (LEF and Liberty in ``build/zeolite_imem/abstract``) rerun the top from the database after synthesis with no edits, because the blocks, pins, straps and clock feeds are found from the views.
 
-The tree builder sees only the top's registers. The partitions' clock pins are held off the clock net while the tree is built, because in views of placed partitions each one carries its whole unbuffered clock net (about 1.1 pF) and the builder then clocked them 0.3 to 2.1 ns after the registers. ``flow/zeolite_imem/clock_balance.tcl`` then feeds each partition's clock pin from the clock port through a ``BUFx24`` of its own in the strip beside the pin. The partition's own registers are taken to arrive at its pin arrival plus the insertion delay of its view (``min_clock_tree_path`` at SS, 0 for a view written with ideal clocks). Buffers at the root of the registers' tree bring the top's registers to the latest partition, and buffers ahead of each feed bring the other partitions to it, so that the paths from ``u_adu`` to the slices see little skew. With views of routed partitions, whose trees come before their registers, the same steps delay the feeds instead of the registers. ``cfg_clk`` gets a tree of its own in the middle column.
+The tree builder sees only the top's registers and the register map's clock gates, and it counts the delay of each gate's own tree, so that the registers behind a gate arrive with their neighbours on the ungated tree. The partitions' clock pins are held off the clock net while the tree is built, because in views of placed partitions each one carries its whole unbuffered clock net (about 1.1 pF) and the builder then clocked them 0.3 to 2.1 ns after the registers. ``flow/zeolite_imem/clock_balance.tcl`` then feeds each partition's clock pin from the clock port through a ``BUFx24`` of its own in the strip beside the pin. The partition's own registers are taken to arrive at its pin arrival plus the insertion delay of its view (``min_clock_tree_path`` at SS, 0 for a view written with ideal clocks). The builder gives the gated trees roots of their own, so all roots hang on one buffer that is put in ahead of the feeds. Buffers ahead of it bring the top's registers to the latest partition, and buffers ahead of each feed bring the other partitions to it, so that the paths from ``u_adu`` to the slices see little skew. With views of routed partitions, whose trees come before their registers, the same steps delay the feeds instead of the registers. ``cfg_clk`` gets a tree of its own in the middle column.
 
-After the tree the SDC is read again, so that the port budgets count from the mean arrival, and setup and hold are repaired at SS and FF with the test controls left free, so that the shift paths get hold repair too. Repair at global route is left out, since its incremental reroute of the die-wide nets did not end within 20 minutes on a partition.
+After the tree the SDC is read again, so that the port budgets count from the mean arrival, and setup and hold are repaired at SS and FF with the test controls left free, so that the shift paths get hold repair too. While the views come from placed partitions, hold at the partitions' inputs is left to the partitions (``PARTITION_INPUT_HOLD`` 0 in ``route.mk``), because such a view has none of the partition's own hold buffers and the top would otherwise put thousands of copies in its strips. Repair at global route is left out, since its incremental reroute of the die-wide nets did not end within 20 minutes on a partition.
 
 Global routing keeps the platform's adjustment of 0.25 on M2 to M5 and takes 0.10 on M6 and M7, which carry no pins and are the only layers over the partitions. At 0.25 on every layer the bypass bus and the broadcast had too few M6 tracks over the slices and the route did not converge. The hook after global routing counts the M6 guides that cross the middle of ``u_slice1`` against the free M6 tracks over its height (``corridor.tcl``, also ``make corridor-zeolite_imem``).
 
@@ -136,10 +136,10 @@ The partitions' outlines follow from their contents: the slice's from its twelve
 ======================  ========================  ============  ===============================================
 Level                   Outline (um)              Area (um2)    Note
 ======================  ========================  ============  ===============================================
-``imem_slice``          255.96 x 113.67           29,095        Twelve 33.25 x 46.8 um macros, four times
+``imem_slice``          255.96 x 124.2            31,790        Twelve 33.25 x 46.8 um macros, four times
 ``imem_adu``            79.974 x 76.41            6,111         Hangs from the north strip
-Top, die                1,154.952 x 124.0         143,214
-Top, outside blocks                               20,725        Strips, channels and middle column
+Top, die                1,154.952 x 134.53        155,376
+Top, outside blocks                               22,104        Strips, channels and middle column
 ======================  ========================  ============  ===============================================
 
 The first synthesis of the top (``synth-zeolite_imem``, partitions as black boxes) gave 4,358 cells of its own (657.8 um2), 1,537 of them flip-flops. Placement adds one buffer to each of the 6,939 signal port bits (5,120 for ``alu_ctl`` alone) and the repair buffers. The port buffers of a slice's ALUs, 1,280 of them, share the slice's 256 um of south strip, about 880 um2 of rows, which leaves them at about 15%. A bypass stage, 512 flip-flops of 0.29 um2 and their inverters, fills about a quarter of its 760 um2 fence. The register block (2,094 cells, 277 um2) and the synchronizers fit in the 3,000 um2 of the middle column below ``u_adu`` with the two channels beside it to spare.
@@ -152,21 +152,21 @@ A channel must hold a bypass stage or the register block's overflow, with its re
 M6 tracks over ``u_slice1``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``u_slice1`` is the busiest place for M6, because the bypass bus and the west broadcast copy both cross it on their way to ``u_slice0``. M6 has a pitch of 0.064 um, so the 113.67 um height of a slice gives 1,776 horizontal tracks. Each of the three supply bands is 3.2 um high and its via stacks block the M6 tracks within it.
+``u_slice1`` is the busiest place for M6, because the bypass bus and the west broadcast copy both cross it on their way to ``u_slice0``. M6 has a pitch of 0.064 um, so the 124.2 um height of a slice gives 1,940 horizontal tracks. Each of the three supply bands is 3.2 um high and its via stacks block the M6 tracks within it.
 
 =================================================  ======
 Item                                               Tracks
 =================================================  ======
-M6 tracks over the slice height                    1,776
+M6 tracks over the slice height                    1,940
 Blocked by the three via-stack bands (3 x 3.2 um)  -150
-Free for signals                                   1,626
+Free for signals                                   1,790
 Bypass bus                                         512
 West broadcast (4 + 24 + 256 bits)                 284
 Write port, status and scan of ``u_slice0``        about 70
 Demand                                             about 866
 =================================================  ======
 
-The demand is 53% of the free tracks, which leaves room for the router's detours and for the slices' own north pins, which all sit at the same place in every slice. M7 carries the vertical drops from the corridor to the pins.
+The demand is 48% of the free tracks, which leaves room for the router's detours and for the slices' own north pins, which all sit at the same place in every slice. M7 carries the vertical drops from the corridor to the pins.
 
 Power grid pitch and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
