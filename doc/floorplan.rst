@@ -121,7 +121,7 @@ The tree builder sees only the top's registers and the register map's clock gate
 
 After the tree the SDC is read again, so that the port budgets count from the mean arrival, and setup and hold are repaired at SS and FF with the test controls left free, so that the shift paths get hold repair too. While the views come from placed partitions, hold at the partitions' inputs is left to the partitions (``PARTITION_INPUT_HOLD`` 0 in ``route.mk``), because such a view has none of the partition's own hold buffers and the top would otherwise put thousands of copies in its strips. Repair at global route is left out, since its incremental reroute of the die-wide nets did not end within 20 minutes on a partition.
 
-Global routing keeps the platform's adjustment of 0.25 on M2 to M5 and takes 0.10 on M6 and M7, which carry no pins and are the only layers over the partitions. At 0.25 on every layer the bypass bus and the broadcast had too few M6 tracks over the slices and the route did not converge. The hook after global routing counts the M6 guides that cross the middle of ``u_slice1`` against the free M6 tracks over its height (``corridor.tcl``, also ``make corridor-zeolite_imem``).
+Global routing keeps the platform's adjustment of 0.25 on M2 to M5 and takes 0.10 on M6 and M7, which carry no pins and are the only layers over the partitions. At 0.25 on every layer the bypass bus and the broadcast had too few M6 tracks over the slices and the route did not converge. The route must converge within its 50 rip-up rounds, because the flow cannot pass overflow on to the detailed router. The hook after global routing counts the M6 guides that cross the middle of ``u_slice1`` against the free M6 tracks over its height (``corridor.tcl``, also ``make corridor-zeolite_imem``).
 
 Sign-off reads the IR sources at the crossings of the top's M9 straps with the chip grid above. ``flow/zeolite_imem/ir_sources.tcl`` writes them from the database for ``signoff/zeolite_imem.toml``. The final report gives M8 and M9 the extraction rules' resistance, which the platform leaves out.
 

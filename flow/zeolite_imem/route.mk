@@ -25,9 +25,11 @@ export PARTITION_INPUT_HOLD = 0
 # partition, and the repair after the tree already works at both corners.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/corridor.tcl
-# Ten rounds of rip-up at about 2.5 minutes each, and the overflow left is
-# passed to the detailed router, so that the pass reaches the GDS.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The route must converge. With overflow left, the stock script's
+# incremental route after power recovery stops (GRT-0116), and detailed
+# route refuses a database that kept no routes. A round took about 2.3
+# minutes on the top of r11.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed route, stopped after 10 iterations so that a run with markers
