@@ -126,3 +126,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - not run
      - n/a
      - 16.3% outside the partitions (placed)
+   * - r11_top_routed
+     - zeolite_imem
+     - 3e93c6b
+     - global route (no rip-up round, not converged)
+     - +2.0 placed, -83.5 after the tree
+     - 0 placed, -402.5 after the tree
+     - -30.7 SS, -121.1 FF after the tree (-0.3 and -12.9 outside partition inputs)
+     - 297,453
+     - not run
+     - 15.3% outside the partitions (placed)
