@@ -139,6 +139,6 @@ Not run or not met
 
 * Detailed route, fill, the GDS, the routed picture and the whole sign-off run. The database without rip-up rounds was refused by detailed route, and a converged global route would have needed well over the time left. The failing sign-off items of the routed top are therefore still unknown, and the rows of ``signoff/pending`` for the top name the misses found so far.
 * Global route did not converge in ten rounds. The broadcast and write nets crowd the 28 um under the slices' north edge, where all their pins now lie. The next pass needs either the router's 50 rounds (about 2.3 minutes each) or the slices' north pins spread over more of their height.
-* Every view came from a placed partition. Their clock pins carry about 1.5 pF of unbuffered net, which puts the whole tree at 830 ps, and their inputs have no hold repair of their own, so hold at 783 partition inputs at FF is left open. The action-data unit's routed database appeared at 09:04, with no marker left, after this run's tree had been built on its placed view, and the slice's was not ready. Neither left time to rerun the top from its floorplan.
+* Every view came from a placed partition. Their clock pins carry about 1.5 pF of unbuffered net, which puts the whole tree at 830 ps, and their inputs have no hold repair of their own, so hold at 783 partition inputs at FF is left open. The action-data unit's routed database appeared at 09:04, with no marker left, after this run's tree had been built on its placed view, and the slice's was not ready. Neither left time to rerun the top from its floorplan. Slow and fast views written from the routed ``u_adu`` in a scratch folder (``flow/zeolite_imem/abstract.tcl``, extracted wires, propagated clock) give its clock pin 0.53 fF instead of 1,540 fF, with an insertion delay of 280.3 ps at SS and 167.1 ps at FF, which the balance step then takes from the feed.
 * The reset inputs miss their ``set_max_delay 888`` bound by up to 83.5 ps at SS, because the input delay counts from the registers' mean arrival of 830 ps. It falls with the insertion delay.
 * DRC, LVS, IR, power and the timing of extracted wires were not run.
