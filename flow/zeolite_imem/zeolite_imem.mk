@@ -94,7 +94,8 @@ endef
 
 $(foreach block,$(PARTITIONS),$(eval $(call abstract_rules,$(block))))
 
-# Keep the views once built, which make would otherwise delete as intermediates
+# Keep the views once copied, because sign-off reads them here and make
+# would otherwise delete them as intermediates and write them again
 .SECONDARY: $(addprefix $(zeolite_imem_abstract)/,$(zeolite_imem_views))
 
 # Synthesis with the partitions as black boxes. The netlist does not depend
