@@ -104,11 +104,49 @@ Partition views
 
 The abstract rules of ``flow/zeolite_imem/zeolite_imem.mk`` now read ``build/imem_adu/imem_adu.final.odb`` when the partition has one and the placed database otherwise, and each view's log names the database and whether it was routed. On a routed database the Liberty views are timed with extracted wires and the propagated clock, one corner in each session, and a netlist view (``imem_adu.v``) is written too. Only the placed branch has been run on a real database so far.
 
+Detailed route, GDS and sign-off
+--------------------------------
+
+The detailed route of the first attempt stopped with the session that ran it, in its second pass (1,398 violations left). It was run again from the same global route with ``make NUM_CORES=5 final-imem_adu`` on branch ``adu`` at cb54401, and converged:
+
+::
+
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 10% with 9097 violations.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+Fill, the final report and the GDS followed, and the whole sign-off run (``signoff run signoff/imem_adu.toml -j 4 --record``, from the main line with that build, picture ``runs/img/imem_adu_routed.png``) ended:
+
+::
+
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS: 15 pins over; worst _25765_/C 0.3294 ns (at most 0.32)
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 2.7834 % (at most 1), 19.5 mV at hold6214 (33.615, 76.14)
+    SIGNOFF FAIL imem_adu (not signed off): 24 passed; failed: record; open: ir, electrical
+
+The one failed item was the pending row of the record, which the same run met by writing ``runs/signoff.csv``; the row has been removed.
+
+========================================  ==========================
+Figure (sign-off, routed)                 Value
+========================================  ==========================
+Setup slack, func, SS / TT / FF           +6.2 / +63.6 / +94.1 ps
+Hold slack, func, SS / TT / FF            +19.7 / +8.4 / +2.6 ps
+Clock latency at SS, skew, port skew      342.5 ps, 27.5 ps, 8.8 ps
+Routing violations, DRC                   0, 0 judged (13,021 stock markers)
+Power at TT                               16.1 mW
+IR drop, VDD / VSS                        2.78% / 2.72% (limit 1%)
+Cell area, utilization (own script)       3,445.7 um2, 57.6% (target 52%)
+SLVT share                                79 of 25,672 cells, 0.31%
+========================================  ==========================
+
+The project's scripts on the routed database: the scan shift simulation passes through all six chains, and the gate-level four-state check passes (311 cycles, no unknown control bit). The utilization script fails its 2-point band (57.6% against 52%), because hold repair after the tree and routing added area to an outline sized at placement.
+
+The IR drop peaks at the north edge, about 18 um beyond the upper of the two supply pad bands that reach the unit. The top's north strip has since moved up by 10.53 um for the taller slice (``flow/common/supply.tcl``), so ``make`` now rebuilds the unit with its pads at new heights; the figures above are those of the build at cb54401.
+
 Not run
 -------
 
-* Detailed route to a clean result, fill, the final report and the GDS.
-* Timing, DRC, antenna and IR figures of the routed unit, and the sign-off run on it in both modes.
-* The LEF, Liberty and netlist views from the routed database.
-* An ECO stage, since no routed timing exists yet to call for one.
-* The routed picture.
+* The LEF, Liberty and netlist views from the routed database were written only in a scratch folder, after the top's tree had been built on the placed views.
+* No ECO stage ran for the 15 slew pins.
