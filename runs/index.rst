@@ -119,13 +119,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
    * - r08_adu_routed
      - imem_adu
      - cb54401
-     - global route (detailed route stopped with its session)
-     - +4.3 after the tree, +5.1 at global route
+     - GDS and a whole sign-off run (open: slew at 15 pins, IR 2.78%)
+     - +6.2 (sign-off, routed)
      - 0
-     - +18.4 SS, -7.2 FF after the tree
+     - +19.7 SS, +2.6 FF (sign-off, routed)
      - 0
-     - n/a
-     - 58% at global route
+     - 0
+     - 57.6%
    * - r09_top_routed
      - zeolite_imem
      - e7e14c3
