@@ -62,7 +62,7 @@ Limits, errors and mode changes
      - The squash gate was planned at the lane-enable root in E5 to E6, ahead of the priority, selector, 16:1 multiplexer and decode, with pins and clock tree frozen and 300 cells to mend a miss.
      - serious
      - The ECO gates the D input of each lane's E5 valid register inside the SRAM read cycle, and the base revision places those registers beside the parity OR.
-     - ECO rehearsal on the base slice database before RTL freeze, reporting the E4 to E5 slack through the new gate (``scripts/eco_rehearsal.tcl``, which fails in CI at a 700 ps period). On the first floorplan's placed slice the worst slack through the gate was +13.5 ps (lane 2, from an SRAM read pin of bank 1), far less than the several hundred picoseconds the plan assumed.
+     - ECO rehearsal on the base slice database before RTL freeze, reporting the E4 to E5 slack through the new gate (``scripts/eco_rehearsal.tcl``, which fails in CI at a 700 ps period). On the first floorplan's placed slice the worst slack through the gate was +13.5 ps (lane 2, from an SRAM read pin of bank 1), far less than the several hundred picoseconds the plan assumed. On the placed slice of the new outline (commit 361907f) it is -43.4 ps (lane 0), so the ECO as planned would not meet timing there: the finding stays open.
 
 Budgets
 -------

@@ -1,0 +1,49 @@
+Slice routed, first full pass
+=============================
+
+This is the slice of the new outline (runs/r10_slice_floorplan.rst) taken through the main build to GDS: ``make final-imem_slice NUM_CORES=6`` from synthesis, then the picture, the sign-off run and the project's scripts on the routed database. The flow's settings are those of commit d3af8c5. Two runs stopped on the way and were fixed before this one:
+
+* The tree step's legalization failed (DPL-0036) on delay buffers that the tree builder had moved off the macros onto their top edge, where there was no row. With the clock pin on the north edge the first branches ran along the top, and with it on the south edge the delay buffers still went there. The macro rows now stand 2.016 um lower, which leaves five rows above them (commits be930b4 and 361907f).
+* Global routing stopped twice. Its own incremental route after power recovery ended on congestion (GRT-0116), and the antenna step after it, which finds no diode cell in the kit, left nothing for the parasitic estimate (EST-0005). For the slice only, the hook now routes with one congestion iteration, gives the incremental route ``-allow_congestion`` and skips that antenna step (commits 1486c18, 787f6d4, d3af8c5).
+
+Clock tree
+----------
+
+The SRAM clock pins were held off the net while the tree was built and hung on register leaves after it, 80 ps ahead of the registers (``SRAM_CLOCK_LEAD``). Timing was then repaired at both corners from the propagated clocks (``flow/common/cts_post.tcl``):
+
+::
+
+    clock tree: mean insertion delay 372.6 ps at slow, 238.1 ps at fast
+    [INFO RSZ-0046] Found 1422 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3095 hold buffers.
+    worst slack max -51.2
+    worst slack min -21.5
+    tns max -144.6
+
+``report_clock_skew`` gives 282.5 ps at SS and 311.4 ps at FF. It counts the SRAMs' early clock and the gated read and write-buffer trees with the registers, so it is not the skew between ordinary registers. The action-data unit was built to 356 ps, 17 ps below this slice's mean.
+
+Placed and after the tree, by region (standard-cell area over the area of the rows):
+
+=========================  ===========  ==================
+Region                     Placed       After the tree
+=========================  ===========  ==================
+Band under the macros      36.6%        38.2%
+Group channels             37.9%        43.3%
+Five rows above the macros 22.6%        44.4%
+=========================  ===========  ==================
+
+Routing
+-------
+
+SLICEROUTE
+
+Sign-off
+--------
+
+SLICESIGNOFF
+
+Not run or left open
+--------------------
+
+* The detailed router ran its first pass only (``DETAILED_ROUTE_END_ITERATION = 1``), and antennas were not repaired after it, so that the pass reached GDS in the session's time.
+* Timing was not repaired at global route, and no ECO was run on the routed database.

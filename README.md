@@ -4,31 +4,52 @@ Zeolite-IMEM is the action instruction memory and decode unit of one match-actio
 
 ![Placed top: four slices along the south edge, the action-data unit in the middle, bypass stages in the channels](runs/img/zeolite_imem_placed.png)
 
+![Routed action-data unit](runs/img/imem_adu_routed.png)
+
 The design has three levels: the top `zeolite_imem`, the action-data unit `imem_adu` (one partition) and the instruction slice `imem_slice` (one partition, placed four times, twelve `fakeram7_64x256` each). The specification is in `doc/`: the function in `doc/specification.rst`, every port and register in `doc/interface.rst`, the floorplan and its derivations in `doc/floorplan.rst`, the partitions' port budgets in `doc/budgets.rst`, the review of the plan in `doc/design_review.rst` and the testbench in `doc/verification.rst`.
 
 ## Status
 
-The design is at its trial netlist: full RTL, reference model and testbench, constraints by level and mode, and every level placed at 0.888 ns. **Nothing is signed off.** The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and only its SIGNOFF PASS counts. Figures below come from the runs named, at commit 24d8f6a unless the row says otherwise.
+The design is in its first full pass: RTL, reference model and testbench, constraints by level and mode, and every level taken from the trial netlist toward GDS. **Nothing is signed off.** The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and only its SIGNOFF PASS counts.
+
+**RTL freeze.** The RTL under `rtl/` is frozen as it stands at commit 88d6572 (merged into the main line at db10659). It last changed in 88d6572 (the register map decodes the address one cycle before its read multiplexer) and b623f99 (the `core_reset` flag of `IW_STATUS`, which reports commits lost to a core reset). A later RTL change needs a reason from a report, a review or a failing test, named in its commit and run record.
+
+Where each level stands, with the run that made each figure:
+
+| Level | Reached | Sign-off | Run |
+|---|---|---|---|
+| `imem_adu` | GDS, 0 routing violations | whole run (build of cb54401, run at d6a8128): OPEN on slew (15 pins, up to 9.4 ps over 0.32 ns) and IR (2.78% against 1%); every other check passes | runs/r08_adu_routed.rst, runs/signoff.csv |
+| `imem_slice` | detailed route running (its first pass left 112,616 violations over a global-route overflow of 88,546); no GDS when this was written | no whole run yet; `--early` passes on the placed slice | runs/r12_slice_routed.rst |
+| `zeolite_imem` | global route, overflow 297,453, on placed partition views; no GDS | `--early` passes; no whole run | runs/r11_top_routed.rst |
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 5% OCV, 27 ps uncertainty | 0.888 ns | placed, ideal clocks: slice +0.5 ps, adu +64.6 ps (24d8f6a); top -33.4 ps with scan flops, +2.9 ps before (4e84f13, 84bfd20) | runs/r03_partitions_placed.rst, runs/r04_top_placed.rst |
-| ALU operations a cycle | at least 160 | 160 of 160 slots (`bench_alu_ops_per_cycle`) | signoff bench in CI, commit 0bb3236 |
-| Latency, table result to `alu_ctl` | at most 6 cycles | 6 | signoff bench in CI, commit 0bb3236 |
-| Bypass, `byp_in` to `byp_out` | exactly 2 cycles | 2 | signoff bench in CI, commit 0bb3236 |
-| Slice size | 24,000 cells planned | 28,849 at synthesis with NSLOT 40 | runs/r01_slice_size.rst |
-| Action-data unit size | 20,000 cells planned | 21,875 at synthesis | doc/specification.rst, Size |
-| Utilization, slice | 48% | 43.6% placed | runs/r03_partitions_placed.rst |
-| Utilization, action-data unit | 52% | 49.7% placed | runs/r03_partitions_placed.rst |
-| SLVT share | at most 28% | slice 3 cells, adu 0 (placed) | runs/r03_partitions_placed.rst |
-| Scan chains | at most about 650 flops | slice 8 of at most 587, adu 6 of at most 589 | runs/r03_partitions_placed.rst |
-| Channels between partitions | at most 12 um | 10.152 to 10.314 um (top floorplan) | doc/floorplan.rst |
-| Static IR drop | 1% a partition, 2% the top | not run | |
-| Hold at SS and FF | no violation | placed, ideal clocks, SS only: slice +9.2 ps, adu +7.8 ps, top +11.6 ps | runs/r03, runs/r04 |
+| Clock `clk` at SS, 5% OCV, 27 ps uncertainty | 0.888 ns | adu routed +6.2 ps (sign-off); slice -51.2 ps after its tree (flow estimate, TNS -144.6 ps); top -83.5 ps after its tree on placed views | runs/r08, runs/r12, runs/r11 |
+| Hold at SS and FF | no violation | adu routed +2.6 ps at FF (sign-off); slice -21.5 ps after its tree (flow estimate); top -121.1 ps at FF after its tree | runs/r08, runs/r12, runs/r11 |
+| ALU operations a cycle | at least 160 | 160 of 160 slots (`bench_alu_ops_per_cycle`) | signoff bench |
+| Latency, table result to `alu_ctl` | at most 6 cycles | 6 (`scripts/bench_latency.sh`) | signoff bench |
+| Bypass, `byp_in` to `byp_out` | exactly 2 cycles | 2 | signoff bench |
+| Utilization, slice | 48% | 34.0% placed (missed: the outline grew so that the slice could route at all) | runs/r10, runs/r12 |
+| Utilization, action-data unit | 52% | 57.6% routed | `scripts/odb_check.sh utilization` on the routed adu |
+| SLVT share | at most 28% | adu 0.31%, slice 0.42% after the tree | `scripts/odb_check.sh slvt_share` |
+| Scan chains | at most about 650 flops | slice 8 of at most 587, adu 6 of at most 589, top 3 of at most 512 and 1 of 82 | floorplan check, runs/r09 |
+| Channels between partitions | at most 12 um | 10.152 to 10.314 um | `scripts/odb_check.sh channels` on the placed top |
+| M6 over `u_slice1` | plan about 870 of 1,780 tracks | at most 23.3% of free tracks (439 nets), on a route that did not converge | runs/r11 |
+| Static IR drop | 1% a partition, 2% the top | adu 2.78% (VDD); slice not run; top not run | sign-off `ir` |
+| SRAM power | 3 mW a macro | 3.16 mW each at TT from the SRAM's Liberty view (`scripts/macro_power.sh`), a miss of the view itself | doc/verification.rst |
+| Parity-squash ECO rehearsal (E4 to E5 through the new gate) | no negative slack | +13.5 ps on the first floorplan's placed slice; -43.4 ps on the new outline's placed slice (lane 0, ideal clocks): the parity trees now sit in the band, about 50 um from the read data of the north macros | `scripts/eco_rehearsal.tcl` |
 
-What is closed: the function checks `lock`, `design`, `bench`, `coverage` and `mutants` at every level (mutants at commit 8aa890e: slice 30 of 30 and 20 of 20, adu 30 and 20, top 29 and 16); the size check and the gate-level runs on the synthesized slice; the project's four-state reset check on the RTL (`make xcheck`, which fails on its bad input in CI); the scan shift simulation through every chain of both placed partitions (`scripts/scan_shift_sim.sh`, slice 8 of 8 and adu 6 of 6 chains, which fails on its broken copy in CI); the early sign-off run (`--early`) on both placed partitions and the placed top.
+What is closed: the function checks `lock`, `design`, `bench`, `coverage` and `mutants` at every level (coverage at least 90% of lines and branches, in CI); the action-data unit's whole sign-off run except slew and IR; the four-state reset check of the RTL and the gate-level four-state check of every synthesized netlist and of the routed adu; the reset fan-out check; the scan shift simulation through every chain of the placed partitions and of the routed adu; the early sign-off run on every level.
 
-What is open: the routing of the partitions, and everything after it (GDS, extraction, timing at every corner, power, IR, DRC and LVS), which the first full pass takes on. Both partitions have a clock tree (slice -35.2 ps setup and -18.6 ps hold at FF after it, adu -14.2 ps), but neither routes yet: the slice's global route overflows by about 65,000 over its macros, because only M5 crosses a macro and the placer spreads each bank group's merge logic over the other channels, and the adu's by 59 in its north-west corner (runs/r05_partitions_routed.rst). Holding each group's registers in its channel by placement regions failed in global placement (runs/r06_slice_group_regions.rst), and holding the S1 and `alu_ctl` registers at their pins raised the overflow from 177,740 to 321,164 (runs/r07_slice_register_anchors.rst): the merge logic stays in the south band, where the plan's ALU order puts every group's outputs across its neighbours' macro columns. Also open: the top's `scan_en` buffer tree, the top's chains by location, and the M6 usage over `u_slice1`, whose global route estimate did not converge in the time it was given. Each open item of the sign-off command is listed in `signoff/pending`.
+What is open, each with its row in `signoff/pending`:
+
+* The slice does not route clean. Only M5 crosses its macros, and its group channels and its logic band do not carry the merge and crossbar wiring: global route left an overflow of 88,546, and the detailed router, bounded to its first pass, left 112,616 violations (runs/r10_slice_floorplan.rst, runs/r12_slice_routed.rst). Its outline grew to 124.2 um high, so the die is 1,154.952 x 134.53 um and the slice's utilization is far below 48%.
+* The top has not been routed: its global route, on views of placed partitions, overflows under the slices' north edges, and its clock tree, fed through the placed views' unbuffered clock pins, misses setup and hold (runs/r11_top_routed.rst). No flat timing has run on routed netlists.
+* The action-data unit's slew at 15 pins and its IR drop (2.78%: the drop peaks on its north edge, beyond the last supply pad band).
+* The SRAM's own power (3.16 mW) is above the 3 mW budget of the plan.
+* The ECO itself (the second revision) has not started.
+
+Figures of the action-data unit come from the build of commit cb54401 (branch `adu`); the main line differs from it in the scan-enable buffering after placement and in the north strip of the top (`flow/common/supply.tcl`), so `make` rebuilds that partition from placement, with its supply pads moved to the new strip.
 
 ## Building
 
@@ -37,10 +58,15 @@ You need the build machine's tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenR
 | Command | Result |
 |---|---|
 | `make place` | Both partitions synthesized, floorplanned and placed |
-| `make place-zeolite_imem` | The top placed with the partitions as blocks |
+| `make final-imem_slice`, `make final-imem_adu` | A partition through clock tree, global and detailed route, fill and GDS |
+| `make abstracts-zeolite_imem` | LEF, Liberty (one corner a session) and netlist views of each partition, from its routed database where it has one |
+| `make final-zeolite_imem` | The top through the same stages, with the partitions as blocks |
 | `make report-imem_slice` | Timing of the placed slice at SS (likewise for each level) |
 | `make check-imem_slice` | The floorplan and scan check of the placed slice |
 | `make xcheck` | The four-state reset check of the RTL in Icarus |
+| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each, then the project's own scripts (outside CI) |
 | `make ci` | The checks of continuous integration (the test command) |
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants` at each level, the four-state reset check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, a failing case for each of the project's own checks, and `signoff run --early` at each level, and ends with a line `N passed, N failed`. From an empty build folder it took 45 minutes with `CI_JOBS=4` and ended `16 passed, 0 failed` at commit 0bb3236 (run on the build machine in a fresh clone with an empty HOME). Later commits change only documents and run records.
+The project's own scripts cover what `signoff` does not measure: flat timing across the hierarchy (`scripts/flat_timing.sh`), utilization, SLVT share, channel widths and M6 tracks over `u_slice1` (`scripts/odb_check.sh`), latency and bypass from the bench (`scripts/bench_latency.sh`), SRAM power per instance (`scripts/macro_power.sh`), the four-state gate-level check (`scripts/gate_xcheck.sh`), the scan shift simulation (`scripts/scan_shift_sim.sh`) and the parity-squash ECO rehearsal (`scripts/eco_rehearsal.tcl`). Each is seen to fail on a bad input; the Verification chapter lists them.
+
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level, the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks, and `signoff run --early` at each level, and ends with a line `N passed, N failed`. In a fresh clone with an empty HOME at commit c846349 (`CI_JOBS=4`) it ended `26 passed, 2 failed`: the top's synthesis (it read the partitions' views before any rule built them, fixed in 2f013f5 and checked with `make synth-zeolite_imem` in that clone) and the slice's floorplan check, whose utilization item fails against the 48% target (34.2%) and stays a listed miss.
