@@ -35,12 +35,23 @@ Five rows above the macros 22.6%        44.4%
 Routing
 -------
 
-SLICEROUTE
+Global route, one congestion iteration, ``-allow_congestion`` (``5_1_grt.log``):
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              380960        231207           60.69%             8 /  2 / 27605
+    M3              486590        330919           68.01%             2 / 12 / 48957
+    M4              390338        181883           46.60%             5 /  2 / 8249
+    M5              364060        132924           36.51%             1 /  6 / 3735
+    Total          1621948        847342           52.24%            17 / 23 / 88546
+
+The first attempt, with 30 iterations, stood at 87,863 after its third, and its congestion reports did not fall between the 5th and the 20th. The detailed router's first pass (iteration 0) took 47 minutes on six threads and left violations rising with its progress, 35,179 at 30% and 112,616 at 80% and at its end. Its first optimization iteration was still running when this record was written.
 
 Sign-off
 --------
 
-SLICESIGNOFF
+No whole sign-off run has been made on the slice yet.
 
 Not run or left open
 --------------------
