@@ -159,10 +159,10 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
    * - r12_slice_routed
      - imem_slice
      - d3af8c5
-     - detailed route, first pass (112,616 violations)
+     - detailed route, first pass (172,588 violations)
      - -51.2 after the tree
      - -144.6 after the tree
      - -21.5 after the tree
      - 88,546
-     - 112,616 (router)
+     - 172,588 (router)
      - 34.0% placed

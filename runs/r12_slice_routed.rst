@@ -46,7 +46,7 @@ Global route, one congestion iteration, ``-allow_congestion`` (``5_1_grt.log``):
     M5              364060        132924           36.51%             1 /  6 / 3735
     Total          1621948        847342           52.24%            17 / 23 / 88546
 
-The first attempt, with 30 iterations, stood at 87,863 after its third, and its congestion reports did not fall between the 5th and the 20th. The detailed router's first pass (iteration 0) took 47 minutes on six threads and left violations rising with its progress, 35,179 at 30% and 112,616 at 80% and at its end. Its first optimization iteration was still running when this record was written.
+The first attempt, with 30 iterations, stood at 87,863 after its third, and its congestion reports did not fall between the 5th and the 20th. The detailed router's first pass (iteration 0) took 48 minutes on six threads and left violations rising with its progress: 35,179 at 30%, 112,616 at 80%, and 172,588 at its end. Its first optimization iteration was still running when this record was written.
 
 Sign-off
 --------
