@@ -182,7 +182,7 @@ result [expr {![llength $wrong]}] "every port on its side ([llength $wrong] wron
 if {$level eq "imem_slice"} {
   # ALU controls in ALU order, each bank group's ALUs under the group, each
   # ALU inside its share of the group's span
-  source [file join [file dirname $::env(CONFIG)] geometry.tcl]
+  source [file join [file dirname [info script]] .. flow $level geometry.tcl]
   set alus [expr {[llength [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] alu_ctl*]] / 32}]
   set width [um [$die dx]]
   set misplaced 0
