@@ -69,4 +69,4 @@ You need the build machine's tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenR
 
 The project's own scripts cover what `signoff` does not measure: flat timing across the hierarchy (`scripts/flat_timing.sh`), utilization, SLVT share, channel widths and M6 tracks over `u_slice1` (`scripts/odb_check.sh`), latency and bypass from the bench (`scripts/bench_latency.sh`), SRAM power per instance (`scripts/macro_power.sh`), the four-state gate-level check (`scripts/gate_xcheck.sh`), the scan shift simulation (`scripts/scan_shift_sim.sh`) and the parity-squash ECO rehearsal (`scripts/eco_rehearsal.tcl`). Each is seen to fail on a bad input; the Verification chapter lists them.
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level, the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks, and `signoff run --early` at each level, and ends with a line `N passed, N failed`. In a fresh clone with an empty HOME at commit c846349 (`CI_JOBS=4`) it ended `26 passed, 2 failed`: the top's synthesis (it read the partitions' views before any rule built them, fixed in 2f013f5 and checked with `make synth-zeolite_imem` in that clone) and the slice's floorplan check, whose utilization item fails against the 48% target (34.2%) and stays a listed miss.
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level, the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks, and `signoff run --early` at each level, and ends with a line `N passed, N failed`. In a fresh clone with an empty HOME at commit 7b4b7c2 (`CI_JOBS=4`, about 45 minutes) it ended `26 passed, 2 failed`. One miss is the slice's floorplan check, whose utilization item fails against the 48% target (34.2%); it stays in as a listed miss. The other was the failing case of the same check, which stopped before its layer item; 4cd84a0 fixes it, and that case was run again in the same clone and failed as it should, on the layer. CI is therefore expected to end `27 passed, 1 failed` until the slice reaches its utilization target. Later commits change only documents, run records and `signoff/pending`.
