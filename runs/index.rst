@@ -159,7 +159,7 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
    * - r12_slice_routed
      - imem_slice
      - d3af8c5
-     - detailed route, first pass (172,588 violations)
+     - detailed route, stopped in its second iteration (172,588 violations after the first)
      - -51.2 after the tree
      - -144.6 after the tree
      - -21.5 after the tree

@@ -1,7 +1,7 @@
 Slice routed, first full pass
 =============================
 
-This is the slice of the new outline (runs/r10_slice_floorplan.rst) taken through the main build to GDS: ``make final-imem_slice NUM_CORES=6`` from synthesis, then the picture, the sign-off run and the project's scripts on the routed database. The flow's settings are those of commit d3af8c5. Two runs stopped on the way and were fixed before this one:
+This is the slice of the new outline (runs/r10_slice_floorplan.rst) taken through the main build toward GDS with ``make final-imem_slice NUM_CORES=6`` from synthesis. It stopped in detailed routing, so the picture, the sign-off run and the project's scripts on the routed database did not run. The flow's settings are those of commit d3af8c5. Two runs stopped on the way and were fixed before this one:
 
 * The tree step's legalization failed (DPL-0036) on delay buffers that the tree builder had moved off the macros onto their top edge, where there was no row. With the clock pin on the north edge the first branches ran along the top, and with it on the south edge the delay buffers still went there. The macro rows now stand 2.016 um lower, which leaves five rows above them (commits be930b4 and 361907f).
 * Global routing stopped twice. Its own incremental route after power recovery ended on congestion (GRT-0116), and the antenna step after it, which finds no diode cell in the kit, left nothing for the parasitic estimate (EST-0005). For the slice only, the hook now routes with one congestion iteration, gives the incremental route ``-allow_congestion`` and skips that antenna step (commits 1486c18, 787f6d4, d3af8c5).
@@ -46,7 +46,7 @@ Global route, one congestion iteration, ``-allow_congestion`` (``5_1_grt.log``):
     M5              364060        132924           36.51%             1 /  6 / 3735
     Total          1621948        847342           52.24%            17 / 23 / 88546
 
-The first attempt, with 30 iterations, stood at 87,863 after its third, and its congestion reports did not fall between the 5th and the 20th. The detailed router's first pass (iteration 0) took 48 minutes on six threads and left violations rising with its progress: 35,179 at 30%, 112,616 at 80%, and 172,588 at its end. Its first optimization iteration was still running when this record was written.
+The first attempt, with 30 iterations, stood at 87,863 after its third, and its congestion reports did not fall between the 5th and the 20th. The detailed router's first pass (iteration 0) took 48 minutes on six threads and left violations rising with its progress: 35,179 at 30%, 112,616 at 80%, and 172,588 at its end. The bound of one iteration let the router start its first optimization iteration as well. That iteration had reached 20% of the design in 12 minutes, with no change in the count, when it was stopped so that the session's work could land; it would have needed about an hour more, the final steps and the sign-off run another 45 minutes. No routed database, GDS or routed timing exists for the slice.
 
 Sign-off
 --------
@@ -56,5 +56,6 @@ No whole sign-off run has been made on the slice yet.
 Not run or left open
 --------------------
 
-* The detailed router ran its first pass only (``DETAILED_ROUTE_END_ITERATION = 1``), and antennas were not repaired after it, so that the pass reached GDS in the session's time.
+* The detailed router was stopped in its second iteration, so there is no routed database, GDS, extraction, routed timing, IR, DRC or LVS for the slice, and no sign-off run beyond ``--early``.
+* The ECO rehearsal ran on the placed slice only (-43.4 ps through the squash gate of lane 0, ideal clocks).
 * Timing was not repaired at global route, and no ECO was run on the routed database.

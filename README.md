@@ -19,7 +19,7 @@ Where each level stands, with the run that made each figure:
 | Level | Reached | Sign-off | Run |
 |---|---|---|---|
 | `imem_adu` | GDS, 0 routing violations | whole run (build of cb54401, run at d6a8128): OPEN on slew (15 pins, up to 9.4 ps over 0.32 ns) and IR (2.78% against 1%); every other check passes | runs/r08_adu_routed.rst, runs/signoff.csv |
-| `imem_slice` | detailed route running (its first pass left 172,588 violations over a global-route overflow of 88,546); no GDS when this was written | no whole run yet; `--early` passes on the placed slice | runs/r12_slice_routed.rst |
+| `imem_slice` | detailed route, stopped in its second iteration (the first left 172,588 violations over a global-route overflow of 88,546); no GDS | no whole run yet; `--early` passes on the placed slice | runs/r12_slice_routed.rst |
 | `zeolite_imem` | global route, overflow 297,453, on placed partition views; no GDS | `--early` passes; no whole run | runs/r11_top_routed.rst |
 
 | Target | Limit | Measured | Run |
@@ -43,7 +43,7 @@ What is closed: the function checks `lock`, `design`, `bench`, `coverage` and `m
 
 What is open, each with its row in `signoff/pending`:
 
-* The slice does not route clean. Only M5 crosses its macros, and its group channels and its logic band do not carry the merge and crossbar wiring: global route left an overflow of 88,546, and the detailed router, bounded to its first pass, left 172,588 violations (runs/r10_slice_floorplan.rst, runs/r12_slice_routed.rst). Its outline grew to 124.2 um high, so the die is 1,154.952 x 134.53 um and the slice's utilization is far below 48%.
+* The slice does not route clean. Only M5 crosses its macros, and its group channels and its logic band do not carry the merge and crossbar wiring: global route left an overflow of 88,546, and the detailed router's first pass left 172,588 violations; it was stopped in its second, so the slice has no GDS yet (runs/r10_slice_floorplan.rst, runs/r12_slice_routed.rst). Its outline grew to 124.2 um high, so the die is 1,154.952 x 134.53 um and the slice's utilization is far below 48%.
 * The top has not been routed: its global route, on views of placed partitions, overflows under the slices' north edges, and its clock tree, fed through the placed views' unbuffered clock pins, misses setup and hold (runs/r11_top_routed.rst). No flat timing has run on routed netlists.
 * The action-data unit's slew at 15 pins and its IR drop (2.78%: the drop peaks on its north edge, beyond the last supply pad band).
 * The SRAM's own power (3.16 mW) is above the 3 mW budget of the plan.
