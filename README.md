@@ -47,9 +47,10 @@ What is open, each with its row in `signoff/pending`:
 * The top has not been routed: its global route, on views of placed partitions, overflows under the slices' north edges, and its clock tree, fed through the placed views' unbuffered clock pins, misses setup and hold (runs/r11_top_routed.rst). No flat timing has run on routed netlists.
 * The action-data unit's slew at 15 pins and its IR drop (2.78%: the drop peaks on its north edge, beyond the last supply pad band).
 * The SRAM's own power (3.16 mW) is above the 3 mW budget of the plan.
+* The ECO rehearsal misses by 43.4 ps on the new slice outline, and the utilization of both partitions is off target (slice 34.0% placed against 48%, action-data unit 57.6% routed against 52%).
 * The ECO itself (the second revision) has not started.
 
-Figures of the action-data unit come from the build of commit cb54401 (branch `adu`); the main line differs from it in the scan-enable buffering after placement and in the north strip of the top (`flow/common/supply.tcl`), so `make` rebuilds that partition from placement, with its supply pads moved to the new strip.
+Figures of the action-data unit come from the build of commit cb54401 (branch `adu`); the main line differs from it in the scan-enable buffering after placement and in the north strip of the top (`flow/common/supply.tcl`), so `make` rebuilds that partition from its floorplan, with its supply pads moved to the new strip. Every other figure names its run, and each run record names its commit.
 
 ## Building
 
