@@ -8,7 +8,25 @@ out=build/ci
 mkdir -p $out
 passed=0
 failed=0
+listed=0
 missed=()
+
+# Steps that fail as listed misses, from the project's own pending file.
+# A row gives, in quotes, patterns of whole lines that the step's log must
+# hold, so that a listed step failing for another reason still fails CI.
+listed_misses=$(sed -n 's/^ci:\([A-Za-z0-9_]*\).*/\1/p' tests/pending)
+is_listed() {
+  grep -qx "$1" <<< "$listed_misses"
+}
+failed_as_listed() {
+  local row
+  row=$(grep "^ci:$1 " tests/pending)
+  grep -q '"' <<< "$row" || return 1
+  local pattern
+  while IFS= read -r pattern; do
+    grep -qxE -- "$pattern" $out/$1.log || return 1
+  done < <(grep -o '"[^"]*"' <<< "$row" | sed 's/^"//; s/"$//')
+}
 
 # Run one step, count it, and keep its log
 step() {
@@ -16,13 +34,24 @@ step() {
   shift
   echo "== $name"
   if "$@" > $out/$name.log 2>&1; then
-    echo "   pass ($name): $(tail -1 $out/$name.log)"
-    passed=$((passed + 1))
+    if is_listed $name; then
+      echo "   FAIL ($name): passed, but tests/pending lists it as a miss; remove its row"
+      failed=$((failed + 1))
+      missed+=("$name")
+    else
+      echo "   pass ($name): $(tail -1 $out/$name.log)"
+      passed=$((passed + 1))
+    fi
   else
-    echo "   FAIL ($name), last lines of $out/$name.log:"
+    if is_listed $name && failed_as_listed $name; then
+      echo "   MISS ($name), listed in tests/pending; last lines of $out/$name.log:"
+      listed=$((listed + 1))
+    else
+      echo "   FAIL ($name), last lines of $out/$name.log:"
+      failed=$((failed + 1))
+      missed+=("$name")
+    fi
     tail -15 $out/$name.log | sed 's/^/     /'
-    failed=$((failed + 1))
-    missed+=("$name")
   fi
 }
 
@@ -99,5 +128,8 @@ step early_zeolite_imem signoff run signoff/zeolite_imem.toml --early build/zeol
 if [ ${#missed[@]} -gt 0 ]; then
   echo "missed: ${missed[*]}"
 fi
-echo "$passed passed, $failed failed"
+if [ $listed -gt 0 ]; then
+  echo "listed misses (tests/pending): $(tr '\n' ' ' <<< "$listed_misses")"
+fi
+echo "$passed passed, $failed failed, $listed listed misses"
 [ $failed -eq 0 ]

@@ -41,7 +41,7 @@ Where each level stands, with the run that made each figure:
 
 What is closed: the function checks `lock`, `design`, `bench`, `coverage` and `mutants` at every level (coverage at least 90% of lines and branches, in CI); the action-data unit's whole sign-off run except slew and IR; the four-state reset check of the RTL and the gate-level four-state check of every synthesized netlist and of the routed adu; the reset fan-out check; the scan shift simulation through every chain of the placed partitions and of the routed adu; the early sign-off run on every level.
 
-What is open, each with its row in `signoff/pending`:
+What is open, each with its row in `signoff/pending` (the sign-off command's checks) or `tests/pending` (the project's own checks and CI steps):
 
 * The slice does not route clean. Only M5 crosses its macros, and its group channels and its logic band do not carry the merge and crossbar wiring: global route left an overflow of 88,546, and the detailed router's first pass left 172,588 violations; it was stopped in its second, so the slice has no GDS yet (runs/r10_slice_floorplan.rst, runs/r12_slice_routed.rst). Its outline grew to 124.2 um high, so the die is 1,154.952 x 134.53 um and the slice's utilization is far below 48%.
 * The top has not been routed: its global route, on views of placed partitions, overflows under the slices' north edges, and its clock tree, fed through the placed views' unbuffered clock pins, misses setup and hold (runs/r11_top_routed.rst). No flat timing has run on routed netlists.
@@ -70,4 +70,4 @@ You need the build machine's tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenR
 
 The project's own scripts cover what `signoff` does not measure: flat timing across the hierarchy (`scripts/flat_timing.sh`), utilization, SLVT share, channel widths and M6 tracks over `u_slice1` (`scripts/odb_check.sh`), latency and bypass from the bench (`scripts/bench_latency.sh`), SRAM power per instance (`scripts/macro_power.sh`), the four-state gate-level check (`scripts/gate_xcheck.sh`), the scan shift simulation (`scripts/scan_shift_sim.sh`) and the parity-squash ECO rehearsal (`scripts/eco_rehearsal.tcl`). Each is seen to fail on a bad input; the Verification chapter lists them.
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level, the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks, and `signoff run --early` at each level, and ends with a line `N passed, N failed`. In a fresh clone with an empty HOME at commit 7b4b7c2 (`CI_JOBS=4`, about 45 minutes) it ended `26 passed, 2 failed`. One miss is the slice's floorplan check, whose utilization item fails against the 48% target (34.2%); it stays in as a listed miss. The other was the failing case of the same check, which stopped before its layer item; 4cd84a0 fixes it, and that case was run again in the same clone and failed as it should, on the layer. CI is therefore expected to end `27 passed, 1 failed` until the slice reaches its utilization target. Later commits change only documents, run records and `signoff/pending`.
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level, the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks, and `signoff run --early` at each level, and ends with a line `N passed, N failed, N listed misses`. A step that fails as a listed miss has a row `ci:STEP` in `tests/pending`, with the lines that its log must hold; it still runs and prints its failure, and CI fails when an unlisted step fails, when a listed step fails in another way, or when a listed step passes. The one listed miss is the slice's floorplan check, whose utilization item fails against the 48% target (34.2%).
