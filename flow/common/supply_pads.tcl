@@ -14,6 +14,12 @@ if {[dict get $::partition_anchor $::env(DESIGN_NAME)] eq "south"} {
   set origin [expr {$::north_strip_bottom - [$die dy] / double($dbu)}]
 }
 
+# Bands of this partition
+set band_centres $::supply_band_centres
+if {[dict exists $::supply_band_extra $::env(DESIGN_NAME)]} {
+  lappend band_centres {*}[dict get $::supply_band_extra $::env(DESIGN_NAME)]
+}
+
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -30,7 +36,7 @@ foreach net_name {VDD VSS} {
     foreach box [$swire getWires] {
       if {[$box getTechLayer] ne $m5 || [$box isVia]} continue
       if {[$box getDY] < [$box getDX]} continue
-      foreach centre $::supply_band_centres {
+      foreach centre $band_centres {
         set y0 [expr {round(($centre - $origin - $::supply_band_height / 2.0) * $dbu)}]
         set y1 [expr {round(($centre - $origin + $::supply_band_height / 2.0) * $dbu)}]
         set y0 [expr {max($y0, [$box yMin])}]
