@@ -67,14 +67,24 @@ $(1)_orfs = $$(MAKE) -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 $(1)_floorplan_flow := $$(filter-out %/route.mk,$$(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk)) \
   $$(addprefix flow/common/,common.mk supply.tcl pin_tracks.tcl scan.tcl taps.tcl pdn.tcl supply_pads.tcl)
 $(1)_place_flow := flow/common/place_repair.tcl
-$(1)_cts_flow := flow/$(1)/route.mk $$(addprefix flow/common/,route.mk cts_pre.tcl cts_post.tcl scan_chains.tcl)
+$(1)_cts_flow := $$(addprefix flow/common/,cts_pre.tcl cts_post.tcl scan_chains.tcl)
 $(1)_grt_flow := flow/common/global_route.tcl
+$(1)_drt_flow := flow/$(1)/route.mk flow/common/route.mk
 $(1)_late_orfs = $$(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(abspath $$($(1)_src))/flow/$(1)/route.mk \
   WORK_HOME=$$(abspath $(BUILD)/$(1)/orfs) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 $$($(1)_copies): $$($(1)_src)/%: % FORCE
 	$$(copy_if_different)
+
+# Settings of route.mk that the clock tree and global route read: all but
+# comments and the detailed router's, so that a change to those redoes
+# only the route
+$$($(1)_src)/tree_settings.txt: flow/$(1)/route.mk flow/common/route.mk FORCE
+	@mkdir -p $$(@D)
+	@grep -h -v -E '^ *(#|$$$$)|^export (DETAILED_ROUTE_|SKIP_ANTENNA_REPAIR_POST_DRT)' flow/$(1)/route.mk flow/common/route.mk > $$@.new
+	@cmp -s $$@.new $$@ || { echo "tree settings of $(1) changed"; cp $$@.new $$@; }
+	@rm -f $$@.new
 
 $$($(1)_src)/rtl/files.txt: FORCE
 	@mkdir -p $$(@D)
@@ -116,14 +126,15 @@ $(BUILD)/$(1)/$(1).placed.odb: $$($(1)_results)/3_place.odb
 # Clock tree with the scan chains stitched again by location, then timing
 # repair at both corners against the propagated clock
 $$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb \
-    $$(addprefix $$($(1)_src)/,$$($(1)_cts_flow) constraints/$(1).func.sdc)
+    $$(addprefix $$($(1)_src)/,$$($(1)_cts_flow) constraints/$(1).func.sdc) $$($(1)_src)/tree_settings.txt \
+    | $$(addprefix $$($(1)_src)/,$$($(1)_drt_flow))
 	$$($(1)_late_orfs) do-cts
 
 # Global route alone, to judge congestion before a detailed route is spent
 $$($(1)_results)/5_1_grt.odb: $$($(1)_results)/4_cts.odb $$(addprefix $$($(1)_src)/,$$($(1)_grt_flow))
 	$$($(1)_late_orfs) PRE_GLOBAL_ROUTE_TCL=$$(abspath $$($(1)_src))/flow/common/global_route.tcl do-5_1_grt
 
-$$($(1)_results)/5_2_route.odb: $$($(1)_results)/5_1_grt.odb
+$$($(1)_results)/5_2_route.odb: $$($(1)_results)/5_1_grt.odb $$(addprefix $$($(1)_src)/,$$($(1)_drt_flow))
 	$$($(1)_late_orfs) do-5_2_route
 
 # Filler, final report and GDS, then the routed database under a fixed name

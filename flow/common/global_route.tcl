@@ -5,15 +5,48 @@
 # table-result inputs meet their hold buffers, and by 59 at 0.15.
 set_global_routing_layer_adjustment M2-M5 0.15
 
-# The slice's overflow did not fall from the 5th to the 20th congestion
-# iteration, and the incremental routes after repair cannot pass congestion,
-# so its first full pass takes the route after one iteration, unrepaired.
-# The flow's own incremental route after power recovery stops on congestion
-# (GRT-0116) too, so it gets -allow_congestion as well, and the antenna step
-# after it, which finds no diode cell, left no route to estimate (EST-0005).
+# Keep M5 over the SRAMs. The global router blocks the top routing layer
+# over a macro whose obstructions reach the layer below it, so with M5 on
+# top it saw no track over the macros at all, and the slice's north-south
+# wires crowded into its channels (runs/r13). M6 therefore joins the range
+# with no capacity, and goes again before the database is written, so that
+# the detailed router keeps to M2-M5.
+set block [ord::get_db_block]
+set has_macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set has_macros 1
+    break
+  }
+}
+if {$has_macros} {
+  set_routing_layers -signal M2-M6
+  set_global_routing_layer_adjustment M6 1.0
+  if {[info commands ::orfs_write_db_flow] eq ""} {
+    rename ::orfs_write_db ::orfs_write_db_flow
+    proc ::orfs_write_db {output_file} {
+      set m6 [[[ord::get_db] getTech] findLayer M6]
+      set dropped 0
+      foreach net [[ord::get_db_block] getNets] {
+        foreach guide [$net getGuides] {
+          if {[$guide getLayer] eq $m6} {
+            odb::dbGuide_destroy $guide
+            incr dropped
+          }
+        }
+      }
+      set_routing_layers -signal M2-M5
+      puts "global route: $dropped M6 guides dropped, signals back on M2-M5"
+      ::orfs_write_db_flow $output_file
+    }
+  }
+}
+
+# The antenna step after the slice's route finds no diode cell in the kit
+# and leaves no route to estimate (EST-0005), so the slice skips it. Its
+# incremental routes after repair and power recovery pass what overflow is
+# left on to the detailed router.
 if {$::env(DESIGN_NAME) eq "imem_slice"} {
-  set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 1 -congestion_report_iter_step 1 -verbose"
-  set ::env(SKIP_INCREMENTAL_REPAIR) 1
   set ::env(SKIP_ANTENNA_REPAIR) 1
   if {[info commands ::global_route_flow] eq ""} {
     rename ::global_route ::global_route_flow

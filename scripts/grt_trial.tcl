@@ -1,0 +1,62 @@
+# Global-route trial of a placed database
+
+# Route a placed or globally placed database with the flow's layers and
+# adjustment, so that floorplans and placement settings can be compared
+# before a clock tree or detailed route is spent on them. Prints the
+# tool's own layer table and the overflow of each region of the level.
+# Settings: ODB, LEVEL, ITERATIONS (default 5), REPORT (congestion report).
+
+set iterations [expr {[info exists ::env(ITERATIONS)] ? $::env(ITERATIONS) : 5}]
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Route as the flow does
+set_routing_layers -signal M2-M5
+set_global_routing_layer_adjustment M2-M5 0.15
+global_route -congestion_iterations $iterations -allow_congestion \
+  -congestion_report_file $::env(REPORT) -verbose
+
+# Sum the overflow markers of the report by region
+proc region_of {x y} {
+  global level_regions
+  foreach {name x0 y0 x1 y1} $level_regions {
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $name
+    }
+  }
+  return other
+}
+
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+set level_regions [list all 0 0 $die_width $die_height]
+if {$::env(LEVEL) eq "imem_slice"} {
+  source [file join [file dirname [info script]] .. flow imem_slice geometry.tcl]
+  set band_top [lindex $::sram_row_y 0]
+  set macro_top [expr {[lindex $::sram_row_y 1] + $::sram_height}]
+  set level_regions [list band 0 0 $die_width $band_top]
+  foreach bank {0 1 2} {
+    set x0 [expr {[group_west $bank] + $::sram_width}]
+    set x1 [expr {$x0 + [lindex $::group_channels $bank]}]
+    lappend level_regions channel$bank $x0 $band_top $x1 $macro_top
+  }
+  lappend level_regions above 0 $macro_top $die_width $die_height
+  lappend level_regions macros 0 $band_top $die_width $macro_top
+}
+
+set markers [dict create]
+set file [open $::env(REPORT)]
+while {[gets $file line] >= 0} {
+  if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+    set region [region_of [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    dict incr markers $region
+  }
+}
+close $file
+foreach {name x0 y0 x1 y1} $level_regions {
+  set count [expr {[dict exists $markers $name] ? [dict get $markers $name] : 0}]
+  puts [format "grt_trial: %-9s %6d congested gcell markers" $name $count]
+}
+puts [format "grt_trial: wire %.0f um" [expr {[grt::get_global_route_wire_length] / $dbu}]]
