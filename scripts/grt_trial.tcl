@@ -4,15 +4,28 @@
 # adjustment, so that floorplans and placement settings can be compared
 # before a clock tree or detailed route is spent on them. Prints the
 # tool's own layer table and the overflow of each region of the level.
-# Settings: ODB, LEVEL, ITERATIONS (default 5), REPORT (congestion report).
+# Settings: ODB, LEVEL, ITERATIONS (default 5), REPORT (congestion report),
+# M5_TOP (set: route with M5 on top, as the flow did before runs/r13).
 
 set iterations [expr {[info exists ::env(ITERATIONS)] ? $::env(ITERATIONS) : 5}]
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# Route as the flow does
-set_routing_layers -signal M2-M5
+# Route as the flow does, with M6 at no capacity where macros stand, so
+# that M5 over them keeps its tracks
+set has_macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set has_macros 1
+  }
+}
+if {$has_macros && ![info exists ::env(M5_TOP)]} {
+  set_routing_layers -signal M2-M6
+  set_global_routing_layer_adjustment M6 1.0
+} else {
+  set_routing_layers -signal M2-M5
+}
 set_global_routing_layer_adjustment M2-M5 0.15
 global_route -congestion_iterations $iterations -allow_congestion \
   -congestion_report_file $::env(REPORT) -verbose
@@ -59,4 +72,3 @@ foreach {name x0 y0 x1 y1} $level_regions {
   set count [expr {[dict exists $markers $name] ? [dict get $markers $name] : 0}]
   puts [format "grt_trial: %-9s %6d congested gcell markers" $name $count]
 }
-puts [format "grt_trial: wire %.0f um" [expr {[grt::get_global_route_wire_length] / $dbu}]]
