@@ -8,11 +8,13 @@ set ::sram_height 46.8
 set ::group_channels {21.006 21.006 13.986}
 
 # Both macro rows stand near the north edge, so that the band under them is
-# one block of rows, 28 um high. Five rows stay above them, where the clock
-# tree's buffers over the macros can be legalized. R180 puts a macro's pins
-# half an M4 pitch off the track grid, so the west columns are raised by
-# 24 nm.
-set ::sram_row_y {28.272 75.072}
+# one block of rows, 23.7 um high. The 21 rows above them carry the north
+# inputs and the per-lane controls from channel to channel, which cannot
+# cross a macro: with five rows there, those wires crossed the macros in the
+# global route instead (runs/r13). R180 puts a macro's pins half an M4 pitch
+# off the track grid, so the west columns are raised by 24 nm. The rows move
+# in steps of 2.16 um, a whole number of rows and of M4 pitches.
+set ::sram_row_y {23.952 70.752}
 set ::sram_flip_raise 0.024
 
 # West edge of each group's west column (um)
