@@ -117,10 +117,6 @@ $$($(1)_results)/3_place.odb: $$($(1)_results)/2_floorplan.odb \
     $$(addprefix $$($(1)_src)/,$$($(1)_place_flow))
 	$$($(1)_orfs) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
 	ln -sf orfs/results/asap7/$(1)/base/3_place.odb $(BUILD)/$(1)/$(1).placed.odb
-
-# The placed database under a fixed name, for the top's abstracts
-$(BUILD)/$(1)/$(1).placed.odb: $$($(1)_results)/3_place.odb
-	ln -sf orfs/results/asap7/$(1)/base/3_place.odb $$@
 	ln -sf orfs/results/asap7/$(1)/base/3_place.sdc $(BUILD)/$(1)/$(1).placed.sdc
 
 # Clock tree with the scan chains stitched again by location, then timing

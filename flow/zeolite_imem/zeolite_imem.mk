@@ -63,8 +63,9 @@ $(zeolite_imem_src)/abstract/%: $(zeolite_imem_abstract)/% FORCE
 # else from the placed one. Each Liberty corner is written in a session of
 # its own, from the partition's SDC without its driving cell, which
 # write_timing_model would otherwise add to every arc. The rules read the
-# databases that the partitions publish under a fixed name, so that building
-# the top never reruns a partition's flow.
+# databases that the partitions publish under a fixed name, and those names
+# have no rule here, so that building the top never reruns a partition's
+# flow: build the partitions first.
 define abstract_rules
 $(1)_abstract_odb := $$(firstword $$(wildcard $(BUILD)/$(1)/$(1).final.odb) $(BUILD)/$(1)/$(1).placed.odb)
 
