@@ -112,6 +112,15 @@ Utilization outside the partitions          15.1% (3,024 of 19,966 um2)
 
 The second-worst path, +3.1 ps, runs inside the register map to the write-valid register of ``u_slice2``, through a chain of four repeaters to its pins. The ``scan_en`` net is not buffered yet. It is held constant in both modes, so the flow's repair leaves it alone, and its single driver reaches every partition and clock gate across the die.
 
+Instruction slice
+-----------------
+
+The slice is 255.96 by 124.2 um. Its twelve macros stand in three bank groups, each two columns of two macros: lanes 0 and 1 in the west column (R180, pins east), lanes 2 and 3 in the east column (R0, pins west), facing a channel of 21.0 um in groups 0 and 1 and 14.0 um in group 2, which holds only eight slots. The lower macro row stands at y 23.952 um and the upper row at 70.752 um, so that the band under the macros is 23.7 um high and 21 rows remain above them. The band holds the field registers, the merge, the immediate select, the decoders and the ``alu_ctl`` registers, and each group's ALU pins lie on the south edge under the group. The north pins are spread from 54 to 229 um, so that the input wires come down over all six macro columns, and the clock enters on the south edge.
+
+The macros obstruct M1 to M4, so a wire crosses a macro only on M5, straight from the band to the rows above or back. Wires between two channels therefore run through the band or through the rows above the macros. The write data of every bank, each lane's read-clock enable and address and the scan chains all cross between channels, and the north inputs reach the channels through the same rows, which is why those rows are 21 rows high and not five (runs/r13_slice_m5_over_macros.rst).
+
+The global router blocks the top layer of its range over a macro whose obstructions reach the layer below. With the partitions' range of M2 to M5 it saw no M5 track over the macros at all. The route script (``flow/common/global_route.tcl``) therefore routes a partition with macros on M2 to M6 with no capacity on M6, drops the M6 guides and sets the range back to M2 to M5 before it writes the database, so the detailed router keeps to M5.
+
 Clock tree and routing
 ----------------------
 
