@@ -45,9 +45,23 @@ if {$has_macros} {
 # The antenna step after the slice's route finds no diode cell in the kit
 # and leaves no route to estimate (EST-0005), so the slice skips it. Its
 # incremental routes after repair and power recovery pass what overflow is
-# left on to the detailed router.
+# left on to the detailed router. Its overflow fell little after the 15th
+# of 30 iterations (runs/r13), so it takes 20.
 if {$::env(DESIGN_NAME) eq "imem_slice"} {
   set ::env(SKIP_ANTENNA_REPAIR) 1
+  set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 20 -congestion_report_iter_step 5 -verbose"
+
+  # Route the clock nets at default width and spacing. Left with overflow
+  # after its iterations, the router drops one net's rule and starts all
+  # its iterations again, net by net, so the slice's route did not end.
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr dropped
+    }
+  }
+  puts "global route: clock rule dropped from $dropped nets"
   if {[info commands ::global_route_flow] eq ""} {
     rename ::global_route ::global_route_flow
     proc ::global_route {args} {
