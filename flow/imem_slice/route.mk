@@ -10,3 +10,8 @@ export SRAM_CLOCK_LEAD = 80
 # Repair no antennas after detailed routing. The kit has no diode cell, so
 # each repair round found nothing to insert and only routed again.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Stop the detailed router after its fourth pass (iterations 0 to 3), so
+# that the first full pass reaches GDS in the time it has. The global route
+# still leaves overflow (runs/r13), and the violations left are counted.
+export DETAILED_ROUTE_END_ITERATION = 3
