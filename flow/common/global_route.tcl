@@ -51,6 +51,11 @@ if {$::env(DESIGN_NAME) eq "imem_slice"} {
   set ::env(SKIP_ANTENNA_REPAIR) 1
   set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 20 -congestion_report_iter_step 5 -verbose"
 
+  # Repair no timing at global route. The detours of the congested route
+  # put the merge paths at -496 ps (TNS -85 ns, 1,376 endpoints), and the
+  # repair gained 17 ps in 110 rounds (runs/r13).
+  set ::env(SKIP_INCREMENTAL_REPAIR) 1
+
   # Route the clock nets at default width and spacing. Left with overflow
   # after its iterations, the router drops one net's rule and starts all
   # its iterations again, net by net, so the slice's route did not end.
