@@ -166,3 +166,33 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - 88,546
      - 172,588 (router)
      - 34.0% placed
+   * - r13_slice_m5_over_macros
+     - imem_slice
+     - a055f2f
+     - detailed route, left in its fourth pass (52,111 violations after the third)
+     - -32.3 after the tree; -704.7 with global-route parasitics
+     - -64.2 after the tree
+     - -20.8 after the tree
+     - 25,029 (trial on the same placement: 73,806 before the fix, 8,911 after)
+     - 52,111 (router, pass 2)
+     - 34.7% placed
+   * - r14_adu_routed
+     - imem_adu
+     - 0629aa3 (sign-off at 99eb265)
+     - GDS, whole sign-off run
+     - -0.15 (one scan output, SS)
+     - -0.15
+     - +2.1 FF
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 57.3% routed
+   * - r15_top_global_route
+     - zeolite_imem
+     - 80648bc
+     - global route on placed views, stopped in round 21
+     - -75.4 after the tree
+     - n/a
+     - -166.9 FF after the tree
+     - about 14,000 (rounds 15 and 20)
+     - not run
+     - n/a

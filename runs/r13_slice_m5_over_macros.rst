@@ -63,3 +63,32 @@ Macro rows (y of the lower, upper row)   M2          M3          M4          M5 
 =======================================  ==========  ==========  ==========  ==========  ==========
 
 Commit 1bfcc93 takes the rows at 23.952 and 70.752 um into ``flow/imem_slice/geometry.tcl``; the band under the macros is 23.7 um high. The outline, the pins and the supply pads do not move, so the top is not affected.
+
+The slice through the flow
+--------------------------
+
+The main build then ran ``make route-imem_slice`` and ``make final-imem_slice`` from the floorplan with these changes. Two more settings had to follow on the way, each found in the run:
+
+* With overflow left after its iterations, the global router drops the width-and-spacing rule of one clock net and starts all its iterations again (GRT-0273), net by net; the slice has 64 such nets, and the third restart was under way after 70 minutes. The route script now removes the rule from the slice's clock nets before routing and gives the slice 20 congestion iterations, since its overflow hardly fell after the 15th (commit 995c230).
+* The repair at global route found the merge paths at -589 ps with the global route's parasitics (TNS -85 ns, 1,376 endpoints) and had gained 17 ps in 110 rounds. It was stopped and the slice's repair at global route is skipped (commit a055f2f). The worst path (``runs/excerpts/r13_imem_slice_grt_worst_path.txt``) runs from a read register of lane 1 through an ``INVx1`` that drives 72.6 fF at 950 ps of slew, a wire that the route had taken round the macros; skipping the repair also skipped the slew repair on such nets, which the next pass must restore.
+
+=====================================  ==========================================
+Stage                                  Figure
+=====================================  ==========================================
+Placement                              worst slack +33.6 ps with ideal clocks (global placement), 34.7% utilization
+Clock tree                             371.2 ps mean insertion at SS, 241.1 ps at FF; 4,304 hold buffers; after repair -32.3 ps setup, -20.8 ps hold, TNS -64.2 ps (flow estimate)
+Global route, 20 iterations            2D overflow 12,917 / 7,559 / 7,561 / 7,398 in the reports after 5, 10, 15 and 20 iterations; 25,029 in the final layer table (M4 16,431, M5 4,760, M2 2,199, M3 1,639)
+Detailed route                         123,601, 54,796 and 52,111 violations after passes 0, 1 and 2 (about 25 minutes each on 12 threads); pass 3 was at 20% after 20 minutes when this pass ended, so no routed database was written
+=====================================  ==========================================
+
+The final layer table's overflow lies mostly over the macros (horizontal 15,980, vertical 5,511, by the congestion report's gcells), then in the band (1,992) and the rows above (671); the channels hold 727.
+
+The layer table of the final route and the 52,111 violations that the detailed router could not clear say the same: the horizontal wires that must cross between channels still outnumber the rows above and below the macros once the clock tree's buffers and 4,304 hold buffers are in. The hold buffers are a consequence of the SRAMs' 80 ps clock lead, which makes the read registers' hold tight.
+
+Not run or left open
+--------------------
+
+* The detailed route was left unfinished in its fourth pass when the session's time for runs ended, so the slice has no routed database, GDS, sign-off run, routed timing, IR or own-script figures from this build.
+* The slew repair at global route was skipped together with the timing repair; the next pass should keep the slew repair.
+* The ECO rehearsal ran only on the placed slice of the lowered rows: +36.2 ps through the squash gate of lane 0 with ideal clocks (``scripts/eco_rehearsal.tcl``).
+* Ways still open for the overflow: fewer hold buffers at the read registers (a smaller SRAM clock lead), more rows above the macros taken from the band, or the crossbar laid out by bit.
