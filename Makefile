@@ -133,9 +133,11 @@ $$($(1)_results)/5_1_grt.odb: $$($(1)_results)/4_cts.odb $$(addprefix $$($(1)_sr
 $$($(1)_results)/5_2_route.odb: $$($(1)_results)/5_1_grt.odb $$(addprefix $$($(1)_src)/,$$($(1)_drt_flow))
 	$$($(1)_late_orfs) do-5_2_route
 
-# Filler, final report and GDS, then the routed database under a fixed name
-$$($(1)_results)/6_final.gds: $$($(1)_results)/5_2_route.odb
-	$$($(1)_late_orfs) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+# Filler, the timing ECO, final report and GDS, then the routed database
+# under a fixed name
+$$($(1)_results)/6_final.gds: $$($(1)_results)/5_2_route.odb $$($(1)_src)/flow/common/eco_timing.tcl
+	$$($(1)_late_orfs) PRE_FINAL_REPORT_TCL=$$(abspath $$($(1)_src))/flow/common/eco_timing.tcl \
+	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	ln -sf orfs/results/asap7/$(1)/base/6_final.odb $(BUILD)/$(1)/$(1).final.odb
 	ln -sf orfs/results/asap7/$(1)/base/6_final.gds $(BUILD)/$(1)/$(1).final.gds
 

@@ -8,3 +8,27 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
+
+# Route the clock nets at default width and spacing. Left with overflow
+# after its rounds, the router drops one net's rule and starts all its
+# rounds again, net by net (GRT-0273), as it did on the slice (runs/r13).
+set dropped 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr dropped
+  }
+}
+puts "global route: clock rule dropped from $dropped nets"
+
+# Keep what overflow is left through the incremental route after power
+# recovery too, so that the detailed router gets every net's guides
+if {[info commands ::global_route_flow] eq ""} {
+  rename ::global_route ::global_route_flow
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::global_route_flow {*}$args]
+  }
+}

@@ -25,16 +25,16 @@ export PARTITION_INPUT_HOLD = 0
 # partition, and the repair after the tree already works at both corners.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/corridor.tcl
-# The route must converge. With overflow left, the stock script's
-# incremental route after power recovery stops (GRT-0116), and detailed
-# route refuses a database that kept no routes. A round took about 2.3
-# minutes on the top of r11.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+# The route did not converge on views of placed partitions: its overflow
+# stood at about 14,000 from the 15th round on (runs/r15), at 2.3 minutes
+# a round. It takes 20 rounds and passes what is left to the detailed
+# router, which counts it as violations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed route, stopped after 10 iterations so that a run with markers
-# left still reaches the GDS and shows them
-export DETAILED_ROUTE_END_ITERATION = 10
+# Detailed route, stopped after its second pass so that a run with
+# markers left still reaches the GDS in the time it has, and shows them
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # Final report and GDS. The partitions have no GDS of their own yet.
 export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL)/final_report.tcl
