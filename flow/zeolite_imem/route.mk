@@ -17,8 +17,9 @@ export CLOCK_WIRE_LAYER = M6
 export HOLD_SLACK_MARGIN = 5
 export REPAIR_BUFFER_PERCENT = 30
 export CLOCK_BALANCE_TOLERANCE = 8
-# Set to 1 once the partitions' views come from routed databases
-export PARTITION_INPUT_HOLD = 0
+# 1: the partitions' views come from routed databases, whose inputs carry
+# their own hold repair, so the top repairs hold up to their pins
+export PARTITION_INPUT_HOLD = 1
 
 # Global route. Repair at global route is left out: its incremental
 # reroute of the die-wide nets had not ended after 20 minutes on a
@@ -26,10 +27,11 @@ export PARTITION_INPUT_HOLD = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/corridor.tcl
 # The route did not converge on views of placed partitions: its overflow
-# stood at about 14,000 from the 15th round on (runs/r15), at 2.3 minutes
-# a round. It takes 20 rounds and passes what is left to the detailed
-# router, which counts it as violations.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
+# fell from 22,623 after 5 rounds to 15,530 after 10 and stood at about
+# 14,000 from the 15th on (runs/r15), at 2.3 minutes a round. It takes 10
+# rounds and passes what is left to the detailed router, which counts it
+# as violations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed route, stopped after its second pass so that a run with
