@@ -62,7 +62,7 @@ Limits, errors and mode changes
      - The squash gate was planned at the lane-enable root in E5 to E6, ahead of the priority, selector, 16:1 multiplexer and decode, with pins and clock tree frozen and 300 cells to mend a miss.
      - serious
      - The ECO gates the D input of each lane's E5 valid register inside the SRAM read cycle, and the base revision places those registers beside the parity OR.
-     - ECO rehearsal on the base slice database before RTL freeze, reporting the E4 to E5 slack through the new gate (``scripts/eco_rehearsal.tcl``, which fails in CI at a 700 ps period). On the first floorplan's placed slice the worst slack through the gate was +13.5 ps (lane 2, from an SRAM read pin of bank 1), far less than the several hundred picoseconds the plan assumed. On the placed slice of the taller outline (commit 361907f) it was -43.4 ps (lane 0). With the macro rows 4.32 um lower (commit 1bfcc93) it is +36.2 ps on the placed slice (lane 0, ideal clocks). It has not run on a routed slice yet, so the finding stays open.
+     - ECO rehearsal on the base slice database before RTL freeze, reporting the E4 to E5 slack through the new gate (``scripts/eco_rehearsal.tcl``, which fails in CI at a 700 ps period). On the first floorplan's placed slice the worst slack through the gate was +13.5 ps (lane 2, from an SRAM read pin of bank 1), far less than the several hundred picoseconds the plan assumed. On the placed slice of the taller outline (commit 361907f) it was -43.4 ps (lane 0). With the macro rows 4.32 um lower (commit 1bfcc93) it was +36.2 ps on the placed slice (lane 0, ideal clocks). On the routed slice of runs/r17_slice_routed.rst, with the flow's SPEF and propagated clocks, it is -540.0 ps (lane 0) and -59.4 to -317.4 ps on lanes 1 to 3: the paths start at SRAM read pins and take the same detours round the macros as the slice's worst paths, which miss by 652 ps without the gate. The finding stays open until the slice routes.
 
 Budgets
 -------
@@ -80,7 +80,7 @@ Budgets
      - At 7 um the slice's south band is 1,750 um² and its flops, crossbar and decoders need about 1,560 um² before growth, while the 256-bit field bus needs more than its 145 M4 tracks.
      - serious
      - A 13 um south band, and the outline re-derived at about 1,154 x 124 um.
-     - The slice's placed utilization by region and its global-route congestion map, committed with the run record. The 13 um band did not route: its global route overflowed by 177,740 (runs/r07_slice_register_anchors.rst). Both macro rows were then moved to the north edge over one band (runs/r10_slice_floorplan.rst). The remaining overflow came mostly from the global router's model, which blocked M5 over the macros because it was the top of the partitions' range; with M5 restored and the macro rows 4.32 um lower, so that 21 rows above them carry the wires between channels, the trial route fell from 73,806 to 8,911 (runs/r13_slice_m5_over_macros.rst). After the clock tree the route still left 25,029 of overflow, mostly horizontal over the macros, and the detailed router stood at 52,111 violations after three passes, so this finding stays open.
+     - The slice's placed utilization by region and its global-route congestion map, committed with the run record. The 13 um band did not route: its global route overflowed by 177,740 (runs/r07_slice_register_anchors.rst). Both macro rows were then moved to the north edge over one band (runs/r10_slice_floorplan.rst). The remaining overflow came mostly from the global router's model, which blocked M5 over the macros because it was the top of the partitions' range; with M5 restored and the macro rows 4.32 um lower, so that 21 rows above them carry the wires between channels, the trial route fell from 73,806 to 8,911 (runs/r13_slice_m5_over_macros.rst). After the clock tree the route still left 25,029 of overflow, mostly horizontal over the macros, and the slice reached GDS with 54,796 router violations after two passes (runs/r17_slice_routed.rst). The same tree routed with 10 congestion rounds in place of 20 left 7,277, so this finding stays open for a route with the new setting.
    * - B2
      - About 320 wires must run east and west across a 7 um north band of about 310 tracks to carry one write buffer to all 12 macros.
      - serious
@@ -95,7 +95,7 @@ Budgets
      - The SRAM Liberty already gives 3.16 mW per macro at 1.125 GHz, so adding 3 mW doubles it. Feeding the top at bump points gives about 3.1% drop in the top alone.
      - serious
      - No added macro power. The top's sources are the crossings with the chip grid above at a stated pitch, and partition supply pins are M5 pads under the via stacks, so each level counts its own metal. The split stays at 1% and 2%.
-     - The IR run at each level and the macro power per instance. The action-data unit's routed IR drop was 2.78% against its 1% (runs/r08_adu_routed.rst) and is 1.26% with two more supply bands (runs/r14_adu_routed.rst), so the split does not hold there yet; the slice and the top have not been routed. Each SRAM draws 3.16 mW at TT by its own view (``scripts/macro_power.sh``).
+     - The IR run at each level and the macro power per instance. The action-data unit's routed IR drop was 2.78% against its 1% (runs/r08_adu_routed.rst) and is 1.26% with two more supply bands (runs/r14_adu_routed.rst). The routed slice drops 1.84% on VDD and 1.33% on VSS, at the north end of channel 1 (runs/r17_slice_routed.rst), so the split does not hold at either partition yet. Each SRAM draws 3.16 mW at TT by its own view (``scripts/macro_power.sh``).
    * - B5
      - Beside each 12.3 um read-data band the S1 flops and parity trees fill about 78% of the group channel, and hold chains at the pins would add more.
      - minor

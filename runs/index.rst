@@ -196,3 +196,23 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - about 14,000 (rounds 15 and 20)
      - not run
      - n/a
+   * - r16_adu_timing_eco
+     - imem_adu
+     - 4992743 (route of 0629aa3)
+     - GDS after the timing ECO, whole sign-off run (OPEN: IR only)
+     - +5.5 (sign-off)
+     - 0
+     - +2.1 FF
+     - 0
+     - 0 (router), 0 (sign-off DRC)
+     - 57.3% routed
+   * - r17_slice_routed
+     - imem_slice
+     - 4992743 (route of a055f2f and 36db109)
+     - GDS after two router passes, whole sign-off run
+     - -652.4 (sign-off)
+     - -158,600 (772 endpoints)
+     - -383.0 SS, -357.7 FF
+     - 25,029 (10 rounds on the same tree: 7,277)
+     - 54,796 (router), 51,143 and 2,763 (sign-off routing and DRC)
+     - 38.7% routed

@@ -13,8 +13,27 @@ imem_adu,excepted_endpoints,0
 imem_adu,exceptions,2
 imem_adu,hold_slack_ns,0.002073
 imem_adu,period_ns,0.888
-imem_adu,power_mw,16.0507
-imem_adu,setup_slack_ns,-0.000148
+imem_adu,power_mw,16.0512
+imem_adu,setup_slack_ns,0.005549
 imem_adu,synth_cells,21875
 imem_adu,timed_endpoints,15472
 imem_adu,wire_length_um,146279
+imem_slice,bench_alu_ops_per_cycle,160
+imem_slice,bench_alu_slots,160
+imem_slice,bench_bypass_cycles,2
+imem_slice,bench_cycles,4000
+imem_slice,bench_latency_cycles,6
+imem_slice,bench_workload_end_ns,34855.8
+imem_slice,bench_workload_start_ns,31303.8
+imem_slice,cell_area_um2,4922.82
+imem_slice,core_area_um2,31598.6
+imem_slice,die_area_um2,31790.2
+imem_slice,excepted_endpoints,0
+imem_slice,exceptions,2
+imem_slice,hold_slack_ns,-0.382998
+imem_slice,period_ns,0.888
+imem_slice,power_mw,45.1649
+imem_slice,setup_slack_ns,-0.652403
+imem_slice,synth_cells,28103
+imem_slice,timed_endpoints,26736
+imem_slice,wire_length_um,578099

@@ -2,7 +2,10 @@
 
 # Environment: ODB (slice database), SDC, and optionally SPEF (parasitics of
 # the routed database) and PERIOD_PS (a clock period to try in place of the
-# SDC's, for the failing case).
+# SDC's, for the failing case). With SPEF the database is taken as routed:
+# its fill is removed to make way for the gates, the SDC is read with the
+# tree built and the clocks propagated, and the SPEF is read over the
+# placement estimate, so that only the new nets keep estimated wires.
 proc fail {message} {
   puts "ECO_REHEARSAL FAIL: $message"
   exit 1
@@ -30,7 +33,17 @@ foreach vt {LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*]
 read_db $::env(ODB)
+set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {$routed} {
+  # A routed database has its clock tree: port budgets follow the tree, and
+  # clocks are propagated. Its fill makes way for the new gates.
+  set ::clock_tree_built 1
+  remove_fillers
+}
 read_sdc $::env(SDC)
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
 if {[info exists ::env(PERIOD_PS)] && $::env(PERIOD_PS) ne ""} {
   create_clock -name clk -period $::env(PERIOD_PS) [get_ports clk]
   puts "eco rehearsal: clock period set to $::env(PERIOD_PS) ps"
@@ -93,10 +106,10 @@ detailed_placement
 check_placement
 
 # Time the new gates: routed nets from the database's parasitics where given
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
+if {$routed} {
   estimate_parasitics -placement
-  puts "eco rehearsal: routed parasitics from $::env(SPEF), new nets estimated"
+  read_spef $::env(SPEF)
+  puts "eco rehearsal: routed parasitics from $::env(SPEF) over the placement estimate, which the new nets keep"
 } else {
   estimate_parasitics -placement
   puts "eco rehearsal: parasitics estimated from placement"

@@ -50,3 +50,8 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "Every level declares test_mode for a uniform scan interface; the slice has no reset bypass or other logic that reads it."

@@ -32,3 +32,8 @@ if {[info commands ::global_route_flow] eq ""} {
     uplevel 1 [list ::global_route_flow {*}$args]
   }
 }
+
+# The antenna step after the route finds no diode cell in the kit and
+# leaves no route to estimate (EST-0005), as on the slice, so the top skips
+# it too. The kit has no antenna rules.
+set ::env(SKIP_ANTENNA_REPAIR) 1
