@@ -57,7 +57,9 @@ Rounds     M2        M3        M4        M5        Total       Route time
 
 The overflow is not monotonic in the rounds: after 20 rounds the layer assignment put more than four times the M4 overflow of 10 rounds. Ten rounds is the best measured and a third of the overflow that this route was built on.
 
-A second trial stripped all 4,133 hold buffers from the same database before a five-round route: 10,012 against 10,447 with them (``scripts/grt_trial.tcl``). The hold buffers are therefore not what congests the slice, though 2,461 of them stand in the 21 rows above the macros.
+Another trial routed the same tree with 10 rounds in a session of its own and then ran the slew repair alone (``repair_design -slew_margin 10`` and an incremental route): with the global route's parasitics and propagated clocks, setup stood at -308.7 ps before the repair and after it (TNS -113.0 ns, then -110.1 ns; 232 buffers on 126 nets), against -704.7 ps after the 20-round route of r13. Hold stood at -316.6 ps at SS. The shorter detours halve the worst setup miss; the slew repair alone does not move it.
+
+A further trial stripped all 4,133 hold buffers from the same database before a five-round route: 10,012 against 10,447 with them (``scripts/grt_trial.tcl``). The hold buffers are therefore not what congests the slice, though 2,461 of them stand in the 21 rows above the macros.
 
 Not run or left open
 --------------------

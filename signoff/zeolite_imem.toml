@@ -24,15 +24,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after synthesis"
 
-# partitions, by the abstracts of their placed databases
+# partitions: hardened blocks, by the abstracts of their routed databases
+# and their GDS
 [[macro]]
 name = "imem_slice"
 lef = "build/zeolite_imem/abstract/imem_slice.lef"
+gds = "build/imem_slice/orfs/results/asap7/imem_slice/base/6_final.gds"
 lib = { slow = "build/zeolite_imem/abstract/imem_slice_slow.lib", typical = "build/zeolite_imem/abstract/imem_slice_typ.lib", fast = "build/zeolite_imem/abstract/imem_slice_fast.lib" }
 
 [[macro]]
 name = "imem_adu"
 lef = "build/zeolite_imem/abstract/imem_adu.lef"
+gds = "build/imem_adu/orfs/results/asap7/imem_adu/base/6_final.gds"
 lib = { slow = "build/zeolite_imem/abstract/imem_adu_slow.lib", typical = "build/zeolite_imem/abstract/imem_adu_typ.lib", fast = "build/zeolite_imem/abstract/imem_adu_fast.lib" }
 
 # scan ports: the register-port chain at half of cfg_clk, the core chains
