@@ -32,7 +32,7 @@ close $file
 # Tracks over the slice's height, less those under the supply shapes on M6
 # at the middle of the slice, which are the via stacks of the bands
 set pitch [[[[ord::get_db] getTech] findLayer M6] getPitch]
-set tracks [expr {[$slice dy] / $pitch}]
+set tracks [expr {[$slice getDY] / $pitch}]
 set m6 [[[ord::get_db] getTech] findLayer M6]
 set blocked {}
 foreach name {VDD VSS} {
