@@ -80,7 +80,7 @@ Budgets
      - At 7 um the slice's south band is 1,750 um² and its flops, crossbar and decoders need about 1,560 um² before growth, while the 256-bit field bus needs more than its 145 M4 tracks.
      - serious
      - A 13 um south band, and the outline re-derived at about 1,154 x 124 um.
-     - The slice's placed utilization by region and its global-route congestion map, committed with the run record. The 13 um band did not route: its global route overflowed by 177,740 (runs/r07_slice_register_anchors.rst). Both macro rows were then moved to the north edge over one band (runs/r10_slice_floorplan.rst). The remaining overflow came mostly from the global router's model, which blocked M5 over the macros because it was the top of the partitions' range; with M5 restored and the macro rows 4.32 um lower, so that 21 rows above them carry the wires between channels, the trial route fell from 73,806 to 8,911 (runs/r13_slice_m5_over_macros.rst). After the clock tree the route still left 25,029 of overflow, mostly horizontal over the macros, and the slice reached GDS with 54,796 router violations after two passes (runs/r17_slice_routed.rst). The same tree routed with 10 congestion rounds in place of 20 left 7,277, so this finding stays open for a route with the new setting.
+     - The slice's placed utilization by region and its global-route congestion map, committed with the run record. The 13 um band did not route: its global route overflowed by 177,740 (runs/r07_slice_register_anchors.rst). Both macro rows were then moved to the north edge over one band (runs/r10_slice_floorplan.rst). The remaining overflow came mostly from the global router's model, which blocked M5 over the macros because it was the top of the partitions' range; with M5 restored and the macro rows 4.32 um lower, so that 21 rows above them carry the wires between channels, the trial route fell from 73,806 to 8,911 (runs/r13_slice_m5_over_macros.rst). After the clock tree the route still left 25,029 of overflow, mostly horizontal over the macros, and the slice reached GDS with 54,796 router violations after two passes (runs/r17_slice_routed.rst). The same tree routed with 10 congestion rounds in place of 20 left 7,277, so this finding stays open for a route with the new setting. On the routed slice every region holds 31 to 41% of cells (band 38.6%, channels 40.7, 40.3 and 39.1%, rows above 31.4%), so the band's area is not what fails; its congestion map is committed with runs/r17.
    * - B2
      - About 320 wires must run east and west across a 7 um north band of about 310 tracks to carry one write buffer to all 12 macros.
      - serious

@@ -473,9 +473,52 @@ The table gives what each script printed on the placed databases of ``make place
      - No unknown control bit in 311 checked cycles at each level, on the netlists written from the placed databases, and on the synthesized slice
      - PASS
 
-The M6 check has no figure yet. Its first run routed the placed top globally in just under 30 minutes (134,505 M6 guides, 32,688 of them over ``u_slice1``) and then stopped on an error in reading the supply via stacks, which was fixed and tried alone on the same database (1,440 supply shapes over ``u_slice1`` touch M6). The second run reached the runner's limit of 30 minutes inside the global route and failed with status 124, so its figure and its failing case with ``share=40`` are still to be seen. Give it ``timeout=3600`` on the placed top.
+The M6 check's placed figure was never seen: on the placed top its own global route ran into the runner's time limit. It has run on the top's global route of this pass instead (see Routed designs below).
 
 The setup and hold misses at FF are expected before the clock tree, because hold is repaired only after it. The flat run shows every boundary path of the result's way with margin. The worst setup path from ``tr_*`` into ``u_adu`` has 356.7 ps of slack at SS, from ``u_adu`` to the slices 426.6 ps and from the slices to ``alu_ctl`` 223.0 ps.
+
+Routed designs
+~~~~~~~~~~~~~~
+
+The table gives what each script printed on the routed levels of this pass: ``imem_adu`` after its timing ECO (runs/r16_adu_timing_eco.rst), ``imem_slice`` after two detailed-route passes (runs/r17_slice_routed.rst) and the top on the views of those two (runs/r18_top_routed.rst). The logs are in ``build/own``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Script
+     - Result on the routed design
+     - Verdict
+   * - ``flat_timing.sh``
+     - @@FLATDOC@@
+     - @@FLATVERDICT@@
+   * - ``utilization``
+     - ``imem_slice`` 38.7% (5,006.6 of 12,925.4 um2, die at 48% 29,280.2 um2); ``imem_adu`` 57.3% (die at 52% 6,737.5 um2)
+     - FAIL (both)
+   * - ``slvt_share``
+     - ``imem_slice`` 4,194 of 36,129 cells (11.61%, 4,090 of them from the ECO); ``imem_adu`` 70 of 25,653 (0.27%); top @@TOPSLVTDOC@@
+     - PASS
+   * - ``channels``
+     - @@CHANNELSDOC@@
+     - @@CHANNELSVERDICT@@
+   * - ``m6_tracks``
+     - At most 464 nets on M6 against 1,888 free tracks (24.6%) at the cuts across ``u_slice1``, from the guides of the top's global route, which ended with 15,866 overflow
+     - PASS
+   * - ``bench_latency.sh``
+     - Latency 6 cycles, bypass 2 cycles
+     - PASS
+   * - ``macro_power.sh --signoff``
+     - 3.159 to 3.164 mW for each of the 12 SRAMs, from the slice's sign-off power table
+     - FAIL
+   * - ``gate_xcheck.sh``
+     - No unknown control bit in 311 checked cycles, on the final netlists of both partitions; top @@TOPXCHECK@@
+     - @@XCHECKVERDICT@@
+   * - ``scan_shift_sim.sh``
+     - Every chain passes on both routed partitions: 8 in ``imem_slice``, 6 in ``imem_adu``
+     - PASS
+   * - ``eco_rehearsal.tcl`` with ``SPEF``
+     - -540.0, -89.3, -59.4 and -317.4 ps through the squash gates of lanes 0 to 3 on the routed slice, with its SPEF and propagated clocks
+     - FAIL
 
 Failing cases
 ~~~~~~~~~~~~~
@@ -501,9 +544,9 @@ Each script was seen to fail on the bad input below. The ones that need no layou
    * - ``scripts/odb_check.sh channels build/zeolite_imem/zeolite_imem.placed.odb limit=10``
      - ``CHANNELS FAIL: widest channel 10.314 um``
      - Placed top
-   * - ``scripts/odb_check.sh m6_tracks build/checks/zeolite_imem.placed_grt.odb share=40``
-     - Not seen yet, see below
-     - A global route of the top
+   * - ``scripts/odb_check.sh m6_tracks build/zeolite_imem/orfs/results/asap7/zeolite_imem/base/5_1_grt.odb share=20``
+     - ``M6_TRACKS FAIL: 464 nets on M6 against 1888 free tracks at x 498.796 um over u_slice1, 24.6% (limit 20%)``
+     - The top's global route
    * - ``scripts/bench_latency.sh --log tests/cases/bench_latency_slow.log``
      - ``BENCH_LATENCY FAIL: latency 7 cycles (limit 6), bypass 3 cycles``
      - Nothing
@@ -519,4 +562,4 @@ The sed script cuts every cell pin from ``rst_n`` in a copy of the netlist. ``u_
 Full sign-off
 ~~~~~~~~~~~~~
 
-``make signoff`` builds every level to GDS (``final-imem_slice``, ``final-imem_adu`` and then the top's ``TOP_FINAL_TARGET``, ``final-zeolite_imem`` unless you set it), runs ``signoff run`` on each level's configuration, which covers both modes, with its own ``--out`` under ``build/signoff_all/signoff``, and then every script above and the scan shift simulation of both routed partitions. Each step keeps its log in ``build/signoff_all`` and adds its last line to ``build/signoff_all/summary.txt``. A failed step does not stop the others, and the target fails if any step failed. ``make signoff-checks`` repeats the checks without building. The macro power check reads the slice's sign-off power table, and the M6 check reads the top's ``5_1_grt.odb``. No level is routed yet, so the whole target has not been run. A trial of ``make signoff-checks SIGNOFF_LEVELS= PARTITIONS=``, which leaves out the per-level steps, failed the flat timing, channel, M6 and macro power steps on their missing files, passed the bench latency step and failed the target, as it should.
+``make signoff`` builds every level to GDS (``final-imem_slice``, ``final-imem_adu`` and then the top's ``TOP_FINAL_TARGET``, ``final-zeolite_imem`` unless you set it), runs ``signoff run`` on each level's configuration, which covers both modes, with its own ``--out`` under ``build/signoff_all/signoff``, and then every script above and the scan shift simulation of both routed partitions. Each step keeps its log in ``build/signoff_all`` and adds its last line to ``build/signoff_all/summary.txt``. A failed step does not stop the others, and the target fails if any step failed. ``make signoff-checks`` repeats the checks without building. The macro power check reads the slice's sign-off power table, and the M6 check reads the top's ``5_1_grt.odb``. The whole target has not been run: this pass ran its steps one by one (Routed designs above). A trial of ``make signoff-checks SIGNOFF_LEVELS= PARTITIONS=``, which leaves out the per-level steps, failed the flat timing, channel, M6 and macro power steps on their missing files, passed the bench latency step and failed the target, as it should.

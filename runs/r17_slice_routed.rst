@@ -18,6 +18,18 @@ Final report and GDS                   8 minutes on 10 threads; 36,129 cells, 2,
 
 The picture (``runs/img/imem_slice_routed.png``, the final report's own view with the router's markers as crosses) shows the markers in the band under the middle bank group and in the channels, and the horizontal wires that the router pushed over the macros west of channel 1.
 
+Utilization by region of the final database (``scripts/slice_regions.tcl``, cells and taps by their centre, fill and decap left out), and the final report's congestion map (``runs/img/imem_slice_congestion.png``, the router's markers as crosses):
+
+::
+
+    region band        2367.8 um2 of cells in   6130.8 um2,  38.6%
+    region channel0     800.1 um2 of cells in   1966.2 um2,  40.7%
+    region channel1     791.8 um2 of cells in   1966.2 um2,  40.3%
+    region channel2     512.4 um2 of cells in   1309.1 um2,  39.1%
+    region above        534.6 um2 of cells in   1701.6 um2,  31.4%
+
+No region is dense; what fails is the wiring between channels, which the macros block.
+
 Sign-off
 --------
 
@@ -35,7 +47,11 @@ The run used the pending rows of the previous pass, which still said that no fin
     ir          1.84% on VDD, 1.33% on VSS, at (140.0, 112.3) um
     structure   test_mode unread (now listed under [[allow]], as in the action-data unit)
 
-``bench``, ``coverage``, ``mutants``, ``design``, ``size`` and ``lock`` passed on their own, and every check with a stale row passed under it: the final netlist is equivalent to the RTL (``equiv``, ``rtl``), simulates (``gatesim``), and the grid, macros, placement, power, crossings, SDC and exceptions pass. Power is 45.2 mW, 37.9 mW of it in the twelve SRAMs.
+The whole run was then repeated at commit 9990715 with the rewritten rows and ``test_mode`` under ``[[allow]]`` (``runs/excerpts/r17_imem_slice_signoff_rerun.txt``)::
+
+    SIGNOFF OPEN imem_slice (not signed off): 20 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``bench``, ``coverage``, ``mutants``, ``design``, ``size`` and ``lock`` passed on their own in the first run, and every check with a stale row passed under it: the final netlist is equivalent to the RTL (``equiv``, ``rtl``), simulates (``gatesim``), and the grid, macros, placement, power, crossings, SDC and exceptions pass. Power is 45.2 mW, 37.9 mW of it in the twelve SRAMs.
 
 The worst setup path (``runs/excerpts/r17_imem_slice_worst_setup.txt``) starts at a read register of lane 3 whose output drives 80.4 fF at 779 ps of slew, a wire that the route took round the macros, into an ``INVx1`` that then takes 763 ps. The worst hold paths run from SRAM read data to the read registers (``runs/excerpts/r17_imem_slice_worst_hold.txt``). Both have the causes given in runs/r13: the route's detours, no slew repair after the global route, and clock nets routed round the macros after the tree, which also raise the clock slew and skew.
 
@@ -55,7 +71,7 @@ Rounds     M2        M3        M4        M5        Total       Route time
 20 (r13)   2,199     1,639     16,431    4,760     25,029      22:55
 =========  ========  ========  ========  ========  ==========  ==============
 
-The overflow is not monotonic in the rounds: after 20 rounds the layer assignment put more than four times the M4 overflow of 10 rounds. Ten rounds is the best measured and a third of the overflow that this route was built on.
+The overflow is not monotonic in the rounds: after 20 rounds the layer assignment put more than four times the M4 overflow of 10 rounds. Ten rounds is the best measured and a third of the overflow that this route was built on. The detailed router's first pass on the 10-round guides (same stage, in the trial's work folder, 5 threads) left 59,475 violations against 123,601 on the 20-round guides; the trial was stopped after that pass, to give its cores to the top.
 
 Another trial routed the same tree with 10 rounds in a session of its own and then ran the slew repair alone (``repair_design -slew_margin 10`` and an incremental route): with the global route's parasitics and propagated clocks, setup stood at -308.7 ps before the repair and after it (TNS -113.0 ns, then -110.1 ns; 232 buffers on 126 nets), against -704.7 ps after the 20-round route of r13. Hold stood at -316.6 ps at SS. The shorter detours halve the worst setup miss; the slew repair alone does not move it.
 
@@ -65,4 +81,4 @@ Not run or left open
 --------------------
 
 * The slice was not routed again with ten rounds in this pass: the top was built on this slice's views in the same hours, and a new slice would have needed the top rebuilt after it. The change for the next pass is ten congestion rounds, slew repair after the global route without the timing repair, and the router given more passes.
-* The slice's pending rows were rewritten after this run; the run has not been repeated with them.
+* The macro power per instance from this run's ``power`` report: 3.159 to 3.164 mW for each of the 12 SRAMs against the plan's 3 mW (``scripts/macro_power.sh --signoff``, fails, listed in ``tests/pending``).

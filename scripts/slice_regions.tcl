@@ -1,0 +1,38 @@
+# Cell area by region of a slice database: the band under the macros, the
+# three channels and the rows above the macros, by cell centre, taps
+# included, fill and decap left out. Usage: ODB=FILE openroad -exit scripts/slice_regions.tcl
+read_db $::env(ODB)
+source [file join [file dirname [info script]] .. flow imem_slice geometry.tcl]
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set W [expr {[$die dx]/$dbu}]; set H [expr {[$die dy]/$dbu}]
+set band_top [lindex $::sram_row_y 0]
+set macro_top [expr {[lindex $::sram_row_y 1] + $::sram_height}]
+set regions [list band 0 0 $W $band_top]
+foreach bank {0 1 2} {
+  set x0 [expr {[group_west $bank] + $::sram_width}]
+  set x1 [expr {$x0 + [lindex $::group_channels $bank]}]
+  lappend regions channel$bank $x0 $band_top $x1 $macro_top
+}
+lappend regions above 0 $macro_top $W $H
+array set area {}
+foreach inst [$block getInsts] {
+  set m [$inst getMaster]
+  if {[$m isBlock]} continue
+  set n [$m getName]
+  if {[string match FILLER* $n] || [string match DECAP* $n]} continue
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin]+[$box xMax])/2.0/$dbu}]; set cy [expr {([$box yMin]+[$box yMax])/2.0/$dbu}]
+  set a [expr {[$box getDX]*[$box getDY]/$dbu/$dbu}]
+  set r other
+  foreach {name x0 y0 x1 y1} $regions { if {$cx>=$x0 && $cx<$x1 && $cy>=$y0 && $cy<$y1} { set r $name; break } }
+  if {![info exists area($r)]} {set area($r) 0.0}
+  set area($r) [expr {$area($r)+$a}]
+}
+foreach {name x0 y0 x1 y1} $regions {
+  set ra [expr {($x1-$x0)*($y1-$y0)}]
+  set ca [expr {[info exists area($name)] ? $area($name) : 0.0}]
+  puts [format "region %-9s %8.1f um2 of cells in %8.1f um2, %5.1f%%" $name $ca $ra [expr {100.0*$ca/$ra}]]
+}
+if {[info exists area(other)]} { puts [format "region other     %8.1f um2 (cells outside the regions above)" $area(other)] }
