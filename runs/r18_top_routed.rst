@@ -42,7 +42,7 @@ M6 over ``u_slice1`` from these guides: the flow's corridor report gives 564 M6 
 Detailed route and final stage
 ------------------------------
 
-@@DRFINAL@@
+Two passes (``DETAILED_ROUTE_END_ITERATION = 1``) on 8 threads took 1 h 58 min, 14.5 GB at most: 51,258 violations after the first and 10,926 after the second. The final report and GDS took 4 minutes; the GDS holds the partitions as empty cells, and sign-off reads their own GDS as hardened blocks. The picture (``runs/img/zeolite_imem_routed.png``) is the final report's own view.
 
 Sign-off
 --------

@@ -860,3 +860,39 @@ sources.VSS = [
   ["M9", 1149.016, 110.0],
   ["M9", 1149.016, 130.0],
 ]
+
+# Crossings between cfg_clk and clk: the register port's four-phase
+# handshake, and the two resets (specification, Clocking and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regmap.acknowledge", "u_regport.request"]
+reason = "The register port's handshake: the request crosses from cfg_clk into clk and the acknowledge back, each through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_rst_sync.meta", "u_core_rst_sync.released", "u_core_rst_to_cfg.meta", "u_core_rst_to_cfg.released"]
+reason = "The core reset is asserted asynchronously and released through a synchronizer in each clock domain."
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_rst_sync.meta", "u_cfg_rst_sync.released", "u_cfg_rst_to_core.meta", "u_cfg_rst_to_core.released"]
+reason = "The register-port reset is asserted asynchronously and released through a synchronizer in each clock domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.request_write", "u_regport.request_wdata", "u_regport.request_addr"]
+to = ["u_regmap.access_write", "u_regmap.access_wdata", "u_regmap.access_addr"]
+reason = "The request's fields are registered in cfg_clk before the request rises and hold while it is high; the access registers are clocked through a gate that the synchronized request opens."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regmap.response_data"]
+to = ["u_regport.response_q"]
+reason = "The response is registered in clk before the acknowledge rises and holds while it is high; response_q is clocked through a gate that the synchronized acknowledge opens."
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address whose bits 1:0 are ignored (Interface chapter); the register port takes reg_addr[15:2]."
