@@ -90,12 +90,12 @@ Budgets
      - One R0 master puts every slice's pins at the same place, so over ``u_slice1`` M6 carries the bypass (512), both west broadcasts (568) and their control, about 1,200 wires against about 1,170 tracks once via stacks at every M5 strap are taken out.
      - serious
      - One broadcast copy per side, branched in the top, via stacks only in a few bands, and a corridor for the buses.
-     - The top's global route, with the M6 usage over ``u_slice1`` (``scripts/odb_check.sh m6_tracks``). On a global route without rip-up, on views of placed partitions, M6 over ``u_slice1`` used at most 23.3% of its free tracks (439 nets); that route overflowed elsewhere, under the slices' north edges (runs/r11_top_routed.rst), so the figure is not final.
+     - The top's global route, with the M6 usage over ``u_slice1`` (``scripts/odb_check.sh m6_tracks``). On a global route without rip-up, on views of placed partitions, M6 over ``u_slice1`` used at most 23.3% of its free tracks (439 nets; runs/r11_top_routed.rst). On the top's global route of ten rounds on views of the routed partitions it uses at most 464 nets against 1,888 free tracks, 24.6% (runs/r18_top_routed.rst); that route ended with 15,866 overflow, nearly all on M6, so the corridor holds but the rest of M6 over the slices does not, and the finding stays open.
    * - B4
      - The SRAM Liberty already gives 3.16 mW per macro at 1.125 GHz, so adding 3 mW doubles it. Feeding the top at bump points gives about 3.1% drop in the top alone.
      - serious
      - No added macro power. The top's sources are the crossings with the chip grid above at a stated pitch, and partition supply pins are M5 pads under the via stacks, so each level counts its own metal. The split stays at 1% and 2%.
-     - The IR run at each level and the macro power per instance. The action-data unit's routed IR drop was 2.78% against its 1% (runs/r08_adu_routed.rst) and is 1.26% with two more supply bands (runs/r14_adu_routed.rst). The routed slice drops 1.84% on VDD and 1.33% on VSS, at the north end of channel 1 (runs/r17_slice_routed.rst), so the split does not hold at either partition yet. Each SRAM draws 3.16 mW at TT by its own view (``scripts/macro_power.sh``).
+     - The IR run at each level and the macro power per instance. The action-data unit's routed IR drop was 2.78% against its 1% (runs/r08_adu_routed.rst) and is 1.26% with two more supply bands (runs/r14_adu_routed.rst). The routed slice drops 1.84% on VDD and 1.33% on VSS, at the north end of channel 1 (runs/r17_slice_routed.rst), and the routed top 6.09% on VDD and 7.06% on VSS against its 2%, at cells in a channel and on the south edge (runs/r18_top_routed.rst), so the split holds at no level yet. Each SRAM draws 3.16 mW at TT by its own view (``scripts/macro_power.sh``).
    * - B5
      - Beside each 12.3 um read-data band the S1 flops and parity trees fill about 78% of the group channel, and hold chains at the pins would add more.
      - minor

@@ -490,17 +490,17 @@ The table gives what each script printed on the routed levels of this pass: ``im
      - Result on the routed design
      - Verdict
    * - ``flat_timing.sh``
-     - @@FLATDOC@@
-     - @@FLATVERDICT@@
+     - SS func: setup -649.9 ps (4,093 endpoints), hold -383.0 ps. SS scan_shift: setup +8.9 ps, hold -296.1 ps. FF func: hold -357.7 ps (7,508 endpoints). FF scan_shift: hold -309.7 ps. About 7 to 10 minutes a session, two sessions side by side
+     - FAIL
    * - ``utilization``
      - ``imem_slice`` 38.7% (5,006.6 of 12,925.4 um2, die at 48% 29,280.2 um2); ``imem_adu`` 57.3% (die at 52% 6,737.5 um2)
      - FAIL (both)
    * - ``slvt_share``
-     - ``imem_slice`` 4,194 of 36,129 cells (11.61%, 4,090 of them from the ECO); ``imem_adu`` 70 of 25,653 (0.27%); top @@TOPSLVTDOC@@
+     - ``imem_slice`` 4,194 of 36,129 cells (11.61%, 4,090 of them from the ECO); ``imem_adu`` 70 of 25,653 (0.27%); top 42 of 19,254 (0.22%)
      - PASS
    * - ``channels``
-     - @@CHANNELSDOC@@
-     - @@CHANNELSVERDICT@@
+     - 10.152, 10.152, 10.314 and 10.152 um from west to east, on the routed top
+     - PASS
    * - ``m6_tracks``
      - At most 464 nets on M6 against 1,888 free tracks (24.6%) at the cuts across ``u_slice1``, from the guides of the top's global route, which ended with 15,866 overflow
      - PASS
@@ -511,8 +511,8 @@ The table gives what each script printed on the routed levels of this pass: ``im
      - 3.159 to 3.164 mW for each of the 12 SRAMs, from the slice's sign-off power table
      - FAIL
    * - ``gate_xcheck.sh``
-     - No unknown control bit in 311 checked cycles, on the final netlists of both partitions; top @@TOPXCHECK@@
-     - @@XCHECKVERDICT@@
+     - No unknown control bit in 311 checked cycles, on the final netlists of both partitions; top 311 cycles with the final netlists of all three levels, no unknown bit
+     - PASS
    * - ``scan_shift_sim.sh``
      - Every chain passes on both routed partitions: 8 in ``imem_slice``, 6 in ``imem_adu``
      - PASS

@@ -216,3 +216,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - 25,029 (10 rounds on the same tree: 7,277)
      - 54,796 (router), 51,143 and 2,763 (sign-off routing and DRC)
      - 38.7% routed
+   * - r18_top_routed
+     - zeolite_imem
+     - f5dda83
+     - GDS after two router passes on views of the routed partitions, whole sign-off run, flat timing
+     - -292.0 at byp_out, -235.1 inside (sign-off); -649.9 flat
+     - -43,130 (output paths), -15,530 (register paths)
+     - -184.4 FF (sign-off); -383.0 SS flat
+     - 15,866
+     - 10,926 (router)
+     - n/a

@@ -1,7 +1,7 @@
 Top to GDS on the routed partitions' views
 ==========================================
 
-This record takes ``zeolite_imem`` from synthesis to GDS on the views of the routed partitions of runs/r16_adu_timing_eco.rst and runs/r17_slice_routed.rst, runs the whole sign-off on it with the partitions as hardened blocks, and runs the flat timing across the hierarchy on the final netlists. Commands: ``make abstracts-zeolite_imem NUM_CORES=4`` at commit 4992743, then ``make final-zeolite_imem NUM_CORES=8`` at commits 4992743 to @@TOPBUILDCOMMIT@@ (the global route was run three times, see below); ``signoff run signoff/zeolite_imem.toml -j 8 --record`` and ``scripts/flat_timing.sh`` at @@TOPSIGNCOMMIT@@.
+This record takes ``zeolite_imem`` from synthesis to GDS on the views of the routed partitions of runs/r16_adu_timing_eco.rst and runs/r17_slice_routed.rst, runs the whole sign-off on it with the partitions as hardened blocks, and runs the flat timing across the hierarchy on the final netlists. Commands: ``make abstracts-zeolite_imem NUM_CORES=4`` at commit 4992743, then ``make final-zeolite_imem NUM_CORES=8`` at commits 4992743 to f5dda83 (the global route was run three times, see below); ``signoff run signoff/zeolite_imem.toml -j 7 --record`` and ``scripts/flat_timing.sh --corner SS`` and ``--corner FF`` at f5dda83.
 
 Views
 -----
@@ -47,14 +47,72 @@ Two passes (``DETAILED_ROUTE_END_ITERATION = 1``) on 8 threads took 1 h 58 min, 
 Sign-off
 --------
 
-@@TOPSIGNOFF@@
+The first run of the whole sign-off found the final netlist not equivalent to the synthesized one (``reg_rdata[23]`` and the next states of ``u_byp_b.q[474]``, ``u_regmap.iw_wdata[30]``, ``stage_high[30]`` and ``stage_low[30]``) and four ``scan_out`` ports with two drivers. The chains had moved each ``scan_out`` port off the net of its RTL tie; where a buffer stood between the tie and the port, the old net kept the port's name, and the written netlist then named that net as the port, shorting the chain's last register to the tie. The database itself was right. The final stage now renames such a net before the netlist is written (``flow/zeolite_imem/final_report.tcl``, commit f5dda83); the chain script should also remove the buffered tie, which it does only for a bare one. The same run found no ``[[crossing]]`` entries for the register port's handshake and resets, and ``reg_addr[1:0]`` unread (byte address, bits ignored by the Interface chapter): both were listed in ``signoff/zeolite_imem.toml``. The run was stopped, the final stage run again, and the whole run repeated (``runs/excerpts/r18_zeolite_imem_signoff.txt``):
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  size         2 of 2 items passed, 49 s
+    PASS  structure    7 of 7 items passed, 61 s
+    PASS  design       14 of 14 items passed, 76 s
+    PASS  crossings    7 of 7 items passed, 84 s
+    PASS  grid         7 of 7 items passed, 95 s
+    OPEN  lvs          1 of 3 items passed, 167 s
+    PASS  equiv        6 of 6 items passed, 260 s
+    PASS  macros       11 of 11 items passed, 262 s
+    PASS  parasitics   3 of 3 items passed, 348 s
+    FAIL  electrical   6 of 13 items passed, 350 s
+    PASS  corners      11 of 11 items passed, 350 s
+    OPEN  slack        21 of 36 items passed, 350 s
+    PASS  rtl          6 of 6 items passed, 443 s
+    PASS  bench        14 of 14 items passed, 446 s
+    PASS  coverage     3 of 3 items passed, 457 s
+    PASS  power        4 of 4 items passed, 595 s
+    PASS  exceptions   3 of 3 items passed, 851 s
+    FAIL  clocks       11 of 16 items passed, 852 s
+    PASS  constrained  19 of 19 items passed, 853 s
+    PASS  gatesim      20 of 20 items passed, 865 s
+    PASS  sdc          23 of 23 items passed, 869 s
+    FAIL  ir           0 of 2 items passed, 909 s
+    OPEN  routing      4 of 38 items passed, 951 s
+    (drc, rtl, mutants, levels and record still running when this was written)
+
+Equivalence, RTL, structure and crossings now pass, with gate-level simulation, bench, coverage, power, grid, macros and the SDC checks. What fails:
+
+* ``routing``: the router's 10,926 violations (34 of 38 rule items).
+* ``lvs``: the partitions are empty cells in the top's GDS (``GDS_ALLOW_EMPTY``), so sign-off finds them not drawn as their own GDS. Merging the partitions' GDS into the top's is the fix.
+* ``slack``: setup -235.1 ps at SS from ``u_slice3/iw_done`` into the register map (212 endpoints), output setup -292.0 ps at ``byp_out`` (409 endpoints), hold -184.4 ps at FF on the register map's scan inputs (145 endpoints).
+* ``electrical``: 615 pins over the 0.32 ns slew limit at SS (worst 0.630 ns at ``u_byp_b.q[258]/D``): the top, like the slice, has no repair after its global route. ``scan_in[40]``, ``scan_out[39]`` and ``scan_out[41]`` meet logic with no port buffer where the chains were stitched to the ports.
+* ``clocks``: port skew 108.2 ps at SS against 44.4 ps on the bypass registers, clock slew 184.2 ps at TT at one register-map pin.
+* ``ir``: 6.09% on VDD and 7.06% on VSS against 2%, at bypass registers in a channel and a repeater on the south edge, far from the M9 source points.
+* ``levels``: neither partition's run says PASS.
+
+Own scripts on the routed top: channels 10.152 to 10.314 um (PASS), SLVT 0.22% (PASS), four-state gate-level check with the final netlists of all three levels (PASS, 311 cycles).
 
 Flat timing
 -----------
 
-@@FLAT@@
+Each level's final netlist and the flow's SPEF, one corner and mode a session, propagated clocks (``runs/excerpts/r18_flat_timing_SS.txt`` and ``_FF.txt``; logs in ``build/flat_timing``):
+
+=================  ====================================  ====================================
+Session            Setup                                 Hold
+=================  ====================================  ====================================
+SS, func           -649.9 ps, 4,093 endpoints            -383.0 ps, 4,079 endpoints
+SS, scan_shift     +8.9 ps                               -296.1 ps, 201 endpoints
+FF, func           -417.8 ps, 609 endpoints (not judged) -357.7 ps, 7,508 endpoints
+FF, scan_shift     +283.2 ps (not judged)                -309.7 ps, 1,227 endpoints
+=================  ====================================  ====================================
+
+All four sessions fail. The worst paths are the slice's own (runs/r17); at the boundaries, the worst setup paths at SS are the top's scan inputs into the slices (-549.3 ps) and the slices' write-done outputs into the register map (-580.5 ps), the slices' ALU controls to ``alu_ctl`` (-87.9 ps) and the table results into ``u_adu`` (-42.4 ps); the worst boundary hold path is the adu's east broadcast into ``u_slice2`` (-102.0 ps). Clock skew at the flops is 37.4 ps at SS.
 
 Not run or left open
 --------------------
 
-@@TOPOPEN@@
+* The top's detailed route was stopped after two passes; no repair ran after its global route, and the partitions' GDS is not merged into the top's.
+* The chain script's handling of a buffered tie on a ``scan_out`` port is not fixed at its source; the final stage renames the net instead.
+* Three scan ports have no port buffer.
+* The top's IR drop (6.09% and 7.06%) has not been analysed further than its two worst points.
