@@ -79,17 +79,26 @@ The first run of the whole sign-off found the final netlist not equivalent to th
     PASS  sdc          23 of 23 items passed, 869 s
     FAIL  ir           0 of 2 items passed, 909 s
     OPEN  routing      4 of 38 items passed, 951 s
-    (drc, rtl, mutants, levels and record still running when this was written)
+    PASS  mutants      2 of 2 items passed, 1753 s
+    OPEN  drc          2 of 22 items passed, 2292 s
+    OPEN  levels       0 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL zeolite_imem (not signed off): 21 passed; failed: ir, clocks, electrical; open: routing, drc, lvs, slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 Equivalence, RTL, structure and crossings now pass, with gate-level simulation, bench, coverage, power, grid, macros and the SDC checks. What fails:
 
-* ``routing``: the router's 10,926 violations (34 of 38 rule items).
+* ``routing``: 10,855 violations in 34 of 38 rule items (the router counted 10,926).
+* ``drc``: 4,370 violations in 20 of 22 items, most of them M4 bends (781) and M4 spacing (590 and 660) in the top's own route.
 * ``lvs``: the partitions are empty cells in the top's GDS (``GDS_ALLOW_EMPTY``), so sign-off finds them not drawn as their own GDS. Merging the partitions' GDS into the top's is the fix.
 * ``slack``: setup -235.1 ps at SS from ``u_slice3/iw_done`` into the register map (212 endpoints), output setup -292.0 ps at ``byp_out`` (409 endpoints), hold -184.4 ps at FF on the register map's scan inputs (145 endpoints).
 * ``electrical``: 615 pins over the 0.32 ns slew limit at SS (worst 0.630 ns at ``u_byp_b.q[258]/D``): the top, like the slice, has no repair after its global route. ``scan_in[40]``, ``scan_out[39]`` and ``scan_out[41]`` meet logic with no port buffer where the chains were stitched to the ports.
 * ``clocks``: port skew 108.2 ps at SS against 44.4 ps on the bypass registers, clock slew 184.2 ps at TT at one register-map pin.
 * ``ir``: 6.09% on VDD and 7.06% on VSS against 2%, at bypass registers in a channel and a repeater on the south edge, far from the M9 source points.
-* ``levels``: neither partition's run says PASS.
+* ``levels``: neither partition's run says PASS (both OPEN).
+
+The run read the pending rows as they stood when it started, which did not yet list ``ir``, ``clocks`` and ``electrical``; those three failed as unlisted, hence FAIL and not OPEN. Their rows were added from this run, and the run has not been repeated with them. Power is 238.5 mW for the whole die; clock skew 398.8 ps over the top's own registers.
 
 Own scripts on the routed top: channels 10.152 to 10.314 um (PASS), SLVT 0.22% (PASS), four-state gate-level check with the final netlists of all three levels (PASS, 311 cycles).
 

@@ -20,7 +20,7 @@ Where each level stands, with the run that made each figure. The figures below c
 |---|---|---|---|
 | `imem_adu` | GDS, 0 router violations; timing ECO on the routed database (6 cells to SLVT) | whole run at 4992743: **OPEN**, 25 checks pass, IR open (1.26% against 1%); setup +5.5 ps, hold +2.1 ps | runs/r16_adu_timing_eco.rst |
 | `imem_slice` | GDS after two detailed-route passes, 54,796 router violations left, over a global route with 25,029 overflow | whole run at 9990715: **OPEN**, 20 checks pass; open on routing (51,143), DRC (2,763), LVS (469 shorts), slack (setup -652.4 ps, hold -383.0 ps), clocks, electrical, IR (1.84%) | runs/r17_slice_routed.rst |
-| `zeolite_imem` | GDS after two detailed-route passes, 10,926 router violations left, over a global route with 15,866 overflow (M6 over the slices); partitions as hardened blocks from their routed views | whole run at f5dda83 under way when this was written: routing, LVS (partitions empty in the top GDS), slack, electrical, clocks and IR fail, each listed; equivalence, RTL structure, crossings, gate-level simulation, power, grid and macros pass | runs/r18_top_routed.rst |
+| `zeolite_imem` | GDS after two detailed-route passes, 10,926 router violations left, over a global route with 15,866 overflow (M6 over the slices); partitions as hardened blocks from their routed views | whole run at f5dda83: FAIL, 21 checks pass (equivalence, RTL, structure, crossings, gate-level simulation, power, grid, macros among them); routing (10,855), DRC (4,370), LVS (partitions empty in the top's GDS), slack, levels open; IR (6.09%/7.06%), clocks and electrical failed before their rows were written from this run | runs/r18_top_routed.rst |
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
