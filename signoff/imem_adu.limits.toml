@@ -40,3 +40,8 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: routed cell area at the planned utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6738.0

@@ -90,3 +90,8 @@ min = 160.0
 figure = "alu_issue_ratio"
 value = "bench_alu_ops_per_cycle / bench_alu_slots"
 min = 1.0
+
+# outline at RTL freeze: routed cell area at the planned utilization
+[[goal]]
+figure = "die_area_um2"
+max = 146000.0
