@@ -64,10 +64,10 @@ $(1)_orfs = $$(MAKE) -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 # Flow files by the stage that reads them. The stages from the clock tree on
 # read the level's route.mk, which adds their settings to config.mk, so that
 # a change to them leaves synthesis, floorplan and placement alone.
-$(1)_floorplan_flow := $$(filter-out %/route.mk,$$(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk)) \
+$(1)_floorplan_flow := $$(filter-out %/route.mk %/cts_pre.tcl,$$(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk)) \
   $$(addprefix flow/common/,common.mk supply.tcl pin_tracks.tcl scan.tcl taps.tcl pdn.tcl supply_pads.tcl)
 $(1)_place_flow := flow/common/place_repair.tcl
-$(1)_cts_flow := $$(addprefix flow/common/,cts_pre.tcl cts_post.tcl scan_chains.tcl)
+$(1)_cts_flow := $$(addprefix flow/common/,cts_pre.tcl cts_post.tcl scan_chains.tcl) $$(wildcard flow/$(1)/cts_pre.tcl)
 $(1)_grt_flow := flow/common/global_route.tcl
 $(1)_drt_flow := flow/$(1)/route.mk flow/common/route.mk
 $(1)_late_orfs = $$(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -172,3 +172,4 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
 # ---------------------------------------------------------------------------
 -include flow/zeolite_imem/zeolite_imem.mk
 -include flow/signoff.mk
+-include eco/eco.mk

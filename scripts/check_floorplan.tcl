@@ -117,18 +117,19 @@ if {[llength $macros]} {
   }
   result [expr {$intruders == 0}] "no cell within [um $halo_x] x [um $halo_y] um of a macro ($intruders found)"
 
-  # Orientation: lanes 0 and 1 R180 in the west column, 2 and 3 R0 in the east column
+  # Orientation: read pins toward the band and the group's channel
   set columns {}
   set turned {}
   foreach macro $macros {
     regexp {g_lane\\?\[(\d+)\\?\]\.g_bank\\?\[(\d+)\\?\]} [$macro getName] -> lane bank
-    set wanted [expr {$lane < 2 ? "R180" : "R0"}]
+    source [file join [file dirname [info script]] .. flow $level geometry.tcl]
+    set wanted [lindex $::sram_orientations [sram_row $lane] [sram_column $lane]]
     if {[$macro getOrient] ne $wanted} {
       lappend turned "lane $lane bank $bank [$macro getOrient]"
     }
     dict lappend columns $bank [list $lane [[$macro getBBox] xMin]]
   }
-  result [expr {![llength $turned]}] "lanes 0 and 1 R180, lanes 2 and 3 R0 ([llength $turned] wrong[expr {[llength $turned] ? ": $turned" : ""}])"
+  result [expr {![llength $turned]}] "lower row R180 west and MX east, upper row MY west and R0 east ([llength $turned] wrong[expr {[llength $turned] ? ": $turned" : ""}])"
   dict for {bank entries} $columns {
     set west [lmap entry $entries {if {[lindex $entry 0] < 2} {lindex $entry 1} else continue}]
     set east [lmap entry $entries {if {[lindex $entry 0] >= 2} {lindex $entry 1} else continue}]

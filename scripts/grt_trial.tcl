@@ -4,8 +4,8 @@
 # adjustment, so that floorplans and placement settings can be compared
 # before a clock tree or detailed route is spent on them. Prints the
 # tool's own layer table and the overflow of each region of the level.
-# Settings: ODB, LEVEL, ITERATIONS (default 5), REPORT (congestion report),
-# M5_TOP (set: route with M5 on top, as the flow did before runs/r13).
+# Settings: ODB, LEVEL, ITERATIONS (default 5), ADJUSTMENT (default 0.25),
+# REPORT (congestion report), M5_TOP (set: route with M5 on top, as the flow did before runs/r13).
 
 set iterations [expr {[info exists ::env(ITERATIONS)] ? $::env(ITERATIONS) : 5}]
 read_db $::env(ODB)
@@ -26,7 +26,8 @@ if {$has_macros && ![info exists ::env(M5_TOP)]} {
 } else {
   set_routing_layers -signal M2-M5
 }
-set_global_routing_layer_adjustment M2-M5 0.15
+set adjustment [expr {[info exists ::env(ADJUSTMENT)] ? $::env(ADJUSTMENT) : 0.25}]
+set_global_routing_layer_adjustment M2-M5 $adjustment
 global_route -congestion_iterations $iterations -allow_congestion \
   -congestion_report_file $::env(REPORT) -verbose
 
@@ -47,16 +48,7 @@ set die_height [expr {[$die dy] / $dbu}]
 set level_regions [list all 0 0 $die_width $die_height]
 if {$::env(LEVEL) eq "imem_slice"} {
   source [file join [file dirname [info script]] .. flow imem_slice geometry.tcl]
-  set band_top [lindex $::sram_row_y 0]
-  set macro_top [expr {[lindex $::sram_row_y 1] + $::sram_height}]
-  set level_regions [list band 0 0 $die_width $band_top]
-  foreach bank {0 1 2} {
-    set x0 [expr {[group_west $bank] + $::sram_width}]
-    set x1 [expr {$x0 + [lindex $::group_channels $bank]}]
-    lappend level_regions channel$bank $x0 $band_top $x1 $macro_top
-  }
-  lappend level_regions above 0 $macro_top $die_width $die_height
-  lappend level_regions macros 0 $band_top $die_width $macro_top
+  set level_regions [slice_regions $die_width $die_height]
 }
 
 set markers [dict create]

@@ -1,5 +1,5 @@
-# Cell area by region of a slice database: the band under the macros, the
-# three channels and the rows above the macros, by cell centre, taps
+# Cell area by region of a slice database: the band between the macro
+# rows, each group's channel below and above it, by cell centre, taps
 # included, fill and decap left out. Usage: ODB=FILE openroad -exit scripts/slice_regions.tcl
 read_db $::env(ODB)
 source [file join [file dirname [info script]] .. flow imem_slice geometry.tcl]
@@ -7,15 +7,7 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set W [expr {[$die dx]/$dbu}]; set H [expr {[$die dy]/$dbu}]
-set band_top [lindex $::sram_row_y 0]
-set macro_top [expr {[lindex $::sram_row_y 1] + $::sram_height}]
-set regions [list band 0 0 $W $band_top]
-foreach bank {0 1 2} {
-  set x0 [expr {[group_west $bank] + $::sram_width}]
-  set x1 [expr {$x0 + [lindex $::group_channels $bank]}]
-  lappend regions channel$bank $x0 $band_top $x1 $macro_top
-}
-lappend regions above 0 $macro_top $W $H
+set regions [slice_regions $W $H]
 array set area {}
 foreach inst [$block getInsts] {
   set m [$inst getMaster]

@@ -78,10 +78,56 @@ proc register_latencies {} {
   return $latencies
 }
 
-# Delay each clock gate's input until its registers meet the free-running
-# ones on average. The tree builder puts the gates on a tree of their own
-# and does not balance it against the registers, which left the slice's
-# gated registers up to 49 ps early.
+# Return the free-running tree nets, each with its driver's arrival at SS
+# (ps) and place
+proc tree_sources {tree_nets} {
+  set sources {}
+  foreach entry $tree_nets {
+    lassign $entry net driver
+    set pin [get_pins [$driver getName]/Y]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrival clk slow]} continue
+    lappend sources [list $net [sta::time_sta_ui [dict get $arrival clk slow]] [$driver getLocation]]
+  }
+  return $sources
+}
+
+# Return the source nearest in arrival and place, with 0.3 ps a um
+proc nearest_source {sources want x y dbu} {
+  set best ""
+  set score 0
+  foreach source $sources {
+    lassign $source net arrival place
+    set distance [expr {(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / double($dbu)}]
+    set cost [expr {abs($arrival - $want) + 0.3 * $distance}]
+    if {$best eq "" || $cost < $score} {
+      set best $source
+      set score $cost
+    }
+  }
+  return $best
+}
+
+# Return a gate's target against the free-running registers (ps). A lane's
+# read registers are clocked with that lane's SRAMs, so that hold from read
+# data needs no buffers, and the write buffers after the SRAMs, so that
+# hold at the SRAMs' data inputs needs none either.
+proc gate_offset {gate} {
+  if {[string match *u_read_gate* $gate] && [info exists ::env(SRAM_CLOCK_LEAD)]} {
+    return [expr {-$::env(SRAM_CLOCK_LEAD)}]
+  }
+  if {[string match *u_write* $gate] && [info exists ::env(WRITE_CLOCK_LAG)]} {
+    return $::env(WRITE_CLOCK_LAG)
+  }
+  return 0
+}
+
+# Bring each clock gate's registers to their target. A gate whose registers
+# come more than 10 ps late moves to an earlier net of the free-running
+# tree, and every gate then gets buffers ahead of its clock pin. The tree
+# builder puts the gates on a tree of their own and does not balance it
+# against the registers, which left the slice's gated registers up to 49 ps
+# early, and its read registers 400 ps late once routed.
 set gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -90,6 +136,33 @@ foreach inst [$block getInsts] {
   dict set gates [$inst getName] [lindex [registers_below [$output getNet]] 0]
 }
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set latencies [register_latencies]
+set free [mean_latency $latencies $free_registers]
+set sources [tree_sources $tree_nets]
+set moved 0
+dict for {gate registers} $gates {
+  set short [expr {$free + [gate_offset $gate] - [mean_latency $latencies $registers]}]
+  if {$short > -10.0} continue
+  set pin [get_pins $gate/CLK]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival clk slow]} {
+    error "clock tree: no arrival at $gate/CLK"
+  }
+  set want [expr {[sta::time_sta_ui [dict get $arrival clk slow]] + $short}]
+  lassign [[$block findInst $gate] getLocation] x y
+  set best [nearest_source $sources $want $x $y $dbu]
+  if {$best eq ""} {
+    error "clock tree: no tree net for $gate"
+  }
+  set input [[$block findInst $gate] findITerm CLK]
+  $input disconnect
+  $input connect [lindex $best 0]
+  incr moved
+  puts [format "clock tree: %s registers %.1f ps late, gate moved to %s (%.1f ps, wanted %.1f)" \
+    $gate [expr {-$short}] [[lindex $best 0] getName] [lindex $best 1] $want]
+}
+puts "clock tree: $moved clock gates moved to earlier tree nets"
 set delays 0
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
@@ -97,7 +170,7 @@ for {set round 0} {$round < 4} {incr round} {
   set free [mean_latency $latencies $free_registers]
   set changed 0
   dict for {gate registers} $gates {
-    set short [expr {$free - [mean_latency $latencies $registers]}]
+    set short [expr {$free + [gate_offset $gate] - [mean_latency $latencies $registers]}]
     if {$round == 0} {
       puts [format "clock tree: %s registers %.1f ps early" $gate $short]
     }
@@ -129,14 +202,7 @@ if {[llength $::sram_clock_pins]} {
   estimate_parasitics -placement
   set free [mean_latency [register_latencies] $free_registers]
   set want [expr {$free - $::env(SRAM_CLOCK_LEAD) - 25.0}]
-  set sources {}
-  foreach entry $tree_nets {
-    lassign $entry net driver
-    set pin [get_pins [$driver getName]/Y]
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $arrival clk slow]} continue
-    lappend sources [list $net [sta::time_sta_ui [dict get $arrival clk slow]] [$driver getLocation]]
-  }
+  set sources [tree_sources $tree_nets]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set count 0
   foreach entry $::sram_clock_pins {
@@ -144,22 +210,17 @@ if {[llength $::sram_clock_pins]} {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set score 0
-    foreach source $sources {
-      lassign $source net arrival place
-      set distance [expr {(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / double($dbu)}]
-      set cost [expr {abs($arrival - $want) + 0.3 * $distance}]
-      if {$best eq "" || $cost < $score} {
-        set best $source
-        set score $cost
-      }
-    }
+    set best [nearest_source $sources $want $x $y $dbu]
     if {$best eq ""} {
       error "clock tree: no tree net for the SRAM clock pin of [lindex $entry 0]"
     }
     set inst [odb::dbInst_create $block $master sram_clock_buffer_$count]
-    $inst setLocation [expr {$x - 3000}] $y
+    set macro [[$block findInst [lindex $entry 0]] getBBox]
+    if {$x - [$macro xMin] < [$macro xMax] - $x} {
+      $inst setLocation [expr {[$macro xMin] - 3000}] $y
+    } else {
+      $inst setLocation [expr {[$macro xMax] + 2000}] $y
+    }
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $block sram_clock_net_$count]
     $net setSigType CLOCK

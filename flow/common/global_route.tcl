@@ -1,9 +1,9 @@
 # Before global routing
 
-# Route with an adjustment of 0.15 in place of the platform's 0.25. At 0.25
-# the action-data unit overflowed by 514 in its north-west corner, where the
-# table-result inputs meet their hold buffers, and by 59 at 0.15.
-set_global_routing_layer_adjustment M2-M5 0.15
+# Adjust M2-M5 by the level's own figure. The action-data unit routes at
+# 0.15, since at the platform's 0.25 it overflowed by 514 in its north-west
+# corner, where the table-result inputs meet their hold buffers.
+set_global_routing_layer_adjustment M2-M5 $::env(GLOBAL_ROUTE_ADJUSTMENT)
 
 # Keep M5 over the SRAMs. The global router blocks the top routing layer
 # over a macro whose obstructions reach the layer below it, so with M5 on
@@ -44,29 +44,10 @@ if {$has_macros} {
 
 # The antenna step after the slice's route finds no diode cell in the kit
 # and leaves no route to estimate (EST-0005), so the slice skips it. Its
-# incremental routes after repair and power recovery pass what overflow is
-# left on to the detailed router. Its overflow fell little after the 15th
-# of 30 iterations (runs/r13), so it takes 20.
+# incremental routes after repair pass what overflow is left on to the
+# detailed router.
 if {$::env(DESIGN_NAME) eq "imem_slice"} {
   set ::env(SKIP_ANTENNA_REPAIR) 1
-  set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 20 -congestion_report_iter_step 5 -verbose"
-
-  # Repair no timing at global route. The detours of the congested route
-  # put the merge paths at -496 ps (TNS -85 ns, 1,376 endpoints), and the
-  # repair gained 17 ps in 110 rounds (runs/r13).
-  set ::env(SKIP_INCREMENTAL_REPAIR) 1
-
-  # Route the clock nets at default width and spacing. Left with overflow
-  # after its iterations, the router drops one net's rule and starts all
-  # its iterations again, net by net, so the slice's route did not end.
-  set dropped 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      incr dropped
-    }
-  }
-  puts "global route: clock rule dropped from $dropped nets"
   if {[info commands ::global_route_flow] eq ""} {
     rename ::global_route ::global_route_flow
     proc ::global_route {args} {

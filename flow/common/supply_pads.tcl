@@ -30,13 +30,20 @@ foreach net_name {VDD VSS} {
   $bterm setIoType INOUT
   $bterm setSpecial
 
-  # Cut each M5 strap of the net at every band
+  # Cut each M5 strap of the net at every band, on the band's runs of pairs
   set pads 0
+  set core_x [[$block getCoreArea] xMin]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box getTechLayer] ne $m5 || [$box isVia]} continue
       if {[$box getDY] < [$box getDX]} continue
+      set x [expr {(([$box xMin] + [$box xMax]) / 2.0 - $core_x) / $dbu}]
+      set pair [expr {int(floor(($x - $::supply_strap_offset + 1.0) / $::supply_strap_pitch))}]
+      set band 0
       foreach centre $band_centres {
+        set phase [expr {($pair + $::supply_pad_shift * $band) % $::supply_pad_period}]
+        incr band
+        if {$::env(DESIGN_NAME) ni $::supply_full_bands && $phase >= $::supply_pad_run} continue
         set y0 [expr {round(($centre - $origin - $::supply_band_height / 2.0) * $dbu)}]
         set y1 [expr {round(($centre - $origin + $::supply_band_height / 2.0) * $dbu)}]
         set y0 [expr {max($y0, [$box yMin])}]

@@ -9,12 +9,13 @@ include $(dir $(DESIGN_CONFIG))/../common/common.mk
 # sets. Flattening merges them into one set between the two edges.
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# Outline: 1481 sites by 283 rows, rows inset by 4 sites and one row so
-# that the edge rails stay inside the die. The height is sized from the
-# first synthesis for the 52% target, and leaves the middle column below
-# the unit to the top's register block.
-export DIE_AREA = 0 0 79.974 76.41
-export CORE_AREA = 0.216 0.27 79.758 76.14
+# Outline: 1481 sites by 310 rows, rows inset by 4 sites and one row so
+# that the edge rails stay inside the die. The height is the largest whole
+# number of rows within the 6,738 um2 outline at RTL freeze. The unit hangs
+# from the north strip and leaves the middle column below it to the top's
+# register block.
+export DIE_AREA = 0 0 79.974 84.24
+export CORE_AREA = 0.216 0.27 79.758 83.97
 
 export PLACE_DENSITY = 0.62
 

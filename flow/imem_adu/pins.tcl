@@ -18,14 +18,16 @@ set north_tracks [tracks_around north [expr {$width / 2}] [llength $west_pins] \
 place_edge_pins north $north_pins $north_tracks
 puts "pins: [llength $north_pins] on the north edge from [lindex $north_tracks 0] to [lindex $north_tracks end] um"
 
-# Broadcast copies leave west and east in the upper half, towards the
-# slices' north pins, in the same bit order on both edges
+# Broadcast copies leave west and east over the unit's whole height, in
+# the same bit order on both edges, so that the top's wires to the slices'
+# north pins spread over many M6 tracks
 foreach {edge prefix} {west bcw east bce} {
   set pins [concat [bus_bits ${prefix}_valid] [bus_bits ${prefix}_iaddr] [bus_bits ${prefix}_field]]
-  set top [expr {$height - 2.0}]
-  set tracks [lreverse [tracks_around $edge $top [expr {[llength $pins] - 1}] [llength $pins] 3 0 $height]]
+  set step [expr {int(($height - 4.0) / 0.048 / [llength $pins])}]
+  set tracks [lreverse [tracks_around $edge [expr {$height / 2}] [expr {[llength $pins] / 2}] \
+    [llength $pins] $step 0 $height]]
   place_edge_pins $edge $pins $tracks
-  puts "pins: [llength $pins] on the $edge edge from [lindex $tracks end] to [lindex $tracks 0] um"
+  puts "pins: [llength $pins] on the $edge edge from [lindex $tracks end] to [lindex $tracks 0] um, every ${step}th track"
 }
 
 # Default table and error reports to the top's register block below

@@ -16,17 +16,12 @@ foreach inst [$block getInsts] {
     error "cannot read lane and bank from $name"
   }
 
-  # Lanes 0 and 1 west with pins east, lanes 2 and 3 east with pins west
-  set row [expr {$lane % 2}]
-  set x [group_west $bank]
+  # Read pins toward the band and the group's channel
+  set row [sram_row $lane]
+  set column [sram_column $lane]
+  set x [expr {[group_west $bank] + $column * ($::sram_width + [lindex $::group_channels $bank])}]
   set y [lindex $::sram_row_y $row]
-  if {$lane < 2} {
-    set orientation R180
-    set y [expr {$y + $::sram_flip_raise}]
-  } else {
-    set orientation R0
-    set x [expr {$x + $::sram_width + [lindex $::group_channels $bank]}]
-  }
+  set orientation [lindex $::sram_orientations $row $column]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   puts [format "macro %-40s lane %d bank %d %s at (%.3f, %.3f)" $name $lane $bank $orientation $x $y]

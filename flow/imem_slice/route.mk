@@ -3,9 +3,21 @@
 include $(dir $(DESIGN_CONFIG))/config.mk
 include $(dir $(DESIGN_CONFIG))/../common/route.mk
 
-# Clock the SRAMs ahead of the registers (ps at SS), which hold on their
-# inputs needs more than setup
-export SRAM_CLOCK_LEAD = 80
+# Clock the SRAMs and each lane's read registers ahead of the other
+# registers, and the write buffers after them (ps at SS), so that hold at
+# the SRAMs' inputs and from their read data needs no buffers. The read
+# data has 670 ps after the SRAM's 218 ps clock to output.
+export SRAM_CLOCK_LEAD = 50
+export WRITE_CLOCK_LAG = 30
+
+# Legalize the tree with a wider reach (flow/imem_slice/cts_pre.tcl)
+export PRE_CTS_TCL = $(FLOW_LEVEL)/cts_pre.tcl
+
+# Route globally at the platform's adjustment of M2-M5, with ten rounds of
+# congestion repair. On the old floorplan's tree, 10 rounds left 7,277
+# overflow where 20 left 25,029 (runs/r17).
+export GLOBAL_ROUTE_ADJUSTMENT = 0.25
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 
 # Repair no antennas after detailed routing. The kit has no diode cell, so
 # each repair round found nothing to insert and only routed again.

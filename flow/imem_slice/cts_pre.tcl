@@ -1,0 +1,74 @@
+# Before the slice's clock tree
+
+source [file join [file dirname [info script]] .. common cts_pre.tcl]
+
+# Let legalization carry a tree buffer off a macro. The builder puts a leaf
+# buffer at the middle of its sinks, and write registers in two groups'
+# channels put one over a macro, more than 27 um from any row
+# (DPL-0036).
+if {[info commands ::detailed_placement_flow] eq ""} {
+  rename ::detailed_placement ::detailed_placement_flow
+  proc ::detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {60 60}
+    }
+    uplevel 1 [list ::detailed_placement_flow {*}$args]
+  }
+}
+
+# Return a flop's place in the chain order by the clock gate that drives it:
+# the write registers, clocked after the others, then the free-running
+# registers, then the read registers, clocked before them
+proc clock_rank {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [[$iterm getInst] getName]
+    if {[string match *u_read_gate* $driver]} {
+      return 2
+    }
+    if {[string match *u_write* $driver]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Order each chain by clock group and keep the order by location within a
+# group. A chain that alternates between groups needs hold buffers on
+# every link into an earlier clock (about 1,100 scan inputs, runs/r19);
+# ordered so, each link launches on a clock no earlier than it captures.
+set block [ord::get_db_block]
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
+  set flops {}
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend flops [list [clock_rank $next] $next]
+    set net [[$next findITerm QN] getNet]
+  }
+  set tail [[$block findInst scan_out_buffer_$chain] findITerm A]
+  if {[$tail getNet] ne $net} {
+    error "scan chains: chain $chain does not end at its scan_out buffer"
+  }
+  set flops [lsort -integer -index 0 $flops]
+  set net [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
+  foreach flop $flops {
+    set inst [lindex $flop 1]
+    set input [$inst findITerm SI]
+    $input disconnect
+    $input connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  $tail disconnect
+  $tail connect $net
+  set ranks [lmap flop $flops {lindex $flop 0}]
+  puts [format "scan chains: chain %d ordered by clock, %d write, %d free-running and %d read registers" $chain \
+    [llength [lsearch -all $ranks 0]] [llength [lsearch -all $ranks 1]] [llength [lsearch -all $ranks 2]]]
+}
