@@ -56,9 +56,9 @@ module imem_slice
   always_ff @(posedge clk) address_s0 <= bc_iaddr;
 
   // write port and arbitration
-  logic [NLANE*NBANK-1:0]  write_enable;
-  logic [ADDR_W-1:0]       write_address;
-  logic [NBANK*WORD_W-1:0] write_data;
+  logic [NLANE*NBANK-1:0]    write_enable;
+  logic [2*NBANK*ADDR_W-1:0] write_address;
+  logic [2*NBANK*WORD_W-1:0] write_data;
 
   imem_slice_write u_write (
     .clk           (clk),
@@ -121,8 +121,8 @@ module imem_slice
         .clk          (clk),
         .chip_enable  (valid_s0[l] || write_here),
         .write_enable (write_here),
-        .address      (write_here ? write_address : address_s0[ADDR_W*l +: ADDR_W]),
-        .write_data   (write_data[WORD_W*b +: WORD_W]),
+        .address      (write_here ? write_address[ADDR_W*(2*b + l % 2) +: ADDR_W] : address_s0[ADDR_W*l +: ADDR_W]),
+        .write_data   (write_data[WORD_W*(2*b + l % 2) +: WORD_W]),
         .read_data    (read_word)
       );
 

@@ -3,23 +3,23 @@
 module imem_slice_write
   import imem_pkg::*;
 (
-  input  logic                    clk,
-  input  logic                    rst_local_n,
-  input  logic                    scan_en,
+  input  logic                      clk,
+  input  logic                      rst_local_n,
+  input  logic                      scan_en,
 
-  input  logic                    iw_valid,
-  input  logic [1:0]              iw_cmd,
-  input  logic [1:0]              iw_bank,
-  input  logic [2:0]              iw_word,
-  input  logic [1:0]              iw_lane,
-  input  logic [ADDR_W-1:0]       iw_addr,
-  input  logic [31:0]             iw_wdata,
-  output logic                    iw_done,
+  input  logic                      iw_valid,
+  input  logic [1:0]                iw_cmd,
+  input  logic [1:0]                iw_bank,
+  input  logic [2:0]                iw_word,
+  input  logic [1:0]                iw_lane,
+  input  logic [ADDR_W-1:0]         iw_addr,
+  input  logic [31:0]               iw_wdata,
+  output logic                      iw_done,
 
-  input  logic [NLANE-1:0]        valid_s0,
-  output logic [NLANE*NBANK-1:0]  write_enable,
-  output logic [ADDR_W-1:0]       write_address,
-  output logic [NBANK*WORD_W-1:0] write_data
+  input  logic [NLANE-1:0]          valid_s0,
+  output logic [NLANE*NBANK-1:0]    write_enable,
+  output logic [2*NBANK*ADDR_W-1:0] write_address,
+  output logic [2*NBANK*WORD_W-1:0] write_data
 );
 
   localparam int BUFFER_WORDS = WORD_W / 32;
@@ -58,55 +58,19 @@ module imem_slice_write
   assign commit = command_valid && command == IW_COMMIT;
   assign cancel = command_valid && command == IW_CANCEL;
 
-  // write buffers
-  // Words that hold only slots at NSLOT and above have no buffer, and write zeros.
-  for (genvar b = 0; b < NBANK; b++) begin : g_buffer
-    for (genvar w = 0; w < BUFFER_WORDS; w++) begin : g_word
-      if (BANK_SLOTS*b + 2*w < NSLOT) begin : g_used
-        logic        load;
-        logic        buffer_clk;
-        logic [31:0] buffer_word;
-
-        assign load = word_write && command_bank == 2'(b) && command_word == 3'(w);
-
-        imem_clock_gate u_gate (
-          .clk         (clk),
-          .enable      (load),
-          .test_enable (scan_en),
-          .gated_clk   (buffer_clk)
-        );
-
-        always_ff @(posedge buffer_clk) buffer_word <= command_data;
-
-        assign write_data[WORD_W*b + 32*w +: 32] = buffer_word;
-      end else begin : g_unused
-        assign write_data[WORD_W*b + 32*w +: 32] = '0;
-      end
-    end
-  end
-
   logic [1:0] commit_lane;
-  logic [1:0] commit_bank;
   logic       pending;
   logic       write_strobe;
 
-  // record the commit
+  // record the committed lane
   always_ff @(posedge clk) begin
     if (commit) begin
       commit_lane <= command_lane;
-      commit_bank <= command_bank;
-      write_address <= command_address;
     end
   end
 
   // write when the lane is idle at S0
   assign write_strobe = pending && !valid_s0[commit_lane];
-
-  for (genvar l = 0; l < NLANE; l++) begin : g_lane
-    for (genvar b = 0; b < NBANK; b++) begin : g_bank
-      assign write_enable[NBANK*l + b] = write_strobe && commit_lane == 2'(l) && commit_bank == 2'(b);
-    end
-  end
 
   // A cancel in the cycle of the write still lets the write and iw_done through.
   always_ff @(posedge clk) begin
@@ -120,6 +84,64 @@ module imem_slice_write
         pending <= 1'b0;
       end
       iw_done <= write_strobe;
+    end
+  end
+
+  // write registers of each bank and macro row
+  // Row r writes lanes r and r + 2, and its copy is placed beside those
+  // macros' write pins. The copies carry keep, because synthesis would
+  // otherwise merge their equal registers into one.
+  for (genvar b = 0; b < NBANK; b++) begin : g_wbank
+    localparam int KEPT_SLOTS = NSLOT - BANK_SLOTS*b;
+    localparam int WORDS = KEPT_SLOTS <= 0 ? 0 : KEPT_SLOTS >= BANK_SLOTS ? BUFFER_WORDS : (KEPT_SLOTS + 1) / 2;
+
+    logic [WORDS-1:0] load;
+
+    // decode the word loads
+    for (genvar w = 0; w < WORDS; w++) begin : g_load
+      assign load[w] = word_write && command_bank == 2'(b) && command_word == 3'(w);
+    end
+
+    for (genvar r = 0; r < 2; r++) begin : g_wrow
+      logic [ADDR_W-1:0] address_q;
+      logic [1:0]        select_q;
+
+      // copy the buffer words
+      for (genvar w = 0; w < WORDS; w++) begin : g_word
+        logic        gated_clk;
+        logic [31:0] data_q;
+
+        imem_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (load[w]),
+          .test_enable (scan_en),
+          .gated_clk   (gated_clk)
+        );
+
+        (* keep *) always_ff @(posedge gated_clk) data_q <= command_data;
+
+        assign write_data[WORD_W*(2*b + r) + 32*w +: 32] = data_q;
+      end
+
+      // Words that hold only slots at NSLOT and above have no buffer, and write zeros.
+      for (genvar w = WORDS; w < BUFFER_WORDS; w++) begin : g_spare
+        assign write_data[WORD_W*(2*b + r) + 32*w +: 32] = '0;
+      end
+
+      // record the commit
+      (* keep *) always_ff @(posedge clk) begin
+        if (commit) begin
+          address_q <= command_address;
+          select_q[0] <= command_bank == 2'(b) && command_lane == 2'(r);
+          select_q[1] <= command_bank == 2'(b) && command_lane == 2'(r + 2);
+        end
+      end
+
+      assign write_address[ADDR_W*(2*b + r) +: ADDR_W] = address_q;
+
+      // qualify with the lane idle at S0
+      assign write_enable[NBANK*r + b] = pending && select_q[0] && !valid_s0[r];
+      assign write_enable[NBANK*(r + 2) + b] = pending && select_q[1] && !valid_s0[r + 2];
     end
   end
 
