@@ -255,4 +255,31 @@ Port               Width            Direction  Meaning
 
 The write port is registered at the slice's input, so a command acts one cycle after the top drives it. A word write loads ``iw_wdata`` into word ``iw_word`` of the buffer of bank ``iw_bank``. A commit records lane, bank and address and makes the slice's own commit pending. The slice writes the memory in the first cycle in which the S0 valid register of that lane is 0, and ``iw_done`` pulses for one cycle on the next edge. A cancel drops a pending commit unless the write happens in the same cycle. The top filters word writes and commits to a slice with a commit pending (overrun), so the slice never sees them.
 
-``st_flags`` bit ``l`` is set on the edge that ends the cycle in which ``st_perr[l]`` is high. ``st_clear`` clears the bits that it names, and a set wins over a clear of the same bit in the same cycle.
+``st_flags`` bit ``l`` is set on the edge that ends the cycle in which ``st_perr[l]`` is high. ``st_clear`` clears the bits that it names, and a set wins over a clear of the same bit in the same cycle. Bit ``4+l`` is set on the same edge as bit ``l`` in the parity-squash revision and never in the base revision (see Revisions).
+
+Revisions
+---------
+
+The block is delivered in a base revision and a parity-squash revision, which the Specification chapter describes. Both have the same ports, register map, reset behaviour and latency. ``INFO`` reads the same in both, so no register tells them apart. They differ in what a parity error does to its result set and in bits 7:4 of the slice flags. Everything else in this chapter holds for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base revision
+     - Parity-squash revision
+   * - A valid lane of a slice whose instruction word fails parity
+     - Merged as read. Its slots can win the merge.
+     - Squashed in that slice. Each slot goes to the next lower valid lane that drives it, or issues the all-zero word.
+   * - ``st_perr[l]``, ``PERR_CNT``
+     - Pulses and counts once for each result set with an error on lane ``l``
+     - The same
+   * - ``st_flags[l]``, ``SLICE_FLAGS`` bit ``l``
+     - Set by the error, cleared by ``st_clear[l]`` or by a write of one
+     - The same
+   * - ``st_flags[4+l]``, ``SLICE_FLAGS`` bit ``4+l``
+     - Never set, so it reads 0. A clear has no visible effect.
+     - Set on the same edge as bit ``l``, cleared by ``st_clear[4+l]`` or by a write of one. A set wins over a clear in the same cycle.
+
+In the parity-squash revision the two flags of a lane are always set together, and you can clear them separately, for example the parity flags after each read and the squash flags only after a squash has been handled. A squashed lane still delivers its field: a slot of another lane whose immediate select points into that field receives the halfword as in the base revision. If the squashed lane is the only valid lane, every ALU word of the slice is 0 in that cycle, as in a cycle with no result.

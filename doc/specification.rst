@@ -112,7 +112,7 @@ Read and parity
 
 At E3 the slice registers lane valid and address from ``bc_valid`` and ``bc_iaddr`` (stage S0). In the cycle that follows, every memory of a valid lane is read at that lane's address. At E5 (stage S1) the slice registers the read data of each valid lane without its parity bits, the lane's valid bit, and one parity-error bit for each lane, which is 1 when the lane is valid and any of its ``NSLOT`` slots has odd parity. The error bits of the three banks are ORed in the read cycle, and the result is registered beside the lane's E5 valid register. The lane fields from ``bc_field`` are registered at E5 as well.
 
-In the base revision a parity error only sets status: the lane stays valid and its slots take part in the merge as read. ``st_perr[l]`` is the E5 error register, so it pulses once for each result set with an error on lane ``l``. ``st_flags[l]`` is sticky.
+In the base revision a parity error only sets status: the lane stays valid and its slots take part in the merge as read. ``st_perr[l]`` is the E5 error register, so it pulses once for each result set with an error on lane ``l``. ``st_flags[l]`` is sticky. The parity-squash revision takes the lane out of the merge instead (see Parity-squash revision below).
 
 Merge
 ~~~~~
@@ -172,6 +172,18 @@ Instruction writes
 ~~~~~~~~~~~~~~~~~~
 
 Each bank has a 256-bit write buffer, loaded 32 bits at a time over the write port. A commit names lane, bank and address. The slice writes the buffer of that bank into the memory of that lane and bank in the first cycle in which the lane's S0 valid register is 0, so the write never takes a read from a result. The write drives the memory's address, write enable and data in that cycle, and ``iw_done`` pulses on the following edge. A lane that is never idle keeps the commit pending, and a cancel drops it.
+
+The buffer, the write address and the decoded commit are held twice in each bank, once for each macro row. Row 0 is the lower row (lanes 0 and 2) and row 1 the upper row (lanes 1 and 3). Both copies of a bank are loaded by the same commands from the registered write port, so they always hold the same words and address. The macros' write pins lie at their outer ends, and each band edge of a bank group's channel already carries the read data of the two macros beside it (512 wires). Each copy is therefore placed at the outer end of the channel beside its row's write pins, and only the 32-bit write port, the word loads and the commit cross the band edge. You find the copy of bank ``b``, row ``r`` under ``u_write.g_wbank[b].g_wrow[r]``, which holds these registers and nothing else:
+
+=====================  ====  ======================================================================
+Register               Bits  Content
+=====================  ====  ======================================================================
+``g_word[w].data_q``   32    Buffer word ``w``, clocked through its own gate ``g_word[w].u_gate``
+``address_q``          6     Address of the last commit
+``select_q``           2     Bit ``h`` is 1 when the last commit named bank ``b`` and lane ``r + 2h``
+=====================  ====  ======================================================================
+
+Words that hold only slots at ``NSLOT`` and above have no register and write zeros, so with ``NSLOT`` at 40 a copy holds 264 flip-flops in banks 0 and 1 and 136 in bank 2. The write enable of lane ``l`` and bank ``b`` is ``pending && select_q[l/2] && !valid_s0[l]``, with ``select_q`` of row ``l % 2``, and no other logic stands between the registers and the memory's pins but the address multiplexer. The pending bit, the committed lane and ``iw_done`` stay in the band, once for each slice. The copies' registers carry the ``keep`` attribute, because synthesis would otherwise merge the equal address registers of the six copies, and a netlist must keep all six.
 
 Top level
 ---------
@@ -241,3 +253,41 @@ Level               Chains     Ports
 ==================  =========  ======
 
 Clock gates are ``imem_clock_gate`` instances with ``scan_en`` on the cell's test enable. The S1 read registers of each lane, the write buffers, the default table, the default-table staging registers and the status registers are gated. The ``alu_ctl`` registers and the bypass are not.
+
+Parity-squash revision
+----------------------
+
+The block is delivered in two revisions. The base revision is the one described above, in which a parity error only sets status. In the parity-squash revision a lane whose instruction word fails parity is squashed in the same result set, and none of its slots reaches ``alu_ctl``. Ports, registers, pipeline and latency are the same in both. The parity-squash revision is the frozen RTL and testbench with the patch ``eco/parity_squash.patch`` applied. ``make eco-rtl`` applies it to a copy in ``build/eco/src``, and its sign-off configurations are ``signoff/imem_slice_eco.toml`` and ``signoff/zeolite_imem_eco.toml``.
+
+Squash
+~~~~~~
+
+A lane is squashed in a slice when it is valid and any of its ``NSLOT`` slots in that slice has odd parity, which is exactly when its E5 parity-error bit is set. The squash acts in the read cycle, beside the parity OR: the lane's E5 valid register is loaded with its read valid AND NOT its parity error, and the lane reaches the merge as not valid. The merge keeps its priority, and each slot goes to the highest lane that is still valid and drives the slot. A slot that the squashed lane would have won therefore falls to the next lower valid lane with a non-zero write mask in that slot, and issues the all-zero word if there is none. When the squashed lane is the only valid lane of the result set, every slot of the slice issues the all-zero word.
+
+Each slice squashes on its own. A lane squashed in one slice still takes part in the merge of the other slices, unless its words there fail parity too.
+
+The squash does not clear the lane's field. A slot of another lane whose immediate select points into the squashed lane's field still receives that halfword, because the field comes from the action data, which the ECC of the action-data unit has already checked. Clearing the field would take 256 gates at the E5 field registers of each slice, well beyond the size of the change.
+
+The squash term adds one gate to the stage into E5, for which the Timing budgets chapter keeps margin. The stage into E6, which has none, is unchanged.
+
+Status
+~~~~~~
+
+The parity report is the same in both revisions: ``st_perr[l]`` pulses, ``st_flags[l]`` is set and ``PERR_CNT`` counts. In the parity-squash revision, ``st_flags[4+l]`` records the squash of lane ``l``. It is set on the same edge as ``st_flags[l]``, since every parity error of a valid lane squashes it, and the two flags differ only in when you clear them. ``st_clear[4+l]`` clears it, and a set wins over a clear in the same cycle, as for the parity flags. The top reads the squash flags through the slice's existing ``st_flags`` port into bits 7:4 of ``SLICE_FLAGS``.
+
+Registers
+~~~~~~~~~
+
+The base revision already holds the four squash-flag registers (``squash_flags`` in ``imem_slice``) and the upper four bits of the clear register, with their clears, but their set input is tied to 0, so they only clear and read 0 after reset. They are in the base because ``st_flags[7:4]`` as constant outputs gave the slice's timing view no arc for those pins, which left the top's registers that capture the flags unconstrained. They also let the revision keep every flip-flop, partition pin, clock-tree sink and scan cell of the base.
+
+====================  =================================  =========================================
+Register              Base revision                      Parity-squash revision
+====================  =================================  =========================================
+``valid_e5[l]``       read valid of lane ``l``           read valid AND NOT parity error
+``perr_e5[l]``        read valid AND parity error        the same
+``squash_flags[l]``   cleared by ``clear_q[4+l]``,       set by ``perr_e5[l]``, cleared by
+                      set input tied to 0                ``clear_q[4+l]``, the set wins
+``clear_q[7:4]``      ``st_clear[7:4]``, registered      the same
+====================  =================================  =========================================
+
+The revision adds no flip-flop. It adds combinational logic only: the squash term at the D input of each lane's E5 valid register and the set term of each squash flag. The plan allows about 80 gates for the change in each slice.
