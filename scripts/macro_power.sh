@@ -1,15 +1,11 @@
 #!/usr/bin/env bash
-# SRAM power per instance against the macro budget
+# SRAM power charged in the IR analysis
 #
-# Usage: scripts/macro_power.sh [--limit MW] --table FILE
-#        scripts/macro_power.sh [--limit MW] --signoff OUT
-#        scripts/macro_power.sh [--limit MW] --odb ODB [--spef FILE]
-# --table reads a power table by instance (instance, cell, internal,
-# switching, leakage and total power in W, lines starting with # left out),
-# such as power/instances.tsv of a sign-off run, which --signoff finds under
-# its output folder. --odb times
-# the database at TT in OpenROAD with the level's functional SDC and default
-# activity, with its routed SPEF or else with placement parasitics.
+# Usage: scripts/macro_power.sh [--budget MW] [--cell CELL] --signoff OUT
+#        scripts/macro_power.sh [--budget MW] [--cell CELL] --table FILE
+# --signoff reads the charge of each supply net's IR analysis in OUT/ir and
+# the power run's power/instances.tsv of that sign-off run. --table takes
+# the total_w column of a power table in the same format as the charge.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,69 +14,138 @@ fail() {
   exit 1
 }
 
-limit=3.0
+budget=3.0
+cell=fakeram7_64x256
 table=""
-odb=""
-spef=""
+run=""
 while [ $# -gt 0 ]; do
   case $1 in
-    --limit) limit=${2:?}; shift 2 ;;
+    --budget | --limit) budget=${2:?}; shift 2 ;;
+    --cell) cell=${2:?}; shift 2 ;;
     --table) table=${2:?}; shift 2 ;;
-    --signoff) table=${2:?}/power/instances.tsv; shift 2 ;;
-    --odb) odb=${2:?}; shift 2 ;;
-    --spef) spef=${2:?}; shift 2 ;;
+    --signoff) run=${2:?}; table=$run/power/instances.tsv; shift 2 ;;
     *) fail "unknown option $1" ;;
   esac
 done
-out=build/macro_power
-mkdir -p $out
-
-# Measure the database at TT when no table is given
-if [ -n "$odb" ]; then
-  [ -f "$odb" ] || fail "no database $odb"
-  [ -z "$spef" ] || [ -f "$spef" ] || fail "no SPEF $spef"
-  command -v openroad > /dev/null || fail "no openroad on the path"
-  table=$out/$(basename "$odb" .odb).tsv
-  rm -f $table
-  echo "macro_power: $odb at TT, log $out/power.log"
-  ODB=$(realpath "$odb") SPEF=${spef:+$(realpath "$spef")} TABLE=$PWD/$table REPOSITORY=$PWD \
-    FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} timeout 1800 \
-    openroad -no_init -no_splash -threads 4 -exit scripts/macro_power.tcl > $out/power.log 2>&1 \
-    || { tail -5 $out/power.log; fail "openroad stopped, see $out/power.log"; }
-  sed -n '/^Group/,/^Total/p' $out/power.log
-fi
-[ -n "$table" ] || fail "give --table, --signoff or --odb"
+[ -n "$table" ] || fail "give --signoff OUT or --table FILE"
 [ -f "$table" ] || fail "no power table $table"
+command -v python3 > /dev/null || fail "no python3 on the path"
 
-# Judge each SRAM instance
-echo "macro_power: $table"
-python3 - "$table" "$limit" <<'PYTHON'
+echo "macro_power: power table $table"
+[ -z "$run" ] || echo "macro_power: IR analysis in $run/ir"
+python3 - "$table" "$run" "$cell" "$budget" <<'PYTHON'
+import glob
+import json
+import os
+import re
 import sys
-path, limit = sys.argv[1], float(sys.argv[2])
-lines = [line for line in open(path).read().splitlines() if not line.startswith("#")]
-if not lines or lines[0].split("\t")[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
-    sys.exit(f"MACRO_POWER FAIL: {path} has no header of instance, cell, internal_w, switching_w, leakage_w and total_w")
-rows = []
+
+table, run, cell, budget = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
+
+
+def fail(message):
+    print(f"MACRO_POWER FAIL: {message}")
+    sys.exit(1)
+
+
+def stopped(kind, error, trace):
+    fail(f"stopped on {kind.__name__}: {error}")
+
+
+sys.excepthook = stopped
+
+
+# Power of each SRAM from the power table
+columns = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+lines = [line for line in open(table).read().splitlines() if line and not line.startswith("#")]
+if not lines:
+    fail(f"{table} is empty")
+header = lines[0].split("\t")
+missing = [name for name in columns if name not in header]
+if missing:
+    fail(f"{table} has no column {', '.join(missing)}")
+index = {name: header.index(name) for name in columns}
+power = {}
 for number, line in enumerate(lines[1:], 2):
     fields = line.split("\t")
-    if len(fields) < 6:
-        sys.exit(f"MACRO_POWER FAIL: {path} line {number} has {len(fields)} fields")
-    if fields[1] != "fakeram7_64x256":
+    if len(fields) != len(header):
+        fail(f"{table} line {number} has {len(fields)} fields, the header {len(header)}")
+    if fields[index["cell"]] != cell:
         continue
     try:
-        rows.append((fields[0], *[float(value) * 1e3 for value in fields[2:6]]))
+        power[fields[index["instance"]]] = [float(fields[index[name]]) * 1e3 for name in columns[2:]]
     except ValueError:
-        sys.exit(f"MACRO_POWER FAIL: {path} line {number} has a power that is not a number")
-if not rows:
-    sys.exit(f"MACRO_POWER FAIL: {path} lists no fakeram7_64x256 instance")
-print(f"  {'instance':56} {'internal':>9} {'switching':>9} {'leakage':>9} {'total':>9}  mW")
-over = []
-for name, internal, switching, leakage, total in sorted(rows):
-    print(f"  {name:56} {internal:9.3f} {switching:9.3f} {leakage:9.3f} {total:9.3f}  {'ok' if total <= limit else 'FAIL'}")
-    if total > limit:
-        over.append(name)
-worst = max(rows, key=lambda row: row[4])
-verdict = "FAIL" if over else "PASS"
-print(f"MACRO_POWER {verdict}: {len(over)} of {len(rows)} SRAMs over {limit:g} mW, highest {worst[4]:.3f} mW at {worst[0]} (limit {limit:g} mW)")
-sys.exit(1 if over else 0)
+        fail(f"{table} line {number} has a power that is not a number")
+if not power:
+    fail(f"{table} lists no {cell} instance")
+print(f"macro_power: {len(power)} {cell} instances in the power table")
+
+# Charge of each supply net's IR analysis. The sign-off run sets each
+# instance's power in the solver from the list ::so::watts of its script
+# ir/NET.tcl, which is the only record of it per instance.
+charge = {}
+drops = {}
+if run:
+    scripts = sorted(glob.glob(os.path.join(run, "ir", "*.tcl")))
+    if not scripts:
+        fail(f"no IR analysis in {run}/ir")
+    report = os.path.join(run, "report.json")
+    if not os.path.isfile(report):
+        fail(f"no report {report}")
+    items = {item["name"]: item for item in json.load(open(report)).get("checks", {}).get("ir", {}).get("items", [])}
+    for script in scripts:
+        net = os.path.basename(script)[:-len(".tcl")]
+        print(f"macro_power: reading the charge of {net} from {script}")
+        watts = None
+        for line in open(script):
+            if line.startswith("set ::so::watts [list "):
+                watts = re.findall(r'"((?:[^"\\]|\\.)*)"', line)
+                break
+        if watts is None:
+            fail(f"{script} sets no ::so::watts")
+        if len(watts) % 2:
+            fail(f"{script} gives ::so::watts an odd number of entries")
+        try:
+            charged = {re.sub(r"\\(.)", r"\1", name): float(value) * 1e3 for name, value in zip(watts[::2], watts[1::2])}
+        except ValueError:
+            fail(f"{script} charges a power that is not a number")
+        voltages = os.path.join(run, "ir", f"{net}.voltage.csv")
+        if not os.path.isfile(voltages) or os.path.getsize(voltages) == 0:
+            fail(f"the IR analysis of {net} wrote no {voltages}")
+        if f"drop/{net}" not in items:
+            fail(f"{report} holds no IR drop of {net}")
+        charge[net] = charged
+        drops[net] = items[f"drop/{net}"].get("text", "")
+else:
+    charge["table"] = {name: values[3] for name, values in power.items()}
+
+# Judge each SRAM against the budget
+nets = sorted(charge)
+print(f"  {'instance':40} {'internal':>9} {'switching':>9} {'leakage':>9} {'total':>9}"
+      + "".join(f" {net:>9}" for net in nets) + "  mW")
+under = []
+lowest = None
+for name in sorted(power):
+    internal, switching, leakage, total = power[name]
+    charged = [charge[net].get(name, 0.0) for net in nets]
+    verdict = "ok" if min(charged) >= budget else "FAIL"
+    if verdict == "FAIL":
+        under.append(name)
+    for net, value in zip(nets, charged):
+        if lowest is None or value < lowest[0]:
+            lowest = (value, name, net)
+    print(f"  {name:40} {internal:9.3f} {switching:9.3f} {leakage:9.3f} {total:9.3f}"
+          + "".join(f" {value:9.3f}" for value in charged) + f"  {verdict}")
+for net in nets:
+    if net in drops:
+        print(f"macro_power: IR drop of {net}: {drops[net]}")
+
+where = f"the IR analysis of {' and '.join(nets)}" if run else table
+value, name, net = lowest
+if under:
+    print(f"MACRO_POWER FAIL: {len(under)} of {len(power)} SRAMs charged less than {budget:g} mW in {where}, "
+          f"lowest {value:.3f} mW at {name} (budget {budget:g} mW)")
+    sys.exit(1)
+print(f"MACRO_POWER PASS: {len(power)} of {len(power)} SRAMs charged at least {budget:g} mW in {where}, "
+      f"lowest {value:.3f} mW at {name} (budget {budget:g} mW)")
 PYTHON
