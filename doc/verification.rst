@@ -427,6 +427,15 @@ By default the scripts read the routed results of each level (``6_final.odb``, `
    * - ``scripts/odb_check.sh m6_tracks ODB``
      - Nets on M6 against the free M6 tracks (those outside the supply via stacks), at cuts 5 um apart across ``u_slice1``, from the guides of a globally routed top
      - Nets at most the free tracks at every cut
+   * - ``scripts/odb_check.sh m6_columns ODB``
+     - M6 overflow, wires and the capacity that the global router kept, by gcell column and row of a globally routed top and by region (partitions, channels, strips), read from the database's gcell grid and guides
+     - No M6 overflow (``limit=N`` allows N)
+   * - ``scripts/channel_cuts.tcl`` (report)
+     - Nets through the mouth of each slice channel, below and above the band, against its M3 and M5 tracks
+     - None, a report for floorplan decisions
+   * - ``scripts/clock_groups.tcl`` (report)
+     - Clock arrival at SS of each SRAM, of the read registers of each lane and bank, of each bank row's write registers and of the other registers, and each read group against its SRAM
+     - None, a report for the clock tree
    * - ``scripts/bench_latency.sh``
      - ``FIGURE latency_cycles`` and ``FIGURE bypass_cycles`` of ``+test=workload``, which must also print ``BENCH PASS``
      - Latency at most 6 cycles, bypass exactly 2
@@ -557,6 +566,9 @@ Each script was seen to fail on the bad input below. The ones that need no layou
    * - ``scripts/odb_check.sh m6_tracks build/zeolite_imem/orfs/results/asap7/zeolite_imem/base/5_1_grt.odb share=20``
      - ``M6_TRACKS FAIL: 464 nets on M6 against 1888 free tracks at x 498.796 um over u_slice1, 24.6% (limit 20%)``
      - The top's global route
+   * - ``scripts/odb_check.sh m6_columns tests/cases/m6_columns_unrouted.def``
+     - ``M6_COLUMNS FAIL: the gcell grid of m6_columns_unrouted holds no M6 capacity, so no global route has filled it``
+     - Nothing
    * - ``scripts/bench_latency.sh --log tests/cases/bench_latency_slow.log``
      - ``BENCH_LATENCY FAIL: latency 7 cycles (limit 6), bypass 3 cycles``
      - Nothing

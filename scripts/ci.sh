@@ -121,6 +121,7 @@ source_lane() {
   step_fails bench_latency_bad "BENCH_LATENCY FAIL" bash scripts/bench_latency.sh --log tests/cases/bench_latency_slow.log
   step_fails macro_power_bad "MACRO_POWER FAIL: 1 of 3 SRAMs charged less than 3 mW" \
     bash scripts/macro_power.sh --table tests/cases/macro_power_under.tsv
+  step_fails m6_columns_bad "M6_COLUMNS FAIL" bash scripts/odb_check.sh m6_columns tests/cases/m6_columns_unrouted.def
 }
 
 # The slice through placement, then its checks and the failing cases on it
