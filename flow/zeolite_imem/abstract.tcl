@@ -17,7 +17,40 @@ puts "abstract: $::env(LEVEL) $::env(VIEW) from $::env(ODB) ([expr {$routed ? "r
 # Write the LEF
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)
-  puts "abstract: wrote $::env(OUT)"
+
+  # Take M5 out of the obstructions. The global router halves the M6
+  # capacity over every macro obstruction on M5, so the top blocks M5 over
+  # each partition with routing obstructions of its own instead
+  # (partition_obstructions.tcl), which leave the partition's M5 pins open.
+  set file [open $::env(OUT)]
+  set lines [split [read -nonewline $file] \n]
+  close $file
+  set kept {}
+  set in_obs 0
+  set skip 0
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set skip 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set skip [expr {$layer eq "M5"}]
+    }
+    if {$skip} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  if {!$dropped} {
+    error "abstract: $::env(OUT) has no M5 obstruction to take out"
+  }
+  set file [open $::env(OUT) w]
+  puts $file [join $kept \n]
+  close $file
+  puts "abstract: wrote $::env(OUT) without its M5 obstruction ($dropped lines)"
   exit
 }
 

@@ -90,3 +90,4 @@ if {$margin < $east_strip - 0.01} {
 puts [format "blocks: east strip %.3f um" $margin]
 
 source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] partition_obstructions.tcl]

@@ -20,7 +20,7 @@ zeolite_imem_stage_files = $(addprefix $(zeolite_imem_src)/,$(1))
 zeolite_imem_synth_flow := $(call zeolite_imem_stage_files,$(zeolite_imem_rtl) $(zeolite_imem_sdc) \
   flow/zeolite_imem/config.mk flow/zeolite_imem/synth_blackboxes.tcl) $(zeolite_imem_src)/rtl/files.txt
 zeolite_imem_floorplan_flow := $(call zeolite_imem_stage_files,$(addprefix flow/zeolite_imem/,blocks.tcl \
-  pins.tcl straps.tcl scan.tcl scan_nets.tcl taps.tcl pdn.tcl) flow/common/supply.tcl flow/common/pin_tracks.tcl)
+  pins.tcl partition_obstructions.tcl straps.tcl scan.tcl scan_nets.tcl taps.tcl pdn.tcl) flow/common/supply.tcl flow/common/pin_tracks.tcl)
 zeolite_imem_place_flow := $(call zeolite_imem_stage_files,$(addprefix flow/zeolite_imem/,global_place.tcl \
   fences.tcl placed.tcl port_buffers.tcl chains.tcl wire_rc.tcl place_repair.tcl flop_sizing.tcl))
 zeolite_imem_cts_flow := $(call zeolite_imem_stage_files,$(addprefix flow/zeolite_imem/,route.mk cts_pre.tcl \
