@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The top, ``zeolite_imem``, is a long rectangle of 1,154.952 by 134.53 um. It places the two partitions as hard blocks, four ``imem_slice`` instances side by side along the south edge and one ``imem_adu`` in the middle, and keeps its own cells in strips along the edges and in the channels between the blocks. The partitions route on M1 to M5 and present their supplies as M5 pads. The top routes signals on M1 to M7, with only M6 and M7 over a partition, and carries power on M8 and M9.
+The top, ``zeolite_imem``, is a long rectangle of 1,154.952 by 124.54 um. It places the two partitions as hard blocks, four ``imem_slice`` instances side by side along the south edge and one ``imem_adu`` in the middle, and keeps its own cells in strips along the edges and in the channels between the blocks. The partitions route on M1 to M5 and present their supplies as M5 pads. The top routes signals on M1 to M7, with only M6 and M7 over a partition, and carries power on M8 and M9.
 
 The floorplan is built by the scripts in ``flow/zeolite_imem``. They find the blocks, ports and stages by query, so that a change of a partition's outline or pins moves the top with it. You build the top with these targets of the root Makefile:
 
@@ -18,25 +18,25 @@ Target                          Result
 Partitions and strips
 ---------------------
 
-Every block is placed R0, so that ALU 0 of each slice is at its west end and the ALU order runs west to east across the die. The slices are ordered by the first ``alu_ctl`` bit that they drive. ``u_adu`` stands between the slices fed by its west broadcast copy (``bcw_*``) and those fed by the east copy (``bce_*``). The slices stand on the south strip and ``u_adu`` hangs from the north strip, because the partitions' supply pads are drawn for exactly those origins. Block corners snap to 0.432 um, which is a multiple of both the site width and the M5 pitch, so every partition pin on M5 lies on a track of the top. ``u_adu`` also has pins on M4, on its west and east edges, and its height of 76.41 um is not a whole number of M4 tracks (0.048 um). It therefore drops 0.04 um below the north strip to the next M4 track, so that those pins lie on the top's tracks too.
+Every block is placed R0, so that ALU 0 of each slice is at its west end and the ALU order runs west to east across the die. The slices are ordered by the first ``alu_ctl`` bit that they drive. ``u_adu`` stands between the slices fed by its west broadcast copy (``bcw_*``) and those fed by the east copy (``bce_*``). The slices stand on the south strip and ``u_adu`` hangs from the north strip, because the partitions' supply pads are drawn for exactly those origins. Block corners snap to 0.432 um, which is a multiple of both the site width and the M5 pitch, so every partition pin on M5 lies on a track of the top. ``u_adu`` also has pins on M4, on its west and east edges, so its top edge drops to the M4 track just below the north strip, up to 0.048 um, so that those pins lie on the top's tracks too.
 
 =============  ======================  =================  ========================================================================
 Region         x (um)                  y (um)             Contents
 =============  ======================  =================  ========================================================================
-West strip     0 to 5.184              4.0 to 128.2       ``byp_in`` port buffers
-``u_slice0``   5.184 to 261.144        4.0 to 128.2       ALUs 0 to 39
-Channel A      261.144 to 271.296      4.0 to 128.2       Bypass stage A, repeaters
-``u_slice1``   271.296 to 527.256      4.0 to 128.2       ALUs 40 to 79
-Channel        527.256 to 537.408      4.0 to 128.2       Register block, repeaters
-``u_adu``      537.408 to 617.382      52.08 to 128.49    Action-data unit
-Middle column  537.408 to 617.382      4.0 to 52.08       Register port, write sequencer, status, reset synchronizers
-Channel        617.382 to 627.696      4.0 to 128.2       Register block, repeaters
-``u_slice2``   627.696 to 883.656      4.0 to 128.2       ALUs 80 to 119
-Channel B      883.656 to 893.808      4.0 to 128.2       Bypass stage B, repeaters
-``u_slice3``   893.808 to 1,149.768    4.0 to 128.2       ALUs 120 to 159
-East strip     1,149.768 to 1,154.952  4.0 to 128.2       ``byp_out`` port buffers
+West strip     0 to 5.184              4.0 to 118.21      ``byp_in`` port buffers
+``u_slice0``   5.184 to 261.144        4.0 to 118.21      ALUs 0 to 39
+Channel A      261.144 to 271.296      4.0 to 118.21      Bypass stage A, repeaters
+``u_slice1``   271.296 to 527.256      4.0 to 118.21      ALUs 40 to 79
+Channel        527.256 to 537.408      4.0 to 118.21      Register block, repeaters
+``u_adu``      537.408 to 617.382      34.27 to 118.51    Action-data unit
+Middle column  537.408 to 617.382      4.0 to 34.27       Register port, write sequencer, status, reset synchronizers
+Channel        617.382 to 627.696      4.0 to 118.21      Register block, repeaters
+``u_slice2``   627.696 to 883.656      4.0 to 118.21      ALUs 80 to 119
+Channel B      883.656 to 893.808      4.0 to 118.21      Bypass stage B, repeaters
+``u_slice3``   893.808 to 1,149.768    4.0 to 118.21      ALUs 120 to 159
+East strip     1,149.768 to 1,154.952  4.0 to 118.21      ``byp_out`` port buffers
 South strip    full width              0 to 4.0           ``alu_ctl`` port buffers
-North strip    full width              128.53 to 134.53   ``tr_*`` and ``reg_*`` port buffers, repeaters to the slices' north pins
+North strip    full width              118.54 to 124.54   ``tr_*`` and ``reg_*`` port buffers, repeaters to the slices' north pins
 =============  ======================  =================  ========================================================================
 
 The rows are inset by four sites and one row from the die edge, so that the edge rails stay inside the die. Rows keep 1.0 um from a block's sides and 0.54 um from its top and bottom. Each 10 um channel therefore holds rows 8.1 um wide. ``tapcell`` places an end cap, which is the kit's tap cell, at both ends of every such row, and the tap script then checks every row and adds a tap to any row that has none.
@@ -79,9 +79,9 @@ M8      H     Pairs of 1.1 um straps, 1.0 um apart                      Both str
 M9      V     Pairs of 1.6 um straps, 1.0 um apart, 21.6 um pitch       Whole die
 ======  ====  ========================================================  ======================================
 
-The top's M5 straps use the partitions' strap width, spacing and pitch. The pitch of 5.4 um does not divide the distance between two slices (266.112 um), so the die is cut into one span per partition, from the middle of the channel on its west to the middle of the channel on its east, and the straps in each span line up with those of its partition. A pair that would come within 0.5 um of the next span is left out, which leaves one pair in each channel. The M8 pairs lie in the south strip (centred at y 2.0), in the north strip (y 131.53) and over every band in which a partition has M5 pads. The bands are read from the blocks as placed, not from ``flow/common/supply.tcl``. The slices' pads lie at y 10.48, 58.0 and 100.0. A ``u_adu`` built for the old north strip at 118.0 um brings its pads 10.49 um higher than a new one would, at y 68.49 and 110.49, and gets two pairs of its own there. Each pair is 3.2 um high, exactly the height of a band. Via stacks from M8 down to M5 land where an M8 strap crosses a partition's M5 pad or a top strap in a channel or strip. Between the bands there is no via below M8, and neither M6 nor M7 carries a supply strap anywhere over a partition. The via cut pitch is 0.078 um from M5 to M8 and 0.114 um from M8 to M9, because pdngen's default arrays break the spacing rules of V6 and V8.
+The top's M5 straps use the partitions' strap width, spacing and pitch. The pitch of 5.4 um does not divide the distance between two slices (266.112 um), so the die is cut into one span per partition, from the middle of the channel on its west to the middle of the channel on its east, and the straps in each span line up with those of its partition. A pair that would come within 0.5 um of the next span is left out, which leaves one pair in each channel. The M8 pairs lie in the south strip (centred at y 2.0), in the north strip (y 121.54) and over every band in which a partition has M5 pads. The bands are read from the blocks as placed, not from ``flow/common/supply.tcl``. The partitions' bands lie at y 10.48, 32.08, 53.68, 75.28 and 96.88, one under each M8 pair at a pitch of 21.6 um. In a slice, the pads of a band stand on runs of four strap pairs with gaps of four pairs, and each band's runs are shifted two pairs against the band below, so that an M6 wire of the top can pass a band through a gap. ``u_adu`` has pads on every pair and five more bands of its own, at y 38.3, 64.48, 86.08, 105.7 and 114.5, so that no cell of it lies more than about 6 um from a band. Each pair is 3.2 um high, exactly the height of a band. Via stacks from M8 down to M5 land where an M8 strap crosses a partition's M5 pad or a top strap in a channel or strip. Between the bands there is no via below M8, and neither M6 nor M7 carries a supply strap anywhere over a partition. The via cut pitch is 0.078 um from M5 to M8 and 0.114 um from M8 to M9, because pdngen's default arrays break the spacing rules of V6 and V8.
 
-The sources for IR analysis are the crossings of the top's M9 straps with the chip grid above, which runs east and west at a pitch of 20 um. On every M9 strap of a net, the sources therefore lie at y 10, 30, 50, 70, 90, 110 and 130 um.
+The sources for IR analysis are the crossings of the top's M9 straps with the chip grid above, which runs east and west at a pitch of 20 um. On every M9 strap of a net, the sources therefore lie at y 10, 30, 50, 70, 90 and 110 um on the revised outline (and at 130 um on the first-pass outline of runs/r18_top_routed.rst).
 
 Placement
 ---------
@@ -115,11 +115,33 @@ The second-worst path, +3.1 ps, runs inside the register map to the write-valid 
 Instruction slice
 -----------------
 
-The slice is 255.96 by 124.2 um. Its twelve macros stand in three bank groups, each two columns of two macros: lanes 0 and 1 in the west column (R180, pins east), lanes 2 and 3 in the east column (R0, pins west), facing a channel of 21.0 um in groups 0 and 1 and 14.0 um in group 2, which holds only eight slots. The lower macro row stands at y 23.952 um and the upper row at 70.752 um, so that the band under the macros is 23.7 um high and 21 rows remain above them. The band holds the field registers, the merge, the immediate select, the decoders and the ``alu_ctl`` registers, and each group's ALU pins lie on the south edge under the group. The north pins are spread from 54 to 229 um, so that the input wires come down over all six macro columns, and the clock enters on the south edge.
+The slice is 255.96 by 114.21 um (29,233 um2), the largest whole number of rows within the 29,281 um2 outline at RTL freeze. Its twelve macros stand in two rows, one on the south edge and one on the north edge, and the logic band lies between them. Each bank group holds two columns of two macros around a channel of 21.0 um (groups 0 and 1) or 14.0 um (group 2, which holds only eight slots), and the groups stand back to back.
 
-The macros obstruct M1 to M4, so a wire crosses a macro only on M5, straight from the band to the rows above or back. Wires between two channels therefore run through the band or through the rows above the macros. The write data of every bank, each lane's read-clock enable and address and the scan chains all cross between channels, and the north inputs reach the channels through the same rows, which is why those rows are 21 rows high and not five (runs/r13_slice_m5_over_macros.rst).
+An SRAM's read-data pins lie in the lowest 12.3 um of its west edge in R0, its write-data pins 19.5 to 31.8 um up that edge and its address, enable and clock pins at the top. Every macro is therefore turned so that its read pins face both the band and its group's channel:
+
+=========  ==============  =================  ======  ===========================
+Row        Lanes           y (um)             Column  Orientation
+=========  ==============  =================  ======  ===========================
+Lower      0 (west), 2     0.312 to 47.112    West    R180, pins on the east edge
+                                              East    MX, pins on the west edge
+Upper      1 (west), 3     67.104 to 113.904  West    MY, pins on the east edge
+                                              East    R0, pins on the west edge
+=========  ==============  =================  ======  ===========================
+
+A macro mirrored in y puts its pins half an M4 pitch off the track grid, so the lower row stands 24 nm off a multiple of the M4 pitch. The band's rows run from 47.25 to 66.96 um, 73 rows, and reach the macros' north and south edges, which carry no pins, with a keep-out of 0.1 um. The macros' channel edges keep 1.0 um. The band holds the read registers, the parity trees, the merge, the immediate select, the decoders and the ``alu_ctl`` registers. Each channel holds, at its outer end beside the write pins, the write-data, address and select registers of its macro row, and the SRAMs' input logic.
+
+So that the merge stays in the band, global placement sees the channels at 30% density (``CHANNEL_DENSITY``), and the partial blockages are removed before legalization. Only the read data then crosses a channel's mouth. ``scripts/channel_cuts.tcl`` counts the nets that cross each mouth.
+
+Each group's ALU pins lie on the south edge in the group's span, and its ``alu_ctl`` wires run south on M5 over the group's lower macros. The north inputs are spread from 54 to 229 um and come down on M5 over the upper macros. The clock enters on the south edge at the mouth of group 1's channel. The macros obstruct M1 to M4, so a wire crosses a macro only on M5.
 
 The global router blocks the top layer of its range over a macro whose obstructions reach the layer below. With the partitions' range of M2 to M5 it saw no M5 track over the macros at all. The route script (``flow/common/global_route.tcl``) therefore routes a partition with macros on M2 to M6 with no capacity on M6, drops the M6 guides and sets the range back to M2 to M5 before it writes the database, so the detailed router keeps to M5.
+
+Slice clock
+~~~~~~~~~~~
+
+Each SRAM's clock pin is taken off the clock net while the tree is built and then driven by a ``BUFx4`` of its own beside the pin. The buffer is fed from the tree net that brings the pin to the mean arrival of the read registers of the same lane and bank, and it moves to another net until the pin lands within 10 ps of that target. The read registers of each lane sit behind one clock gate, whose registers are brought ``SRAM_CLOCK_LEAD`` (30 ps) ahead of the free-running registers. The gate moves to an earlier tree net when its registers come more than 10 ps late, and delay buffers ahead of it take up the rest. The write registers are brought ``WRITE_CLOCK_LAG`` (30 ps) after the free-running registers. Hold from the SRAMs' read data and at their data inputs then needs no buffers. ``scripts/clock_groups.tcl`` reports the arrival of each group of sinks.
+
+Each scan chain is ordered by clock group, write registers first and read registers last, and by place within a group, so that every link launches on a clock no earlier than the one it captures on.
 
 Clock tree and routing
 ----------------------
@@ -140,42 +162,49 @@ Derivation of sizes and margins
 Area per level
 ~~~~~~~~~~~~~~
 
-The partitions' outlines follow from their contents: the slice's from its twelve macros and its bands, the action-data unit's from its placed cell area at 52% utilization (runs/r03_partitions_placed.rst). Their sum fixes most of the die.
+The outlines at RTL freeze follow from the routed standard-cell area at the planned utilization, which is measured over the core less the macros (``scripts/utilization.tcl``). The routed slice of runs/r17_slice_routed.rst held 5,006.6 um2 of cells and taps, so at 48% its core less the macros is 10,430 um2 and its die about 29,281 um2 with the twelve macros and the row insets. The routed action-data unit of runs/r16_adu_timing_eco.rst held 3,458 um2, so at 52% its die is about 6,738 um2. Each outline is then cut to a whole number of rows, and the top follows from the slice's height.
 
 ======================  ========================  ============  ===============================================
 Level                   Outline (um)              Area (um2)    Note
 ======================  ========================  ============  ===============================================
-``imem_slice``          255.96 x 124.2            31,790        Twelve 33.25 x 46.8 um macros, four times
-``imem_adu``            79.974 x 76.41            6,111         Hangs from the north strip
-Top, die                1,154.952 x 134.53        155,376
-Top, outside blocks                               22,104        Strips, channels and middle column
+``imem_slice``          255.96 x 114.21           29,233        Limit 29,281. Twelve 33.25 x 46.8 um macros
+``imem_adu``            79.974 x 84.24            6,737         Limit 6,738. Hangs from the north strip
+Top, die                1,154.952 x 124.54        143,838       Limit 146,000
+Top, outside blocks                               20,169        Strips, channels and middle column
 ======================  ========================  ============  ===============================================
 
-The first synthesis of the top (``synth-zeolite_imem``, partitions as black boxes) gave 4,358 cells of its own (657.8 um2), 1,537 of them flip-flops. Placement adds one buffer to each of the 6,939 signal port bits (5,120 for ``alu_ctl`` alone) and the repair buffers. The port buffers of a slice's ALUs, 1,280 of them, share the slice's 256 um of south strip, about 880 um2 of rows, which leaves them at about 15%. A bypass stage, 512 flip-flops of 0.29 um2 and their inverters, fills about a quarter of its 760 um2 fence. The register block (2,094 cells, 277 um2) and the synchronizers fit in the 3,000 um2 of the middle column below ``u_adu`` with the two channels beside it to spare.
+Note that the sign-off command's ``utilisation_pct`` counts the macros, so a slice at 48% of its core less the macros reads about 81% there.
+
+The first synthesis of the top (``synth-zeolite_imem``, partitions as black boxes) gave 4,358 cells of its own (657.8 um2), 1,537 of them flip-flops. Placement adds one buffer to each of the 6,939 signal port bits (5,120 for ``alu_ctl`` alone) and the repair buffers. The port buffers of a slice's ALUs, 1,280 of them, share the slice's 256 um of south strip, about 880 um2 of rows, which leaves them at about 15%. A bypass stage, 512 flip-flops of 0.29 um2 and their inverters, fills about a quarter of its 760 um2 fence. The register block (2,094 cells, 277 um2) and the synchronizers fit in the 2,420 um2 of the middle column below ``u_adu`` with the two channels beside it to spare.
 
 Channels
 ~~~~~~~~
 
 A channel must hold a bypass stage or the register block's overflow, with its repeaters and taps, and it may be at most 12 um wide. The plan's 10 um, rounded up to the 0.432 um grid, gives channels of 10.152 um, and 10.314 um east of ``u_adu``, whose width is not a multiple of the grid. The rows in a channel are 8.1 um wide after the keep-outs.
 
+Slice channel mouths
+~~~~~~~~~~~~~~~~~~~~
+
+A group's two macros in one row put 512 read-data pins (256 each, 128 used in group 2) within 12.3 um of the band, on the channel's edges. Those nets must cross the band's edge inside the channel, because M2 and M4 run along that edge and a wire crosses a macro only on M5. A 21.0 um channel offers 583 M3 and 437 M5 tracks across its mouth, 765 at the platform's adjustment of 0.25, and a 14.0 um channel 510. With the write registers of each row at the channel's outer end, the write data stays below the mouth and only the command word, the loads, the addresses and the enables cross it, about 60 nets. A wide channel's mouth then carries about 572 nets (75% of its usable tracks) and group 2's about 316 (62%). With one write buffer per group in the band, 256 write-data wires would cross each mouth as well, about 830 nets against 765 tracks.
+
 M6 tracks over ``u_slice1``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``u_slice1`` is the busiest place for M6, because the bypass bus and the west broadcast copy both cross it on their way to ``u_slice0``. M6 has a pitch of 0.064 um, so the 124.2 um height of a slice gives 1,940 horizontal tracks. Each of the three supply bands is 3.2 um high and its via stacks block the M6 tracks within it.
+``u_slice1`` is the busiest place for M6, because the bypass bus and the west broadcast copy both cross it on their way to ``u_slice0``. M6 has a pitch of 0.064 um, so the 114.21 um height of a slice gives 1,784 horizontal tracks. Each of the five supply bands is 3.2 um high, and its via stacks block the M6 tracks within it wherever a run of pads stands, which is on half of the slice's width.
 
 =================================================  ======
 Item                                               Tracks
 =================================================  ======
-M6 tracks over the slice height                    1,940
-Blocked by the three via-stack bands (3 x 3.2 um)  -150
-Free for signals                                   1,790
+M6 tracks over the slice height                    1,784
+Blocked by the five via-stack bands (5 x 3.2 um)   -250
+Free for signals where a run of pads stands        1,534
 Bypass bus                                         512
 West broadcast (4 + 24 + 256 bits)                 284
 Write port, status and scan of ``u_slice0``        about 70
 Demand                                             about 866
 =================================================  ======
 
-The demand is 48% of the free tracks, which leaves room for the router's detours and for the slices' own north pins, which all sit at the same place in every slice. M7 carries the vertical drops from the corridor to the pins.
+The demand is 56% of the free tracks. Note that the global router does not see these tracks over a partition. It halves the capacity of a layer over any gcell where a macro obstructs the layer below, and the partitions' abstracts obstruct M5 over their whole area, so each 0.57 um gcell over a partition keeps 4 of its 9 M6 tracks, and 3 after the top's adjustment of 0.10 on M6. In the first pass's global route that cut the usable M6 over ``u_slice1`` from about 1,708 to 648 tracks, and the route overflowed by 11,488 on M6 while at most 464 wires crossed ``u_slice1`` (runs/r18_top_routed.rst).
 
 Power grid pitch and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

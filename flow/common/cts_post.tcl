@@ -194,28 +194,54 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "clock tree: $delays buffers ahead of [dict size $gates] clock gates"
 
-# Clock each SRAM through a buffer of its own, fed from the tree net whose
-# arrival lies the lead ahead of the registers. An SRAM on a register leaf
-# came 100 ps late, which failed setup out of the SRAM and left 220 ps of
-# hold on every data input.
+# Clock each SRAM through a buffer of its own beside its clock pin, fed
+# from the tree net that brings the pin to the mean arrival of the read
+# registers of its lane and bank, or else the lead ahead of the other
+# registers. The wire from the band to a pin at the macro's outer end adds
+# 30 to 100 ps, so each buffer moves to another net until its pin lands
+# within 10 ps. An SRAM on a register leaf came 100 ps late, which failed
+# setup out of the SRAM and left 220 ps of hold on every data input.
+proc pin_arrival {name} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $name]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival clk slow]} {
+    error "clock tree: no arrival at $name"
+  }
+  return [sta::time_sta_ui [dict get $arrival clk slow]]
+}
+
 if {[llength $::sram_clock_pins]} {
   estimate_parasitics -placement
-  set free [mean_latency [register_latencies] $free_registers]
-  set want [expr {$free - $::env(SRAM_CLOCK_LEAD) - 25.0}]
+  set latencies [register_latencies]
+  set free [mean_latency $latencies $free_registers]
+  set read_groups {}
+  dict for {name latency} $latencies {
+    if {[regexp {g_lane\\?\[(\d)\\?\]\.read_s1\\?\[(\d+)\\?\]} $name -> lane bit]} {
+      dict lappend read_groups "$lane [expr {$bit / (15 * 16)}]" $name
+    }
+  }
   set sources [tree_sources $tree_nets]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffers {}
   set count 0
   foreach entry $::sram_clock_pins {
-    set iterm [[$block findInst [lindex $entry 0]] findITerm clk]
+    set name [lindex $entry 0]
+    set target [expr {$free - $::env(SRAM_CLOCK_LEAD)}]
+    if {[regexp {g_lane\\?\[(\d)\\?\]\.g_bank\\?\[(\d)\\?\]} $name -> lane bank] &&
+        [dict exists $read_groups "$lane $bank"]} {
+      set target [mean_latency $latencies [dict get $read_groups "$lane $bank"]]
+    }
+    set iterm [[$block findInst $name] findITerm clk]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best [nearest_source $sources $want $x $y $dbu]
+    set best [nearest_source $sources [expr {$target - 25.0}] $x $y $dbu]
     if {$best eq ""} {
-      error "clock tree: no tree net for the SRAM clock pin of [lindex $entry 0]"
+      error "clock tree: no tree net for the SRAM clock pin of $name"
     }
     set inst [odb::dbInst_create $block $master sram_clock_buffer_$count]
-    set macro [[$block findInst [lindex $entry 0]] getBBox]
+    set macro [[$block findInst $name] getBBox]
     if {$x - [$macro xMin] < [$macro xMax] - $x} {
       $inst setLocation [expr {[$macro xMin] - 3000}] $y
     } else {
@@ -227,18 +253,39 @@ if {[llength $::sram_clock_pins]} {
     [$inst findITerm A] connect [lindex $best 0]
     [$inst findITerm Y] connect $net
     $iterm connect $net
+    lappend buffers [list $inst $name $target $best]
     incr count
-    puts [format "clock tree: %s/clk from %s (%.1f ps, wanted %.1f)" [lindex $entry 0] \
-      [[lindex $best 0] getName] [lindex $best 1] $want]
+  }
+
+  # Move each buffer to the tree net that corrects its pin's error
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    set placed {}
+    foreach buffer $buffers {
+      lassign $buffer inst name target source
+      set error [expr {[pin_arrival $name/clk] - $target}]
+      if {abs($error) > 10.0} {
+        lassign [$inst getLocation] x y
+        set best [nearest_source $sources [expr {[lindex $source 1] - $error}] $x $y $dbu]
+        if {[lindex $best 0] ne [lindex $source 0]} {
+          set input [$inst findITerm A]
+          $input disconnect
+          $input connect [lindex $best 0]
+          set source $best
+          incr moved
+        }
+      }
+      lappend placed [list $inst $name $target $source]
+    }
+    set buffers $placed
+    if {!$moved} break
   }
   estimate_parasitics -placement
-  foreach entry $::sram_clock_pins {
-    set pin [get_pins [lindex $entry 0]/clk]
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {[dict exists $arrival clk slow]} {
-      puts [format "clock tree: %s/clk at %.1f ps, registers at %.1f ps" [lindex $entry 0] \
-        [sta::time_sta_ui [dict get $arrival clk slow]] $free]
-    }
+  foreach buffer $buffers {
+    lassign $buffer inst name target source
+    puts [format "clock tree: %s/clk at %.1f ps from %s, target %.1f ps" $name \
+      [pin_arrival $name/clk] [[lindex $source 0] getName] $target]
   }
 }
 

@@ -26,4 +26,4 @@ export PLACE_DENSITY = 0.60
 # crosses each channel's mouth (runs/r19)
 export CHANNEL_DENSITY ?= 30
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/channels.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/channels_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/placed.tcl

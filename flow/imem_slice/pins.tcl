@@ -6,7 +6,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set width [expr {[[$block getDieArea] dx] / double($dbu)}]
 
-# Inputs and status spread over the north edge
+# Inputs and status spread over the north edge above the upper macros,
+# on every eighth track, so that they come down on M5 over the macros and
+# stay out of the channels' mouths
+source [file join [file dirname [info script]] geometry.tcl]
 set west_pins [concat [bus_bits bc_valid] [bus_bits bc_iaddr] [lrange [bus_bits bc_field] 0 127]]
 set east_pins [concat [lrange [bus_bits bc_field] 128 end] \
   [bus_bits iw_valid] [bus_bits iw_cmd] [bus_bits iw_bank] [bus_bits iw_word] \
@@ -14,14 +17,34 @@ set east_pins [concat [lrange [bus_bits bc_field] 128 end] \
   [bus_bits iw_done] [bus_bits st_flags] [bus_bits st_perr] \
   [bus_bits scan_en] [bus_bits test_mode] [bus_bits scan_in] [bus_bits scan_out]]
 set north_pins [concat $west_pins rst_n $east_pins]
-set north_tracks [tracks_around north [expr {$width / 2}] [llength $west_pins] \
-  [llength $north_pins] 9 0 $width]
+set macro_tracks {}
+foreach track [edge_tracks north 0 $width] {
+  set over_channel 0
+  foreach bank {0 1 2} {
+    set x0 [expr {[group_west $bank] + $::sram_width - 0.5}]
+    set x1 [expr {$x0 + [lindex $::group_channels $bank] + 1.0}]
+    if {$track > $x0 && $track < $x1} {
+      set over_channel 1
+    }
+  }
+  if {!$over_channel} {
+    lappend macro_tracks $track
+  }
+}
+set step 8
+set first [expr {([llength $macro_tracks] - $step * ([llength $north_pins] - 1)) / 2}]
+if {$first < 0} {
+  error "north edge: [llength $north_pins] pins at every ${step}th track do not fit over the upper macros"
+}
+set north_tracks {}
+for {set k 0} {$k < [llength $north_pins]} {incr k} {
+  lappend north_tracks [lindex $macro_tracks [expr {$first + $step * $k}]]
+}
 place_edge_pins north $north_pins $north_tracks
-puts "pins: [llength $north_pins] on the north edge from [lindex $north_tracks 0] to [lindex $north_tracks end] um"
+puts "pins: [llength $north_pins] on the north edge over the upper macros from [lindex $north_tracks 0] to [lindex $north_tracks end] um"
 
 # ALU controls along the south edge, ALU 0 at the west. Each bank group's
 # ALUs share the span under that group, so that its results stay in it.
-source [file join [file dirname [info script]] geometry.tcl]
 set alu_bits [bus_bits alu_ctl]
 set alus [expr {[llength $alu_bits] / 32}]
 for {set alu 0} {$alu < $alus} {incr alu} {

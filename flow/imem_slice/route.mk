@@ -4,11 +4,14 @@ include $(dir $(DESIGN_CONFIG))/config.mk
 include $(dir $(DESIGN_CONFIG))/../common/route.mk
 
 # Clock the SRAMs and each lane's read registers ahead of the other
-# registers, and the write buffers after them (ps at SS), so that hold at
+# registers, and the write registers after them (ps at SS), so that hold at
 # the SRAMs' inputs and from their read data needs no buffers. The read
-# data has 670 ps after the SRAM's 218 ps clock to output.
-export SRAM_CLOCK_LEAD = 50
-export WRITE_CLOCK_LAG = 30
+# data has about 650 ps after the SRAM's 218 ps clock to output, and a lead
+# of 50 ps put hold buffers on 183 ALU control registers (runs/r19). The
+# SRAM's 50 ps hold holds at every corner while the skew shrinks at FF,
+# so the write registers lag by 50 ps.
+export SRAM_CLOCK_LEAD = 30
+export WRITE_CLOCK_LAG = 50
 
 # Legalize the tree with a wider reach (flow/imem_slice/cts_pre.tcl)
 export PRE_CTS_TCL = $(FLOW_LEVEL)/cts_pre.tcl
