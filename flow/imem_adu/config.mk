@@ -9,13 +9,15 @@ include $(dir $(DESIGN_CONFIG))/../common/common.mk
 # sets. Flattening merges them into one set between the two edges.
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# Outline: 1481 sites by 310 rows, rows inset by 4 sites and one row so
-# that the edge rails stay inside the die. The height is the largest whole
+# Outline: 1481 sites by 309 rows, rows inset by four sites, one row at the
+# south edge and two at the north edge. The height is the largest whole
 # number of rows within the 6,738 um2 outline at RTL freeze. The unit hangs
 # from the north strip and leaves the middle column below it to the top's
-# register block.
+# register block. With one row at the north edge the top rail was VSS, whose
+# M5 straps stop a row short of the north pins, so that rail hung from the
+# two straps at the unit's sides and dropped 5.98% (runs/r20).
 export DIE_AREA = 0 0 79.974 84.24
-export CORE_AREA = 0.216 0.27 79.758 83.97
+export CORE_AREA = 0.216 0.27 79.758 83.70
 
 export PLACE_DENSITY = 0.62
 
