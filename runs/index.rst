@@ -226,3 +226,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - 15,866
      - 10,926 (router)
      - n/a
+   * - r19_slice_floorplan
+     - imem_slice
+     - c959906 to 56f641f
+     - placement, clock tree and global route of six trials of the new layout; no detailed route
+     - -99.1 to -120.7 after the tree
+     - -153.0 to -706.7
+     - -8.8 to -13.8 after the tree (3,473 to 6,850 hold buffers)
+     - 21,964 to 41,848 (flow's route, round 5); 35,369 to 93,941 (grt trial)
+     - n/a
+     - band 43 to 65%, channels 23 to 53%
