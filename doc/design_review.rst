@@ -131,3 +131,138 @@ A second review of the plan was made once the RTL and the bench stood, again by 
      - serious
      - ``IW_STATUS.core_reset`` (bit 16) is kept in the register-port domain, set by every core reset and cleared only by writing a one to it. ``pending`` at 0 means written only while it reads 0.
      - Bench run ``test=core_reset``. It failed on the RTL before the fix (``IW_STATUS`` read 0 against ``0x0001_0000``) and passes after it.
+
+Review of the plan revision after the first full pass
+-----------------------------------------------------
+
+The first full pass took every level to GDS on the plan above and showed five faults in it, each with the run that showed it. The plan was revised where those runs showed it to be wrong, and the revision was reviewed again by working area, track, orientation, timing and grid cases through it. P1 to P5 are the faults of the first pass and V1 to V6 the findings on the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - R180 on the west columns put lanes 0 and 1's read pins at the far end of their macros and the upper row's pins 47 um further, so each group channel carried 1,024 read wires and the write data through about 840 tracks. The slice's route left 51,143 router violations and setup 652 ps short (runs/r17_slice_routed.rst).
+     - serious
+     - Macro rows at the south and north edges with the band between them, every macro's read pins toward the band and its group's channel (Floorplan chapter, Instruction slice).
+     - Global routes of the new layout (runs/r19_slice_floorplan.rst). The read data now crosses each channel's mouth once, but the global route still overflows, so a clean detailed route has not been reached. Open.
+   * - P2
+     - The gated read registers were clocked about 400 ps after the SRAMs once routed, and hold from read data was 383 ps short at SS with 4,133 hold buffers (r17).
+     - serious
+     - Each SRAM clocked through its own buffer to the mean arrival of the read registers of its lane and bank, each lane's gate moved and delayed to its target, write registers after the SRAMs, chains ordered by clock group (Slice clock).
+     - ``scripts/clock_groups.tcl`` on the clock-tree database of runs/r19_slice_floorplan.rst: every lane and bank's read registers within 27.4 ps of their SRAM at SS, placement parasitics. Hold buffers 3,473 there, against 6,850 before the scan order and SRAM balance. Hold at SS and FF on a routed slice has not run.
+   * - P3
+     - The top's cells hung far from the M9 sources, and the top's IR drop was 6.09% and 7.06% against 2% (runs/r18_top_routed.rst).
+     - serious
+     - M8 under every band of partition pads at a pitch of 21.6 um, stacks only in strips, channels and onto pads.
+     - The top's sign-off ``ir``. The partitions' pads are drawn for it, but the top has not been rebuilt. Open.
+   * - P4
+     - The top's M6 overflowed by 15,866 while at most 464 of 1,888 M6 tracks across ``u_slice1`` were used (r18).
+     - serious
+     - The cause is the global router's rule that halves a layer over a macro that obstructs the layer below: it kept 3 of 9 M6 tracks a gcell over every partition. The partitions' views now leave M5 out of their obstructions, and the top blocks M5 over them with routing obstructions open at the pins.
+     - ``scripts/m6_columns.tcl`` on the r18 route (3.00 M6 tracks a gcell kept over ``u_slice1``), and on a reduced top with one slice and ``u_adu``, where the change kept 7.86 and the detailed route of 60 pins on every edge was clean. The full top's global route has not run on it. Open.
+   * - P5
+     - The action-data unit was at 57.3% against 52% and its IR drop at 1.26% against 1% (runs/r16_adu_timing_eco.rst).
+     - minor
+     - Outline at 52% (6,737 um2), five more supply bands, broadcast pins over the unit's whole height.
+     - Its utilization script and sign-off on the rebuilt unit (runs/r20_adu_routed.rst).
+   * - V1
+     - At the slice's width the band between the rows is about 20 um and must hold about 2,700 um2 of registers and logic before buffering.
+     - serious
+     - Band rows reach the macros' pinless edges with a keep-out of 0.1 um. The outline stays the target, and the smallest outline that routes clean is kept if three layouts at it miss.
+     - Cell area by region after placement: the band at 64.5% with the channels at 30% density in global placement, 43.0% without (r19). The band's horizontal wires then overflow the global route. Open.
+   * - V2
+     - One write buffer per group in the band would send 256 write wires across each band edge inside the channel beside the 512 read wires, about 786 nets against 630 usable tracks.
+     - serious
+     - A write-data register and address and select registers for each macro row of a group (``u_write.g_wbank[b].g_wrow[r]``), placed at the channel's outer end. This is an RTL change after freeze, with this finding as its reason.
+     - The bench, coverage and mutant runs pass on the changed RTL at every level, and synthesis keeps 264, 264 and 136 flip-flops in each row copy. ``scripts/channel_cuts.tcl`` on the placed slice: 604 to 824 nets through a wide channel's mouth, against 951 to 1,196 before the change (r19).
+   * - V3
+     - Pads under one M8 strap share its height, so an M6 wire meets every array on its track unless successive arrays are offset in x.
+     - serious
+     - Pads stand on runs of four strap pairs with gaps of four, shifted two pairs from band to band (``flow/common/supply.tcl``).
+     - M6 use per gcell column of the top (``scripts/m6_columns.tcl``) and the top's sign-off ``ir``, once the top is rebuilt. Open.
+   * - V4
+     - The ``alu_ctl`` registers drive about 55 um of M5 to their pins, and SDFHx1 clock to output at SS grows from about 75 to 125 ps.
+     - minor
+     - An output buffer in the band straight above each ``alu_ctl`` pin (``flow/imem_slice/placed.tcl``), and an insertion delay under about 360 ps.
+     - Setup at the ``alu_ctl`` ports at SS on a routed slice, which has not run. The slice's insertion delay is 404 ps at SS after the tree (r19), over the bound. Open.
+   * - V5
+     - The layout in use cannot pass with MY alone: both rows' read data would still reach one band edge, about 1,300 nets against 840 tracks.
+     - minor
+     - Dropped as a candidate.
+     - None needed.
+   * - V6
+     - The sign-off command's utilization of a slice at 48% is about 81% with the macros, not 84%.
+     - minor
+     - Fixed in the Floorplan chapter.
+     - None needed.
+
+Review of the revised slice floorplan
+-------------------------------------
+
+The revised Floorplan chapter was reviewed once more as an architecture change, against the requirements alone, by working concrete cases through it. The findings and what was done with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The band holds every register but the write side: 2,560 read and 1,280 ``alu_ctl`` flip-flops alone take 28% of it, and with the logic it would be about 85% full. It is also the slice's only east-west path, about 636 usable tracks, and 256 to 384 nets cross it beside group 0's channel.
+     - serious
+     - Proposed: read registers and parity in each channel's inner end, and the two lanes of a macro row merged there, which leaves the band at about 57%. Not taken yet, because it changes the merge's RTL.
+     - Placed band density 64.5% (r19). The global routes of r19 overflow in the band and over the macros, so the finding stands. Open.
+   * - F2
+     - With pads only at slice y 6.48, 54.0 and 96.0, an M5 strap over the macros drops about 17 mV, against the partition's 7 mV.
+     - serious
+     - Already changed before the review: five bands at a pitch of 21.6 um (slice y 6.48 to 92.88). The chapter's text was stale and has been corrected.
+     - The slice's sign-off ``ir`` on a routed slice, which has not run on the new layout. Open.
+   * - F3
+     - One M5 pair in each top channel feeds a bypass stage, about 15 mV against the top's 14 mV.
+     - serious
+     - To be sized with the top's grid: three pairs in each channel or M7 straps tied to the M8 bands.
+     - The top's sign-off ``ir``. Open.
+   * - F4
+     - The chapter gave two top outlines, and the first broke the 146,000 um2 limit.
+     - serious
+     - The chapter now gives the revised outline throughout, and names the first-pass outline only where it cites runs/r18.
+     - None needed.
+   * - F5
+     - Stale figures: bypass pin step, M6 tracks over a slice, ``u_adu``'s drop under the strip, IR source rows and the north strip's M8.
+     - minor
+     - Corrected in the chapter except the bypass pin step, which the top's pin script computes and which follows on the rebuilt top.
+     - None needed.
+   * - F6
+     - The top lines the slices up on their earliest sinks, which are now the SRAMs and read registers, 30 to 40 ps before the free-running registers.
+     - minor
+     - To be handled when the top is rebuilt on the new views.
+     - Flat timing across the hierarchy. Open.
+   * - F7
+     - With 30 ps of lead and 30 ps of lag, hold at the SRAMs' inputs is about 1 ps short at FF, because the SRAM's 50 ps hold does not scale.
+     - minor
+     - The write registers lag by 50 ps.
+     - Hold at FF on a routed slice. Open.
+   * - F8
+     - The SRAM clock tap has no fallback when no tree net lands within its window.
+     - minor
+     - The tap moves at most four times and reports each pin's arrival against its target.
+     - The clock-tree log and ``scripts/clock_groups.tcl`` (r19): every SRAM within 20 ps of its target.
+   * - F9
+     - The top's ``scan_en`` is described as both buffered and not.
+     - minor
+     - The top's placement section is to be rewritten from the rebuilt top.
+     - Sign-off ``electrical`` at the top. Open.
+   * - F10
+     - North inputs over the channels come down into the channels' upper mouths.
+     - minor
+     - The north pins stand over the upper macros only.
+     - ``scripts/channel_cuts.tcl``: the upper mouth of group 1 went from 763 to 731 nets (r19).
