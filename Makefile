@@ -173,3 +173,4 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
 -include flow/zeolite_imem/zeolite_imem.mk
 -include flow/signoff.mk
 -include eco/eco.mk
+-include flow/handoff.mk

@@ -40,6 +40,9 @@ The top level is verified by one self-checking testbench, ``zeolite_imem_tb``, w
    * - ``+test=regmap``
      - ``INFO``, reset values, write-only and unlisted addresses, ignored address bits and undefined bits, staging and entry readback, every entry read back again with its address and field complemented, writes to read-only registers, and one corrected half
      - None
+   * - ``+test=held_write``
+     - A commit waits on its busy lane, for every slice, bank and lane, while a buffer write and a commit to another slice and a cancel to a slice with nothing pending put a different bank, lane and address on the shared write port. The three are sent in a rotating order, so that each of them is the last command in 16 of the 48 cases, and the lane then goes idle for one cycle. Each lane alone then reads the committed address and the other commands' address. The held write must be found at its own address with its own buffer, and both addresses must hold the model's words in every other lane and bank. This run loads only addresses 44 and 19, with words that differ, instead of the four instruction addresses
+     - None
 
 Testbench
 ---------
@@ -568,6 +571,9 @@ Each script was seen to fail on the bad input below. The ones that need no layou
      - The top's global route
    * - ``scripts/odb_check.sh m6_columns tests/cases/m6_columns_unrouted.def``
      - ``M6_COLUMNS FAIL: the gcell grid of m6_columns_unrouted holds no M6 capacity, so no global route has filled it``
+     - Nothing
+   * - ``ODB=tests/cases/pin_order_swapped.def scripts/pin_order.tcl``
+     - ``PIN_ORDER FAIL: pin_order_swapped, 1 problem`` (ALU 1 not east of ALU 0)
      - Nothing
    * - ``scripts/bench_latency.sh --log tests/cases/bench_latency_slow.log``
      - ``BENCH_LATENCY FAIL: latency 7 cycles (limit 6), bypass 3 cycles``

@@ -122,6 +122,8 @@ source_lane() {
   step_fails macro_power_bad "MACRO_POWER FAIL: 1 of 3 SRAMs charged less than 3 mW" \
     bash scripts/macro_power.sh --table tests/cases/macro_power_under.tsv
   step_fails m6_columns_bad "M6_COLUMNS FAIL" bash scripts/odb_check.sh m6_columns tests/cases/m6_columns_unrouted.def
+  step_fails pin_order_bad "PIN_ORDER FAIL" env ODB=tests/cases/pin_order_swapped.def OUT=$out/pin_order_bad.txt \
+    FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} openroad -no_init -no_splash -exit scripts/pin_order.tcl
 }
 
 # The slice through placement, then its checks and the failing cases on it
