@@ -49,7 +49,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=dt_update",
-      "+test=regmap"
+      "+test=regmap",
+      "+test=held_write"
     ]
   },
   "spec": "doc/specification.rst",

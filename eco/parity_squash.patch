@@ -1,35 +1,35 @@
 Parity-squash revision of the instruction slice, its model and its testbench
 
 diff --git a/designs/imem_slice.json b/designs/imem_slice.json
-index 9e94ced..f0aace4 100644
+index d077e5f..6008122 100644
 --- a/designs/imem_slice.json
 +++ b/designs/imem_slice.json
-@@ -49,7 +49,8 @@
-       "+test=core_reset",
+@@ -50,7 +50,8 @@
        "+test=cfg_reset",
        "+test=dt_update",
--      "+test=regmap"
-+      "+test=regmap",
+       "+test=regmap",
+-      "+test=held_write"
++      "+test=held_write",
 +      "+test=squash"
      ]
    },
    "spec": "doc/specification.rst",
 diff --git a/designs/zeolite_imem.json b/designs/zeolite_imem.json
-index d868132..b5042b3 100644
+index 8073d43..0b1dc2c 100644
 --- a/designs/zeolite_imem.json
 +++ b/designs/zeolite_imem.json
-@@ -53,7 +53,8 @@
-       "+test=core_reset",
+@@ -54,7 +54,8 @@
        "+test=cfg_reset",
        "+test=dt_update",
--      "+test=regmap"
-+      "+test=regmap",
+       "+test=regmap",
+-      "+test=held_write"
++      "+test=held_write",
 +      "+test=squash"
      ]
    },
    "spec": "doc/specification.rst",
 diff --git a/rtl/imem_slice.sv b/rtl/imem_slice.sv
-index 96b3bc4..afd01e7 100644
+index 67a7ac2..bea642c 100644
 --- a/rtl/imem_slice.sv
 +++ b/rtl/imem_slice.sv
 @@ -155,7 +155,8 @@ module imem_slice
@@ -159,7 +159,7 @@ index 7fafcc1..e901f7f 100644
        perr_count[a[3:2]] = '0;
      end
 diff --git a/tb/zeolite_imem_tb.sv b/tb/zeolite_imem_tb.sv
-index b0f76e6..db15e0a 100644
+index 071e861..9a7364a 100644
 --- a/tb/zeolite_imem_tb.sv
 +++ b/tb/zeolite_imem_tb.sv
 @@ -983,7 +983,7 @@ module zeolite_imem_tb;
@@ -239,7 +239,7 @@ index b0f76e6..db15e0a 100644
        check_register(A_PERR_CNT + 16'(4*s), 32'd4);
      end
      check_status();
-@@ -1834,6 +1834,270 @@ module zeolite_imem_tb;
+@@ -1962,6 +1962,270 @@ module zeolite_imem_tb;
      check_status();
    endtask
  
@@ -510,10 +510,10 @@ index b0f76e6..db15e0a 100644
    // ---------------------------------------------------------------------------
    // Sequence
  
-@@ -1872,6 +2136,8 @@ module zeolite_imem_tb;
-       run_dt_update();
-     end else if (test_name == "regmap") begin
+@@ -2002,6 +2266,8 @@ module zeolite_imem_tb;
        run_regmap();
+     end else if (test_name == "held_write") begin
+       run_held_write();
 +    end else if (test_name == "squash") begin
 +      run_squash();
      end else begin

@@ -1835,6 +1835,134 @@ module zeolite_imem_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Held writes
+
+  logic [ADDR_W-1:0] held_address = 6'd44;
+  logic [ADDR_W-1:0] decoy_address = 6'd19;
+
+  // buffer words of a bank that have a register
+  function automatic int bank_words(int bank);
+    return (NSLOT - BANK_SLOTS*bank >= BANK_SLOTS) ? 8 : (NSLOT - BANK_SLOTS*bank + 1) / 2;
+  endfunction
+
+  // Put the lane and address into a buffer word where IW_COMMIT holds them, so that the shared port changes
+  // them whichever way the top packs a word write.
+  function automatic logic [31:0] port_word(int lane, int address);
+    logic [31:0] word;
+    word = random_buffer_word(1'b1);
+    word[3:2] = 2'(lane);
+    word[11:6] = 6'(address);
+
+    // restore the parity of slot 0
+    word[15] = ^word[14:0];
+    return word;
+  endfunction
+
+  // Fail a case whose buffer equals a word at either address, since a lost or misplaced write would not show.
+  function automatic void check_buffer_differs(int slice, int lane, int bank);
+    logic [WORD_W-1:0] buffer;
+    logic [WORD_W-1:0] held_word;
+    logic [WORD_W-1:0] decoy_word;
+    logic held_same;
+    logic decoy_same;
+    buffer = model.write_buffer[NBANK*slice + bank];
+    held_word = model.memory[model.word_index(slice, lane, bank, int'(held_address))];
+    decoy_word = model.memory[model.word_index(slice, lane, bank, int'(decoy_address))];
+    held_same = 1'b1;
+    decoy_same = 1'b1;
+    for (int w = 0; w < bank_words(bank); w++) begin
+      held_same = held_same && buffer[32*w +: 32] === held_word[32*w +: 32];
+      decoy_same = decoy_same && buffer[32*w +: 32] === decoy_word[32*w +: 32];
+    end
+    if (held_same || decoy_same) begin
+      fail($sformatf("slice %0d lane %0d bank %0d: the buffer already equals a stored word", slice, lane, bank));
+    end
+  endfunction
+
+  // load both addresses everywhere, with one buffer word changed between them
+  task automatic load_held_addresses();
+    $display("%t loading addresses %0d and %0d in every lane", $time, held_address, decoy_address);
+    fill_buffers();
+    for (int s = 0; s < NSLICE; s++) begin
+      for (int b = 0; b < NBANK; b++) begin
+        for (int l = 0; l < NLANE; l++) begin
+          commit(s, l, b, held_address);
+        end
+        buffer_word(s, b, test_range(bank_words(b)), random_buffer_word(1'b1));
+        for (int l = 0; l < NLANE; l++) begin
+          commit(s, l, b, decoy_address);
+        end
+      end
+    end
+    wait_commits();
+  endtask
+
+  // Commit to the busy lane, change every field of the shared write port with commands to other slices, then
+  // free the lane for one cycle. Rotation picks which of the three commands goes last.
+  task automatic held_write(input int slice, input int lane, input int bank, input int rotation);
+    int other;
+    int other_lane;
+    int other_bank;
+    int cancelled;
+    other = (slice + 1 + test_range(NSLICE - 1)) % NSLICE;
+    cancelled = (slice + 1 + test_range(NSLICE - 1)) % NSLICE;
+    other_lane = (lane + 1 + test_range(NLANE - 1)) % NLANE;
+    other_bank = test_range(NBANK);
+
+    // hold the commit
+    buffer_word(slice, bank, test_range(bank_words(bank)), random_buffer_word(1'b0));
+    check_buffer_differs(slice, lane, bank);
+    commit(slice, lane, bank, held_address);
+    check_register(A_IW_STATUS, 32'h1 << slice);
+
+    // send the other commands
+    for (int step = 1; step <= 3; step++) begin
+      case ((rotation + step) % 3)
+        0: buffer_word(other, other_bank, test_range(bank_words(other_bank)),
+                       port_word(other_lane, decoy_address));
+        1: commit(other, other_lane, other_bank, decoy_address);
+        default: write_register(A_IW_CANCEL, iw_commit_value(cancelled, other_lane, other_bank, decoy_address));
+      endcase
+    end
+    check_register(A_IW_STATUS, 32'h1 << slice);
+
+    // let the write through
+    @(negedge clk);
+    skip_lanes = 4'h1 << lane;
+    wait_cycles(20);
+    check_register(A_IW_STATUS, 32'h0);
+
+    // read both addresses in each lane alone
+    for (int l = 0; l < NLANE; l++) begin
+      manual_clear();
+      manual_hit_lane(l, held_address, '0, '0);
+      send_manual();
+      manual_clear();
+      manual_hit_lane(l, decoy_address, '0, '0);
+      send_manual();
+    end
+  endtask
+
+  task automatic run_held_write();
+    load_held_addresses();
+    for (int l = 0; l < NLANE; l++) begin
+      $display("%t lane %0d busy, a commit held in each slice and bank", $time, l);
+      busy_lanes = 4'h1 << l;
+      idle_lanes = ~(4'h1 << l);
+      force_address[l] = decoy_address;
+      traffic_on = 1'b1;
+      wait_cycles(10);
+      for (int s = 0; s < NSLICE; s++) begin
+        for (int b = 0; b < NBANK; b++) begin
+          held_write(s, l, b, (l + s + b) % 3);
+        end
+      end
+      stop_traffic();
+    end
+    check_status();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
 
   initial begin
@@ -1872,6 +2000,8 @@ module zeolite_imem_tb;
       run_dt_update();
     end else if (test_name == "regmap") begin
       run_regmap();
+    end else if (test_name == "held_write") begin
+      run_held_write();
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end
