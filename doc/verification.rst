@@ -62,7 +62,7 @@ Testbench
 
 ``clk`` runs with the period given by ``+period_ns`` (0.888 ns when it is absent). ``cfg_clk`` runs at 5.0 ns and starts 1.313 ns after time zero, so the phase between the two clocks drifts through every value during a run. Table results and ``byp_in`` change on the rising ``clk`` edge. Outputs are sampled on the falling edge of their own clock.
 
-The stimulus comes from two xorshift generators seeded by ``+seed`` (1 when it is absent), one for the table results and one for the test sequence. Memories can only be written through the register port, so every run loads four instruction addresses (3, 17, 42 and 58) for every lane, slice and bank, and all 16 default-table entries, before it sends traffic. Lane 0 is loaded from buffers in which every slot has a write mask, so every ALU issues whenever lane 0 is valid. The other lanes carry idle slots. Runs that need more load addresses 50, 51 or 60 to 63 for the lanes that use them. Hits and default entries point only at loaded addresses, and the model reports an error if a valid lane ever reads a word that was never written.
+The stimulus comes from two xorshift generators seeded by ``+seed`` (1 when it is absent), one for the table results and one for the test sequence. Memories can only be written through the register port, so every run but ``+test=held_write`` loads four instruction addresses (3, 17, 42 and 58) for every lane, slice and bank, and all 16 default-table entries, before it sends traffic. ``+test=held_write`` loads addresses 44 and 19 with words of its own. Lane 0 is loaded from buffers in which every slot has a write mask, so every ALU issues whenever lane 0 is valid. The other lanes carry idle slots. Runs that need more load addresses 50, 51 or 60 to 63 for the lanes that use them. Hits and default entries point only at loaded addresses, and the model reports an error if a valid lane ever reads a word that was never written.
 
 The loaded words repeat most of their slots from address to address and lane to lane, so the workload run ends with a sweep that varies every slot. The 16 sweep addresses are 0, its six one-bit neighbours (1, 2, 4, 8, 16 and 32) and 5, 6, 7, 9, 10, 12, 20, 24 and 36. Because both words of each neighbour pair are written, a stuck address bit at a memory makes two written words alias. The sweep fills every buffer once in each of 16 rounds. In round ``x`` every slot is driven, slot ``i`` selects halfword ``(i + x) mod 16``, and lane ``l`` is committed to sweep address ``(x + 4l) mod 16``. Over the rounds, every slot of every slice therefore selects each of the 16 halfwords, and no two lanes hold the same word, so a merge that mixes two driving lanes shows. The bank committed last changes from round to round. A commit that also wrote a bank that it did not name would then leave a stale word there.
 
@@ -399,7 +399,7 @@ The scan shift simulation (``scripts/scan_shift_sim.sh LEVEL``) writes a placed 
 
 Each tool takes ``CI_JOBS`` cores (4 by default), so the lanes need about twice as many cores to finish in the time of the function checks. A step's report is printed when the step ends, and ``build/ci/times.txt`` gives each step's time in seconds. The last line counts the steps that passed, failed and failed as listed misses.
 
-On three cores of the build machine, shared with other jobs, fresh clones of c03a388 with ``CI_JOBS=3`` took 66.7 minutes with the steps one after the other and 44.2 minutes with the lanes, and every step passed but the listed miss in both. There the function checks set the time (25.9 minutes of the serial run, 13.8 of them at the top), because every lane competes for the same three cores. The step times of a serial run at eacb718 with ``CI_JOBS=4`` (function checks 16.8 minutes, the partitions' flow 11.2 minutes) give about 17 minutes for the lanes when eight cores are free. That figure has not been measured.
+On three cores of the build machine, shared with other jobs, fresh clones of c03a388 with ``CI_JOBS=3`` took 66.7 minutes with the steps one after the other and 44.2 minutes with the lanes, and every step passed but the listed miss in both. There the function checks set the time (25.9 minutes of the serial run, 13.8 of them at the top), because every lane competes for the same three cores. The step times of a serial run at eacb718 with ``CI_JOBS=4`` (function checks 16.8 minutes, the partitions' flow 11.2 minutes) give about 17 minutes for the lanes when eight cores are free. A fresh clone of 3fdf86c with an empty home folder and ``CI_JOBS=4``, on a build machine whose other ten cores were routing, took 27.4 minutes and ended ``30 passed, 0 failed, 1 listed misses``.
 
 Sign-off scripts
 ----------------
