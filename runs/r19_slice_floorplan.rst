@@ -82,6 +82,8 @@ By net, the overflow over the macros is ``alu_ctl`` (9,435 gcell entries), buffe
 
 Moving the port buffers into the band (t6) took the ``bc_field`` overflow over the macros from 1,989 to 442 gcell entries in the grt trial, but not the ``alu_ctl`` overflow (8,227), although 90% of the buffers stand within 2 um of their pin's x: the last jog of each net, less than a gcell, still lands over a macro, where the router has no horizontal capacity at all. The band then held 1,322 more buffers, and the flow's route of t6 overflowed more in the band (10,500) than t2's (4,699).
 
+The flow's own route of t5 after its tree (the band 10.26 um taller, 31,790 um2, the first-pass outline; insertion delay 360.8 ps, 2,584 hold buffers) still overflowed by about 20,100 after five rounds, 15,231 of it inside the macros' outlines, 2,958 in the band and 674 in the channels. A taller band takes overflow out of the band but not from over the macros.
+
 The grt trial of t3 with no adjustment at all, so that the router may use every track, still overflowed by 38,216 (93,941 at 0.25), and the band kept 1,445 congested gcells against 1,680: the band's horizontal demand exceeds even its full capacity.
 
 Conclusion
