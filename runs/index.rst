@@ -236,3 +236,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - 21,964 to 41,848 (flow's route, round 5); 35,369 to 93,941 (grt trial)
      - n/a
      - band 43 to 65%, channels 23 to 53%
+   * - r20_adu_routed
+     - imem_adu
+     - c959906, aa35679 and 19b6e85
+     - GDS, whole sign-off run: SIGNOFF PASS (second build)
+     - +14.8, then +10.8
+     - 0
+     - +0.03, then +0.45 FF
+     - 0
+     - 0
+     - 52.3%

@@ -33,3 +33,32 @@ The new bands took the VDD drop from 1.26% to 0.48%. The VSS drop of 5.98% sits 
 
 Fix: the core stops two rows below the north edge (309 rows, core top at 83.70 um), so that its top rail is VDD, which the VDD straps reach (aa35679). The die is unchanged.
 
+Second build
+------------
+
+Commands: ``make final-imem_adu NUM_CORES=10`` from synthesis at aa35679 (the unit's flow files unchanged since), then ``signoff run signoff/imem_adu.toml -j 8 --record`` and, after the stale pending row was removed, ``signoff run signoff/imem_adu.toml -j 10 --record`` at 19b6e85, with signoff 1.6d.
+
+=====================================  ==========================================  ==========================================
+Figure                                 First build                                 Second build
+=====================================  ==========================================  ==========================================
+Rows, core top                         310, 83.97 um                               309, 83.70 um
+Global route overflow                  0                                           0
+Router violations                      0 (3 passes)                                0 (passes to 2, 75 min on 10 threads)
+Setup at SS                            +14.8 ps                                    +10.8 ps
+Hold                                   +0.03 ps                                    +0.45 ps at FF
+IR drop, VDD and VSS                   0.48% and 5.98%                             0.46% and 0.50%
+Power at TT                            16.19 mW                                    16.11 mW
+Cell area, utilization (sign-off)      3,450 um2                                   3,441 um2, 52.3%
+Utilization (own script)               52.3%                                       52.3%: PASS
+SLVT share (own script)                0.31%                                       0.32%: PASS
+DRC                                    0                                           0 (11,985 markers of rules that stock blocks break too)
+Scan shift simulation                  PASS                                        PASS
+=====================================  ==========================================  ==========================================
+
+The first whole run of the second build failed only its IR check, on the pending row ``imem_adu:ir``, under which nothing failed any more (``nothing fails under the pending row imem_adu:ir: remove the row``). The row was removed and the run repeated:
+
+::
+
+    SIGNOFF PASS imem_adu: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The unit's hold at FF is thin (+0.45 ps, a scan input of the default table), because the repair margin of 5 ps is taken at the flow's estimate and the ECO swaps only for setup.
