@@ -502,7 +502,7 @@ The setup and hold misses at FF are expected before the clock tree, because hold
 Routed designs
 ~~~~~~~~~~~~~~
 
-The table gives what each script printed on the routed levels of this pass: ``imem_adu`` after its timing ECO (runs/r16_adu_timing_eco.rst), ``imem_slice`` after two detailed-route passes (runs/r17_slice_routed.rst) and the top on the views of those two (runs/r18_top_routed.rst). The logs are in ``build/own``.
+The table gives what each script printed on the routed levels of this pass: ``imem_adu`` after its timing ECO (runs/r16_adu_timing_eco.rst), ``imem_slice`` after two detailed-route passes (runs/r17_slice_routed.rst) and the top on the views of those two (runs/r18_top_routed.rst). The logs are in ``build/own``. The rebuilt action-data unit of runs/r20_adu_routed.rst gives 52.3% (PASS), SLVT 82 of 25,747 cells (0.32%, PASS), and the scan shift simulation and the four-state check pass on it; the rows below for it are from runs/r16 and describe the earlier unit.
 
 .. list-table::
    :header-rows: 1
