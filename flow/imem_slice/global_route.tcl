@@ -47,9 +47,40 @@ proc fence_new_cells {} {
   puts "write fences: $joined new cells joined their fence"
 }
 
+# Bring the buffers in front of a north or south port that repair left in a
+# channel into the band under or over its pin before each legalization. The
+# repair put 110 hold buffers of north inputs into the upper channels, and
+# their wires to the pins over the macros, where no horizontal layer is
+# free, made 1,284 of the 2,223 overflow over the macros. Moving every
+# chain cell, those in the band as well, stretched a repaired scan output
+# path by 145 ps (runs/r25).
+source [file join [file dirname [info script]] port_cells.tcl]
+
+# Hold the cells in the band firm meanwhile, so that each chain ends at its
+# first cell in the band
+proc move_channel_port_cells {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [band_span] band_low band_high
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set y [expr {[[$inst getBBox] yMin] / double($dbu)}]
+    if {$y >= $band_low && $y < $band_high} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  move_port_cells
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 if {[info commands ::detailed_placement_flow] eq ""} {
   rename ::detailed_placement ::detailed_placement_flow
   proc ::detailed_placement {args} {
+    move_channel_port_cells
     fence_new_cells
     uplevel 1 [list ::detailed_placement_flow {*}$args]
   }
