@@ -106,7 +106,7 @@ Stage B to the ``byp_out`` pin          Inverter beside the stage B flop, ``INVx
 
 Left to ``repair_design``, the bus took about 4,500 repeaters on the straight lines over the slices, and the detailed placer moved each of them into the south or north strip, up to 60 um off the bit's track. The detours and the repeaters' pins overflowed M2, M4 and M6 in both strips.
 
-Hold repair after the clock tree and after the global route puts its buffers for ``byp_in`` on the middle of the wire, over ``u_slice0``, and the legalizer would move them into the south strip. The flow therefore moves every hold buffer between the ``byp_in`` port buffer and the stage A flop beside that flop, and every hold buffer ahead of a ``byp_out`` port buffer beside the port buffer (``flow/zeolite_imem/bypass_hold.tcl``). Left in the strip, a hold buffer drove the rest of the wire along the strip on M2.
+Hold repair after the clock tree and after the global route puts its buffers for ``byp_in`` on the middle of the wire, over ``u_slice0``, and the legalizer would move them into the south strip. The flow therefore moves every hold buffer between the ``byp_in`` port buffer and the stage A flop beside that flop, and every hold buffer ahead of a ``byp_out`` port buffer beside the port buffer (``flow/zeolite_imem/bypass_hold.tcl``). Left in the strip, a hold buffer drove the rest of the wire along the strip on M2. A hold buffer that already stands within 10 um of its end is left where it is. Moved again after the global route, the legalized buffers sent their wires to the incremental route, which laid ``byp_in[2]`` and ``byp_in[3]`` on 273 um of M2.
 
 The flops are swapped for scan flops at the floorplan and their scan inputs stay open through global placement. Once the cells have their places, ``flow/zeolite_imem/chains.tcl`` stitches the chains by location. The ``clk`` flops are sorted by x and cut at the two widest gaps into three chains (38 to 40), which are bypass stage A, the middle column and bypass stage B. The ``cfg_clk`` flops form chain 41. Each chain runs south through the west half of its group and back north through the east half, so that both ends lie near the north edge. The synchronizer flops stay plain and out of the chains.
 
@@ -168,7 +168,7 @@ The stages after placement read ``flow/zeolite_imem/route.mk`` and are built wit
 
 The tree builder sees only the top's registers and the register map's clock gates, and it counts the delay of each gate's own tree, so that the registers behind a gate arrive with their neighbours on the ungated tree. The partitions' clock pins are held off the clock net while the tree is built, because in views of placed partitions each one carries its whole unbuffered clock net (about 1.1 pF) and the builder then clocked them 0.3 to 2.1 ns after the registers. ``flow/zeolite_imem/clock_balance.tcl`` then feeds each partition's clock pin from the clock port through a ``BUFx24`` of its own in the strip beside the pin. The partition's own registers are taken to arrive at its pin arrival plus the insertion delay of its view (``min_clock_tree_path`` at SS, 0 for a view written with ideal clocks). The builder gives the gated trees roots of their own, so all roots hang on one buffer that is put in ahead of the feeds. Buffers ahead of it bring the top's registers to the latest partition, and buffers ahead of each feed bring the other partitions to it, so that the paths from ``u_adu`` to the slices see little skew. With views of routed partitions, whose trees come before their registers, the same steps delay the feeds instead of the registers. ``cfg_clk`` gets a tree of its own in the middle column.
 
-After the tree the SDC is read again, so that the port budgets count from the mean arrival, and setup and hold are repaired at SS and FF with the test controls left free, so that the shift paths get hold repair too. While the views come from placed partitions, hold at the partitions' inputs is left to the partitions (``PARTITION_INPUT_HOLD`` 0 in ``route.mk``), because such a view has none of the partition's own hold buffers and the top would otherwise put thousands of copies in its strips. After the global route, ``flow/zeolite_imem/route_repair.tcl`` repairs slew, capacitance, setup and hold on the routed wires in a bounded number of passes. It estimates the nets that it changes from placement and reroutes them once at the end, since the flow's own repair rerouted the die for every repeater and did not end within 20 minutes.
+After the tree the SDC is read again, so that the port budgets count from the mean arrival, and setup and hold are repaired at SS and FF with the test controls left free, so that the shift paths get hold repair too. While the views come from placed partitions, hold at the partitions' inputs is left to the partitions (``PARTITION_INPUT_HOLD`` 0 in ``route.mk``), because such a view has none of the partition's own hold buffers and the top would otherwise put thousands of copies in its strips. After the global route, ``flow/zeolite_imem/route_repair.tcl`` repairs slew, capacitance, setup and hold on the routed wires in a bounded number of passes. It estimates the nets that it changes from placement and reroutes them once at the end, since the flow's own repair rerouted the die for every repeater and did not end within 20 minutes. Because that estimate puts every changed wire on M6, the setup repair removes no buffer: on the routed wires, the removal of three repeaters in the north strip took the worst slack at SS from -77.5 to -365.3 ps. The incremental route is resistance-aware, as the main route is. The repair reports the worst paths, the bypass registers' clock arrivals against the mean and the hold up to the partitions' inputs before and after it runs.
 
 Global routing keeps the platform's adjustment of 0.25 on M2 to M5 and takes 0.10 on M6 and M7, which carry no pins and are the only layers over the partitions. At 0.25 on every layer the bypass bus and the broadcast had too few M6 tracks over the slices and the route did not converge. The route takes 10 rip-up rounds and passes what is left to the detailed router. It is resistance-aware, because it otherwise laid long bus nets on M2 wherever rows leave M2 free. On placed partition views it ends with no overflow (runs/r24). The hook after global routing counts the M6 guides that cross the middle of ``u_slice1`` against the free M6 tracks over its height (``corridor.tcl``, also ``make corridor-zeolite_imem``).
 

@@ -8,6 +8,7 @@
 # on M2 and the detours overflowed the strip.
 proc gather_bypass_hold_buffers {} {
   set block [ord::get_db_block]
+  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
   set moved 0
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -25,7 +26,10 @@ proc gather_bypass_hold_buffers {} {
       continue
     }
 
-    # walk back from the end through the hold buffers
+    # Walk back from the end through the hold buffers. A buffer that the
+    # legalizer left beside the end stays put, because moving it again
+    # sends its bus wire to the incremental route, which after the global
+    # route laid byp_in[2] and byp_in[3] on 273 um of M2.
     lassign [$end getLocation] x y
     while {1} {
       set driver ""
@@ -35,8 +39,11 @@ proc gather_bypass_hold_buffers {} {
         }
       }
       if {$driver eq "" || ![regexp {^hold\d+$} [$driver getName]]} break
-      $driver setLocation $x $y
-      incr moved
+      lassign [$driver getLocation] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
+        $driver setLocation $x $y
+        incr moved
+      }
       set pin [$driver findITerm A]
     }
   }

@@ -21,13 +21,17 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global route: clock rule dropped from $dropped nets"
 
-# Keep what overflow is left through the incremental route after power
-# recovery too, so that the detailed router gets every net's guides
+# Keep what overflow is left through the incremental routes too, so that
+# the detailed router gets every net's guides, and route their nets by
+# resistance as the main route does
 if {[info commands ::global_route_flow] eq ""} {
   rename ::global_route ::global_route_flow
   proc ::global_route {args} {
     if {"-end_incremental" in $args} {
       lappend args -allow_congestion
+      if {"-resistance_aware" in $::env(GLOBAL_ROUTE_ARGS) && "-resistance_aware" ni $args} {
+        lappend args -resistance_aware
+      }
     }
     uplevel 1 [list ::global_route_flow {*}$args]
   }

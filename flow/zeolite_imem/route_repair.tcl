@@ -13,11 +13,70 @@ proc route_repair_report {label} {
       }
     }
   }
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 2 -fields {slew cap input_pins} \
+      -format full_clock_expanded -digits 1
+  }
+  bypass_clock_report
+
+  # report hold up to the partition inputs
+  set inputs [partition_inputs {}]
+  set_false_path -hold -to $inputs
+  puts "route repair: hold without partition inputs"
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  puts "hold violations: [sta::endpoint_violation_count min]"
+  report_checks -path_delay min -scenes fast -group_path_count 1 -fields {slew cap input_pins} \
+    -format full_clock_expanded -digits 1
+  unset_path_exceptions -hold -to $inputs
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    puts "route repair: hold at the inputs of [$inst getName]"
+    report_checks -path_delay min -scenes fast -to [get_pins -filter "direction == input" [$inst getName]/*] \
+      -group_path_count 1 -format end -digits 1
+  }
+
   puts "setup violations: [sta::endpoint_violation_count max]"
   puts "hold violations: [sta::endpoint_violation_count min]"
   puts "slew violations: [sta::max_slew_violation_count]"
   puts "capacitance violations: [sta::max_capacitance_violation_count]"
   report_check_types -max_slew -max_capacitance -violators
+}
+
+# Return the data input pins of the partitions not named in the list
+proc partition_inputs {repaired} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] in $repaired} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {clk scan_en test_mode} && [$iterm getNet] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Report the bypass registers' clock arrivals against the mean of the clk
+# registers, which the port skew rule holds to 5% of the period
+source /opt/signoff/sdc.tcl
+proc bypass_clock_report {} {
+  sta::worst_slack_cmd max
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk $corner]
+    foreach stage {u_byp_a u_byp_b} {
+      set times {}
+      foreach pin [get_pins $stage.q*/CLK] {
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        lappend times [sta::time_sta_ui [dict get $arrival clk $corner]]
+      }
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      puts [format "bypass clock: %s at %s, %d registers from %+.1f to %+.1f ps of the mean %.1f ps" \
+        $stage $corner [llength $times] [expr {$low - $mean}] [expr {$high - $mean}] $mean]
+    }
+  }
 }
 
 # time the repair
@@ -47,21 +106,17 @@ foreach net $bypass_wires {
 puts "route repair: [llength $bypass_wires] bypass wires held"
 repair_design_helper
 puts "route repair: design repaired after [expr {[clock seconds] - $start}] s"
-repair_timing_helper -setup -max_passes $::env(ROUTE_REPAIR_MAX_PASSES)
+# Keep the routed repeaters. The repair estimates a changed net from
+# placement, on M6, so that removing a repeater looked free. Three
+# repeaters in the north strip were removed so, and their merged wires to
+# the slices' iw_wdata pins kept their 377 um of M2 (worst slack at SS
+# from -77.5 to -365.3 ps).
+repair_timing_helper -setup -skip_buffer_removal -max_passes $::env(ROUTE_REPAIR_MAX_PASSES)
 puts "route repair: setup repaired after [expr {[clock seconds] - $start}] s"
 
 # Repair hold as after the tree, up to the inputs of the partitions
 # listed in HOLD_REPAIR_PARTITIONS
-set partition_inputs {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  if {[[$inst getMaster] getName] in $::env(HOLD_REPAIR_PARTITIONS)} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {clk scan_en test_mode} && [$iterm getNet] ne "NULL"} {
-      lappend partition_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-}
+set partition_inputs [partition_inputs $::env(HOLD_REPAIR_PARTITIONS)]
 if {[llength $partition_inputs]} {
   set_false_path -hold -to $partition_inputs
 }
