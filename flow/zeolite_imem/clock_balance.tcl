@@ -96,6 +96,54 @@ foreach name $::partition_clock_pins {
 # buffer the long feed wires as the tree's own
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 200
+
+# Move the last repeater ahead of each group of bypass leaves to the middle
+# of its leaves. The wire repairs put these repeaters on the line from the
+# tree's middle to the channels, and the legalizer moved them into the
+# strips, about 136 um from their leaves, and the leaves behind wire8426
+# came 42.6 ps after the mean at FF, against the ports' 44.4 ps.
+set leaf_groups {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_byp_[ab]\.q} [$inst getName]]} continue
+  set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$leaf eq "NULL"} continue
+  set driver [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaves [expr {[dict exists $leaf_groups $driver] ? [dict get $leaf_groups $driver] : {}}]
+  if {[$leaf getInst] ni $leaves} {
+    dict lappend leaf_groups $driver [$leaf getInst]
+  }
+}
+set moved 0
+dict for {driver leaves} $leaf_groups {
+  # Skip a driver whose loads are mostly not bypass leaves, and one whose
+  # input net feeds other cells too. Moved beside its two leaves, wire8431
+  # stretched the routed net of clkbuf_3_6_1 from 219 to 516 um, and its
+  # leaves came about 30 ps later at FF.
+  set loads [expr {[llength [[$driver getNet] getITerms]] - 1}]
+  if {2 * [llength $leaves] <= $loads} continue
+  set input [[[$driver getInst] findITerm A] getNet]
+  if {[llength [$input getITerms]] > 2} continue
+
+  set x 0
+  set y 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    incr x $leaf_x
+    incr y $leaf_y
+  }
+  set x [expr {$x / [llength $leaves]}]
+  set y [expr {$y / [llength $leaves]}]
+  set repeater [$driver getInst]
+  lassign [$repeater getLocation] old_x old_y
+  if {abs($old_x - $x) + abs($old_y - $y) < 20 * $dbu} continue
+  $repeater setLocation $x $y
+  incr moved
+  puts [format "clock balance: %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, beside %d bypass leaves" \
+    [$repeater getName] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $leaves]]
+}
+puts "clock balance: $moved bypass leaf repeaters moved"
 estimate_parasitics -placement
 
 # Delay the top's registers by a chain of buffers at the root of their

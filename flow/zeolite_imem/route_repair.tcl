@@ -76,6 +76,19 @@ proc bypass_clock_report {} {
       puts [format "bypass clock: %s at %s, %d registers from %+.1f to %+.1f ps of the mean %.1f ps" \
         $stage $corner [llength $times] [expr {$low - $mean}] [expr {$high - $mean}] $mean]
     }
+
+    # split by the driver of each group of leaves
+    set groups {}
+    foreach pin [get_pins u_byp_*.q*/CLK] {
+      set leaf [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/A]] -filter "direction == output"]]
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      dict lappend groups [get_full_name $driver] [sta::time_sta_ui [dict get $arrival clk $corner]]
+    }
+    dict for {driver times} $groups {
+      puts [format "bypass clock: leaves of %s at %s, %d registers from %+.1f to %+.1f ps" $driver $corner \
+        [llength $times] [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
+    }
   }
 }
 
