@@ -286,3 +286,23 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - 667 to 0
      - n/a
      - n/a
+   * - r25_slice_port_chains
+     - imem_slice
+     - b2586e7 (port chains); the supply-via trials are not in the flow
+     - global route and repair; detailed route (see the record for its passes)
+     - -126.65 after the repair
+     - -570.9
+     - -43.22 FF at the repair's end
+     - 2,699 to 1,443 after the repair
+     - see the record
+     - n/a
+   * - r26_top_route_repair
+     - zeolite_imem
+     - 4c4b005 (from a21f005), then 68c2bc3
+     - global route and its repair on the placed slice and the routed unit
+     - -77.5 before the repair, -63.4 after; -12.1 at 68c2bc3
+     - -642.9, then -573.6; -542.8
+     - +5.2 FF up to the partitions' inputs, -243.2 at them
+     - 0
+     - n/a
+     - n/a
