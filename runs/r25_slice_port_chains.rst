@@ -86,11 +86,11 @@ Overflow after the repair          1,443        1,465        1,325
 Setup WNS, global route (SS)       -126.65 ps   -118.0 ps    -100.5 ps
 Hold after the repair (FF)         -43.2 ps     -1.2 ps      -15.7 ps
 Pass 0                             37,284       37,169       36,261
-Pass 1                             14,323       14,336       not reached
-Pass 1 at the pin fields           6,287        6,725
-Pass 1 at channel 1's east pins    3,402        3,734
+Pass 1                             14,323       14,336       13,623
+Pass 1 at the pin fields           6,287        6,725        5,670
+Pass 1 at channel 1's east pins    3,402        3,734        3,154
 =================================  ===========  ===========  ===========
 
-Taking the vias off beside the pins did not lower the count at pass 1, so the strap's vias are not what holds the pin fields, or not alone, and the change is not in the flow. P5 was still in its second pass when this record was written. The hold and setup figures move by tens of ps between trials that differ only in the supply vias, through the placement of the repair's buffers.
+Taking the vias off beside the pins changed the count at pass 1 by no more than the trials differ among themselves (P4 7% more at the pin fields, P5 10% fewer), so the strap's vias are not what holds the pin fields, or not alone, and the change is not in the flow. Both routes were still running when this record was written. The hold and setup figures move by tens of ps between trials that differ only in the supply vias, through the placement of the repair's buffers.
 
 P2's route went on to 3,872 violations after pass 5 (``DRT-0199``) and was stopped there. Of the 4,064 markers in that pass's report, 2,930 lie within 8 um of a macro's read-pin edge and within 13 um of the band's edge: 1,894 at channel 1's east pins, 492 at channel 0's east pins, 271 at channel 1's west pins, 122 at channel 0's west pins and 151 at channel 2's.
