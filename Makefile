@@ -14,6 +14,13 @@ FLOW_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL *
 # Synthesis maps to LVT alone, so that SLVT enters only through timing repair
 SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
+# Hold ECO on the routed slice: margin at FF (ps) and router passes. Flat
+# timing read hold inside a block 4 to 6 ps worse than the block alone. The
+# unit's route meets hold and is left as the router wrote it.
+HOLD_ECO_LEVELS := imem_slice
+HOLD_ECO_MARGIN ?= 5
+HOLD_ECO_ITERATIONS ?= 20
+
 .PHONY: all synth floorplan place cts route final report check image clean ci FORCE
 all: place
 
@@ -107,7 +114,7 @@ floorplan-$(1): $$($(1)_results)/2_floorplan.odb
 place-$(1): $$($(1)_results)/3_place.odb
 cts-$(1): $$($(1)_results)/4_cts.odb
 grt-$(1): $$($(1)_results)/5_1_grt.odb
-route-$(1): $$($(1)_results)/5_2_route.odb
+route-$(1): $$($(1)_results)/5_2_hold.odb
 final-$(1): $$($(1)_results)/6_final.gds
 
 # Synthesis
@@ -138,12 +145,23 @@ $$($(1)_results)/4_cts.odb: $$($(1)_results)/3_place.odb \
 $$($(1)_results)/5_1_grt.odb: $$($(1)_results)/4_cts.odb $$(addprefix $$($(1)_src)/,$$($(1)_grt_flow)) $$($(1)_src)/grt_settings.txt
 	$$($(1)_late_orfs) PRE_GLOBAL_ROUTE_TCL=$$(abspath $$($(1)_src))/$$($(1)_grt_hook) do-5_1_grt
 
-$$($(1)_results)/5_2_route.odb: $$($(1)_results)/5_1_grt.odb $$(addprefix $$($(1)_src)/,$$($(1)_drt_flow))
+$$($(1)_results)/5_2_route_drt.odb: $$($(1)_results)/5_1_grt.odb $$(addprefix $$($(1)_src)/,$$($(1)_drt_flow))
 	$$($(1)_late_orfs) do-5_2_route
+	cp $$($(1)_results)/5_2_route.odb $$@
+
+# Hold repair on the routed database, from its own extraction, then the
+# new cells' nets routed again. The result takes the detailed route's name,
+# which the fill stage reads.
+$$($(1)_results)/5_2_hold.odb: $$($(1)_results)/5_2_route_drt.odb $$($(1)_src)/flow/common/hold_eco.tcl
+	rm -f $$@
+	$(if $(filter $(1),$(HOLD_ECO_LEVELS)),$$($(1)_late_orfs) HOLD_ECO_IN=$$(abspath $$<) HOLD_ECO_OUT=$$(abspath $$@) \
+	  HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) HOLD_ECO_ITERATIONS=$(HOLD_ECO_ITERATIONS) \
+	  RUN_SCRIPT=$$(abspath $$($(1)_src))/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco run,cp $$< $$@)
+	cp $$@ $$($(1)_results)/5_2_route.odb
 
 # Filler, the timing ECO, final report and GDS, then the routed database
 # under a fixed name
-$$($(1)_results)/6_final.gds: $$($(1)_results)/5_2_route.odb $$($(1)_src)/flow/common/eco_timing.tcl
+$$($(1)_results)/6_final.gds: $$($(1)_results)/5_2_hold.odb $$($(1)_src)/flow/common/eco_timing.tcl
 	$$($(1)_late_orfs) PRE_FINAL_REPORT_TCL=$$(abspath $$($(1)_src))/flow/common/eco_timing.tcl \
 	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	ln -sf orfs/results/asap7/$(1)/base/6_final.odb $(BUILD)/$(1)/$(1).final.odb
@@ -162,7 +180,7 @@ image-$(1): $$($(1)_results)/3_place.odb
 	  openroad -no_init -exit flow/common/save_image.tcl
 	convert $$($(1)_reports)/$(1)_placed.svg -colors 16 $$($(1)_reports)/$(1)_placed.png
 
-image-routed-$(1): $$($(1)_results)/5_2_route.odb
+image-routed-$(1): $$($(1)_results)/5_2_hold.odb
 	@mkdir -p $$($(1)_reports)
 	ODB=$$< SVG=$$($(1)_reports)/$(1)_routed.svg \
 	  openroad -no_init -exit flow/common/save_image.tcl

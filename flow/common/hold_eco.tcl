@@ -1,0 +1,143 @@
+# Hold ECO on the routed partition
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+proc stop {message} {
+  puts "hold eco: FAIL: $message"
+  exit 1
+}
+
+foreach name {HOLD_ECO_IN HOLD_ECO_OUT HOLD_ECO_MARGIN HOLD_ECO_ITERATIONS TIMING_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+}
+set start [clock seconds]
+
+# Routed database with the port budgets of sign-off
+read_db $::env(HOLD_ECO_IN)
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Extract a copy in a session of its own, which leaves the routed wires of
+# this session untouched
+set copy $::env(OBJECTS_DIR)/hold_eco_extract.odb
+set spef $::env(OBJECTS_DIR)/hold_eco.spef
+set script $::env(OBJECTS_DIR)/hold_eco_extract.tcl
+write_db $copy
+set out [open $script w]
+puts $out "read_db $copy"
+puts $out "define_process_corner -ext_model_index 0 X"
+puts $out "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $out "write_spef $spef"
+close $out
+file delete -force $spef
+exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $script \
+  > $::env(LOG_DIR)/5_2_hold_eco_extract.log 2>@1
+if {![file exists $spef]} {
+  stop "extraction wrote no parasitics, see $::env(LOG_DIR)/5_2_hold_eco_extract.log"
+}
+read_spef $spef
+file delete $copy
+
+proc worst {path_delay corner} {
+  set ends [find_timing_paths -path_delay $path_delay -corner $corner -group_path_count 1]
+  if {![llength $ends]} {
+    return none
+  }
+  return [format %.2f [expr {[[lindex $ends 0] slack] * 1e12}]]
+}
+
+proc hold_misses {margin} {
+  return [llength [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]]]
+}
+
+set margin $::env(HOLD_ECO_MARGIN)
+puts "hold eco: before, hold [worst min fast] ps at fast with [hold_misses 0] endpoints below 0, setup [worst max slow] ps at slow"
+report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap} -digits 2
+
+# Record the cells, so that new ones can be told apart
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [$inst getLocation]
+}
+
+# Repair hold at the fast corner, with setup held at the slow one, from
+# the flow's own cells
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+
+# List the new cells
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]]} {
+    lappend added $inst
+  }
+}
+foreach inst $added {
+  puts "hold eco: added [$inst getName] [[$inst getMaster] getName]"
+}
+puts "hold eco: [llength $added] hold buffers inserted, hold now [worst min fast] ps at fast, setup [worst max slow] ps at slow"
+if {[llength $added] == 0} {
+  write_db $::env(HOLD_ECO_OUT)
+  puts "hold eco: nothing to route, wrote $::env(HOLD_ECO_OUT)"
+  exit 0
+}
+
+# Place the new cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_cells $name] && [dict get $base_cells $name] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts "hold eco: $moved cells of the route moved"
+
+# Route the nets of the new cells again
+set touched [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "hold eco: [dict size $touched] nets to route again"
+# Accept the estimate's overflow: the route's own guides already hold
+# every other net, and the detailed router settles the few new wires
+global_route -end_incremental -allow_congestion
+detailed_route \
+  -output_drc $::env(REPORTS_DIR)/5_2_hold_eco_drc.rpt \
+  -droute_end_iter $::env(HOLD_ECO_ITERATIONS) \
+  -verbose 1
+
+write_db $::env(HOLD_ECO_OUT)
+puts "hold eco: wrote $::env(HOLD_ECO_OUT) in [expr {[clock seconds] - $start}] s"
