@@ -25,7 +25,7 @@ Liberty                 ``LEVEL/LEVEL_slow.lib``,         ``imem_slice``, ``imem
 Pin order               ``pin_order.txt``                 ``zeolite_imem``                        ``scripts/pin_order.tcl`` on the top's database
 ======================  ================================  ======================================  ===============================================
 
-The slow, typical and fast Liberty views are the SS, TT and FF corners, each written in its own session from the partition's final database. The top's GDS contains the partitions' own GDS. ``make final-zeolite_imem`` merges ``build/imem_slice/imem_slice.final.gds`` and ``build/imem_adu/imem_adu.final.gds``, which ``make final-imem_slice`` and ``make final-imem_adu`` publish, and stops if either is missing. Only the SRAM macros inside the slices stay empty cells, because the kit's views of them have no layout.
+The slow, typical and fast Liberty views are the SS, TT and FF corners, each written in its own session from the partition's final database. The top's GDS contains the partitions' own GDS. ``make final-zeolite_imem`` merges ``build/imem_slice/imem_slice.final.gds`` and ``build/imem_adu/imem_adu.final.gds``, which ``make final-imem_slice`` and ``make final-imem_adu`` publish, and stops if either is missing. Only the SRAM macros inside the slices stay empty cells, because the kit's views of them have no layout. Any other cell left empty fails the merge, and the rule then leaves no top GDS behind.
 
 ``MANIFEST.txt`` names the commit that the views were copied from and says whether the tree differed from it. It then gives one line for each view with its status, its sha256 and its source:
 

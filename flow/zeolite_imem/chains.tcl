@@ -122,9 +122,48 @@ proc chain_head {block chain} {
   return $output
 }
 
+# Remove a net that no longer drives anything, and the ties, buffers and
+# inverters behind it that drive nothing else. Synthesis drives each tied
+# scan output from a tie cell through a buffer, and a buffer left behind
+# kept the port's name on its net, which the written netlist then took for
+# the port.
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return 0
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set removed 0
+  set inputs {}
+  foreach inst $drivers {
+    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    incr removed [remove_dead_net $input]
+  }
+  return $removed
+}
+
 # Drive a chain's scan_out port from net, through the port's buffer, which
-# is added where the port has none, and remove the tie cell that drove it
-# before
+# is added where the port has none, and remove the tie and buffers that
+# drove it before
 proc chain_tail {block chain net} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$bterm getNet]
@@ -138,16 +177,10 @@ proc chain_tail {block chain net} {
     }
   }
   $sink disconnect
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    set drivers {}
-    foreach iterm [$old getITerms] {
-      lappend drivers [$iterm getInst]
-    }
-    if {[llength $drivers] == 1 && [string match TIE* [[[lindex $drivers 0] getMaster] getName]]} {
-      odb::dbInst_destroy [lindex $drivers 0]
-      odb::dbNet_destroy $old
-    } elseif {[llength $drivers] == 0} {
-      odb::dbNet_destroy $old
+  if {$old ne "NULL"} {
+    set removed [remove_dead_net $old]
+    if {$removed} {
+      puts "chains: scan_out\[$chain\] off its tie, $removed cells removed"
     }
   }
   if {$sink eq $bterm} {

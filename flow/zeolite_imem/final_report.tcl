@@ -6,11 +6,11 @@
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# A net that carries a port's name but is no longer on that port: the
-# chains moved each scan_out port off the net of its RTL tie, and where a
-# buffer stood between the tie and the port, the old net kept the port's
-# name. The netlist then named that net as the port, so the port had two
-# drivers and shorted the chain's last register to the tie (runs/r18).
+# Rename a net that carries a port's name but is no longer on that port.
+# The written netlist would name that net as the port, which then had two
+# drivers and shorted a chain's last register to its old tie (runs/r18).
+# The chains now remove the tie and buffer behind each scan_out port, so
+# this is a guard and should find nothing.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

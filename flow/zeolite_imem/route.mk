@@ -17,12 +17,9 @@ export CLOCK_WIRE_LAYER = M6
 export HOLD_SLACK_MARGIN = 5
 export REPAIR_BUFFER_PERCENT = 30
 export CLOCK_BALANCE_TOLERANCE = 8
-# Partitions up to whose inputs the top repairs hold. A view from a routed
-# database carries the partition's own hold buffers at its inputs. A view
-# from a placed one has none, and the top would put thousands of copies in
-# its strips (runs/r11), so such a partition's input hold is left to it.
-# Both views come from routed databases.
-export HOLD_REPAIR_PARTITIONS = imem_adu imem_slice
+# Partitions up to whose inputs the top repairs hold, passed by the
+# project's Makefile. Hold at the inputs of the others is left to them.
+export HOLD_REPAIR_PARTITIONS ?=
 
 # Global route. The flow's own repair at global route is left out: its
 # incremental reroute of the die-wide nets had not ended after 20 minutes

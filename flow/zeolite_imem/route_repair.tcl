@@ -58,6 +58,38 @@ proc partition_inputs {repaired} {
   return $pins
 }
 
+# Return the signal nets whose guides run at least 50 um on M2 in the
+# strips, above or below the partitions
+proc strip_m2_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bottom [[$block getDieArea] yMax]
+  set top 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set top [expr {max($top, [$box yMax])}]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set length 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ne "M2"} continue
+      set box [$guide getBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y > $top || $y < $bottom} {
+        incr length [expr {[$box xMax] - [$box xMin]}]
+      }
+    }
+    if {$length >= 50 * $dbu} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Report the bypass registers' clock arrivals against the mean of the clk
 # registers, which the port skew rule holds to 5% of the period
 source /opt/signoff/sdc.tcl
@@ -147,8 +179,31 @@ gather_bypass_hold_buffers
 detailed_placement -max_displacement {3000 250}
 check_placement -verbose
 global_connect
+
+# Route the nets with long M2 runs in the strips again. The main route
+# chooses layers by resistance only for nets with negative slack, and
+# gives the others M2 along the strips once M4 and M6 there are full
+# (runs/r26). The incremental route chooses by resistance for every net
+# that it routes, but it reroutes only nets whose pins moved, so each net
+# is made again with the same name and pins.
+set strip_nets [strip_m2_nets]
+foreach net $strip_nets {
+  set name [$net getName]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+}
+puts "route repair: [llength $strip_nets] nets with long M2 runs in the strips routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 puts "route repair: rerouted after [expr {[clock seconds] - $start}] s"
+puts "route repair: [llength [strip_m2_nets]] nets with long M2 runs in the strips after the route"
 
 estimate_parasitics -global_routing
 route_repair_report "after repair"

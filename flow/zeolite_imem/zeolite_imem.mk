@@ -37,7 +37,18 @@ zeolite_imem_orfs = $(MAKE) -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(BUILD)/zeolite_imem/orfs) NUM_CORES=$(NUM_CORES)
 zeolite_imem_late_orfs = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(zeolite_imem_src))/flow/zeolite_imem/route.mk \
-  WORK_HOME=$(abspath $(BUILD)/zeolite_imem/orfs) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  WORK_HOME=$(abspath $(BUILD)/zeolite_imem/orfs) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  HOLD_REPAIR_PARTITIONS="$(HOLD_REPAIR_PARTITIONS)"
+
+# Partitions up to whose inputs the top repairs hold, none by default. A
+# view from a placed database carries none of the partition's own hold
+# buffers, and the top would put thousands of them in its strips (runs/r11).
+# With the slices still placed, listing imem_adu met hold at its inputs but
+# put 1,333 more hold buffers in the north strip, and the bus wires that
+# they pushed onto M2 there cost 25 ps of setup at SS. The list is written
+# into the settings of the tree and the global route, so that a new list
+# on the command line rebuilds both.
+HOLD_REPAIR_PARTITIONS ?=
 
 .PHONY: synth-zeolite_imem floorplan-zeolite_imem place-zeolite_imem cts-zeolite_imem grt-zeolite_imem \
   route-zeolite_imem final-zeolite_imem report-zeolite_imem image-zeolite_imem image-routed-zeolite_imem \
@@ -74,12 +85,14 @@ zeolite_imem_late_settings := $(zeolite_imem_grt_settings)|$(zeolite_imem_drt_se
 $(zeolite_imem_src)/tree_settings.txt: flow/zeolite_imem/route.mk FORCE
 	@mkdir -p $(@D)
 	@grep -v -E '^ *(#|$$)|^export ($(zeolite_imem_late_settings))' $< > $@.new
+	@echo "HOLD_REPAIR_PARTITIONS = $(strip $(HOLD_REPAIR_PARTITIONS))" >> $@.new
 	@cmp -s $@.new $@ || { echo "tree settings of zeolite_imem changed"; cp $@.new $@; }
 	@rm -f $@.new
 
 $(zeolite_imem_src)/grt_settings.txt: flow/zeolite_imem/route.mk FORCE
 	@mkdir -p $(@D)
 	@grep -E '^export ($(zeolite_imem_grt_settings))' $< > $@.new || true
+	@echo "HOLD_REPAIR_PARTITIONS = $(strip $(HOLD_REPAIR_PARTITIONS))" >> $@.new
 	@cmp -s $@.new $@ || { echo "global route settings of zeolite_imem changed"; cp $@.new $@; }
 	@rm -f $@.new
 
@@ -182,9 +195,14 @@ $(zeolite_imem_results)/6_final.odb: $(zeolite_imem_results)/5_2_route.odb $(zeo
 	ln -sf orfs/results/asap7/zeolite_imem/base/6_final.odb $(BUILD)/zeolite_imem/zeolite_imem.final.odb
 
 # GDS with the partitions drawn as their own GDS. Only the SRAMs, whose
-# kit views have no layout, may stay empty cells.
+# kit views have no layout, may stay empty cells. The merge writes its GDS
+# before it fails on an empty cell. The rule therefore removes the last GDS
+# first and the merged one on failure, so that sign-off never reads a GDS
+# with an empty partition.
 $(zeolite_imem_results)/6_final.gds: $(zeolite_imem_results)/6_final.odb $(zeolite_imem_gds) | $(zeolite_imem_route_mk)
-	$(zeolite_imem_late_orfs) ADDITIONAL_GDS="$(abspath $(zeolite_imem_gds))" GDS_ALLOW_EMPTY='fakeram.*' do-gds
+	rm -f $@ $(zeolite_imem_results)/6_1_merged.gds $(BUILD)/zeolite_imem/zeolite_imem.final.gds
+	$(zeolite_imem_late_orfs) ADDITIONAL_GDS="$(abspath $(zeolite_imem_gds))" GDS_ALLOW_EMPTY='fakeram.*' do-gds \
+	  || { rm -f $(zeolite_imem_results)/6_1_merged.gds; exit 1; }
 	ln -sf orfs/results/asap7/zeolite_imem/base/6_final.gds $(BUILD)/zeolite_imem/zeolite_imem.final.gds
 
 # Timing at SS in a fresh session, with the partitions' slow views, and its
