@@ -37,6 +37,14 @@ The global route ended its tenth round at 914 overflow, the least of any layout 
 
 .. image:: img/imem_slice_r27_wide_channels.png
 
+W2's global route with its repair was routed on 14 threads. The router stood at 39,508 after pass 0 and 22,376 after pass 1, against P2's 37,284 and 14,323. Its markers after pass 1 by region: the band held 3,172 end-of-line markers and 881 shorts against P2's 4,810 and 1,935, and channel 1 about 1,000 above and below against 1,500, but the upper mouth of channel 0 alone held 9,266, on read data, write data, the write logic's nets and the SRAM input nets of lane 1's bank-0 macro.
+
+That mouth was 57% full after placement and 82% after the tree and the repairs (channel 1's upper mouth: 56% and 69%). It held 855 hold buffers against 125 in channel 1's, most of them on the write registers' paths to that SRAM's inputs (``u_write/hold*``, ``g_lane[1].g_bank[0].u_sram/hold*``), and the tree inserted 3,062 hold buffers against the committed flow's 1,840. The SRAM of lane 1, bank 0 stands at the slice's north-west corner with its clock pin at the macro's outer end. Its clock buffer, put beside the pin, came 45 ps after its target (414.0 against 369.0 ps at SS; the committed flow's tree: 353.5 against 325.6 ps), while every other SRAM came within 32 ps. The write registers of its row then trail the SRAM by 24 ps instead of 50, and each of its data and address inputs needed hold buffers (``scripts/clock_groups.tcl`` on both trees).
+
+W3 tried that clock first: after the flow's rounds, every SRAM clock buffer more than 10 ps late moved to its macro's edge at the band and became a ``BUFx12f``, so that it drives the wire up the macro's edge itself, and the rounds ran again (6 of 12 buffers, on W2's placement). Lane 1's bank-0 SRAM came to 393.5 against 369.0 ps, and its row's write registers trailed it by 48.8 ps instead of 24.4 (``scripts/clock_groups.tcl``), but two other SRAMs moved further from their targets (-15.9 and +23.8 ps), the tree inserted 3,404 hold buffers, and the upper mouth of channel 0 kept its hold buffers (770 after the tree, against 763 in W2). Followed through the inverters and buffers behind them, 644 of those chains end at SRAM data inputs (``wd_in``) of the two upper macros of group 0, and 70 at scan inputs. The late SRAM clock is therefore not the whole cause; why the write data of that row needs hold buffers at both macros, where channel 1's rows need few, was not found, and the change is not in the flow. W2's detailed route stood at 22,624 after pass 2 and was stopped there.
+
+W2's flow change is kept as ``runs/r27_wide_channels.patch`` (``git apply`` from the project's root): the channel widths, both outlines, and ``flow/imem_slice/read_fields.tcl`` with its call after global placement. It is not in the flow, because its detailed route is worse than the committed flow's until the upper mouth of channel 0 is emptied.
+
 Macros on the gcell grid (G1)
 -----------------------------
 
@@ -57,4 +65,4 @@ Wire length                     667,183 um      689,251 um      677,810 um      
 The committed flow's detailed route
 -----------------------------------
 
-P2's global route (the committed flow of b2586e7) was routed again on 8 threads to give the base of a sign-off run. The router repeated r25's passes exactly and went on: 37,284, 14,323, 13,020, 5,728, 4,604, 4,064, 3,872, 3,730 and 3,596 violations after passes 0 to 8, about 140 fewer a pass at the end. It was stopped in pass 9, when W2's global route was ready, to give W2's detailed route the machine. No sign-off run of this layout was made.
+P2's global route (the committed flow of b2586e7) was routed again on 8 threads to give the base of a sign-off run. The router repeated r25's passes exactly and went on: 37,284, 14,323, 13,020, 5,728, 4,604, 4,064, 3,872, 3,730 and 3,596 violations after passes 0 to 8, about 140 fewer a pass at the end. It was stopped in pass 9, when W2's global route was ready, to give W2's detailed route the machine, so no routed database of this layout exists and no sign-off run of it was made.

@@ -18,13 +18,13 @@ The design is in its closure pass: every level reached GDS and a whole sign-off 
 
 **Outlines.** The outlines at RTL freeze are now goals of the locked limits: `imem_slice` at most 29,281 um2, `imem_adu` at most 6,738 um2, `zeolite_imem` at most 146,000 um2. Three layouts of the slice at 29,233 um2 overflowed every global route (runs/r19, runs/r21), because the band between the macro rows needs about twice the horizontal tracks that 20 um give. The flow now draws the slice at 255.96 x 135.81 um (34,762 um2, 119% of its goal) with a band of 41.6 um, and the top at 1,154.952 x 146.14 um (168,785 um2); both goals stay open. The unit is drawn at 6,737 um2.
 
-Where each level stands, with the run that made each figure. Figures come from the runs named, at the commits that their records give (signoff 1.6d); the newest are from runs/r25 (slice, from b2586e7 on) and runs/r26 (top, 4c4b005 and 68c2bc3).
+Where each level stands, with the run that made each figure. Figures come from the runs named, at the commits that their records give (signoff 1.6d); the newest are from runs/r27 (slice, trials on the flow of 2619cf2) and runs/r28 (top, f631819).
 
 | Level | Reached | Sign-off | Run |
 |---|---|---|---|
 | `imem_adu` | GDS at 79.974 x 84.24 um (6,737 um2), 0 global-route overflow, 0 router violations after 7 passes | whole run at 5a5d1aa: **SIGNOFF PASS**, 28 checks pass; setup +10.8 ps, hold +0.45 ps at FF, IR 0.46% and 0.50%, DRC 0; own utilization, SLVT, four-state and scan-shift checks pass | runs/r23_adu_rebuilt.rst |
-| `imem_slice` | Band of 41.6 um (34,762 um2). The global route's repair no longer leaves port-chain hold buffers in the channels: 1,443 gcell overflow after the repair, against 2,699 (runs/r25). The detailed router's violations fell from 37,284 to 3,872 in 6 passes on that route 72% of them within 8 um of the macros' read-pin edges and half at channel 1's east pins, where a supply strap's vias stand 1 um from 256 read pins. Taking those vias off did not lower the count after the first two passes (runs/r25). No clean detailed route yet | last whole run on the first-pass layout, at 9990715: **OPEN**, 20 checks pass; open on routing, DRC, LVS, slack, clocks, electrical, IR and the die area goal | runs/r25_slice_port_chains.rst, runs/r22_slice_mouths.rst, runs/r17_slice_routed.rst |
-| `zeolite_imem` | On the placed slice and the routed unit: global route with 0 overflow; after the repair on the global route setup at SS is -12.1 ps (the repair had taken it to -365.3), hold up to the partitions' inputs +5.3 ps at FF, bypass registers within 33.0 ps of the mean against 44.4; no detailed route | last whole run on the first-pass outline, at f5dda83: FAIL, 21 checks pass | runs/r26_top_route_repair.rst, runs/r24_top_bypass.rst, runs/r18_top_routed.rst |
+| `imem_slice` | Band of 41.6 um (34,762 um2). The committed flow's global route ends at 1,349 overflow before its repair and 1,443 after it; its detailed route fell from 37,284 to 3,596 violations in 9 passes and was stopped, most of what is left at the corners where the east macros' read-pin fields meet the band (runs/r25, runs/r27). Moving the read registers and parity trees out of the band into the channels' mouths, with channels 4 um wider (36,119 um2), took the global route to 914 overflow and cleared those corners, but the detailed route stood at 22,624 after two passes, 9,266 of them in channel 0's upper mouth, which hold buffers at two SRAMs' data inputs filled to 82% (runs/r27, kept as a patch, not in the flow). No clean detailed route yet, so no routed database | last whole run on the first-pass layout, at 9990715: **OPEN**, 20 checks pass; open on routing, DRC, LVS, slack, clocks, electrical, IR and the die area goal | runs/r27_slice_pin_corners.rst, runs/r25_slice_port_chains.rst, runs/r17_slice_routed.rst |
+| `zeolite_imem` | On the placed slice and the routed unit: global route with 0 overflow; after the repair on the global route setup at SS is +8.4 ps, hold up to the partitions' inputs +4.0 ps at FF, bypass registers within 35.0 ps of the mean against 44.4; long strip nets no longer run on M2 (506 to 7); no detailed route | last whole run on the first-pass outline, at f5dda83: FAIL, 21 checks pass | runs/r28_top_strip_nets.rst, runs/r26_top_route_repair.rst, runs/r18_top_routed.rst |
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,8 +48,8 @@ What is closed: the function checks `lock`, `design`, `bench`, `coverage` and `m
 
 What is open, each with its row in `signoff/pending` (the sign-off command's checks) or `tests/pending` (the project's own checks and CI steps):
 
-* The slice does not route at its outline, and on the taller outline it has not yet routed clean. Three layouts at 29,233 um2 overflowed every global route (runs/r19, runs/r21). With the band at 41.6 um, the read registers in the channel mouths and the write registers spread over their fences, the flow's global route ends at about 1,350 overflow before its repair and 1,443 after it (runs/r25). The detailed router clears the band's middle within four passes, and what it leaves lies where the east macros' read pins meet channel 1 and channel 0 (runs/r25). Hold after the global route's repair ends between -1.2 and -43.2 ps on scan inputs whose chain links cross from one lane's read clock to another's. The slice's insertion delay is 343 ps at SS (runs/r22).
-* The top has been routed globally only on the placed slice view (0 overflow, runs/r26). Setup at SS is -12.1 ps after the repair, on long strip wires that the global route lays on M2 (`byp_out[492]`, the slices' `iw_wdata` pins). The reset bound misses by 138 ps because the top's insertion delay follows the placed slices' clock load. Its detailed route, the merge of the partitions' GDS, IR and flat timing wait for routed slices.
+* The slice does not route at its outline, and on the taller outline it has not yet routed clean. Three layouts at 29,233 um2 overflowed every global route (runs/r19, runs/r21). With the band at 41.6 um, the committed flow's global route ends at about 1,350 overflow before its repair and 1,443 after it, and its detailed route leaves about 3,600 violations after nine passes at the corners where the east macros' read pins meet the band (runs/r25, runs/r27). Wider channels with the read cones in their mouths clear those corners at global route, but hold buffers at the data inputs of group 0's upper macros fill that channel's mouth, and the detailed route there does not converge (runs/r27). Hold after the global route's repair ends between -1.2 and -43.2 ps on scan inputs whose chain links cross from one lane's read clock to another's; the hold ECO stage on the routed database is written for it but has run only on a copy of the unit's route.
+* The top has been routed globally only on the placed slice view (0 overflow, runs/r28). Setup at SS is +8.4 ps after the repair; the reset bound misses by 136 ps because the top's insertion delay follows the placed slices' clock load. Its detailed route, the merge of the slices' GDS into its own, IR and flat timing wait for routed slices. Hold at the partitions' inputs is left to the partitions (listing the unit met it at global route but cost 25 ps of setup).
 * The action-data unit's hold at FF is thin (+0.45 ps).
 * The ECO on the routed slice and both revisions' hand-off views wait for a signed-off slice and top. `make handoff` and the pin-order listing exist and fail today on the missing and stale views, as they should.
 
@@ -62,7 +62,7 @@ You need the build machine's tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenR
 | Command | Result |
 |---|---|
 | `make place` | Both partitions synthesized, floorplanned and placed |
-| `make final-imem_slice`, `make final-imem_adu` | A partition through clock tree, global and detailed route, fill, the timing ECO on the routed database (`flow/common/eco_timing.tcl`: LVT to SLVT cells of the same footprint on setup paths that miss by at most 30 ps or lie within 5 ps of a miss) and GDS |
+| `make final-imem_slice`, `make final-imem_adu` | A partition through clock tree, global and detailed route, the slice's hold ECO on the routed database (`flow/common/hold_eco.tcl`: hold repair at FF from the route's own extraction, new buffers placed with every other cell locked and their nets routed again), fill, the timing ECO on the routed database (`flow/common/eco_timing.tcl`: LVT to SLVT cells of the same footprint on setup paths that miss by at most 30 ps or lie within 5 ps of a miss) and GDS |
 | `make abstracts-zeolite_imem` | LEF, Liberty (one corner a session) and netlist views of each partition, from its routed database where it has one |
 | `make final-zeolite_imem` | The top through the same stages, with the partitions as blocks |
 | `make report-imem_slice` | Timing of the placed slice at SS (likewise for each level) |
@@ -75,4 +75,4 @@ You need the build machine's tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenR
 
 The project's own scripts cover what `signoff` does not measure: flat timing across the hierarchy (`scripts/flat_timing.sh`), utilization, SLVT share, channel widths, M6 tracks over `u_slice1` and M6 use by gcell column (`scripts/odb_check.sh`), the top's pin order (`scripts/pin_order.tcl`), latency and bypass from the bench (`scripts/bench_latency.sh`), SRAM power per instance (`scripts/macro_power.sh`), the four-state gate-level check (`scripts/gate_xcheck.sh`), the scan shift simulation (`scripts/scan_shift_sim.sh`) and the parity-squash ECO rehearsal (`scripts/eco_rehearsal.tcl`). Each is seen to fail on a bad input; the Verification chapter lists them. The slice's channel-mouth cuts (`scripts/channel_cuts.tcl`), clock arrival by sink group (`scripts/clock_groups.tcl`) and congestion map (`scripts/congestion_map.py`) are reports for layout decisions.
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level, the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks, and `signoff run --early` at each level, in five lanes side by side, and ends with a line `N passed, N failed, N listed misses`. A step that fails as a listed miss has a row `ci:STEP` in `tests/pending`, with the lines that its log must hold; it still runs and prints its failure, and CI fails when an unlisted step fails, when a listed step fails in another way, or when a listed step passes. The one listed miss is the slice's floorplan check, whose eight chains hold 671 or 672 flops against about 650 since the per-row write registers, and whose placed utilization (29.3%) lies below the check's lower bound since the band was raised. In a fresh clone with an empty home folder at commit 4c4b005 (`CI_JOBS=3`, 27.5 minutes, on a build machine whose other cores were routing) it ended `30 passed, 0 failed, 1 listed misses`.
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level, the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks, and `signoff run --early` at each level, in five lanes side by side, and ends with a line `N passed, N failed, N listed misses`. A step that fails as a listed miss has a row `ci:STEP` in `tests/pending`, with the lines that its log must hold; it still runs and prints its failure, and CI fails when an unlisted step fails, when a listed step fails in another way, or when a listed step passes. The one listed miss is the slice's floorplan check, whose eight chains hold 671 or 672 flops against about 650 since the per-row write registers, and whose placed utilization (29.3%) lies below the check's lower bound since the band was raised. In a fresh clone with an empty home folder at commit 2619cf2 (`CI_JOBS=3`, 28.0 minutes, on a build machine whose other cores were routing) it ended `30 passed, 0 failed, 1 listed misses`.
