@@ -43,6 +43,8 @@ That mouth was 57% full after placement and 82% after the tree and the repairs (
 
 W3 tried that clock first: after the flow's rounds, every SRAM clock buffer more than 10 ps late moved to its macro's edge at the band and became a ``BUFx12f``, so that it drives the wire up the macro's edge itself, and the rounds ran again (6 of 12 buffers, on W2's placement). Lane 1's bank-0 SRAM came to 393.5 against 369.0 ps, and its row's write registers trailed it by 48.8 ps instead of 24.4 (``scripts/clock_groups.tcl``), but two other SRAMs moved further from their targets (-15.9 and +23.8 ps), the tree inserted 3,404 hold buffers, and the upper mouth of channel 0 kept its hold buffers (770 after the tree, against 763 in W2). Followed through the inverters and buffers behind them, 644 of those chains end at SRAM data inputs (``wd_in``) of the two upper macros of group 0, and 70 at scan inputs. The late SRAM clock is therefore not the whole cause; why the write data of that row needs hold buffers at both macros, where channel 1's rows need few, was not found, and the change is not in the flow. W2's detailed route stood at 22,624 after pass 2 and was stopped there.
 
+A hold report at FF on W2's tree shows the cause. Each row's write registers drive the data inputs of both macros of their row, and at FF the write registers of group 0's upper row are clocked at 251.9 ps while lane 1's bank-0 SRAM is clocked at 278.2 ps, 26 ps after them, so every write-data bit of that row needs hold buffers against the SRAM's 50 ps hold, shared by both macros. In the committed flow's tree that SRAM came 8 ps after its write registers at FF, and in W3 22 ps. W4 repeated W2's tree with the write registers 80 ps after the free-running registers instead of 50 (``WRITE_CLOCK_LAG``): the tree inserted 2,543 hold buffers (W2: 3,062; the committed flow: 1,840), the upper mouth of channel 0 held 337 (W2: 763), and 213 chains still end at that SRAM's data inputs, while scan inputs of the write and read registers there took more.
+
 W2's flow change is kept as ``runs/r27_wide_channels.patch`` (``git apply`` from the project's root): the channel widths, both outlines, and ``flow/imem_slice/read_fields.tcl`` with its call after global placement. It is not in the flow, because its detailed route is worse than the committed flow's until the upper mouth of channel 0 is emptied.
 
 Macros on the gcell grid (G1)
