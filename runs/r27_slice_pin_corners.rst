@@ -45,11 +45,26 @@ W3 tried that clock first: after the flow's rounds, every SRAM clock buffer more
 
 A hold report at FF on W2's tree shows the cause. Each row's write registers drive the data inputs of both macros of their row, and at FF the write registers of group 0's upper row are clocked at 251.9 ps while lane 1's bank-0 SRAM is clocked at 278.2 ps, 26 ps after them, so every write-data bit of that row needs hold buffers against the SRAM's 50 ps hold, shared by both macros. In the committed flow's tree that SRAM came 8 ps after its write registers at FF, and in W3 22 ps. W4 repeated W2's tree with the write registers 80 ps after the free-running registers instead of 50 (``WRITE_CLOCK_LAG``): the tree inserted 2,543 hold buffers (W2: 3,062; the committed flow: 1,840), the upper mouth of channel 0 held 337 (W2: 763), and 213 chains still end at that SRAM's data inputs, while scan inputs of the write and read registers there took more.
 
-W4's global route ended its tenth round at 256 overflow (M4 180, M2 30, M5 43, M3 3), the least of any layout of the slice so far, against W2's 914 and the committed flow's 1,349. What is left lies mostly over the upper east macro of group 1 (85, horizontal jogs at its pins) and in channel 0's lower mouth (25); the upper mouth of channel 0 is clear. The stage's repair was still running when this record was written, and no detailed route of W4 has run.
+W4's global route ended its tenth round at 256 overflow (M4 180, M2 30, M5 43, M3 3), the least of any layout of the slice so far, against W2's 914 and the committed flow's 1,349. What is left lies mostly over the upper east macro of group 1 (85, horizontal jogs at its pins) and in channel 0's lower mouth (25); the upper mouth of channel 0 is clear. After the stage's repair the congestion report held 212, setup at SS was -167.07 ps (TNS -1,144.68) on the same scan-out path as W2's, and hold -77.88 ps at FF from ``scan_in[3]`` to a write register, a scan link that the later write clock made worse; the repair added 7 hold buffers.
+
+W4's global route was then routed on 14 threads. Against the committed flow's route (8 threads; the router's result also depends on the thread count):
+
+=========  =============  ==============
+Pass       W4             P2 (b2586e7)
+=========  =============  ==============
+0          32,692         37,284
+1          12,987         14,323
+2          13,474         13,020
+3          5,290          5,728
+4          3,858          4,604
+5          3,187          4,064
+=========  =============  ==============
+
+After pass 4 the markers no longer stand at the pin corners. The most are end-of-line and short markers in channel 0's lower mouth (470 and 279) and channel 1's upper mouth (291 and 232), with 183 end-of-line markers left in the band. The route was still running when this record was written; its later passes are not recorded.
 
 .. image:: img/imem_slice_r27_write_lag.png
 
-W4's flow change is kept as ``runs/r27_wide_channels.patch`` (``git apply`` from the project's root): the channel widths, both outlines, ``flow/imem_slice/read_fields.tcl`` with its call after global placement, and the write registers' lag of 80 ps. It is not in the flow yet, because no detailed route of it has shown that it routes better than the committed flow.
+W4's flow change is kept as ``runs/r27_wide_channels.patch`` (``git apply`` from the project's root): the channel widths, both outlines, ``flow/imem_slice/read_fields.tcl`` with its call after global placement, and the write registers' lag of 80 ps. It is not in the flow yet: its route leads the committed flow's by about a fifth after five passes, but has not been seen to end clean, and adopting it changes both outlines and the Floorplan chapter.
 
 Macros on the gcell grid (G1)
 -----------------------------
