@@ -309,12 +309,12 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
    * - r27_slice_pin_corners
      - imem_slice
      - trials on the flow of 2619cf2 (R1, R2, G1, W2, W3, W4, not in the flow); b2586e7 for the detailed route
-     - global route (W2, W4 with their repair), detailed route of W2 to pass 2 and of W4 to pass 10; the committed flow's detailed route to pass 8
+     - global route (W2, W4 with their repair), detailed route of W2 to pass 2 and of W4 to pass 11; the committed flow's detailed route to pass 8
      - -170.43 (W2, after the repair)
      - -350.96 (W2)
      - -17.76 FF (W2)
      - 256 (W4), 914 (W2), 1,349 (b2586e7), before the repair
-     - 1,033 after pass 10 (W4), 22,624 after pass 2 (W2), 3,596 after pass 8 (b2586e7), router
+     - 1,033 after pass 11 (W4), 22,624 after pass 2 (W2), 3,596 after pass 8 (b2586e7), router
      - n/a
    * - r28_top_strip_nets
      - zeolite_imem

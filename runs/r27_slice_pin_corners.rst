@@ -58,18 +58,19 @@ Pass       W4             P2 (b2586e7)
 3          5,290          5,728
 4          3,858          4,604
 5          3,187          4,064
-6          2,556          3,872
-7          2,289          3,730
-8          2,109          3,596 (stopped)
-9          1,328
-10         1,033
+6          2,831          3,872
+7          2,556          3,730
+8          2,289          3,596 (stopped)
+9          2,109
+10         1,328
+11         1,033
 =========  =============  ==============
 
-After pass 4 the markers no longer stand at the pin corners. The most are end-of-line and short markers in channel 0's lower mouth (470 and 279) and channel 1's upper mouth (291 and 232), with 183 end-of-line markers left in the band. The route was still running after pass 10 when this record was written; its later passes are not recorded.
+After pass 4 the markers no longer stand at the pin corners. The most are end-of-line and short markers in channel 0's lower mouth (470 and 279) and channel 1's upper mouth (291 and 232), with 183 end-of-line markers left in the band. The route was still running after pass 11 when this record was written; its later passes are not recorded.
 
 .. image:: img/imem_slice_r27_write_lag.png
 
-W4's flow change is kept as ``runs/r27_wide_channels.patch`` (``git apply`` from the project's root): the channel widths, both outlines, ``flow/imem_slice/read_fields.tcl`` with its call after global placement, and the write registers' lag of 80 ps. It is not in the flow yet: its route stood at 1,033 after ten passes, where the committed flow's stalled near 3,600, but has not been seen to end clean, and adopting it changes both outlines and the Floorplan chapter.
+W4's flow change is kept as ``runs/r27_wide_channels.patch`` (``git apply`` from the project's root): the channel widths, both outlines, ``flow/imem_slice/read_fields.tcl`` with its call after global placement, and the write registers' lag of 80 ps. It is not in the flow yet: its route stood at 1,033 after eleven passes, where the committed flow's stalled near 3,600, but has not been seen to end clean, and adopting it changes both outlines and the Floorplan chapter.
 
 Macros on the gcell grid (G1)
 -----------------------------
