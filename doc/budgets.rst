@@ -87,6 +87,8 @@ Both outlines are built on the ASAP7 placement grid of 0.054 um sites and 0.27 u
 Instruction slice
 ~~~~~~~~~~~~~~~~~
 
+This subsection gives the first-pass outline. The slice has since been laid out again at 265.95 x 135.81 um, with the macro rows on the south and north edges, a 41.6 um band between them and channels of 25.0, 25.0 and 16.0 um; the Floorplan chapter, section "Instruction slice", derives that layout.
+
 The 12 macros (33.25 x 46.8 um) stand in three bank groups, each two columns facing a channel, and both macro rows stand against the north edge. Under them a 30 um band holds the field, S0 and ALU-control registers, the immediate crossbar, the decoders and the write sequencing. Groups 0 and 1 hold 16 slots each and get 21 um channels; group 2 holds 8 slots and gets 14 um. Neighbouring groups stand back to back, since their back edges carry no pins. Each group's ALU pins take the span of the south edge under that group, so that its results do not cross a neighbour's macros. The band height and the channel widths come from global-route trials (runs/r10_slice_floorplan.rst). The first outline, with a 13 um south band, a 7 um north band and 16 um channels, overflowed by 177,740 at global route, and this one by 66,308.
 
 =========================  =======================================  ===========

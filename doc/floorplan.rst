@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The top, ``zeolite_imem``, is a long rectangle of 1,154.952 by 146.14 um. It places the two partitions as hard blocks, four ``imem_slice`` instances side by side along the south edge and one ``imem_adu`` in the middle, and keeps its own cells in strips along the edges and in the channels between the blocks. The partitions route on M1 to M5 and present their supplies as M5 pads. The top routes signals on M1 to M7, with only M6 and M7 over a partition, and carries power on M8 and M9.
+The top, ``zeolite_imem``, is a long rectangle of 1,194.912 by 146.14 um. It places the two partitions as hard blocks, four ``imem_slice`` instances side by side along the south edge and one ``imem_adu`` in the middle, and keeps its own cells in strips along the edges and in the channels between the blocks. The partitions route on M1 to M5 and present their supplies as M5 pads. The top routes signals on M1 to M7, with only M6 and M7 over a partition, and carries power on M8 and M9.
 
 The floorplan is built by the scripts in ``flow/zeolite_imem``. They find the blocks, ports and stages by query, so that a change of a partition's outline or pins moves the top with it. You build the top with these targets of the root Makefile:
 
@@ -131,7 +131,7 @@ The second-worst path, +3.1 ps, runs inside the register map to the write-valid 
 Instruction slice
 -----------------
 
-The slice is 255.96 by 135.81 um (34,762 um2). At the 29,281 um2 outline of RTL freeze (255.96 by 114.21 um) the band between the macro rows is 20 um high, and its horizontal demand at its most crossed cut, 1,421 nets, is twice its 700 usable tracks, so three layouts at that outline overflowed every global route (runs/r19, runs/r21). The band is therefore 41.6 um high, 80 rows more, which also keeps the top's supply bands 21.6 um apart on every partition. Its twelve macros stand in two rows, one on the south edge and one on the north edge, and the logic band lies between them. Each bank group holds two columns of two macros around a channel of 21.0 um (groups 0 and 1) or 14.0 um (group 2, which holds only eight slots), and the groups stand back to back.
+The slice is 265.95 by 135.81 um (36,119 um2). At the 29,281 um2 outline of RTL freeze (255.96 by 114.21 um) the band between the macro rows is 20 um high, and its horizontal demand at its most crossed cut, 1,421 nets, is twice its 700 usable tracks, so three layouts at that outline overflowed every global route (runs/r19, runs/r21). The band is therefore 41.6 um high, 80 rows more, which also keeps the top's supply bands 21.6 um apart on every partition. Its twelve macros stand in two rows, one on the south edge and one on the north edge, and the logic band lies between them. Each bank group holds two columns of two macros around a channel of 25.0 um (groups 0 and 1) or 16.0 um (group 2, which holds only eight slots), and the groups stand back to back. The channels were 21.0 and 14.0 um at 34,762 um2; there the detailed router stalled near 3,600 violations at the corners where the read-pin fields meet the band, and the 4 um more of each wide channel hold the read registers and parity trees beside their fields (runs/r27).
 
 An SRAM's read-data pins lie in the lowest 12.3 um of its west edge in R0, its write-data pins 19.5 to 31.8 um up that edge and its address, enable and clock pins at the top. Every macro is therefore turned so that its read pins face both the band and its group's channel:
 
@@ -144,7 +144,7 @@ Upper      1 (west), 3     88.704 to 135.504  West    MY, pins on the east edge
                                               East    R0, pins on the west edge
 =========  ==============  =================  ======  ===========================
 
-A macro mirrored in y puts its pins half an M4 pitch off the track grid, so the lower row stands 24 nm off a multiple of the M4 pitch. The band's rows run from 47.25 to 88.56 um, 153 rows, and reach the macros' north and south edges, which carry no pins, with a keep-out of 0.1 um. The macros' channel edges keep 1.0 um. The band holds the merge, the immediate select, the decoders and the ``alu_ctl`` registers. Each channel's mouth, its 15 um next to the band beside the read pins, holds the read registers and parity of the two macros that face it. Each channel's outer part holds, in an exclusive fence, the write-data, address and select registers of its macro row (``flow/imem_slice/write_fences.tcl``), spread over the fence's depth, and the SRAMs' input logic.
+A macro mirrored in y puts its pins half an M4 pitch off the track grid, so the lower row stands 24 nm off a multiple of the M4 pitch. The band's rows run from 47.25 to 88.56 um, 153 rows, and reach the macros' north and south edges, which carry no pins, with a keep-out of 0.1 um. The macros' channel edges keep 1.0 um. The band holds the merge, the immediate select, the decoders and the ``alu_ctl`` registers. Each channel's mouth, its 15 um next to the band beside the read pins, holds the read registers and parity of the two macros that face it. The global placer still puts about 40% of those cells in the band under the macro, past the corner of its read-pin field, and their wires would then run up along the macro's edge and turn the corner. After placement, ``flow/imem_slice/read_fields.tcl`` moves each such cell by point reflection through the field's corner into the channel's mouth, so that no read wire turns the corner, and legalization settles them. Each channel's outer part holds, in an exclusive fence, the write-data, address and select registers of its macro row (``flow/imem_slice/write_fences.tcl``), spread over the fence's depth, and the SRAMs' input logic.
 
 So that the merge stays in the band, global placement sees each channel's outer part at 15% density (``CHANNEL_DENSITY``) and leaves its mouth open (``CHANNEL_MOUTH``), and the partial blockages are removed before legalization. ``scripts/channel_cuts.tcl`` counts the nets that cross each mouth, and ``scripts/band_cuts.tcl`` the nets that cross the band at each x.
 
@@ -157,7 +157,7 @@ The global router blocks the top layer of its range over a macro whose obstructi
 Slice clock
 ~~~~~~~~~~~
 
-Each SRAM's clock pin is taken off the clock net while the tree is built and then driven by a ``BUFx4`` of its own beside the pin. The buffer is fed from the tree net that brings the pin to the mean arrival of the read registers of the same lane and bank, and it moves to another net until the pin lands within 10 ps of that target. The read registers of each lane sit behind one clock gate, whose registers are brought ``SRAM_CLOCK_LEAD`` (30 ps) ahead of the free-running registers. The gate moves to an earlier tree net when its registers come more than 10 ps late, and delay buffers ahead of it take up the rest. The write registers are brought ``WRITE_CLOCK_LAG`` (50 ps) after the free-running registers. Hold from the SRAMs' read data and at their data inputs then needs no buffers. ``scripts/clock_groups.tcl`` reports the arrival of each group of sinks.
+Each SRAM's clock pin is taken off the clock net while the tree is built and then driven by a ``BUFx4`` of its own beside the pin. The buffer is fed from the tree net that brings the pin to the mean arrival of the read registers of the same lane and bank, and it moves to another net until the pin lands within 10 ps of that target. The read registers of each lane sit behind one clock gate, whose registers are brought ``SRAM_CLOCK_LEAD`` (30 ps) ahead of the free-running registers. The gate moves to an earlier tree net when its registers come more than 10 ps late, and delay buffers ahead of it take up the rest. The write registers are brought ``WRITE_CLOCK_LAG`` (80 ps) after the free-running registers. At 50 ps, lane 1's bank-0 SRAM, clocked 26 ps after its row's write registers at FF, took hold buffers on every data input, 763 of them in channel 0's upper mouth; at 80 ps that mouth held 337 (runs/r27). Hold from the SRAMs' read data and at their data inputs then needs no buffers. ``scripts/clock_groups.tcl`` reports the arrival of each group of sinks.
 
 Each scan chain is ordered by clock group, write registers first and read registers last, and by place within a group, so that every link launches on a clock no earlier than the one it captures on.
 
@@ -185,7 +185,7 @@ The outlines at RTL freeze follow from the routed standard-cell area at the plan
 ======================  ========================  ============  ===============================================
 Level                   Outline (um)              Area (um2)    Note
 ======================  ========================  ============  ===============================================
-``imem_slice``          255.96 x 135.81           34,762        Limit 29,281, open. Twelve 33.25 x 46.8 um macros
+``imem_slice``          265.95 x 135.81           36,119        Limit 29,281, open. Twelve 33.25 x 46.8 um macros
 ``imem_adu``            79.974 x 84.24            6,737         Limit 6,738. Hangs from the north strip
 Top, die                1,154.952 x 146.14        168,785       Limit 146,000, open
 Top, outside blocks                               23,000        Strips, channels and middle column

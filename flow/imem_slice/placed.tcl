@@ -22,3 +22,7 @@ fence_write_rows
 # Port cells into the band
 source [file join [file dirname [info script]] port_cells.tcl]
 move_port_cells
+
+# Read cones out of the band beside their pin fields
+source [file join [file dirname [info script]] read_fields.tcl]
+move_read_cones

@@ -8,10 +8,12 @@ include $(dir $(DESIGN_CONFIG))/../common/route.mk
 # the SRAMs' inputs and from their read data needs no buffers. The read
 # data has about 650 ps after the SRAM's 218 ps clock to output, and a lead
 # of 50 ps put hold buffers on 183 ALU control registers (runs/r19). The
-# SRAM's 50 ps hold holds at every corner while the skew shrinks at FF,
-# so the write registers lag by 50 ps.
+# SRAM's 50 ps hold holds at every corner while the skew shrinks at FF.
+# The write registers lag by 80 ps: at 50, lane 1's bank-0 SRAM, clocked
+# 26 ps after its row's write registers at FF, took hold buffers on every
+# data input, which filled channel 0's upper mouth (runs/r27).
 export SRAM_CLOCK_LEAD = 30
-export WRITE_CLOCK_LAG = 50
+export WRITE_CLOCK_LAG = 80
 
 # Legalize the tree with a wider reach (flow/imem_slice/cts_pre.tcl), and
 # bring the port cells back under their pins after the repair
@@ -32,6 +34,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # each repair round found nothing to insert and only routed again.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# Stop the detailed router after 15 passes, so that a route that does not
-# converge still reaches GDS with its violations counted
-export DETAILED_ROUTE_END_ITERATION = 15
+# Stop the detailed router after 32 passes, so that a route that does not
+# converge still reaches GDS with its violations counted. The router's
+# result depends on its thread count: the slice's route of record ran at
+# NUM_CORES=14 (runs/r29).
+export DETAILED_ROUTE_END_ITERATION = 32

@@ -16,14 +16,14 @@ The design is in its closure pass: every level reached GDS and a whole sign-off 
 
 **Two revisions.** The base revision is the RTL in `rtl/`. The parity-squash revision, which squashes a lane that fails parity in the same cycle and records the squash in `st_flags[7:4]`, is the patch `eco/parity_squash.patch` to the frozen RTL, model and bench, applied to a copy by `make eco-rtl`. Its function checks pass (`signoff/imem_slice_eco.toml`, `signoff/zeolite_imem_eco.toml`, with `--only design,bench,coverage,mutants`), and the bench gives latency 6 and bypass 2 on it. The base revision already holds the four squash-flag registers, with their clears and a set input tied to 0, because constant `st_flags[7:4]` outputs gave the slice's timing view no arc for those pins and left the top's capture registers unconstrained. The ECO therefore adds no flip-flop, only the set logic and the squash term at each lane's E5 valid register. The ECO on the routed database has not run, because the base slice is not signed off.
 
-**Outlines.** The outlines at RTL freeze are now goals of the locked limits: `imem_slice` at most 29,281 um2, `imem_adu` at most 6,738 um2, `zeolite_imem` at most 146,000 um2. Three layouts of the slice at 29,233 um2 overflowed every global route (runs/r19, runs/r21), because the band between the macro rows needs about twice the horizontal tracks that 20 um give. The flow now draws the slice at 255.96 x 135.81 um (34,762 um2, 119% of its goal) with a band of 41.6 um, and the top at 1,154.952 x 146.14 um (168,785 um2); both goals stay open. The unit is drawn at 6,737 um2.
+**Outlines.** The outlines at RTL freeze are now goals of the locked limits: `imem_slice` at most 29,281 um2, `imem_adu` at most 6,738 um2, `zeolite_imem` at most 146,000 um2. Three layouts of the slice at 29,233 um2 overflowed every global route (runs/r19, runs/r21), because the band between the macro rows needs about twice the horizontal tracks that 20 um give. The flow now draws the slice at 265.95 x 135.81 um (36,119 um2, 123% of its goal) with a band of 41.6 um and channels of 25.0, 25.0 and 16.0 um (runs/r27), and the top at 1,194.912 x 146.14 um (174,624 um2); both goals stay open. The unit is drawn at 6,737 um2.
 
 Where each level stands, with the run that made each figure. Figures come from the runs named, at the commits that their records give (signoff 1.6d); the newest are from runs/r27 (slice, trials on the flow of 2619cf2) and runs/r28 (top, f631819).
 
 | Level | Reached | Sign-off | Run |
 |---|---|---|---|
 | `imem_adu` | GDS at 79.974 x 84.24 um (6,737 um2), 0 global-route overflow, 0 router violations after 7 passes | whole run at 5a5d1aa: **SIGNOFF PASS**, 28 checks pass; setup +10.8 ps, hold +0.45 ps at FF, IR 0.46% and 0.50%, DRC 0; own utilization, SLVT, four-state and scan-shift checks pass | runs/r23_adu_rebuilt.rst |
-| `imem_slice` | Band of 41.6 um (34,762 um2). The committed flow's global route ends at 1,349 overflow before its repair and 1,443 after it; its detailed route fell from 37,284 to 3,596 violations in 9 passes and was stopped, most of what is left at the corners where the east macros' read-pin fields meet the band (runs/r25, runs/r27). Moving the read registers and parity trees out of the band into the channels' mouths, with channels 4 um wider (36,119 um2), took the global route to 914 overflow and cleared those corners, but the detailed route stood at 22,624 after two passes, 9,266 of them in channel 0's upper mouth, which hold buffers at two SRAMs' data inputs filled to 82%. With the write registers clocked 80 ps after the free-running registers instead of 50, those buffers fell from 763 to 337, the global route to 256 overflow, and the detailed route to 1,033 after eleven passes, where the committed flow's stalled near 3,600, with nothing left at the pin corners; its route was not run to its end (runs/r27, kept as a patch, not in the flow). No clean detailed route yet, so no routed database | last whole run on the first-pass layout, at 9990715: **OPEN**, 20 checks pass; open on routing, DRC, LVS, slack, clocks, electrical, IR and the die area goal | runs/r27_slice_pin_corners.rst, runs/r25_slice_port_chains.rst, runs/r17_slice_routed.rst |
+| `imem_slice` | Band of 41.6 um and channels of 25.0, 25.0 and 16.0 um (36,119 um2), the flow's layout since the commit after c2afb24. The earlier flow at 34,762 um2: global route ends at 1,349 overflow before its repair and 1,443 after it; its detailed route fell from 37,284 to 3,596 violations in 9 passes and was stopped, most of what is left at the corners where the east macros' read-pin fields meet the band (runs/r25, runs/r27). Moving the read registers and parity trees out of the band into the channels' mouths, with channels 4 um wider (36,119 um2), took the global route to 914 overflow and cleared those corners, but the detailed route stood at 22,624 after two passes, 9,266 of them in channel 0's upper mouth, which hold buffers at two SRAMs' data inputs filled to 82%. With the write registers clocked 80 ps after the free-running registers instead of 50, those buffers fell from 763 to 337, the global route to 256 overflow, and the detailed route to 1,033 after eleven passes, where the committed flow's stalled near 3,600, with nothing left at the pin corners; its route was not run to its end (runs/r27, the patch runs/r27_wide_channels.patch, now applied in the flow). No clean detailed route yet, so no routed database | last whole run on the first-pass layout, at 9990715: **OPEN**, 20 checks pass; open on routing, DRC, LVS, slack, clocks, electrical, IR and the die area goal | runs/r27_slice_pin_corners.rst, runs/r25_slice_port_chains.rst, runs/r17_slice_routed.rst |
 | `zeolite_imem` | On the placed slice and the routed unit: global route with 0 overflow; after the repair on the global route setup at SS is +8.4 ps, hold up to the partitions' inputs +4.0 ps at FF, bypass registers within 35.0 ps of the mean against 44.4; long strip nets no longer run on M2 (506 to 7); no detailed route | last whole run on the first-pass outline, at f5dda83: FAIL, 21 checks pass | runs/r28_top_strip_nets.rst, runs/r26_top_route_repair.rst, runs/r18_top_routed.rst |
 
 | Target | Limit | Measured | Run |
@@ -33,7 +33,7 @@ Where each level stands, with the run that made each figure. Figures come from t
 | ALU operations a cycle | at least 160 | 160 of 160 slots (`bench_alu_ops_per_cycle`) | signoff bench |
 | Latency, table result to `alu_ctl` | at most 6 cycles | 6 in both revisions (`scripts/bench_latency.sh`) | signoff bench |
 | Bypass, `byp_in` to `byp_out` | exactly 2 cycles | 2 in both revisions | signoff bench |
-| Die area | slice 29,281, unit 6,738, top 146,000 um2 | drawn 29,233, 6,737 and 143,838 um2; routed only for the unit | Floorplan chapter |
+| Die area | slice 29,281, unit 6,738, top 146,000 um2 | drawn 36,119, 6,737 and 174,624 um2; routed only for the unit | Floorplan chapter |
 | Utilization, slice | 48% | 38.7% routed on the first-pass layout; the new layout is placed at about 46% | runs/r17, runs/r19 |
 | Utilization, action-data unit | 52% | 52.3% routed, within 2 points | `scripts/odb_check.sh utilization`, runs/r20_adu_routed.rst |
 | SLVT share | at most 28% | adu 0.32%, slice 11.61% and top 0.22% (first pass) | `scripts/odb_check.sh slvt_share` |
