@@ -71,13 +71,14 @@ $(1)_orfs = $$(MAKE) -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 # Flow files by the stage that reads them. The stages from the clock tree on
 # read the level's route.mk, which adds their settings to config.mk, so that
 # a change to them leaves synthesis, floorplan and placement alone.
-$(1)_floorplan_flow := $$(filter-out %/route.mk %/cts_pre.tcl %/cts_post.tcl %/global_route.tcl,$$(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk)) \
+$(1)_floorplan_flow := $$(filter-out %/route.mk %/cts_pre.tcl %/cts_post.tcl %/global_route.tcl %/scan_tails.tcl,$$(wildcard flow/$(1)/*.tcl flow/$(1)/*.mk)) \
   $$(addprefix flow/common/,common.mk supply.tcl pin_tracks.tcl scan.tcl taps.tcl pdn.tcl supply_pads.tcl)
 $(1)_place_flow := flow/common/place_repair.tcl
 $(1)_cts_flow := $$(addprefix flow/common/,cts_pre.tcl cts_post.tcl scan_chains.tcl) $$(wildcard flow/$(1)/cts_pre.tcl flow/$(1)/cts_post.tcl)
 $(1)_grt_flow := flow/common/global_route.tcl $$(wildcard flow/$(1)/global_route.tcl)
 $(1)_grt_hook := $$(lastword $$($(1)_grt_flow))
 $(1)_drt_flow := flow/$(1)/route.mk flow/common/route.mk
+$(1)_eco_edit := $$(wildcard flow/$(1)/scan_tails.tcl)
 $(1)_late_orfs = $$(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(abspath $$($(1)_src))/flow/$(1)/route.mk \
   WORK_HOME=$$(abspath $(BUILD)/$(1)/orfs) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
@@ -150,11 +151,14 @@ $$($(1)_results)/5_2_route_drt.odb: $$($(1)_results)/5_1_grt.odb $$(addprefix $$
 	cp $$($(1)_results)/5_2_route.odb $$@
 
 # Hold repair on the routed database, from its own extraction, then the
-# new cells' nets routed again. The result takes the detailed route's name,
-# which the fill stage reads.
-$$($(1)_results)/5_2_hold.odb: $$($(1)_results)/5_2_route_drt.odb $$($(1)_src)/flow/common/hold_eco.tcl
+# new cells' nets routed again. A level's flow/LEVEL/scan_tails.tcl edits
+# the netlist first, in the same session and route. The result takes the
+# detailed route's name, which the fill stage reads.
+$$($(1)_results)/5_2_hold.odb: $$($(1)_results)/5_2_route_drt.odb \
+    $(if $(filter $(1),$(HOLD_ECO_LEVELS)),$$($(1)_src)/flow/common/hold_eco.tcl $$(addprefix $$($(1)_src)/,$$($(1)_eco_edit)))
 	rm -f $$@
 	$(if $(filter $(1),$(HOLD_ECO_LEVELS)),$$($(1)_late_orfs) HOLD_ECO_IN=$$(abspath $$<) HOLD_ECO_OUT=$$(abspath $$@) \
+	  ECO_EDIT_TCL=$$(if $$($(1)_eco_edit),$$(abspath $$($(1)_src)/$$($(1)_eco_edit))) \
 	  HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) HOLD_ECO_ITERATIONS=$(HOLD_ECO_ITERATIONS) \
 	  RUN_SCRIPT=$$(abspath $$($(1)_src))/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco run,cp $$< $$@)
 	cp $$@ $$($(1)_results)/5_2_route.odb

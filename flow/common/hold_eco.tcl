@@ -24,6 +24,27 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# The global router follows every change from here on, so that the nets of
+# the edit and of the hold buffers are routed again at the end
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# The level's own netlist edit, if it has one (ECO_EDIT_TCL defines
+# eco_edit, which returns the nets whose pins it changed). Their wires go
+# before the extraction, so that no stale parasitics describe them.
+set edited {}
+if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+  source $::env(ECO_EDIT_TCL)
+  set edited [eco_edit $block]
+  foreach net $edited {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "hold eco: the edit of $::env(ECO_EDIT_TCL) changed [llength $edited] nets"
+}
+
 # Extract a copy in a session of its own, which leaves the routed wires of
 # this session untouched
 set copy $::env(OBJECTS_DIR)/hold_eco_extract.odb
@@ -70,9 +91,6 @@ foreach inst [$block getInsts] {
 
 # Repair hold at the fast corner, with setup held at the slow one, from
 # the flow's own cells
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 
 # List the new cells
@@ -86,7 +104,7 @@ foreach inst $added {
   puts "hold eco: added [$inst getName] [[$inst getMaster] getName]"
 }
 puts "hold eco: [llength $added] hold buffers inserted, hold now [worst min fast] ps at fast, setup [worst max slow] ps at slow"
-if {[llength $added] == 0} {
+if {[llength $added] == 0 && [llength $edited] == 0} {
   write_db $::env(HOLD_ECO_OUT)
   puts "hold eco: nothing to route, wrote $::env(HOLD_ECO_OUT)"
   exit 0
@@ -117,6 +135,9 @@ puts "hold eco: $moved cells of the route moved"
 
 # Route the nets of the new cells again
 set touched [dict create]
+foreach net $edited {
+  dict set touched [$net getName] $net
+}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
