@@ -24,17 +24,17 @@ Every block is placed R0, so that ALU 0 of each slice is at its west end and the
 Region         x (um)                  y (um)             Contents
 =============  ======================  =================  ========================================================================
 West strip     0 to 5.184              4.0 to 139.81      ``byp_in`` port buffers
-``u_slice0``   5.184 to 261.144        4.0 to 139.81      ALUs 0 to 39
-Channel A      261.144 to 271.296      4.0 to 139.81      Bypass stage A, repeaters
-``u_slice1``   271.296 to 527.256      4.0 to 139.81      ALUs 40 to 79
-Channel        527.256 to 537.408      4.0 to 139.81      Register block, repeaters
-``u_adu``      537.408 to 617.382      55.9 to 140.14    Action-data unit
-Middle column  537.408 to 617.382      4.0 to 55.9       Register port, write sequencer, status, reset synchronizers
-Channel        617.382 to 627.696      4.0 to 139.81      Register block, repeaters
-``u_slice2``   627.696 to 883.656      4.0 to 139.81      ALUs 80 to 119
-Channel B      883.656 to 893.808      4.0 to 139.81      Bypass stage B, repeaters
-``u_slice3``   893.808 to 1,149.768    4.0 to 139.81      ALUs 120 to 159
-East strip     1,149.768 to 1,154.952  4.0 to 139.81      ``byp_out`` port buffers
+``u_slice0``   5.184 to 271.134        4.0 to 139.81      ALUs 0 to 39
+Channel A      271.134 to 281.232      4.0 to 139.81      Bypass stage A, repeaters
+``u_slice1``   281.232 to 547.182      4.0 to 139.81      ALUs 40 to 79
+Channel        547.182 to 557.28       4.0 to 139.81      Register block, repeaters
+``u_adu``      557.28 to 637.254       55.9 to 140.11    Action-data unit
+Middle column  557.28 to 637.254       4.0 to 55.9       Register port, write sequencer, status, reset synchronizers
+Channel        637.254 to 647.568      4.0 to 139.81      Register block, repeaters
+``u_slice2``   647.568 to 913.518      4.0 to 139.81      ALUs 80 to 119
+Channel B      913.518 to 923.616      4.0 to 139.81      Bypass stage B, repeaters
+``u_slice3``   923.616 to 1,189.566    4.0 to 139.81      ALUs 120 to 159
+East strip     1,189.566 to 1,194.912  4.0 to 139.81      ``byp_out`` port buffers
 South strip    full width              0 to 4.0           ``alu_ctl`` port buffers
 North strip    full width              140.14 to 146.14   ``tr_*`` and ``reg_*`` port buffers, repeaters to the slices' north pins
 =============  ======================  =================  ========================================================================
@@ -187,7 +187,7 @@ Level                   Outline (um)              Area (um2)    Note
 ======================  ========================  ============  ===============================================
 ``imem_slice``          265.95 x 135.81           36,119        Limit 29,281, open. Twelve 33.25 x 46.8 um macros
 ``imem_adu``            79.974 x 84.24            6,737         Limit 6,738. Hangs from the north strip
-Top, die                1,154.952 x 146.14        168,785       Limit 146,000, open
+Top, die                1,194.912 x 146.14        174,624       Limit 146,000, open
 Top, outside blocks                               23,000        Strips, channels and middle column
 ======================  ========================  ============  ===============================================
 
@@ -198,7 +198,7 @@ The first synthesis of the top (``synth-zeolite_imem``, partitions as black boxe
 Channels
 ~~~~~~~~
 
-A channel must hold a bypass stage or the register block's overflow, with its repeaters and taps, and it may be at most 12 um wide. The plan's 10 um, rounded up to the 0.432 um grid, gives channels of 10.152 um, and 10.314 um east of ``u_adu``, whose width is not a multiple of the grid. The rows in a channel are 8.1 um wide after the keep-outs.
+A channel must hold a bypass stage or the register block's overflow, with its repeaters and taps, and it may be at most 12 um wide. The plan's 10 um, with every block corner on the 0.432 um grid, gives channels of 10.098 um, and 10.314 um east of ``u_adu``, since neither partition's width is a multiple of the grid. The rows in a channel are 8.1 um wide after the keep-outs.
 
 Slice channel mouths
 ~~~~~~~~~~~~~~~~~~~~
