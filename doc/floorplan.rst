@@ -159,7 +159,7 @@ Slice clock
 
 Each SRAM's clock pin is taken off the clock net while the tree is built and then driven by a ``BUFx4`` of its own beside the pin. The buffer is fed from the tree net that brings the pin to the mean arrival of the read registers of the same lane and bank, and it moves to another net until the pin lands within 10 ps of that target. The read registers of each lane sit behind one clock gate, whose registers are brought ``SRAM_CLOCK_LEAD`` (30 ps) ahead of the free-running registers. The gate moves to an earlier tree net when its registers come more than 10 ps late, and delay buffers ahead of it take up the rest. The write registers are brought ``WRITE_CLOCK_LAG`` (80 ps) after the free-running registers. At 50 ps, lane 1's bank-0 SRAM, clocked 26 ps after its row's write registers at FF, took hold buffers on every data input, 763 of them in channel 0's upper mouth; at 80 ps that mouth held 337 (runs/r27). Hold from the SRAMs' read data and at their data inputs then needs no buffers. ``scripts/clock_groups.tcl`` reports the arrival of each group of sinks.
 
-Each scan chain is ordered by clock group, write registers first and read registers last, and by place within a group, so that every link launches on a clock no earlier than the one it captures on. The chains take eight strips of the slice from west to east, while the scan ports stand together at the east end of the north edge, so the chains of the western strips end up to 216 um from their ``scan_out`` buffers, and that wire is timed against the functional mode's output budget of 200 ps (``scan_out[0]`` missed it by 98 ps at placement, runs/r29). On the routed slice, before its hold repair, ``flow/imem_slice/scan_tails.tcl`` ends each chain whose last flop stands more than 60 um from its buffer with the read register nearest that buffer, taken from another chain whose neighbours it joins. The long wire then ends at a scan input, which has a whole cycle. Only read registers move, so the clock order of every link holds; on the placed layout six chains moved, their tails came within 19 um of their buffers and the worst ``scan_out`` slack went to +28.8 ps (runs/r29).
+Each scan chain is ordered by clock group, write registers first and read registers last, and by place within a group, so that every link launches on a clock no earlier than the one it captures on. The chains take eight strips of the slice from west to east, while the scan ports stand together at the east end of the north edge, so the chains of the western strips end up to 216 um from their ``scan_out`` buffers, and that wire is timed against the functional mode's output budget of 200 ps (``scan_out[0]`` missed it by 98 ps on the global route's database with placement parasitics, runs/r29). On the routed slice, before its hold repair, ``flow/imem_slice/scan_tails.tcl`` ends each chain whose last flop stands more than 60 um from its buffer with the read register nearest that buffer, taken from another chain whose neighbours it joins. The long wire then ends at a scan input, which has a whole cycle. Only read registers move, so the clock order of every link holds; on that database six chains moved, their tails came within 19 um of their buffers and the worst ``scan_out`` slack went to +28.8 ps (runs/r29).
 
 Clock tree and routing
 ----------------------

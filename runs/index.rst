@@ -326,3 +326,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - 0
      - n/a
      - n/a
+   * - r30_top_wide
+     - zeolite_imem
+     - ab758e7 (top files unchanged to a3afc19)
+     - global route and its repair on the placed wide-channel slice and the routed unit, die 1,194.912 um wide
+     - -216.5 (reset bound on placed views), -62.5 on functional paths
+     - n/a
+     - +5.1 FF up to the partitions' inputs, -157.1 at them
+     - 0
+     - n/a
+     - n/a
