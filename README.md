@@ -22,7 +22,7 @@ Where each level stands, with the run that made each figure. Figures come from t
 
 | Level | Reached | Sign-off | Run |
 |---|---|---|---|
-| `imem_adu` | GDS at 79.974 x 84.24 um (6,737 um2), 0 global-route overflow, 0 router violations after 7 passes | whole run at 5a5d1aa: **SIGNOFF PASS**, 28 checks pass; setup +10.8 ps, hold +0.45 ps at FF, IR 0.46% and 0.50%, DRC 0; own utilization, SLVT, four-state and scan-shift checks pass | runs/r23_adu_rebuilt.rst |
+| `imem_adu` | GDS at 79.974 x 84.24 um (6,737 um2), 0 global-route overflow, 0 router violations after 7 passes | whole run at 5a5d1aa, and again from scratch on a new build machine at 9c1ff36: **SIGNOFF PASS**, 28 checks pass; setup +10.8 ps, hold +0.45 ps at FF, IR 0.46% and 0.50%, DRC 0; own utilization, SLVT, four-state and scan-shift checks pass | runs/r23_adu_rebuilt.rst |
 | `imem_slice` | Band of 41.6 um and channels of 25.0, 25.0 and 16.0 um (36,119 um2), the flow's layout since the commit after c2afb24. The earlier flow at 34,762 um2: global route ends at 1,349 overflow before its repair and 1,443 after it; its detailed route fell from 37,284 to 3,596 violations in 9 passes and was stopped, most of what is left at the corners where the east macros' read-pin fields meet the band (runs/r25, runs/r27). Moving the read registers and parity trees out of the band into the channels' mouths, with channels 4 um wider (36,119 um2), took the global route to 914 overflow and cleared those corners, but the detailed route stood at 22,624 after two passes, 9,266 of them in channel 0's upper mouth, which hold buffers at two SRAMs' data inputs filled to 82%. With the write registers clocked 80 ps after the free-running registers instead of 50, those buffers fell from 763 to 337, the global route to 256 overflow, and the detailed route to 1,033 after eleven passes, where the committed flow's stalled near 3,600, with nothing left at the pin corners; its route was not run to its end (runs/r27, the patch runs/r27_wide_channels.patch, now applied in the flow). No clean detailed route yet, so no routed database | last whole run on the first-pass layout, at 9990715: **OPEN**, 20 checks pass; open on routing, DRC, LVS, slack, clocks, electrical, IR and the die area goal | runs/r27_slice_pin_corners.rst, runs/r25_slice_port_chains.rst, runs/r17_slice_routed.rst |
 | `zeolite_imem` | On the placed slice and the routed unit: global route with 0 overflow; after the repair on the global route setup at SS is +8.4 ps, hold up to the partitions' inputs +4.0 ps at FF, bypass registers within 35.0 ps of the mean against 44.4; long strip nets no longer run on M2 (506 to 7); no detailed route | last whole run on the first-pass outline, at f5dda83: FAIL, 21 checks pass | runs/r28_top_strip_nets.rst, runs/r26_top_route_repair.rst, runs/r18_top_routed.rst |
 
