@@ -33,4 +33,4 @@ The detailed router took seven passes at 4 threads where it took three at 10, so
 Repeated on a new build machine
 -------------------------------
 
-The build machine was replaced, and its build folder lost, after runs/r30. The unit was built again from scratch at 9c1ff36 (the unit's flow files as at 5a5d1aa) with the same commands, ``make NUM_CORES=4 final-imem_adu`` and ``signoff run signoff/imem_adu.toml -j 4``, beside the slice's route on 14 threads. The router's passes repeated this record's exactly (9,367, 1,438, 1,011, 11, 2, 2 and 0 violations after passes 0 to 6), and the run ended ``SIGNOFF PASS imem_adu: 28 passed`` with the same figures: setup +10.8 ps (``setup_slack_ns=0.010833``), hold +0.45 ps at FF (``hold_slack_ns=0.000451``), cell area 3,440.5 um2, wire length 144,830 um, power 16.109 mW.
+The build machine was replaced, and its build folder lost, after runs/r30. The unit was built again from scratch at 9c1ff36 (the unit's flow files as at 5a5d1aa) with the same commands, ``make NUM_CORES=4 final-imem_adu`` and ``signoff run signoff/imem_adu.toml -j 4``, beside the slice's route on 14 threads. The router's passes repeated this record's exactly (9,367, 1,438, 1,011, 11, 2, 2 and 0 violations after passes 0 to 6), and the run ended ``SIGNOFF PASS imem_adu: 28 passed`` with the figures of the table above: setup +10.8 ps (``setup_slack_ns=0.010833``), hold +0.45 ps at FF (``hold_slack_ns=0.000451``), cell area 3,440.5 um2 and power 16.109 mW; the wire length was 144,830 um. The whole flow took 67 minutes, where this record's route alone took 2 h 43 min.
