@@ -336,3 +336,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - 0
      - n/a
      - n/a
+   * - r29_slice_wide_route
+     - imem_slice
+     - 9c1ff36 (slice flow as at 680f2be), from scratch on a new build machine
+     - global route (repeats r27's W4), detailed route to pass 31 of 32
+     - -167.075 after the global route's repair
+     - -362.5 after the global route's repair
+     - -77.877 FF after the global route's repair
+     - 256 before the repair, 212 after
+     - 492 after pass 30, router
+     - n/a

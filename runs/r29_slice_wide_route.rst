@@ -1,0 +1,83 @@
+Slice: the wide-channel layout in the flow, detailed route to pass 32
+=====================================================================
+
+This record follows runs/r27's W4 into the flow (ab758e7, with the scan-tails edit of 680f2be) and through its detailed route. The build machine was replaced after runs/r30, and its build folder with it, so every stage ran again from scratch: ``make NUM_CORES=14 final-imem_slice`` at 9c1ff36 (the slice's flow files as at 680f2be). Slack is in ps, setup at SS and hold at FF, from the flow's own log lines.
+
+From synthesis to the global route
+----------------------------------
+
+The stages repeated W4 of runs/r27 exactly: the tree put in 2,543 hold buffers; the global route ended its tenth round at 256 overflow (M2 30, M3 3, M4 180, M5 43; 695,135 um over 38,470 nets); its repair inserted 73 buffers on 43 nets for slew and capacitance, left setup at -167.075 ps on ``scan_out[0]`` (161 endpoints before the repair, 4 after) and hold at -77.877 ps on a scan link into a write register (``u_write/g_wbank[1].g_wrow[0].g_word[2].data_q[17]``, pin SI), with 7 hold buffers. The flow's congestion report after the repair holds 212 overflow in 203 gcells, 90 of them over the upper east macro of group 1, with no capacity at all (``scripts/slice_markers.py``). On this machine synthesis took 1 minute, floorplan 1, placement 5, the tree 4.3 and the global route 11.9.
+
+The detailed route was started from that global route, with its 256 overflow, because no layout of the slice has yet reached a global route without overflow; the rule to start only from a clean one was not met.
+
+Scan tails
+----------
+
+The scan-tails edit (``flow/imem_slice/scan_tails.tcl``) was tried, before it joined the hold ECO stage, on W4's global-route database of the previous build, with placement parasitics and the sign-off constraints of both modes. Before it, the functional mode's worst setup was ``scan_out[0]`` at -98.1 ps and ``scan_out[1]`` at -29.0 ps: lane 1's read register at x 55 um ended chain 0, and the scan ports stand at x 239 to 242 um on the north edge, with their buffers near y 88 um. The edit moved six chains (0 to 5), whose tails stood 216, 206, 200, 130, 114 and 111 um from their ``scan_out`` buffers, to tails 14 to 19 um from them, and edited 15 nets; the chains then held 672, 673, 672, 673, 673, 672, 672 and 666 flops. ``scan_out[0]`` went to +93.8 ps and every ``scan_out`` to at least +28.8 ps. Hold on that database was -2.8 ps in the functional mode (``iw_lane[1]`` to a ``command_lane`` D input) and +5.1 ps in the shift mode. The floorplan check on the same placement failed 9 items: utilization 27.0% of 17,243 um2 of core less the macros, and each chain at 671 or 672 flops against 650. The logs of that build were lost with the machine; these figures were read from them at the time.
+
+Detailed route
+--------------
+
+On 14 threads the router repeated W4's first eleven passes of runs/r27 exactly and went on:
+
+======  ==========  ==========  ======  ==========  ==========
+Pass    Violations  Time        Pass    Violations  Time
+======  ==========  ==========  ======  ==========  ==========
+0       32,692      7 min       16      609         10 min
+1       12,987      8 min       17      1,861       4 min
+2       13,474      6 min       18      938         12 min
+3       5,290       5 min       19      887         9 min
+4       3,858       3 min       20      614         9 min
+5       3,187       2 min       21      531         9 min
+6       2,831       2 min       22      524         8 min
+7       2,556       2 min       23      514         30 min
+8       2,289       2 min       24      509         8 min
+9       2,109       3 min       25      1,789       3 min
+10      1,328       3 min       26      698         10 min
+11      1,033       4 min       27      504         8 min
+12      844         5 min       28      499         8 min
+13      787         5 min       29      499         7 min
+14      721         5 min       30      492         44 min
+15      651         7 min       31      (running)
+======  ==========  ==========  ======  ==========  ==========
+
+From pass 16 on the count no longer falls by more than a few a pass, the passes at which the router rips up more (17 and 25) put back what the next passes take away, and one pass takes up to half an hour while fewer than two of the 14 threads are busy: a few workers hold the same small area.
+
+Where the markers stand
+-----------------------
+
+The router writes its markers every five passes. By the slice's regions (``scripts/slice_markers.py``), those of pass 5 stood mostly in channel 0's lower mouth (905) and channel 1's upper mouth (677); by pass 15 both had fallen (49 and 61) and the largest share lay on the macros' edges (shorts on M4 at the pin fields, 98 on the lower east macro of group 1). At pass 20, 359 of 614 stood in channel 1's upper mouth (153 end-of-line keep-out, 79 shorts, 42 end-of-line spacing, 41 metal spacing, 39 cut spacing on V4), and at pass 25, 1,515 of 1,789. Counted by box, 334 of pass 20's markers lie within 5 um of the west edge of lane 3's bank-1 macro (the upper east macro of group 1, R0, at x 149.97 um) and 10 um above its corner at the band (y 88.7 to 98.7 um): the foot of its read-pin field, where its 256 ``rd_out`` pins stand on M4 at 48 nm pitch from 0.05 to 12.3 um above the corner. The nets named there are that macro's read words (421 times), lane 3's read stage, parity nets and hold buffers.
+
+Beside the foot of each read-pin field, in a box 5 um into the channel and 10 um along the field (taps left out), the global route's placement holds:
+
+=============================  ======  ======  ============================
+Macro (row, orientation)       Cells   Of box  Mouth, its markers at pass 20
+=============================  ======  ======  ============================
+lane 3, bank 1 (upper, R0)     196     72%     channel 1 upper, 359
+lane 0, bank 0 (lower, R180)   160     70%     channel 0 lower, 24
+lane 2, bank 0 (lower, MX)     181     65%     channel 0 lower, 24
+lane 1, bank 0 (upper, MY)     151     64%     channel 0 upper, 2
+lane 1, bank 1 (upper, MY)     157     63%     channel 1 upper, 359
+lane 2, bank 2 (lower, MX)     168     61%     channel 2 lower, 2
+lane 0, bank 1 (lower, R180)   151     60%     channel 1 lower, 27
+lane 3, bank 0 (upper, R0)     150     59%     channel 0 upper, 2
+lane 0, bank 2 (lower, R180)   137     55%     channel 2 lower, 2
+lane 1, bank 2 (upper, MY)     161     54%     channel 2 upper, 0
+lane 2, bank 1 (lower, MX)     127     53%     channel 1 lower, 27
+lane 3, bank 2 (upper, R0)     141     44%     channel 2 upper, 0
+=============================  ======  ======  ============================
+
+Each mouth holds two fields, one on each side; in channel 1's upper mouth almost all markers stand on the east side (lane 3's bank 1).
+
+The densest foot is the one that holds the markers, with parity XNORs (76), buffers (43), read registers (40) and inverters (28) in 50 um2 beside the first 10 um of the field, about 208 of its 256 pins. The next densest (70%, lane 0's bank 0) held 905 markers in its channel's mouth at pass 5 and 24 at pass 20, so density alone does not decide it. The read cones were put there by ``flow/imem_slice/read_fields.tcl``, which reflects them through the field's corner and so keeps the band's density next to the corner, where every M4 track carries a read pin's wire out of the field.
+
+.. image:: img/imem_slice_r29_markers.png
+
+The picture is the global route's placement (flops dark blue, other cells light blue, taps green, macros grey) with pass 20's markers as red crosses (``flow/common/save_image.tcl`` and ``scripts/marker_map.py``); the markers at the foot of channel 1's upper east field stand out.
+
+What is next
+------------
+
+The cause that these figures point to is the foot of the upper east field of group 1, which holds the most cells beside a field whose M4 tracks are all taken by read wires. The next layout keeps the read cones off the first micrometres beside each field and spreads them along the field's whole height instead of keeping the band's density at its corner: each read register across from the pin it reads, so that its read wire stays on its own M4 track, with a keep-out beside the pins for the wires' vias. It is judged by the same figures: the density at each field's foot, the global route's overflow and the markers by region every five passes.
+
+Not run: the hold ECO stage, the final stage and the sign-off run of this route were still to come when this record was written (see the README for where they stand); the route's own database was not checked by the sign-off command.

@@ -18,12 +18,12 @@ The design is in its closure pass: every level reached GDS and a whole sign-off 
 
 **Outlines.** The outlines at RTL freeze are now goals of the locked limits: `imem_slice` at most 29,281 um2, `imem_adu` at most 6,738 um2, `zeolite_imem` at most 146,000 um2. Three layouts of the slice at 29,233 um2 overflowed every global route (runs/r19, runs/r21), because the band between the macro rows needs about twice the horizontal tracks that 20 um give. The flow now draws the slice at 265.95 x 135.81 um (36,119 um2, 123% of its goal) with a band of 41.6 um and channels of 25.0, 25.0 and 16.0 um (runs/r27), and the top at 1,194.912 x 146.14 um (174,624 um2); both goals stay open. The unit is drawn at 6,737 um2.
 
-Where each level stands, with the run that made each figure. Figures come from the runs named, at the commits that their records give (signoff 1.6d); the newest are from runs/r27 (slice, trials on the flow of 2619cf2) and runs/r28 (top, f631819).
+Where each level stands, with the run that made each figure. Figures come from the runs named, at the commits that their records give (signoff 1.6d); the newest are from runs/r29 (slice, the flow of 680f2be built from scratch at 9c1ff36), runs/r30 (top, ab758e7) and the unit's repeat of runs/r23 at 9c1ff36.
 
 | Level | Reached | Sign-off | Run |
 |---|---|---|---|
 | `imem_adu` | GDS at 79.974 x 84.24 um (6,737 um2), 0 global-route overflow, 0 router violations after 7 passes | whole run at 5a5d1aa, and again from scratch on a new build machine at 9c1ff36: **SIGNOFF PASS**, 28 checks pass; setup +10.8 ps, hold +0.45 ps at FF, IR 0.46% and 0.50%, DRC 0; own utilization, SLVT, four-state and scan-shift checks pass | runs/r23_adu_rebuilt.rst |
-| `imem_slice` | Band of 41.6 um and channels of 25.0, 25.0 and 16.0 um (36,119 um2), the flow's layout since the commit after c2afb24. The earlier flow at 34,762 um2: global route ends at 1,349 overflow before its repair and 1,443 after it; its detailed route fell from 37,284 to 3,596 violations in 9 passes and was stopped, most of what is left at the corners where the east macros' read-pin fields meet the band (runs/r25, runs/r27). Moving the read registers and parity trees out of the band into the channels' mouths, with channels 4 um wider (36,119 um2), took the global route to 914 overflow and cleared those corners, but the detailed route stood at 22,624 after two passes, 9,266 of them in channel 0's upper mouth, which hold buffers at two SRAMs' data inputs filled to 82%. With the write registers clocked 80 ps after the free-running registers instead of 50, those buffers fell from 763 to 337, the global route to 256 overflow, and the detailed route to 1,033 after eleven passes, where the committed flow's stalled near 3,600, with nothing left at the pin corners; its route was not run to its end (runs/r27, the patch runs/r27_wide_channels.patch, now applied in the flow). No clean detailed route yet, so no routed database | last whole run on the first-pass layout, at 9990715: **OPEN**, 20 checks pass; open on routing, DRC, LVS, slack, clocks, electrical, IR and the die area goal | runs/r27_slice_pin_corners.rst, runs/r25_slice_port_chains.rst, runs/r17_slice_routed.rst |
+| `imem_slice` | Band of 41.6 um and channels of 25.0, 25.0 and 16.0 um (36,119 um2), read cones in the channels' mouths, write registers 80 ps late (the flow since ab758e7). Global route 256 overflow before its repair; detailed route from 32,692 violations to 492 after 31 passes, no longer falling from pass 16 on, most of what is left at the foot of lane 3's bank-1 read-pin field in channel 1's upper mouth, the densest field foot of the slice (runs/r29). Earlier layouts stalled near 3,600 (runs/r25, runs/r27). No clean detailed route yet | last whole run on the first-pass layout, at 9990715: **OPEN**, 20 checks pass; open on routing, DRC, LVS, slack, clocks, electrical, IR and the die area goal | runs/r29_slice_wide_route.rst, runs/r27_slice_pin_corners.rst, runs/r17_slice_routed.rst |
 | `zeolite_imem` | On the placed slice and the routed unit: global route with 0 overflow; after the repair on the global route setup at SS is +8.4 ps, hold up to the partitions' inputs +4.0 ps at FF, bypass registers within 35.0 ps of the mean against 44.4; long strip nets no longer run on M2 (506 to 7); no detailed route | last whole run on the first-pass outline, at f5dda83: FAIL, 21 checks pass | runs/r28_top_strip_nets.rst, runs/r26_top_route_repair.rst, runs/r18_top_routed.rst |
 
 | Target | Limit | Measured | Run |
@@ -48,7 +48,7 @@ What is closed: the function checks `lock`, `design`, `bench`, `coverage` and `m
 
 What is open, each with its row in `signoff/pending` (the sign-off command's checks) or `tests/pending` (the project's own checks and CI steps):
 
-* The slice does not route at its outline, and on the taller outline it has not yet routed clean. Three layouts at 29,233 um2 overflowed every global route (runs/r19, runs/r21). With the band at 41.6 um, the committed flow's global route ends at about 1,350 overflow before its repair and 1,443 after it, and its detailed route leaves about 3,600 violations after nine passes at the corners where the east macros' read pins meet the band (runs/r25, runs/r27). Wider channels with the read cones in their mouths clear those corners at global route, but hold buffers at the data inputs of group 0's upper macros filled that channel's mouth, and the detailed route there did not converge; a later write clock removes most of them, takes the global route to 256 overflow and takes the detailed route to 1,033 after eleven passes (runs/r27). Hold after the global route's repair ends between -1.2 and -43.2 ps on scan inputs whose chain links cross from one lane's read clock to another's; the hold ECO stage on the routed database is written for it but has run only on a copy of the unit's route.
+* The slice does not route at its outline, and on the taller outline it has not yet routed clean. Three layouts at 29,233 um2 overflowed every global route (runs/r19, runs/r21). The flow's layout at 36,119 um2 ends its global route at 256 overflow, and its detailed route fell to 492 violations after 31 passes and stalled there, most of them at the foot of one read-pin field (lane 3, bank 1, channel 1's upper mouth), where the read cones, reflected through the field's corner, stand at 72% cell area beside 256 M4 read pins; the next layout spreads the read cones along each field and keeps them off the first micrometres beside its pins (runs/r29). The hold ECO stage on the routed database (with the scan-tails edit) has run only on a copy of the unit's route; on the slice's global route the scan-tails edit took the worst `scan_out` from -98.1 to +28.8 ps.
 * The top has been routed globally only on the placed slice view (0 overflow, runs/r28). Setup at SS is +8.4 ps after the repair; the reset bound misses by 136 ps because the top's insertion delay follows the placed slices' clock load. Its detailed route, the merge of the slices' GDS into its own, IR and flat timing wait for routed slices. Hold at the partitions' inputs is left to the partitions (listing the unit met it at global route but cost 25 ps of setup).
 * The action-data unit's hold at FF is thin (+0.45 ps).
 * The ECO on the routed slice and both revisions' hand-off views wait for a signed-off slice and top. `make handoff` and the pin-order listing exist and fail today on the missing and stale views, as they should.
