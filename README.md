@@ -73,6 +73,6 @@ You need the build machine's tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenR
 | `make handoff` | Each level's views with a manifest of commit and checksums, and the top's pin order (`build/handoff/base`); fails on a missing or stale view |
 | `make ci` | The checks of continuous integration (the test command) |
 
-The project's own scripts cover what `signoff` does not measure: flat timing across the hierarchy (`scripts/flat_timing.sh`), utilization, SLVT share, channel widths, M6 tracks over `u_slice1` and M6 use by gcell column (`scripts/odb_check.sh`), the top's pin order (`scripts/pin_order.tcl`), latency and bypass from the bench (`scripts/bench_latency.sh`), SRAM power per instance (`scripts/macro_power.sh`), the four-state gate-level check (`scripts/gate_xcheck.sh`), the scan shift simulation (`scripts/scan_shift_sim.sh`) and the parity-squash ECO rehearsal (`scripts/eco_rehearsal.tcl`). Each is seen to fail on a bad input; the Verification chapter lists them. The slice's channel-mouth cuts (`scripts/channel_cuts.tcl`), clock arrival by sink group (`scripts/clock_groups.tcl`) congestion map (`scripts/congestion_map.py`), markers by region (`scripts/slice_markers.py`) and router markers over the placed picture (`scripts/marker_map.py`) are reports for layout decisions.
+The project's own scripts cover what `signoff` does not measure: flat timing across the hierarchy (`scripts/flat_timing.sh`), utilization, SLVT share, channel widths, M6 tracks over `u_slice1` and M6 use by gcell column (`scripts/odb_check.sh`), the top's pin order (`scripts/pin_order.tcl`), latency and bypass from the bench (`scripts/bench_latency.sh`), SRAM power per instance (`scripts/macro_power.sh`), the four-state gate-level check (`scripts/gate_xcheck.sh`), the scan shift simulation (`scripts/scan_shift_sim.sh`) and the parity-squash ECO rehearsal (`scripts/eco_rehearsal.tcl`). Each is seen to fail on a bad input; the Verification chapter lists them. The slice's channel-mouth cuts (`scripts/channel_cuts.tcl`), clock arrival by sink group (`scripts/clock_groups.tcl`), congestion map (`scripts/congestion_map.py`), markers by region (`scripts/slice_markers.py`) and router markers over the placed picture (`scripts/marker_map.py`) are reports for layout decisions.
 
 The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level, the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks, and `signoff run --early` at each level, in five lanes side by side, and ends with a line `N passed, N failed, N listed misses`. A step that fails as a listed miss has a row `ci:STEP` in `tests/pending`, with the lines that its log must hold; it still runs and prints its failure, and CI fails when an unlisted step fails, when a listed step fails in another way, or when a listed step passes. The one listed miss is the slice's floorplan check, whose eight chains hold 671 or 672 flops against about 650 since the per-row write registers, and whose placed utilization (29.3%) lies below the check's lower bound since the band was raised. In a fresh clone with an empty home folder at commit 45ca80f (`CI_JOBS=4`, 30.3 minutes, on a build machine whose other cores were routing) it ended `30 passed, 0 failed, 1 listed misses`; the CI run of commit a3afc19 on a new build machine passed in 1,225 s (20.4 minutes), 25 s over the aim of 20 minutes.
