@@ -118,7 +118,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# The legalizer's own window (27 um each way) is too small where the
+# channels' ends are full: on the slice's route ten scan-link buffers at
+# the write registers by the die's edges found no site in it, and all
+# ten had one within 33 um (runs/r29). Only the new cells move, and a
+# hold buffer farther from its load only adds delay to a hold path.
+detailed_placement -max_displacement {100 50}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
