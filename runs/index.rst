@@ -339,10 +339,10 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
    * - r29_slice_wide_route
      - imem_slice
      - 9c1ff36 (slice flow as at 680f2be), from scratch on a new build machine
-     - global route (repeats r27's W4), detailed route to pass 31 of 32
+     - global route (repeats r27's W4), detailed route to its end (33 passes)
      - -167.075 after the global route's repair
      - -362.5 after the global route's repair
      - -77.877 FF after the global route's repair
      - 256 before the repair, 212 after
-     - 492 after pass 30, router
+     - 478 after pass 32, router
      - n/a

@@ -1,4 +1,4 @@
-Slice: the wide-channel layout in the flow, detailed route to pass 32
+Slice: the wide-channel layout in the flow, detailed route to its end
 =====================================================================
 
 This record follows runs/r27's W4 into the flow (ab758e7, with the scan-tails edit of 680f2be) and through its detailed route. The build machine was replaced after runs/r30, and its build folder with it, so every stage ran again from scratch: ``make NUM_CORES=14 final-imem_slice`` at 9c1ff36 (the slice's flow files as at 680f2be). Slack is in ps, setup at SS and hold at FF, from the flow's own log lines.
@@ -38,15 +38,16 @@ Pass    Violations  Time        Pass    Violations  Time
 12      844         5 min       28      499         8 min
 13      787         5 min       29      499         7 min
 14      721         5 min       30      492         44 min
-15      651         7 min       31      (running)
+15      651         7 min       31      485         15 min
+n/a     n/a         n/a         32      478         15 min
 ======  ==========  ==========  ======  ==========  ==========
 
-From pass 16 on the count no longer falls by more than a few a pass, the passes at which the router rips up more (17 and 25) put back what the next passes take away, and one pass takes up to half an hour while fewer than two of the 14 threads are busy: a few workers hold the same small area.
+The router's last pass is pass 32 (``DETAILED_ROUTE_END_ITERATION`` of 32 gives passes 0 to 32); the route took 4 h 38 min and ended at 478 violations. From pass 16 on the count no longer falls by more than a few a pass, the passes at which the router rips up more (17 and 25) put back what the next passes take away, and one pass took 44 minutes while fewer than two of the 14 threads are busy: a few workers hold the same small area.
 
 Where the markers stand
 -----------------------
 
-The router writes its markers every five passes. By the slice's regions (``scripts/slice_markers.py``), those of pass 5 stood mostly in channel 0's lower mouth (905) and channel 1's upper mouth (677); by pass 15 both had fallen (49 and 61) and the largest share lay on the macros' edges (shorts on M4 at the pin fields, 98 on the lower east macro of group 1). At pass 20, 359 of 614 stood in channel 1's upper mouth (153 end-of-line keep-out, 79 shorts, 42 end-of-line spacing, 41 metal spacing, 39 cut spacing on V4), and at pass 25, 1,515 of 1,789. Counted by box, 334 of pass 20's markers lie within 5 um of the west edge of lane 3's bank-1 macro (the upper east macro of group 1, R0, at x 149.97 um) and 10 um above its corner at the band (y 88.7 to 98.7 um): the foot of its read-pin field, where its 256 ``rd_out`` pins stand on M4 at 48 nm pitch from 0.05 to 12.3 um above the corner. The nets named there are that macro's read words (421 times), lane 3's read stage, parity nets and hold buffers.
+The router writes its markers every five passes. By the slice's regions (``scripts/slice_markers.py``), those of pass 5 stood mostly in channel 0's lower mouth (905) and channel 1's upper mouth (677); by pass 15 both had fallen (49 and 61) and the largest share lay on the macros' edges (shorts on M4 at the pin fields, 98 on the lower east macro of group 1). At pass 20, 359 of 614 stood in channel 1's upper mouth (153 end-of-line keep-out, 79 shorts, 42 end-of-line spacing, 41 metal spacing, 39 cut spacing on V4), and at pass 25, 1,515 of 1,789. At the end of pass 32, 313 of 478 stood in channel 1's upper mouth, 34 on the upper east macro of group 1, 24 on the lower one and at most 21 in any other region. Counted by box, 334 of pass 20's markers (293 of pass 32's) lie within 5 um of the west edge of lane 3's bank-1 macro (the upper east macro of group 1, R0, at x 149.97 um) and 10 um above its corner at the band (y 88.7 to 98.7 um): the foot of its read-pin field, where its 256 ``rd_out`` pins stand on M4 at 48 nm pitch from 0.05 to 12.3 um above the corner. The nets named there are that macro's read words (421 times), lane 3's read stage, parity nets and hold buffers.
 
 Beside the foot of each read-pin field, in a box 5 um into the channel and 10 um along the field (taps left out), the global route's placement holds:
 
@@ -75,9 +76,38 @@ The densest foot is the one that holds the markers, with parity XNORs (76), buff
 
 The picture is the global route's placement (flops dark blue, other cells light blue, taps green, macros grey) with pass 20's markers as red crosses (``flow/common/save_image.tcl`` and ``scripts/marker_map.py``); the markers at the foot of channel 1's upper east field stand out.
 
+Hold ECO on the route
+---------------------
+
+The hold ECO stage (``flow/common/hold_eco.tcl``) ran on the route's database. The scan-tails edit repeated the figures above on it: six chains moved, tails 13.8 to 18.8 um from their ``scan_out`` buffers (chains 6 and 7 kept theirs at 37.7 and 29.3 um), 3 link cells removed, 5,373 flops in 8 chains of 666 to 673, 15 nets edited. Before the repair, hold at FF from the route's own extraction was -42.51 ps with 345 endpoints below 0 and setup at SS -62.58 ps; the worst hold path is one of the new scan links, ``g_lane[1].read_s1[312]`` to ``g_lane[1].read_s1[575]``. The repair inserted 747 hold buffers and left hold at -35.98 ps (``Unable to repair all hold checks within margin``). Then the stage failed: ``[ERROR DPL-0036] Detailed placement failed`` on 10 of the new buffers, all on scan links into write registers at the ends of channels 0 and 2 by the south and north edges (for example ``hold14451`` at (41.90, 2.02) um before ``u_write/g_wbank[0].g_wrow[0].g_word[0].data_q[21]``), where the legalizer's window of 500 sites and 100 rows (27 um each way) held no free site with every other cell locked.
+
+A copy of the stage that stops after legalization, run on the same database, placed all ten with a window of 1,500 by 300 um, each 30 to 33 um from where the repair put it, and moved no other cell. The stage now legalizes its new cells within 100 um across and 50 um along the rows (the commit after 087440f), and ran again from the route's database; see the README for where it stands.
+
+Trial W5: read cones spread along their fields
+----------------------------------------------
+
+W5 changes only ``flow/imem_slice/read_fields.tcl`` (kept as ``runs/r29_read_spread.patch``): each read register that loads a read pin goes across from that pin, the other cells of the cone spread over the field's height in proportion to their depth in the band, and none closer than 2 um to the macro's edge. It ran ``make NUM_CORES=4 grt-imem_slice`` in a build folder of its own, from synthesis of this record's build.
+
+=========================================  ==============================  =============================================
+Figure                                     This route                      W5
+=========================================  ==============================  =============================================
+Cells moved into the mouths                1,578                           1,578
+Hold buffers of the tree                   2,543                           1,779
+Setup after the tree's repair              -37.7                           -12.5
+Setup at the end of the tree stage         -254.2                          -63.1
+Global route overflow before the repair    256                             210 (M4 166)
+Congestion after the repair                212                             184 (99 over the upper east macro of group 1)
+Setup after the repair                     -167.075                        -83.788 (``scan_out[1]``)
+Hold at FF after the repair                -77.877                         -59.303 (a write register's SI)
+Densest field foot (5 x 10 um)             72% (lane 3, bank 1)            68% (lane 0, bank 0); lane 3, bank 1 67%
+Within 2 um of a field, its first 12.3 um  27% to 52%; lane 3, bank 1 46%  21% to 40%; lane 3, bank 1 40%
+=========================================  ==============================  =============================================
+
+The densest foot is counted on this route's global-route placement and on W5's tree; the 2 um strips on both trees. The tree stage ends after moving the port cells into the band and adding the channel hubs, which is where most of its setup miss arises. W5 halves the setup miss at the global route, saves 764 hold buffers and ends its global route with 46 fewer overflow, but the legalizer and the repairs still put cells within 2 um of the pins (40% there at lane 3's bank 1), because nothing holds that strip free after global placement. It has not been routed in detail.
+
 What is next
 ------------
 
-The cause that these figures point to is the foot of the upper east field of group 1, which holds the most cells beside a field whose M4 tracks are all taken by read wires. The next layout keeps the read cones off the first micrometres beside each field and spreads them along the field's whole height instead of keeping the band's density at its corner: each read register across from the pin it reads, so that its read wire stays on its own M4 track, with a keep-out beside the pins for the wires' vias. It is judged by the same figures: the density at each field's foot, the global route's overflow and the markers by region every five passes.
+The cause that these figures point to is the foot of the upper east field of group 1, which holds the most cells beside a field whose M4 tracks are all taken by read wires. The next layout takes W5 and holds a strip beside each read-pin field free with a placement blockage that lasts through the tree and the repairs, so that the read wires have room for their vias, and is judged by the density at each field's foot, the global route's overflow and the markers by region every five passes.
 
-Not run: the hold ECO stage, the final stage and the sign-off run of this route were still to come when this record was written (see the README for where they stand); the route's own database was not checked by the sign-off command.
+Not run: the final stage and the sign-off run of this route, and W5's tree, route and sign-off; the route's own database was not checked by the sign-off command.

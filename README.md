@@ -23,7 +23,7 @@ Where each level stands, with the run that made each figure. Figures come from t
 | Level | Reached | Sign-off | Run |
 |---|---|---|---|
 | `imem_adu` | GDS at 79.974 x 84.24 um (6,737 um2), 0 global-route overflow, 0 router violations after 7 passes | whole run at 5a5d1aa, and again from scratch on a new build machine at 9c1ff36: **SIGNOFF PASS**, 28 checks pass; setup +10.8 ps, hold +0.45 ps at FF, IR 0.46% and 0.50%, DRC 0; own utilization, SLVT, four-state and scan-shift checks pass | runs/r23_adu_rebuilt.rst |
-| `imem_slice` | Band of 41.6 um and channels of 25.0, 25.0 and 16.0 um (36,119 um2), read cones in the channels' mouths, write registers 80 ps late (the flow since ab758e7). Global route 256 overflow before its repair; detailed route from 32,692 violations to 492 after 31 passes, no longer falling from pass 16 on, most of what is left at the foot of lane 3's bank-1 read-pin field in channel 1's upper mouth, the densest field foot of the slice (runs/r29). Earlier layouts stalled near 3,600 (runs/r25, runs/r27). No clean detailed route yet | last whole run on the first-pass layout, at 9990715: **OPEN**, 20 checks pass; open on routing, DRC, LVS, slack, clocks, electrical, IR and the die area goal | runs/r29_slice_wide_route.rst, runs/r27_slice_pin_corners.rst, runs/r17_slice_routed.rst |
+| `imem_slice` | Band of 41.6 um and channels of 25.0, 25.0 and 16.0 um (36,119 um2), read cones in the channels' mouths, write registers 80 ps late (the flow since ab758e7). Global route 256 overflow before its repair; detailed route from 32,692 violations to 478 after its 33 passes, no longer falling from pass 16 on, most of what is left at the foot of lane 3's bank-1 read-pin field in channel 1's upper mouth, the densest field foot of the slice (runs/r29). Earlier layouts stalled near 3,600 (runs/r25, runs/r27). No clean detailed route yet | last whole run on the first-pass layout, at 9990715: **OPEN**, 20 checks pass; open on routing, DRC, LVS, slack, clocks, electrical, IR and the die area goal | runs/r29_slice_wide_route.rst, runs/r27_slice_pin_corners.rst, runs/r17_slice_routed.rst |
 | `zeolite_imem` | On the placed slice and the routed unit: global route with 0 overflow; after the repair on the global route setup at SS is +8.4 ps, hold up to the partitions' inputs +4.0 ps at FF, bypass registers within 35.0 ps of the mean against 44.4; long strip nets no longer run on M2 (506 to 7); no detailed route | last whole run on the first-pass outline, at f5dda83: FAIL, 21 checks pass | runs/r28_top_strip_nets.rst, runs/r26_top_route_repair.rst, runs/r18_top_routed.rst |
 
 | Target | Limit | Measured | Run |
@@ -48,7 +48,7 @@ What is closed: the function checks `lock`, `design`, `bench`, `coverage` and `m
 
 What is open, each with its row in `signoff/pending` (the sign-off command's checks) or `tests/pending` (the project's own checks and CI steps):
 
-* The slice does not route at its outline, and on the taller outline it has not yet routed clean. Three layouts at 29,233 um2 overflowed every global route (runs/r19, runs/r21). The flow's layout at 36,119 um2 ends its global route at 256 overflow, and its detailed route fell to 492 violations after 31 passes and stalled there, most of them at the foot of one read-pin field (lane 3, bank 1, channel 1's upper mouth), where the read cones, reflected through the field's corner, stand at 72% cell area beside 256 M4 read pins; the next layout spreads the read cones along each field and keeps them off the first micrometres beside its pins (runs/r29). The hold ECO stage on the routed database (with the scan-tails edit) has run only on a copy of the unit's route; on the slice's global route the scan-tails edit took the worst `scan_out` from -98.1 to +28.8 ps.
+* The slice does not route at its outline, and on the taller outline it has not yet routed clean. Three layouts at 29,233 um2 overflowed every global route (runs/r19, runs/r21). The flow's layout at 36,119 um2 ends its global route at 256 overflow, and its detailed route fell to 478 violations after its 33 passes, stalling from pass 16 on, most of them at the foot of one read-pin field (lane 3, bank 1, channel 1's upper mouth), where the read cones, reflected through the field's corner, stand at 72% cell area beside 256 M4 read pins; the next layout spreads the read cones along each field and keeps them off the first micrometres beside its pins (runs/r29). On the slice's route the hold ECO stage (with the scan-tails edit, which took the worst `scan_out` from -98.1 to +28.8 ps on the global route) inserted 747 hold buffers and left hold at FF at -35.98 ps from -42.51, the worst on a new scan link; its first run failed to legalize ten scan-link buffers at the channels' full ends, and with a wider legalizing window its second run placed all of them and was routing their 1,503 nets again when these figures were written (runs/r29). Trial W5, which spreads the read cones along their fields, halves the setup miss at global route (-83.8 against -167.1 ps), saves 764 of the tree's hold buffers and ends at 210 overflow, but leaves cells within 2 um of the pins; it is kept as runs/r29_read_spread.patch and not routed.
 * The top has been routed globally only on the placed slice view (0 overflow, runs/r28). Setup at SS is +8.4 ps after the repair; the reset bound misses by 136 ps because the top's insertion delay follows the placed slices' clock load. Its detailed route, the merge of the slices' GDS into its own, IR and flat timing wait for routed slices. Hold at the partitions' inputs is left to the partitions (listing the unit met it at global route but cost 25 ps of setup).
 * The action-data unit's hold at FF is thin (+0.45 ps).
 * The ECO on the routed slice and both revisions' hand-off views wait for a signed-off slice and top. `make handoff` and the pin-order listing exist and fail today on the missing and stale views, as they should.
