@@ -48,7 +48,7 @@ What is closed: the function checks `lock`, `design`, `bench`, `coverage` and `m
 
 What is open, each with its row in `signoff/pending` (the sign-off command's checks) or `tests/pending` (the project's own checks and CI steps):
 
-* The slice does not route at its outline, and on the taller outline it has not yet routed clean. Three layouts at 29,233 um2 overflowed every global route (runs/r19, runs/r21). The flow's layout at 36,119 um2 ends its global route at 256 overflow, and its detailed route fell to 478 violations after its 33 passes, stalling from pass 16 on, most of them at the foot of one read-pin field (lane 3, bank 1, channel 1's upper mouth), where the read cones, reflected through the field's corner, stand at 72% cell area beside 256 M4 read pins; the next layout spreads the read cones along each field and keeps them off the first micrometres beside its pins (runs/r29). On the slice's route the hold ECO stage (with the scan-tails edit, which took the worst `scan_out` from -98.1 to +28.8 ps on the global route) inserted 747 hold buffers and left hold at FF at -35.98 ps from -42.51, the worst on a new scan link; its first run failed to legalize ten scan-link buffers at the channels' full ends, and with a wider legalizing window its second run placed all of them and was routing their 1,503 nets again when these figures were written (runs/r29). Trial W5, which spreads the read cones along their fields, halves the setup miss at global route (-83.8 against -167.1 ps), saves 764 of the tree's hold buffers and ends at 210 overflow, but leaves cells within 2 um of the pins; it is kept as runs/r29_read_spread.patch and not routed.
+* The slice does not route at its outline, and on the taller outline it has not yet routed clean. Three layouts at 29,233 um2 overflowed every global route (runs/r19, runs/r21). The flow's layout at 36,119 um2 ends its global route at 256 overflow, and its detailed route fell to 478 violations after its 33 passes, stalling from pass 16 on, most of them at the foot of one read-pin field (lane 3, bank 1, channel 1's upper mouth), where the read cones, reflected through the field's corner, stand at 72% cell area beside 256 M4 read pins; the next layout spreads the read cones along each field and keeps them off the first micrometres beside its pins (runs/r29). On the slice's route the hold ECO stage (with the scan-tails edit, which took the worst `scan_out` from -98.1 to +28.8 ps on the global route) inserted 747 hold buffers and left hold at FF at -35.98 ps from -42.51, the worst on a new scan link; its first run failed to legalize ten scan-link buffers at the channels' full ends, and with a wider legalizing window its second run placed all of them, but routing their 1,503 nets again put the router back to 38,394 violations in its first pass and 5,522 after six, against 478 before the stage (runs/r29). Trial W5, which spreads the read cones along their fields, halves the setup miss at global route (-83.8 against -167.1 ps), saves 764 of the tree's hold buffers and ends at 210 overflow, but leaves cells within 2 um of the pins; it is kept as runs/r29_read_spread.patch and not routed.
 * The top has been routed globally only on the placed slice view (0 overflow, runs/r28). Setup at SS is +8.4 ps after the repair; the reset bound misses by 136 ps because the top's insertion delay follows the placed slices' clock load. Its detailed route, the merge of the slices' GDS into its own, IR and flat timing wait for routed slices. Hold at the partitions' inputs is left to the partitions (listing the unit met it at global route but cost 25 ps of setup).
 * The action-data unit's hold at FF is thin (+0.45 ps).
 * The ECO on the routed slice and both revisions' hand-off views wait for a signed-off slice and top. `make handoff` and the pin-order listing exist and fail today on the missing and stale views, as they should.
@@ -75,4 +75,4 @@ You need the build machine's tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenR
 
 The project's own scripts cover what `signoff` does not measure: flat timing across the hierarchy (`scripts/flat_timing.sh`), utilization, SLVT share, channel widths, M6 tracks over `u_slice1` and M6 use by gcell column (`scripts/odb_check.sh`), the top's pin order (`scripts/pin_order.tcl`), latency and bypass from the bench (`scripts/bench_latency.sh`), SRAM power per instance (`scripts/macro_power.sh`), the four-state gate-level check (`scripts/gate_xcheck.sh`), the scan shift simulation (`scripts/scan_shift_sim.sh`) and the parity-squash ECO rehearsal (`scripts/eco_rehearsal.tcl`). Each is seen to fail on a bad input; the Verification chapter lists them. The slice's channel-mouth cuts (`scripts/channel_cuts.tcl`), clock arrival by sink group (`scripts/clock_groups.tcl`), congestion map (`scripts/congestion_map.py`), markers by region (`scripts/slice_markers.py`) and router markers over the placed picture (`scripts/marker_map.py`) are reports for layout decisions.
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level, the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks, and `signoff run --early` at each level, in five lanes side by side, and ends with a line `N passed, N failed, N listed misses`. A step that fails as a listed miss has a row `ci:STEP` in `tests/pending`, with the lines that its log must hold; it still runs and prints its failure, and CI fails when an unlisted step fails, when a listed step fails in another way, or when a listed step passes. The one listed miss is the slice's floorplan check, whose eight chains hold 671 or 672 flops against about 650 since the per-row write registers, and whose placed utilization (29.3%) lies below the check's lower bound since the band was raised. In a fresh clone with an empty home folder at commit 45ca80f (`CI_JOBS=4`, 30.3 minutes, on a build machine whose other cores were routing) it ended `30 passed, 0 failed, 1 listed misses`; the CI run of commit a3afc19 on a new build machine passed in 1,225 s (20.4 minutes), 25 s over the aim of 20 minutes.
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level, the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks, and `signoff run --early` at each level, in five lanes side by side, and ends with a line `N passed, N failed, N listed misses`. A step that fails as a listed miss has a row `ci:STEP` in `tests/pending`, with the lines that its log must hold; it still runs and prints its failure, and CI fails when an unlisted step fails, when a listed step fails in another way, or when a listed step passes. The one listed miss is the slice's floorplan check, whose eight chains hold 671 or 672 flops against about 650 since the per-row write registers, and whose placed utilization (29.3%) lies below the check's lower bound since the band was raised. In a fresh clone with an empty home folder at commit 45ca80f (`CI_JOBS=4`, 30.3 minutes, on a build machine whose other cores were routing) it ended `30 passed, 0 failed, 1 listed misses`; the CI run of commit a3afc19 on a new build machine passed in 1,225 s (20.4 minutes), 25 s over the aim of 20 minutes; and in a fresh clone at 0246b88 with an empty home folder (`CI_JOBS=2`, while the slice's hold ECO was routing on 14 threads) it ended `30 passed, 0 failed, 1 listed misses` in 16.5 minutes.
