@@ -81,7 +81,7 @@ Hold ECO on the route
 
 The hold ECO stage (``flow/common/hold_eco.tcl``) ran on the route's database. The scan-tails edit repeated the figures above on it: six chains moved, tails 13.8 to 18.8 um from their ``scan_out`` buffers (chains 6 and 7 kept theirs at 37.7 and 29.3 um), 3 link cells removed, 5,373 flops in 8 chains of 666 to 673, 15 nets edited. Before the repair, hold at FF from the route's own extraction was -42.51 ps with 345 endpoints below 0 and setup at SS -62.58 ps; the worst hold path is one of the new scan links, ``g_lane[1].read_s1[312]`` to ``g_lane[1].read_s1[575]``. The repair inserted 747 hold buffers and left hold at -35.98 ps (``Unable to repair all hold checks within margin``). Then the stage failed: ``[ERROR DPL-0036] Detailed placement failed`` on 10 of the new buffers, all on scan links into write registers at the ends of channels 0 and 2 by the south and north edges (for example ``hold14451`` at (41.90, 2.02) um before ``u_write/g_wbank[0].g_wrow[0].g_word[0].data_q[21]``), where the legalizer's window of 500 sites and 100 rows (27 um each way) held no free site with every other cell locked.
 
-A copy of the stage that stops after legalization, run on the same database, placed all ten with a window of 1,500 by 300 um, each 30 to 33 um from where the repair put it, and moved no other cell. The stage now legalizes its new cells within 100 um across and 50 um along the rows (at 5d2e963), and ran again from the route's database. It legalized all 747 buffers with no cell of the route moved (``hold eco: 0 cells of the route moved``) and destroyed and routed again the wires of 1,503 nets, the buffers' and the edited scan links'. The router's incremental passes then stood at 38,394, 9,738, 7,903, 6,501, 5,787 and 5,522 violations after passes 0 to 5, against the 478 of the route it started from: rerouting that many nets through the congested mouths undoes much of the route around them. The stage was still routing when this record was written; 747 buffers are too many for an ECO on this route, and most of them answer the scan links into the late write registers.
+A copy of the stage that stops after legalization, run on the same database, placed all ten with a window of 1,500 by 300 um, each 30 to 33 um from where the repair put it, and moved no other cell. The stage now legalizes its new cells within 100 um across and 50 um along the rows (at 5d2e963), and ran again from the route's database. It legalized all 747 buffers with no cell of the route moved (``hold eco: 0 cells of the route moved``) and destroyed and routed again the wires of 1,503 nets, the buffers' and the edited scan links'. The router's incremental passes then stood at 38,394, 9,738, 7,903, 6,501, 5,787 and 5,522 violations after passes 0 to 5, against the 478 of the route it started from: rerouting that many nets through the congested mouths undoes much of the route around them. The stage was still routing when this record was written; 747 buffers are too many for an ECO on this route. In the copy of the stage, which listed 737 new buffers with their loads, the chains of about 660 end at the buffers of input ports (141 of them), that is at the port budgets' hold paths at FF, and about 70 at scan inputs (34 of read registers, 25 of write registers, 10 of ``alu_ctl`` registers); those input-port paths are the ones to repair before the detailed route.
 
 Trial W5: read cones spread along their fields
 ----------------------------------------------
