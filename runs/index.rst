@@ -366,3 +366,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - 25 before the repair
      - 3 router markers after 33 passes and after the hold ECO
      - 21.8% placed (own check)
+   * - r33_top_repeater_reach
+     - zeolite_imem (1,324.188 x 146.14 um)
+     - see the record (repeater limit 400 um)
+     - global route and its repair on the views of runs/r32
+     - -34.9 after the global route's repair
+     - -34.9
+     - +4.8 FF up to the partitions' inputs, -91.6 at them
+     - 0 (565 before)
+     - n/a
+     - n/a

@@ -23,8 +23,14 @@ foreach port {scan_en test_mode} {
 }
 estimate_parasitics -placement
 
-# add repeaters to the long nets and build the test-control trees
-repair_design -max_wire_length 300 -verbose
+# Add repeaters to the long nets and build the test-control trees. The
+# bypass repeaters stand in the channels, about 308 um apart on the
+# 298.026 um slices; a wire limit of 300 um split each of those hops again
+# and put 4,849 repeaters into the 4 and 6 um strips, whose detours left
+# the global route at 565 overflow, nearly all horizontal in the strips
+# beside the slices' middles (runs/r33). At 400 um a hop keeps its one
+# M6 track, and slew repair still buffers a net whose wire is too slow.
+repair_design -max_wire_length 400 -verbose
 
 # Legalize the repeaters before timing them. They were put down on the
 # straight line between their pins, often over a partition, and the nearest
