@@ -61,7 +61,7 @@ $(1)_results := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 $(1)_reports := $(BUILD)/$(1)/reports
 $(1)_rtl := $$(call rtl_files,$(1))
 $(1)_flow := $$(filter-out %/timing_report.tcl %/save_image.tcl,\
-  $$(wildcard flow/common/*.tcl flow/common/*.mk flow/$(1)/*.tcl flow/$(1)/*.mk))
+  $$(wildcard flow/common/*.tcl flow/common/*.mk flow/$(1)/*.tcl flow/$(1)/*.mk flow/$(1)/route_eco/*.tcl))
 $(1)_sdc := constraints/$(1).func.sdc constraints/$(1).scan_shift.sdc
 $(1)_copies := $$(addprefix $$($(1)_src)/,$$($(1)_rtl) $$($(1)_flow) $$($(1)_sdc))
 $(1)_orfs = $$(MAKE) -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -78,7 +78,7 @@ $(1)_cts_flow := $$(addprefix flow/common/,cts_pre.tcl cts_post.tcl scan_chains.
 $(1)_grt_flow := flow/common/global_route.tcl $$(wildcard flow/$(1)/global_route.tcl)
 $(1)_grt_hook := $$(lastword $$($(1)_grt_flow))
 $(1)_drt_flow := flow/$(1)/route.mk flow/common/route.mk
-$(1)_eco_edit := $$(wildcard flow/$(1)/scan_tails.tcl)
+$(1)_eco_edit := $$(wildcard flow/$(1)/scan_tails.tcl) $$(sort $$(wildcard flow/$(1)/route_eco/*.tcl))
 $(1)_fill_pre := $$(wildcard flow/$(1)/fill_pre.tcl)
 $(1)_late_orfs = $$(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(abspath $$($(1)_src))/flow/$(1)/route.mk \
@@ -152,14 +152,15 @@ $$($(1)_results)/5_2_route_drt.odb: $$($(1)_results)/5_1_grt.odb $$(addprefix $$
 	cp $$($(1)_results)/5_2_route.odb $$@
 
 # Hold repair on the routed database, from its own extraction, then the
-# new cells' nets routed again. A level's flow/LEVEL/scan_tails.tcl edits
-# the netlist first, in the same session and route. The result takes the
+# new cells' nets routed again. A level's flow/LEVEL/scan_tails.tcl and
+# flow/LEVEL/route_eco/*.tcl edit the netlist first, in the same session
+# and route. The result takes the
 # detailed route's name, which the fill stage reads.
 $$($(1)_results)/5_2_hold.odb: $$($(1)_results)/5_2_route_drt.odb \
     $(if $(filter $(1),$(HOLD_ECO_LEVELS)),$$($(1)_src)/flow/common/hold_eco.tcl $$(addprefix $$($(1)_src)/,$$($(1)_eco_edit)))
 	rm -f $$@
 	$(if $(filter $(1),$(HOLD_ECO_LEVELS)),$$($(1)_late_orfs) HOLD_ECO_IN=$$(abspath $$<) HOLD_ECO_OUT=$$(abspath $$@) \
-	  ECO_EDIT_TCL=$$(if $$($(1)_eco_edit),$$(abspath $$($(1)_src)/$$($(1)_eco_edit))) \
+	  ECO_EDIT_TCL="$$(abspath $$(addprefix $$($(1)_src)/,$$($(1)_eco_edit)))" \
 	  HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) HOLD_ECO_ITERATIONS=$(HOLD_ECO_ITERATIONS) \
 	  RUN_SCRIPT=$$(abspath $$($(1)_src))/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco run,cp $$< $$@)
 	cp $$@ $$($(1)_results)/5_2_route.odb
@@ -167,7 +168,7 @@ $$($(1)_results)/5_2_hold.odb: $$($(1)_results)/5_2_route_drt.odb \
 # Filler, the timing ECO, final report and GDS, then the routed database
 # under a fixed name
 $$($(1)_results)/6_final.gds: $$($(1)_results)/5_2_hold.odb $$($(1)_src)/flow/common/eco_timing.tcl \
-    $$(addprefix $$($(1)_src)/,$$($(1)_fill_pre))
+    $$(addprefix $$($(1)_src)/,$$($(1)_fill_pre) $$(if $$($(1)_fill_pre),flow/common/supply_late.tcl))
 	$$($(1)_late_orfs) PRE_FINAL_REPORT_TCL=$$(abspath $$($(1)_src))/flow/common/eco_timing.tcl \
 	  $$(if $$($(1)_fill_pre),PRE_FILLCELL_TCL=$$(abspath $$($(1)_src)/$$($(1)_fill_pre))) \
 	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

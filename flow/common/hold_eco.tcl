@@ -33,19 +33,24 @@ source $::env(FASTROUTE_TCL)
 # accept the estimate's overflow here as at the end
 global_route -start_incremental -allow_congestion
 
-# The level's own netlist edit, if it has one (ECO_EDIT_TCL defines
-# eco_edit, which returns the nets whose pins it changed). Their wires go
-# before the extraction, so that no stale parasitics describe them.
+# The level's own netlist edits, if it has any (each file of ECO_EDIT_TCL
+# defines eco_edit, which returns the nets whose pins it changed, and adds
+# the cells that it moved to ::eco_moved). Their wires go before the
+# extraction, so that no stale parasitics describe them.
 set edited {}
-if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
-  source $::env(ECO_EDIT_TCL)
-  set edited [eco_edit $block]
-  foreach net $edited {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+set ::eco_moved {}
+if {[info exists ::env(ECO_EDIT_TCL)]} {
+  foreach edit $::env(ECO_EDIT_TCL) {
+    source $edit
+    set nets [eco_edit $block]
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
+    lappend edited {*}$nets
+    puts "hold eco: the edit of [file tail $edit] changed [llength $nets] nets"
   }
-  puts "hold eco: the edit of $::env(ECO_EDIT_TCL) changed [llength $edited] nets"
 }
 
 # Extract a copy in a session of its own, which leaves the routed wires of
@@ -96,10 +101,12 @@ set margin $::env(HOLD_ECO_MARGIN)
 puts "hold eco: before, hold [worst min fast] ps at fast with [hold_misses 0] endpoints below 0, [worst min slow] ps at slow with [hold_misses 0 slow], setup [worst max slow] ps at slow"
 report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap} -digits 2
 
-# Record the cells, so that new ones can be told apart
+# Record the cells, so that new and resized ones can be told apart
 set base_cells [dict create]
+set base_masters [dict create]
 foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [$inst getLocation]
+  dict set base_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # Remove the placement fences. The repair legalizes each buffer as it
@@ -141,31 +148,57 @@ puts "hold eco: [llength $port_nets] port nets held from the repair"
 # Repair hold at the fast corner, with setup held at the slow one, from
 # the flow's own cells
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+set hold_added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]]} {
+    incr hold_added
+  }
+}
+puts "hold eco: $hold_added hold buffers inserted, hold now [worst min fast] ps at fast with [hold_misses 0] endpoints below 0, [worst min slow] ps at slow with [hold_misses 0 slow], setup [worst max slow] ps at slow"
+
+foreach corner {fast slow} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 25 -endpoint_path_count 1 -slack_max 0] {
+    puts [format "hold eco: left at %s %.2f ps, %s from %s" $corner [expr {[$path slack] * 1e12}] \
+      [get_full_name [$path pin]] [get_full_name [lindex [[$path path] pins] end]]]
+  }
+}
 foreach net $port_nets {
   $net setDoNotTouch 0
 }
 
-# List the new cells
+# List the new and the resized cells
 set added {}
+set resized {}
 foreach inst [$block getInsts] {
-  if {![dict exists $base_cells [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
     lappend added $inst
+  } elseif {[dict get $base_masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
   }
 }
 foreach inst $added {
   puts "hold eco: added [$inst getName] [[$inst getMaster] getName]"
 }
-puts "hold eco: [llength $added] hold buffers inserted, hold now [worst min fast] ps at fast with [hold_misses 0] endpoints below 0, [worst min slow] ps at slow with [hold_misses 0 slow], setup [worst max slow] ps at slow"
-if {[llength $added] == 0 && [llength $edited] == 0} {
+foreach inst $resized {
+  puts "hold eco: resized [$inst getName] from [dict get $base_masters [$inst getName]] to [[$inst getMaster] getName]"
+}
+puts "hold eco: [llength $added] cells inserted and [llength $resized] resized in all, hold now [worst min fast] ps at fast with [hold_misses 0] endpoints below 0, [worst min slow] ps at slow with [hold_misses 0 slow], setup [worst max slow] ps at slow"
+set free [concat $added $resized $::eco_moved]
+if {[llength $free] == 0 && [llength $edited] == 0} {
   write_db $::env(HOLD_ECO_OUT)
   puts "hold eco: nothing to route, wrote $::env(HOLD_ECO_OUT)"
   exit 0
 }
 
-# Place the new cells with every other cell locked
+# Place the new, resized and moved cells with every other cell locked
+set free_names [dict create]
+foreach inst $free {
+  dict set free_names [$inst getName] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free_names [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -195,10 +228,10 @@ set touched [dict create]
 foreach net $edited {
   dict set touched [$net getName] $net
 }
-foreach inst $added {
+foreach inst $free {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
   }

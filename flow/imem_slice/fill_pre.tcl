@@ -14,3 +14,8 @@ foreach blockage [$block getBlockages] {
   incr removed
 }
 puts "fill: $removed placement blockages removed"
+
+# Add the late supply band's pads
+source [file join [file dirname [info script]] ../common/supply.tcl]
+source [file join [file dirname [info script]] ../common/supply_late.tcl]
+puts "fill: [add_late_supply_pads $block $::env(DESIGN_NAME)] late supply pads added"

@@ -51,13 +51,14 @@ proc gather_bypass_hold_buffers {} {
 }
 
 # Return the long wires of the bypass bus: from the byp_in port buffers,
-# from the inverters after both stages and from the channel repeaters
+# from the inverters after both stages and from the channel and strip
+# repeaters
 proc bypass_wires {} {
   set block [ord::get_db_block]
   set nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^byp_(west|east)_repeater_\d+$} $name]} {
+    if {[regexp {^byp_((west|east)_repeater|(in|a|b|out)_hop_repeater)_\d+$} $name]} {
       lappend nets [[$inst findITerm Y] getNet]
     } elseif {[regexp {^u_byp_[ab]\.q} $name]} {
       foreach iterm [[[$inst findITerm QN] getNet] getITerms] {

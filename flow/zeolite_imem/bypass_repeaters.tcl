@@ -5,6 +5,14 @@
 # the bus took about 4,500 repeaters on the straight lines over the slices,
 # and the legalizer moved each of them up to 60 um into the south or north
 # strip. The detours overflowed M6 in the south strip.
+#
+# The channels stand about 308 um apart on the 298.026 um slices, and a
+# hop of that length on M6 reached 350 to 680 ps of slew on the global
+# route against 0.32 ns (runs/r36). Each hop over a slice therefore gets
+# one more repeater in the strip nearer the bit, spread over the middle
+# half of the hop so that no strip takes more than one repeater in about
+# 0.6 um of its length a hop. The bit leaves its track on M7, which the
+# top hardly uses, and returns to it on the other side.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -105,3 +113,64 @@ for {set bit 0} {$bit < $bits} {incr bit} {
 }
 puts [format "bypass repeaters: %d bits, repeaters at x %.3f and %.3f um" $bits \
   [expr {$west_channel / double($dbu)}] [expr {$east_channel / double($dbu)}]]
+
+# Find each hop over a slice: from its driver's channel to its load's
+# channel or port, with the bit's height there
+set die [$block getDieArea]
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set core [$block getCoreArea]
+set south_row [expr {[$core yMin] + 1000}]
+set north_row [expr {[$core yMax] - 3000}]
+set west_end [expr {[$core xMin]}]
+set east_end [expr {[$core xMax]}]
+set hops {}
+for {set bit 0} {$bit < $bits} {incr bit} {
+  set flop_a [stage_flop $block u_byp_a $bit]
+  set flop_b [stage_flop $block u_byp_b $bit]
+  set y_a [lindex [$flop_a getLocation] 1]
+  set y_b [lindex [$flop_b getLocation] 1]
+  set out_net [[$block findBTerm "byp_out\[$bit\]"] getNet]
+  set out_buffer ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out_buffer [$iterm getInst]
+    }
+  }
+  if {$out_buffer eq "" || ![regexp {^output\d+$} [$out_buffer getName]]} {
+    error "bypass repeaters: byp_out\[$bit\] has no port buffer of its own"
+  }
+  set x_a [lindex [$flop_a getLocation] 0]
+  set x_b [lindex [$flop_b getLocation] 0]
+  lappend hops [list $bit in [$flop_a findITerm D] $west_end $x_a $y_a]
+  lappend hops [list $bit a [[$block findInst byp_west_repeater_$bit] findITerm A] $x_a $west_channel $y_a]
+  lappend hops [list $bit b [$flop_b findITerm D] $east_channel $x_b $y_b]
+  lappend hops [list $bit out [$out_buffer findITerm A] $x_b $east_end $y_b]
+}
+
+# Put the hop's repeaters in the strips, spread by the bits' order
+set added 0
+foreach kind {in a b out} {
+  foreach strip {south north} {
+    set members {}
+    foreach hop $hops {
+      lassign $hop bit hop_kind load x0 x1 y
+      if {$hop_kind ne $kind} continue
+      if {($y >= $die_middle) != ($strip eq "north")} continue
+      lappend members $hop
+    }
+    set members [lsort -integer -index 5 $members]
+    set count [llength $members]
+    set rank 0
+    foreach hop $members {
+      lassign $hop bit hop_kind load x0 x1 y
+      set length [expr {abs($x1 - $x0)}]
+      set x [expr {int(min($x0, $x1) + $length / 4.0 + ($rank + 0.5) * $length / 2.0 / $count)}]
+      set row [expr {$strip eq "north" ? $north_row : $south_row}]
+      add_repeater $block $repeater_master $load $x $row byp_${kind}_hop_repeater_$bit
+      incr rank
+      incr added
+    }
+  }
+}
+puts "bypass repeaters: $added repeaters in the strips, one on each hop over a slice"
+

@@ -1,6 +1,7 @@
 # Top power grid
 
 source [file join [file dirname [info script]] straps.tcl]
+source [file join [file dirname [info script]] ../common/supply_late.tcl]
 
 # connect supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -40,12 +41,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # M8 pairs across the whole die: one centred in each strip, one over each
-# supply band of supply.tcl at its pitch of 21.6 um, and one over each
-# extra band of u_adu. The pairs are taken from supply.tcl rather than
-# from the blocks' pads, because pads that skip a band leave the channels
-# and strips without stacks there (the 6.09% drop of runs/r18 peaked in
-# the channels halfway across a 47 um gap). A block built for another
-# strip height is therefore stopped below.
+# supply band of supply.tcl at its pitch of 21.6 um, one over each extra
+# band of u_adu and one over each late band of the slices. The pairs are
+# taken from the supply files rather than from the blocks' pads, because
+# pads that skip a band leave the channels and strips without stacks there
+# (the 6.09% drop of runs/r18 peaked in the channels halfway across a
+# 47 um gap). A block built for another strip height is therefore stopped
+# below.
 set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set band_width 1.1
 set band_spacing 1.0
@@ -53,6 +55,9 @@ set centres [list [expr {$::south_strip_top / 2}] [expr {($::north_strip_bottom 
 lappend centres {*}$::supply_band_centres
 dict for {master extra} $::supply_band_extra {
   lappend centres {*}$extra
+}
+dict for {master late} $::supply_late_bands {
+  lappend centres {*}$late
 }
 set centres [lsort -real -unique $centres]
 

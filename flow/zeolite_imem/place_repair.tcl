@@ -30,6 +30,12 @@ estimate_parasitics -placement
 # the global route at 565 overflow, nearly all horizontal in the strips
 # beside the slices' middles (runs/r33). At 400 um a hop keeps its one
 # M6 track, and slew repair still buffers a net whose wire is too slow.
+#
+# Split the test controls' trees at 20 loads. The repair judges wires at
+# M6, but their nets run on M2 and M3 in the channels, where the scan
+# enable of the bypass registers, at 80 loads a buffer, reached 650 ps of
+# slew on the global route against 0.32 ns (runs/r33).
+set_max_fanout 20 [current_design]
 repair_design -max_wire_length 400 -verbose
 
 # Legalize the repeaters before timing them. They were put down on the

@@ -6,7 +6,7 @@ zeolite_imem_reports := $(BUILD)/zeolite_imem/reports
 zeolite_imem_abstract := $(BUILD)/zeolite_imem/abstract
 zeolite_imem_rtl := $(call rtl_files,zeolite_imem)
 zeolite_imem_flow := $(filter-out %/abstract.tcl %/timing.tcl,$(wildcard flow/zeolite_imem/*.tcl flow/zeolite_imem/*.mk)) \
-  flow/common/supply.tcl flow/common/pin_tracks.tcl
+  flow/common/supply.tcl flow/common/supply_late.tcl flow/common/pin_tracks.tcl
 zeolite_imem_sdc := constraints/zeolite_imem.func.sdc constraints/zeolite_imem.scan_shift.sdc
 zeolite_imem_views := $(foreach block,$(PARTITIONS),$(block).lef $(block)_slow.lib $(block)_fast.lib $(block)_typ.lib)
 zeolite_imem_copies := $(addprefix $(zeolite_imem_src)/,$(zeolite_imem_rtl) $(zeolite_imem_flow) $(zeolite_imem_sdc))
@@ -21,7 +21,8 @@ zeolite_imem_stage_files = $(addprefix $(zeolite_imem_src)/,$(1))
 zeolite_imem_synth_flow := $(call zeolite_imem_stage_files,$(zeolite_imem_rtl) $(zeolite_imem_sdc) \
   flow/zeolite_imem/config.mk flow/zeolite_imem/synth_blackboxes.tcl) $(zeolite_imem_src)/rtl/files.txt
 zeolite_imem_floorplan_flow := $(call zeolite_imem_stage_files,$(addprefix flow/zeolite_imem/,blocks.tcl \
-  pins.tcl partition_obstructions.tcl straps.tcl scan.tcl scan_nets.tcl taps.tcl pdn.tcl) flow/common/supply.tcl flow/common/pin_tracks.tcl)
+  pins.tcl partition_obstructions.tcl straps.tcl scan.tcl scan_nets.tcl taps.tcl pdn.tcl) flow/common/supply.tcl \
+  flow/common/supply_late.tcl flow/common/pin_tracks.tcl)
 zeolite_imem_place_flow := $(call zeolite_imem_stage_files,$(addprefix flow/zeolite_imem/,global_place.tcl \
   fences.tcl placed.tcl port_buffers.tcl chains.tcl bypass_repeaters.tcl wire_rc.tcl place_repair.tcl flop_sizing.tcl))
 zeolite_imem_cts_flow := $(call zeolite_imem_stage_files,$(addprefix flow/zeolite_imem/,cts_pre.tcl \
