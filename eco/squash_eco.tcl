@@ -195,6 +195,30 @@ while {[llength $dead] > 0} {
 }
 puts "squash eco: [llength $added] cells added, [llength $removed] removed: [join $removed {, }]"
 
+# Put a new cell whose inputs all come from cells of the base beside the
+# driver of its first input. Seeded at lane 2's E5 valid register, the
+# inverter on the parity net stood 24 um from the parity gate, and the
+# path through it missed setup by 12.7 ps (runs/r34).
+foreach inst $added {
+  set driver ""
+  set from_base 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {![$other isOutputSignal]} continue
+      if {[lsearch $added [$other getInst]] >= 0} {
+        set from_base 0
+      } elseif {$driver eq ""} {
+        set driver [$other getInst]
+      }
+    }
+  }
+  if {$from_base && $driver ne ""} {
+    $inst setLocation {*}[$driver getLocation]
+    puts "squash eco: [$inst getName] placed beside [$driver getName]"
+  }
+}
+
 # Place the new cells with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {

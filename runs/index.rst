@@ -376,3 +376,13 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - 0 (565 before)
      - n/a
      - n/a
+   * - r34_slice_eco_rehearsal
+     - imem_slice (parity-squash ECO on the routed slice of r32)
+     - be6d7ba, on a copy of r32's final database
+     - ECO placed and routed, final report, GDS, whole sign-off run of ``imem_slice_eco``
+     - -57.9 (sign-off, SS), -12.7 through the squash gates (own check)
+     - -447.9 (sign-off, 47 endpoints)
+     - -11.0 SS, -1.03 FF (sign-off, functional mode)
+     - n/a (incremental route of 38 nets)
+     - 2 router markers after 63 passes
+     - 16 cells added, 4 removed, 0 moved
