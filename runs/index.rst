@@ -386,3 +386,23 @@ One row for each run that decided something. Timing is at SS (0.63 V, 100 C) wit
      - n/a (incremental route of 38 nets)
      - 2 router markers after 63 passes
      - 16 cells added, 4 removed, 0 moved
+   * - r35_slice_route_eco
+     - imem_slice (298.026 x 135.81 um)
+     - cdd9ed1 to this record's commit, on the route of r32
+     - hold ECO with clock-leaf and marker-net edits, late supply band, GDS, whole sign-off run (run b)
+     - -38.4 (sign-off, SS)
+     - 50 endpoints
+     - -12.3 SS, -7.5 FF (sign-off)
+     - n/a
+     - 3 router markers (net10235)
+     - IR 0.88%, clock-pin slew 54.4 ps
+   * - r36_top_routed
+     - zeolite_imem (1,324.188 x 146.14 um)
+     - cdd9ed1
+     - routed clean (0 markers), final, GDS with the partitions, whole sign-off run
+     - -108.4 at byp_out (sign-off, SS)
+     - 119 endpoints
+     - -196.5 SS at the slices' scan inputs
+     - 0
+     - 0 router markers; 1,048 M6.W.2 in the GDS
+     - IR 3.59%

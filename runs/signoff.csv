@@ -45,16 +45,16 @@ zeolite_imem,bench_cycles,4000
 zeolite_imem,bench_latency_cycles,6
 zeolite_imem,bench_workload_end_ns,34855.8
 zeolite_imem,bench_workload_start_ns,31303.8
-zeolite_imem,cell_area_um2,3182.96
-zeolite_imem,core_area_um2,154613
-zeolite_imem,die_area_um2,155376
+zeolite_imem,cell_area_um2,2938.74
+zeolite_imem,core_area_um2,192646
+zeolite_imem,die_area_um2,193517
 zeolite_imem,excepted_endpoints,388
 zeolite_imem,exceptions,16
-zeolite_imem,hold_slack_ns,-0.1844
+zeolite_imem,hold_slack_ns,-0.196509
 zeolite_imem,max_delays_ns,0.888
 zeolite_imem,period_ns,0.888
-zeolite_imem,power_mw,238.473
-zeolite_imem,setup_slack_ns,-0.292003
+zeolite_imem,power_mw,238.876
+zeolite_imem,setup_slack_ns,-0.108365
 zeolite_imem,synth_cells,4365
 zeolite_imem,timed_endpoints,21946
-zeolite_imem,wire_length_um,1.368e+06
+zeolite_imem,wire_length_um,1.32695e+06

@@ -5,11 +5,11 @@
 # an inverter in a channel over the macro's corner to a port buffer in the
 # band's first row. Routing the two nets again from scratch, unchanged,
 # left six markers. Here the channel cell of such a net moves into the
-# band beside its other cell, and that net is routed again. The other
-# marker nets keep their wires: routed again from scratch, net10235, whose
-# cells both stand in the band, went down the channel beside lane 0's
-# bank 1 and shorted to the macro's supply pin there (three markers where
-# its old wire had one, runs/r35).
+# band beside its other cell, and every marker net is routed again. On
+# runs/r35 net938 then routed clean, while net10235, whose cells both
+# stand in the band, went down the channel beside lane 0's bank 1 and
+# shorted to the macro's supply pin (three markers where its old wire had
+# one). Keeping its old wire instead was not routed to its end.
 proc eco_edit {block} {
   set report $::env(REPORTS_DIR)/5_route_drc.rpt
   if {![file exists $report]} {
@@ -43,7 +43,6 @@ proc eco_edit {block} {
     }
   }
 
-  set moved_nets [dict create]
   dict for {name net} $nets {
     set cells [lmap iterm [$net getITerms] {$iterm getInst}]
     if {[llength $cells] != 2} continue
@@ -70,12 +69,12 @@ proc eco_edit {block} {
     foreach iterm [$cell getITerms] {
       set other [$iterm getNet]
       if {$other ne "NULL" && [$other getSigType] eq "SIGNAL"} {
-        dict set moved_nets [$other getName] $other
+        dict set nets [$other getName] $other
       }
     }
     puts [format "marker nets: %s of %s moved from (%.2f, %.2f) to beside %s at (%.2f, %.2f) um" [$cell getName] $name \
       [expr {[lindex $old 0] / double($dbu)}] [expr {[lindex $old 1] / double($dbu)}] [$anchor getName] \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
-  return [dict values $moved_nets]
+  return [dict values $nets]
 }
