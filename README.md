@@ -12,6 +12,8 @@ The design has three levels: the top `zeolite_imem`, the action-data unit `imem_
 
 ## Status
 
+**Latest runs (commit 9c9b13d, signoff 1.6d).** The top is routed clean on its 1,324.188 x 146.14 um outline for the first time (0 router markers, runs/r36). Its whole sign-off run gives SIGNOFF FAIL only on two stale pending rows, removed at 9c9b13d, because routing and LVS now pass. It is open on slew (352 pins, mostly the bypass strip repeaters), output setup at `byp_out` (-108.4 ps), hold at the slices' scan inputs (-196.5 ps at SS), port skew (63.6 ps), clock slew (70.8 ps), IR (3.59%), 1,048 M6.W.2 markers and the die-area goal. The slice's route ECO (runs/r35, run b) passes IR (0.88%) and clock-pin slew (54.4 ps). It is still open on 3 markers and 1 LVS short on `net10235`, setup -38.4 ps, hold -12.3 ps at SS, port skew 78.7 ps, 12 slew pins and the die-area goal. The parity-squash ECO was rehearsed on the slice of runs/r32 (runs/r34). It added 16 cells and removed 4, and frozen and LVS pass, but E4 to E5 misses by 12.7 ps. CI was not run on 9c9b13d. The table below still gives the earlier figures where no newer run replaces them.
+
 The design is in its closure pass: every level reached GDS and a whole sign-off run in the first full pass, and this pass burns the violations down by class on a revised plan. **The action-data unit is signed off (SIGNOFF PASS, runs/r23_adu_rebuilt.rst); the instruction slice and the top are not.** The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and only its SIGNOFF PASS counts.
 
 **RTL freeze.** The RTL under `rtl/` was frozen at commit 88d6572. It has changed once since, at edcbeb0: each bank of the slice holds its write buffer, write address and decoded commit once for each macro row, so that each copy can stand beside its row's write pins (finding V2 of the Design review chapter). The function at the ports is the same, and the bench, coverage and mutant runs pass on it at every level.
