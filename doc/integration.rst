@@ -75,7 +75,7 @@ Port              Function mode (``func``)        Notes
 ``test_mode``     0                               1 in the ``scan_shift`` mode, then both reset synchronizers pass their port through
 ================  ==============================  ==================================================================
 
-Both clocks must run while their reset is low, and each reset must be held low for at least four cycles of its own clock. The two resets are independent. What each does alone is given in the Interface chapter, section Reset behaviour. The block synchronizes both resets itself, so you can drive them from any domain. Release ``rst_n`` away from the rising edge of ``clk`` if you need to know the first result that is taken.
+Both clocks must run while either reset is low, and each reset must be held low for at least four cycles of its own clock. While both resets are high, either clock may stop. The two resets are independent. What each does alone is given in the Interface chapter, section Reset behaviour. The block synchronizes both resets itself, so you can drive them from any domain. Release ``rst_n`` away from the rising edge of ``clk`` if you need to know the first result that is taken.
 
 The block balances its own tree. After the clock tree of the first-pass top the partitions' registers arrived at 454.3 to 475.9 ps at SS and the top's registers at 455.4 ps (runs/r18_top_routed.rst). The sign-off run of the same database failed its clock check with a port skew at SS of 108.2 ps, against 44.4 ps at the bypass registers, and the check is still open.
 

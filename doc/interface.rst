@@ -77,7 +77,7 @@ A transfer runs as follows.
 3. You drop ``reg_req``.
 4. The block drops ``reg_ack``. You may raise ``reg_req`` for the next transfer in any later cycle.
 
-``reg_rdata`` is 0 while ``reg_ack`` is low and after a write. A transfer takes about 4 to 6 ``cfg_clk`` cycles when both domains are out of reset. No request is ever refused or given an error. A write to an address that is not listed is acknowledged and has no effect, and a read of one returns 0. Bits that a register does not define read 0 and ignore writes.
+``reg_rdata`` is 0 while ``reg_ack`` is low and after a write. From the rise of ``reg_req`` to the rise of ``reg_ack`` a transfer takes about 4 to 6 ``cfg_clk`` cycles, and ``reg_ack`` falls about 6 cycles after ``reg_req`` falls, at the rated clocks with both domains out of reset. The register port works at any ratio of ``cfg_clk`` to ``clk``. The transfer times are for the rated clocks. A write acts in the core by the third rising ``clk`` edge after ``reg_ack`` rises, and at the rated clocks before ``reg_ack`` rises. No request is ever refused or given an error. A write to an address that is not listed is acknowledged and has no effect, and a read of one returns 0. Bits that a register does not define read 0 and ignore writes.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -95,7 +95,7 @@ Port             Width  Meaning
 ``scan_out``     42     Scan chain outputs
 ===============  =====  =================================================================
 
-Both clocks must run while their reset is low, because every flip-flop but the reset synchronizers has a synchronous reset or none. Hold each reset low for at least four cycles of its own clock. At power-up every output is undefined until the reset has acted: ``alu_ctl`` from the fourth rising ``clk`` edge with ``rst_n`` low, and ``reg_ack`` and ``reg_rdata`` from the third rising ``cfg_clk`` edge with either reset low. In functional operation ``scan_en`` and ``test_mode`` are held at 0. In the base netlist the scan chains are not yet stitched and ``scan_out`` is 0.
+Both clocks must run while either reset is low, because every flip-flop but the reset synchronizers has a synchronous reset or none. While both resets are high, either clock may stop. Apply both resets at power-up, and hold each low for at least four cycles of its own clock. At power-up every output is undefined until the reset has acted: ``alu_ctl`` from the fourth rising ``clk`` edge with ``rst_n`` low, and ``reg_ack`` and ``reg_rdata`` from the third rising ``cfg_clk`` edge with either reset low. In functional operation ``scan_en`` and ``test_mode`` are held at 0. ``scan_out`` is 0 in the RTL and in the synthesized netlist, because the flow stitches the chains in the layout. In the placed and routed netlists each bit follows the last flop of its chain.
 
 Reset behaviour
 ---------------
@@ -107,22 +107,22 @@ Core reset (``rst_n``)
 
 While the core domain is in reset:
 
-* table results are dropped, and no valid result is in the pipeline;
-* ``alu_ctl`` is 0 from the fourth ``clk`` edge after ``rst_n`` falls (the first edge after the fall is edge 1) until results taken after the release reach it;
-* every sticky flag, counter, overrun bit and pending commit is cleared to 0, and a commit that was pending is dropped;
-* ``IW_STATUS.core_reset`` is set, so that software can tell a dropped commit from a completed one;
-* the register port holds ``reg_ack`` low from the third rising ``cfg_clk`` edge after ``rst_n`` falls, so a request that arrives waits and is served after the release.
+* Table results are dropped, and no valid result is in the pipeline.
+* ``alu_ctl`` is 0 from the fourth ``clk`` edge after ``rst_n`` falls (the first edge after the fall is edge 1) until results taken after the release reach it.
+* Every sticky flag, counter, overrun bit and pending commit is cleared to 0, and a commit that was pending is dropped. A pending commit can still be written up to the third rising ``clk`` edge after ``rst_n`` falls, and never after it.
+* ``IW_STATUS.core_reset`` is set, so that software can tell a dropped commit from a completed one.
+* The register port holds ``reg_ack`` low from the third rising ``cfg_clk`` edge after ``rst_n`` falls, so a request that arrives waits and is served after the release. Each transfer is made once: one that ``reg_ack`` answered before the reset is not made again after it, even while ``reg_req`` is still high. An access that the core had started before the reset runs to its end, and its ``reg_ack`` follows the release. Its write to a register that the reset clears is lost.
 
-The instruction memories, the write buffers, the default table and the default-table staging registers keep their contents. None of them is reset, so after power-up they are undefined until written, and software must write every default-table entry before a miss can reach it. The released reset reaches the top's core logic, ``u_adu`` and all four slices through the same number of register stages, so every core-domain register leaves reset on the same edge.
+The instruction memories, the write buffers, the default table and the default-table staging registers keep their contents. None of them is reset, so after power-up they are undefined until written, and software must write every default-table entry before a miss can reach it. The released reset reaches the top's core logic, ``u_adu`` and all four slices through the same number of register stages, so every core-domain register that the core reset clears leaves reset on the same edge.
 
 The first result that is taken after a core reset is the one sampled on the fifth rising ``clk`` edge after ``rst_n`` rises, counting as edge 1 the first edge at which the synchronizer samples ``rst_n`` high, and on every edge after that. Results sampled before that edge are dropped. ``alu_ctl`` is 0 in every cycle that no taken result reaches. To avoid an uncertain edge 1, release ``rst_n`` away from the rising edge of ``clk``.
 
 Register-port reset (``cfg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the register-port domain is in reset, ``reg_ack`` and ``reg_rdata`` are 0 from the third rising ``cfg_clk`` edge after ``cfg_rst_n`` falls, and ``reg_req`` is ignored. The reset clears both sides of the crossing handshake, so a transfer that was in flight is abandoned. A write that had reached the core domain before the reset may or may not have taken effect. The core datapath, the registers of the register map, ``IW_STATUS.core_reset`` and pending commits are not affected, and a pending commit completes as usual.
+While the register-port domain is in reset, ``reg_ack`` and ``reg_rdata`` are 0 from the third rising ``cfg_clk`` edge after ``cfg_rst_n`` falls. The reset clears both sides of the crossing handshake, so a transfer that was in flight is abandoned. A write that had reached the core domain before the reset may or may not have taken effect. The core datapath, the registers of the register map, ``IW_STATUS.core_reset`` and pending commits are not affected, and a pending commit completes as usual.
 
-A request raised in the first ``cfg_clk`` cycle after the release is served normally.
+Drop ``reg_req`` when ``cfg_rst_n`` falls. A request raised from the third rising ``cfg_clk`` edge after the fall and still high at the release is served after it. A request raised in the first ``cfg_clk`` cycle after the release is served normally.
 
 Register map
 ------------
@@ -186,7 +186,7 @@ Address             Name               Access  Fields
 0x00D0 + 4*s        ``PERR_CNT``       RO/WC   15:0 lane parity errors of slice ``s``, saturating at 0xFFFF
 ==================  =================  ======  =================================================
 
-A corrected or uncorrectable half is reported only for a valid hit. A parity error is reported only for a valid lane. Each report adds one to its counter, so one cycle can add up to 8 to an ECC counter and up to 4 to a parity counter. A counter stops at 0xFFFF. Any write to a counter clears it; a report in the same cycle as the clear is lost.
+A corrected or uncorrectable half is reported only for a valid hit. A parity error is reported only for a valid lane. A result's ECC reports are in ``ECC_FLAGS`` and the ECC counters from its edge E4, and its parity reports in ``SLICE_FLAGS`` and ``PERR_CNT`` from its edge E7. Each report adds one to its counter, so one cycle can add up to 8 to an ECC counter and up to 4 to a parity counter. A counter stops at 0xFFFF. Any write to a counter clears it; a report in the same cycle as the clear is lost.
 
 Sticky flags are set by their error and cleared by writing a one to them. If a set and a clear of the same bit meet in one cycle, the set wins and the flag stays 1. Bits written as 0 are not touched. Because the status is read and cleared in two transfers, an error that arrives between the read and the clear is kept if you write back exactly the value that you read.
 

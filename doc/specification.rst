@@ -65,7 +65,7 @@ The decoder computes the syndrome ``s[6:0]`` (each received check bit XOR the ch
 0           not 0                             as received     uncorrectable
 ==========  ================================  ==============  ==============
 
-A single-bit error is always corrected and reported as corrected. A double-bit error is always reported as uncorrectable, and the half passes as received. Errors of three or more bits may be reported either way.
+A single-bit error is always corrected and reported as corrected. A double-bit error is always reported as uncorrectable, and the half passes as received. An error of three or more bits follows the same table, so it may be reported either way.
 
 The reports ``ecc_corr`` and ``ecc_uncorr`` are registered at E2, bit ``2l+h`` for lane ``l`` and half ``h``, for valid hits only.
 
@@ -193,7 +193,7 @@ Register port crossing
 
 The register port's request is captured in the ``cfg_clk`` domain and carried to the core domain by a four-phase handshake: a request level from ``cfg_clk`` through an ``imem_sync`` into ``clk``, and an acknowledge level back through another. Address, write data and the write bit are held in ``cfg_clk`` registers while the request is high, and the read data is held in ``clk`` registers while the acknowledge is high, so both cross qualified by a synchronized level. The core side captures the request, decodes the address into registers in the next cycle, and performs the access in the cycle after that, including the default-table read through ``dt_index`` and ``dt_rdata``.
 
-Each reset is also synchronized into the other domain. The register-port side of the handshake is held in reset while either reset is active, so ``reg_ack`` stays low while the core is in reset. The core side is held in reset while either reset is active, so the register-port reset clears both sides.
+Each reset is also synchronized into the other domain. Both sides of the handshake are reset by the register-port reset alone, so it clears both, and both keep their state through a core reset. A core reset only holds ``reg_ack`` low and delays the answer to a request until the release, and the core side starts no access while the core is in reset but finishes one that is under way. After a register-port reset, the register-port side takes no request until it has seen the core side's reset through a synchronizer, because with a slow ``clk`` the core side could otherwise finish an abandoned access after the register-port side has left reset.
 
 The register-port side also keeps the core-reset flag of ``IW_STATUS``. The flag is a ``cfg_clk`` flip-flop without a reset of its own. It is set in every ``cfg_clk`` cycle in which the synchronized core reset is active and cleared when a write of ``IW_STATUS`` with bit 16 at 1 is acknowledged, so a set wins. A read of ``IW_STATUS`` takes the flag into bit 16 of the response as the response is captured, beside ``pending`` and ``overrun`` from the core.
 
@@ -219,9 +219,9 @@ Clock          Port              Mode ``func``                Mode ``scan_shift`
 
 ``func`` holds ``scan_en`` and ``test_mode`` at 0, and ``scan_shift`` holds both at 1. Only the top has ``cfg_clk``.
 
-``rst_n`` and ``cfg_rst_n`` are each synchronized once in the top by ``imem_reset_sync``, asserted asynchronously and released on their own clock. The released core reset passes one register stage in the top and one more in each partition and in the top's own core logic, so every core-domain register leaves reset on the same edge.
+``rst_n`` and ``cfg_rst_n`` are each synchronized once in the top by ``imem_reset_sync``, asserted asynchronously and released on their own clock. The released core reset passes one register stage in the top and one more in each partition and in the top's own core logic, so every core-domain register that the core reset clears leaves reset on the same edge.
 
-Every synchronizer output, the two that cross into the other domain included, is sampled by exactly one plain flip-flop on its own clock, and every synchronous reset, handshake clear and gating term is taken from behind that flip-flop. An assertion that falls inside the setup window can then upset only that one flip-flop, which has a whole period to resolve, and all the logic behind it sees the same decision on the same edge. The core side of the handshake takes the AND of the core reset and the crossed register-port reset in one such flip-flop. The register-port side takes the AND of its two capture flip-flops, one for each synchronizer of its domain. In ``test_mode`` the reset synchronizers pass their reset port through directly, so that scan controls resets. ASAP7 has no scan flip-flop with an asynchronous reset, so every other flip-flop has a synchronous reset or none.
+Every synchronizer output, the two that cross into the other domain included, is sampled by exactly one plain flip-flop on its own clock, and every synchronous reset, handshake clear and gating term is taken from behind that flip-flop. An assertion that falls inside the setup window can then upset only that one flip-flop, which has a whole period to resolve, and all the logic behind it sees the same decision on the same edge. The core side of the handshake takes the crossed register-port reset from one such flip-flop. The register-port side takes its own reset from one capture flip-flop, and the crossed core reset, which only holds ``reg_ack`` low, from the other. In ``test_mode`` the reset synchronizers pass their reset port through directly, so that scan controls resets. ASAP7 has no scan flip-flop with an asynchronous reset, so every other flip-flop has a synchronous reset or none.
 
 Size
 ----

@@ -91,7 +91,8 @@ module imem_regmap
   logic       table_read;
   logic       respond_load;
 
-  assign start = state == IDLE && request_sync;
+  // An access starts only outside the core reset, and one under way when it falls runs to its end.
+  assign start = state == IDLE && request_sync && rst_core_n;
   assign perform = state == PERFORM;
   assign respond_load = (perform && !table_read) || state == READ_ENTRY;
 
@@ -102,7 +103,7 @@ module imem_regmap
     end else begin
       case (state)
         IDLE: begin
-          if (request_sync) begin
+          if (start) begin
             state <= DECODE;
           end
         end

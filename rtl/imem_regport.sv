@@ -21,7 +21,8 @@ module imem_regport (
   output logic [15:2] request_addr,
   output logic [31:0] request_wdata,
   input  logic        acknowledge,
-  input  logic [31:0] response_data
+  input  logic [31:0] response_data,
+  input  logic        access_rst_n
 );
 
   localparam logic [15:2] STATUS_ADDR = 14'h0006;
@@ -37,12 +38,41 @@ module imem_regport (
     .q     (acknowledge_sync)
   );
 
+  // core side of the handshake, in or out of reset
+  logic access_ready_sync;
+
+  imem_sync u_access_sync (
+    .clk   (cfg_clk),
+    .rst_n (1'b1),
+    .d     (access_rst_n),
+    .q     (access_ready_sync)
+  );
+
+  // After a register-port reset, take nothing until the core side has been
+  // reset and released, since at a slow clk it may still finish an abandoned
+  // access after this side has left reset.
+  logic port_up;
+  logic access_cleared;
+
+  always_ff @(posedge cfg_clk) port_up <= rst_n;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!access_ready_sync) begin
+      access_cleared <= 1'b1;
+    end else if (!rst_n && port_up) begin
+      access_cleared <= 1'b0;
+    end
+  end
+
   // A new request waits until the core has dropped the previous acknowledge.
+  // The handshake keeps its state through a core reset, so that a transfer
+  // that was answered before it is not taken again while reg_req stays high.
+  logic answered;
   logic take;
   logic answer;
 
-  assign take = reg_req && !request && !reg_ack && !acknowledge_sync;
-  assign answer = request && acknowledge_sync && !reg_ack;
+  assign take = reg_req && !request && !answered && !acknowledge_sync && access_cleared;
+  assign answer = request && acknowledge_sync && !answered && core_rst_n;
 
   // hold the request for the core
   logic request_clk;
@@ -92,22 +122,33 @@ module imem_regport (
 
   always_ff @(posedge response_clk) response_q <= response_data | port_status;
 
-  // Drop reg_ack only once the core has seen the request fall, so a stale acknowledge never answers the next request.
+  // Close a transfer only once the core has seen the request fall, so a stale acknowledge never answers the next request.
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       request <= 1'b0;
-      reg_ack <= 1'b0;
+      answered <= 1'b0;
     end else begin
       if (take) begin
         request <= 1'b1;
-      end else if (reg_ack && !reg_req) begin
+      end else if (answered && !reg_req) begin
         request <= 1'b0;
       end
       if (answer) begin
-        reg_ack <= 1'b1;
+        answered <= 1'b1;
       end else if (!request && !acknowledge_sync) begin
-        reg_ack <= 1'b0;
+        answered <= 1'b0;
       end
+    end
+  end
+
+  // A core reset holds the acknowledge low, and one that it took down stays down.
+  always_ff @(posedge cfg_clk) begin
+    if (!rst_n || !core_rst_n) begin
+      reg_ack <= 1'b0;
+    end else if (answer) begin
+      reg_ack <= 1'b1;
+    end else if (!request && !acknowledge_sync) begin
+      reg_ack <= 1'b0;
     end
   end
 

@@ -87,22 +87,21 @@ module zeolite_imem
 
   always_ff @(posedge clk) rst_dist_n <= core_rst_sync_n;
 
+  // The handshake's core side takes only the register-port reset, so that both
+  // sides agree through a core reset on whether a transfer has been made.
   always_ff @(posedge clk) begin
     rst_core_n <= rst_dist_n;
-    rst_access_n <= rst_dist_n && cfg_rst_core_n;
+    rst_access_n <= cfg_rst_core_n;
   end
 
-  // register-port side reset, either domain
+  // register-port side resets
   logic cfg_rst_port_n;
   logic core_rst_port_n;
-  logic rst_port_n;
 
   always_ff @(posedge cfg_clk) begin
     cfg_rst_port_n <= cfg_rst_sync_n;
     core_rst_port_n <= core_rst_cfg_n;
   end
-
-  assign rst_port_n = cfg_rst_port_n && core_rst_port_n;
 
   // bypass bus, stages A and B
   logic [BYP_W-1:0] bypass_a;
@@ -279,7 +278,7 @@ module zeolite_imem
 
   imem_regport u_regport (
     .cfg_clk       (cfg_clk),
-    .rst_n         (rst_port_n),
+    .rst_n         (cfg_rst_port_n),
     .core_rst_n    (core_rst_port_n),
     .scan_en       (scan_en),
     .reg_req       (reg_req),
@@ -293,7 +292,8 @@ module zeolite_imem
     .request_addr  (request_addr),
     .request_wdata (request_wdata),
     .acknowledge   (acknowledge),
-    .response_data (response_data)
+    .response_data (response_data),
+    .access_rst_n  (rst_access_n)
   );
 
   // register map, write sequencer and status, clk side

@@ -865,8 +865,8 @@ sources.VSS = [
 # handshake, and the two resets (specification, Clocking and resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regmap.acknowledge", "u_regport.request"]
-reason = "The register port's handshake: the request crosses from cfg_clk into clk and the acknowledge back, each through a two-stage synchronizer."
+from = ["u_regmap.acknowledge", "u_regport.request", "rst_access_n"]
+reason = "The register port's handshake: the request crosses from cfg_clk into clk, and the acknowledge and the reset state of the handshake's core side back, each through a two-stage synchronizer."
 
 [[crossing]]
 scheme = "reset"

@@ -81,7 +81,7 @@ module reset_xcheck_tb;
   always @(dut.u_slice1.rst_local_n) if ($realtime != clk_edge) edge_error("u_slice1.rst_local_n");
   always @(dut.u_slice2.rst_local_n) if ($realtime != clk_edge) edge_error("u_slice2.rst_local_n");
   always @(dut.u_slice3.rst_local_n) if ($realtime != clk_edge) edge_error("u_slice3.rst_local_n");
-  always @(dut.rst_port_n) if ($realtime != cfg_clk_edge) edge_error("rst_port_n");
+  always @(dut.cfg_rst_port_n) if ($realtime != cfg_clk_edge) edge_error("cfg_rst_port_n");
   always @(dut.core_rst_port_n) if ($realtime != cfg_clk_edge) edge_error("core_rst_port_n");
 
   // Check the control outputs for unknown bits
