@@ -29,7 +29,7 @@ The top level is verified by one self-checking testbench, ``zeolite_imem_tb``, w
      - A commit to lane 1 while lane 1 carries a result in every cycle, with status reads and a default-table write served meanwhile. Overrun from a buffer write and from a commit, and the write going through on one idle cycle. A commit of newly written buffer words is cancelled while it waits, and the old instruction must still be read after the lane goes idle. A commit after the cancel shows that the cancel, sent with undefined bits set, left the buffers alone. A later commit shows that the dropped buffer word never landed, and commits are left pending in all four slices
      - L1
    * - ``+test=core_reset``
-     - ``rst_n`` alone under traffic, during a read, during a write and before a request. Status and the pending commit are cleared, the results sampled on the fourth and fifth edges after the release are dropped and taken, and a request in the first ``cfg_clk`` cycle after the release is served. Then a commit to slice 1, lane 2, address 9 waits on busy lane 2 and ``rst_n`` alone drops it. ``IW_STATUS`` must read ``core_reset`` at 1 with ``pending`` at 0, the flag must survive a write of zeros to it and a write of bit 16 to another register, the old word must still run at the address, and the commit repeated after the clear must land
+     - ``rst_n`` alone under traffic, during a read, during a write and before a request. Status and the pending commit are cleared, the results sampled on the fourth and fifth edges after the release are dropped and taken, and a request in the first ``cfg_clk`` cycle after the release is served. Then a commit to slice 1, lane 2, address 9 waits on busy lane 2 and ``rst_n`` alone drops it. ``IW_STATUS`` must read ``core_reset`` at 1 with ``pending`` at 0, the flag must survive a write of zeros to it and a write of bit 16 to another register, the old word must still run at the address, and the commit repeated after the clear must land. Three sweeps across a core reset follow. A write of ``DT_STAGE0`` is held 2 to 17 ``cfg_clk`` cycles past its acknowledge while ``rst_n`` pulses for 8 to 15 ``clk`` cycles from the next cycle, and the next transfer, raised as soon as ``reg_ack`` is low, is a write of the complement that must read back or a read that must return the held value (48 rounds). With a commit waiting on busy lane 2, a write of ``0x0001_0000`` to ``IW_STATUS`` and then a commit are each held 60 cycles past their acknowledge while ``rst_n`` pulses for 40 to 60 ``clk`` cycles from 1 to 4 cycles after it, and ``IW_STATUS`` must then read ``0x0001_0000`` (12 rounds). A commit waits for its acknowledge on busy lane 3 while ``rst_n`` is low for 4 or 7 ``clk`` cycles, falling 0 to 15 ``clk`` cycles after ``reg_req`` rises, and ``IW_STATUS`` must show it pending or dropped but never overrun, with both outcomes over the 32 rounds. A commit whose ``reg_req`` was first sampled with ``rst_n`` low must be pending
      - L2, R2
    * - ``+test=cfg_reset``
      - ``cfg_rst_n`` alone during a read, with ``reg_ack`` high, during a write and with no transfer, while traffic runs and a commit waits. A request in the first ``cfg_clk`` cycle after each release must return its own data. Then a ``DT_COMMIT`` is cut by ``cfg_rst_n`` falling 20 ps before each of the first twelve ``clk`` edges after ``reg_req`` is sampled, under misses on the entry. Each time the entry must read back as the whole old or the whole new entry, the misses must show one of the two and never the old after the new, and both outcomes must occur over the twelve
@@ -76,7 +76,7 @@ The bench checks the following in every run.
 * Every register read is compared with the model. Many reads are also compared with a value written into the run itself.
 * ``IW_STATUS`` reads ``0x0001_0000`` after power-up, because the power-up core reset sets ``core_reset``. Every run then clears it and reads 0.
 * ``reg_rdata`` is 0 while ``reg_ack`` is low and after a write, and does not change while ``reg_ack`` is high.
-* ``reg_ack`` rises only while a request is open, never within two ``cfg_clk`` edges of the request, and within 24 ``cfg_clk`` cycles of it while both resets are released.
+* ``reg_ack`` rises only while a request is open and ``reg_req`` is high, at most once while ``reg_req`` stays high, never within two ``cfg_clk`` edges of the request, and within 24 ``cfg_clk`` cycles of it while both resets are released.
 * ``reg_ack`` is 0 from the third ``cfg_clk`` edge of a core reset, and ``reg_ack`` and ``reg_rdata`` are 0 from the second ``cfg_clk`` edge of a register-port reset.
 * A watchdog stops the run with ``BENCH FAIL`` after 200,000 ``clk`` cycles (400,000 for ``+test=ecc``).
 

@@ -449,6 +449,7 @@ module zeolite_imem_tb;
   int core_low_edges = 0;
   logic last_ack = 1'b0;
   logic [31:0] last_rdata = '0;
+  int ack_rises = 0;
 
   // count cfg_clk edges spent in each reset
   always @(posedge cfg_clk) begin
@@ -481,7 +482,20 @@ module zeolite_imem_tb;
         if (reg_ack === 1'b1 && last_ack && reg_rdata !== last_rdata) begin
           fail("reg_rdata changed while reg_ack was high");
         end
+
+        // one acknowledge for each request
+        if (reg_ack === 1'b1 && !last_ack) begin
+          ack_rises++;
+          if (reg_req !== 1'b1) begin
+            fail("reg_ack rose while reg_req was low");
+          end else if (ack_rises > 1) begin
+            fail("reg_ack rose again while reg_req was held after its acknowledge");
+          end
+        end
       end
+    end
+    if (reg_req !== 1'b1) begin
+      ack_rises = 0;
     end
     last_ack = (reg_ack === 1'b1);
     last_rdata = reg_rdata;
@@ -489,11 +503,17 @@ module zeolite_imem_tb;
 
   // Every transfer runs through this one process, so the handshake code exists once.
   logic port_go = 1'b0;
+  int port_hold = 0;
   logic port_write = 1'b0;
   logic [15:0] port_address = '0;
   logic [31:0] port_wdata = '0;
   logic [31:0] port_rdata = '0;
   logic [32:0] port_expected = '0;
+
+  // A reset pulse can fall between two cfg_clk edges, so watch both resets for the timing figures.
+  logic reset_in_transfer = 1'b0;
+
+  always @(negedge rst_n or negedge cfg_rst_n) reset_in_transfer = 1'b1;
 
   initial begin : port_driver
     int waited;
@@ -513,6 +533,7 @@ module zeolite_imem_tb;
       end
 
       // wait for the acknowledge, which cannot come from this request within two edges
+      reset_in_transfer = 1'b0;
       waited = 0;
       edges = 0;
       do begin
@@ -532,7 +553,7 @@ module zeolite_imem_tb;
       end while (reg_ack !== 1'b1);
       port_rdata = reg_rdata;
       transfers++;
-      if (waited == edges) begin
+      if (waited == edges && !reset_in_transfer) begin
         ack_edges_min = (edges < ack_edges_min) ? edges : ack_edges_min;
         ack_edges_max = (edges > ack_edges_max) ? edges : ack_edges_max;
       end
@@ -543,8 +564,8 @@ module zeolite_imem_tb;
         port_expected = model.read_value(port_address);
       end
 
-      // release and wait for the acknowledge to fall
-      @(posedge cfg_clk);
+      // release, after port_hold more cycles, and wait for the acknowledge to fall
+      repeat (port_hold + 1) @(posedge cfg_clk);
       reg_req <= 1'b0;
       waited = 0;
       do begin
@@ -1427,6 +1448,9 @@ module zeolite_imem_tb;
     settle();
     check_status();
     run_lost_commit();
+    run_held_request();
+    run_held_clear();
+    run_waiting_commit();
   endtask
 
   // A core reset drops the commit that busy lane 2 holds pending, and IW_STATUS must say so.
@@ -1471,6 +1495,155 @@ module zeolite_imem_tb;
     check_register(A_IW_STATUS, 32'h0);
     force_address[2] = lost_address;
     wait_cycles(200);
+    stop_traffic();
+    check_status();
+  endtask
+
+  // pulse rst_n from delay cfg_clk cycles after the next acknowledge
+  task automatic reset_after_ack(input int delay, input int cycles);
+    @(posedge reg_ack);
+    repeat (delay) @(posedge cfg_clk);
+    core_reset(cycles);
+  endtask
+
+  // hold reg_req for 60 cycles after the acknowledge of a write, while rst_n pulses
+  task automatic write_across_reset(input logic [15:0] address, input logic [31:0] wdata, input int delay,
+                                    input int cycles);
+    port_hold = 59;
+    fork
+      write_register(address, wdata);
+      reset_after_ack(delay, cycles);
+    join
+    port_hold = 0;
+  endtask
+
+  // The host keeps reg_req high for 2 to 17 cycles after the acknowledge of a write to DT_STAGE0 while rst_n
+  // pulses from the next cycle, and raises the next transfer as soon as it sees reg_ack low. That transfer must
+  // be answered by its own access, and the held write must not be made again.
+  task automatic run_held_request();
+    logic [31:0] first;
+    logic [32:0] staged;
+    logic next_read;
+    int cycles;
+    $display("%t requests held across a core reset, each followed at once by the next", $time);
+    for (int pass = 0; pass < 3; pass++) begin
+      next_read = (pass == 2);
+      for (int hold = 2; hold <= 17; hold++) begin
+        cycles = 8 + (hold + 3*pass) % 8;
+        staged = model.read_value(A_DT_STAGE0);
+        first = test_random();
+        if (first == staged[31:0]) begin
+          first = ~first;
+        end
+        port_hold = hold - 1;
+        fork
+          begin
+            write_register(A_DT_STAGE0, first);
+            port_hold = 0;
+            if (next_read) begin
+              check_register(A_DT_STAGE0, first);
+            end else begin
+              write_register(A_DT_STAGE0, ~first);
+            end
+          end
+          reset_after_ack(1, cycles);
+        join
+        if (!next_read) begin
+          check_register(A_DT_STAGE0, ~first);
+        end
+      end
+    end
+    check_status();
+  endtask
+
+  // A write that clears IW_STATUS.core_reset while a commit waits on busy lane 2, and then a commit, are each
+  // held for 60 cycles after their acknowledge while rst_n pulses for 40 to 60 clk cycles. The reset must drop
+  // the commit and set the flag, and neither write may be made again after the release.
+  task automatic run_held_clear();
+    $display("%t writes held for 60 cycles across a long core reset", $time);
+    busy_lanes = 4'b0100;
+    valid_percent = 50;
+    traffic_on = 1'b1;
+    wait_cycles(20);
+    for (int delay = 1; delay <= 4; delay++) begin
+      for (int cycles = 40; cycles <= 60; cycles += 10) begin
+        write_register(A_IW_STATUS, 32'h0001_0000);
+        commit(1, 2, 1, lost_address);
+        check_register(A_IW_STATUS, 32'h0000_0002);
+        write_across_reset(A_IW_STATUS, 32'h0001_0000, delay, cycles);
+        check_register(A_IW_STATUS, 32'h0001_0000);
+        write_across_reset(A_IW_COMMIT, iw_commit_value(1, 2, 1, lost_address), delay, cycles);
+        check_register(A_IW_STATUS, 32'h0001_0000);
+      end
+    end
+    stop_traffic();
+    check_status();
+  endtask
+
+  // A commit waits for its acknowledge while rst_n is low for 4 or 7 clk cycles, falling 0 to 15 clk cycles
+  // after reg_req rises. It must be made once, either before the reset, which drops it, or after the release,
+  // where it waits on busy lane 3. IW_STATUS must never show an overrun, and a commit whose reg_req was first
+  // sampled in the reset must be made after the release.
+  task automatic run_waiting_commit();
+    logic [31:0] rdata;
+    logic [32:0] expected;
+    logic [31:0] waiting;
+    logic sampled_in_reset;
+    int slice;
+    int made_after;
+    int sampled;
+    int dropped;
+    $display("%t commits waiting across a short core reset", $time);
+    busy_lanes = 4'b1000;
+    valid_percent = 50;
+    traffic_on = 1'b1;
+    wait_cycles(20);
+    made_after = 0;
+    sampled = 0;
+    dropped = 0;
+    for (int cycles = 4; cycles <= 7; cycles += 3) begin
+      for (int delay = 0; delay < 16; delay++) begin
+        slice = delay % NSLICE;
+        waiting = 32'h0001_0000 | (32'h1 << slice);
+        fork
+          commit(slice, 3, 0, spare2_address);
+          begin
+            @(posedge reg_req);
+            repeat (delay) @(posedge clk);
+            core_reset(cycles);
+          end
+          begin
+            @(posedge reg_req);
+            @(posedge cfg_clk);
+            sampled_in_reset = !rst_n;
+          end
+        join
+
+        // read the status without the model, which cannot tell the two outcomes apart
+        transfer(1'b0, A_IW_STATUS, 32'h0, rdata, expected);
+        sampled += sampled_in_reset;
+        if (rdata === waiting) begin
+          made_after++;
+        end else if (rdata === 32'h0001_0000 && sampled_in_reset) begin
+          fail($sformatf("a commit to slice %0d that was first sampled in the core reset was dropped", slice));
+        end else if (rdata === 32'h0001_0000) begin
+          dropped++;
+        end else begin
+          fail($sformatf("IW_STATUS reads 0x%08h after a commit to slice %0d, rst_n low for %0d cycles from %0d",
+                         rdata, slice, cycles, delay));
+        end
+
+        // cancel in the block and the model alike, and clear the flag
+        write_register(A_IW_CANCEL, 32'(slice));
+        write_register(A_IW_STATUS, 32'h0001_0F00);
+        check_register(A_IW_STATUS, 32'h0);
+      end
+    end
+    $display("%t commit made after the release %0d times (%0d sampled in the reset), dropped by it %0d times",
+             $time, made_after, sampled, dropped);
+    if (made_after == 0 || dropped == 0 || sampled == 0) begin
+      fail("the resets did not fall on both sides of the commit");
+    end
     stop_traffic();
     check_status();
   endtask
