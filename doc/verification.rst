@@ -383,19 +383,20 @@ Other checks
 
 Three checks of the project's own stand beside the bench. CI runs all three, each with its failing case.
 
-The four-state reset check (``make xcheck``, ``scripts/reset_xcheck.sh``) simulates the top's RTL in Icarus from power-up with both resets low and every input that the block must ignore driven to X. After the resets are released it checks in every cycle that ``alu_ctl``, ``reg_ack`` and ``reg_rdata`` carry no unknown bit, and it reads every register that reset defines. It then asserts each reset alone 20 ps before a ``clk`` edge and 20 ps before a ``cfg_clk`` edge. Throughout, it fails if a synchronous reset or gating net behind the synchronizers changes at any time other than a rising edge of its own clock (``rst_dist_n``, ``rst_core_n``, ``rst_access_n`` and the partitions' ``rst_local_n`` on ``clk``, ``rst_port_n`` and ``core_rst_port_n`` on ``cfg_clk``). It passes on the RTL. It fails on ``tests/cases/xcheck_lost_reset.patch``, which takes the reset off the slice's parity flags, and on ``tests/cases/reset_async_fanout.patch``, which takes the core side's reset straight from the crossed register-port synchronizer (``rst_access_n`` changed twice off a ``clk`` edge).
+The four-state reset check (``make xcheck``, ``scripts/reset_xcheck.sh``) simulates the top's RTL in Icarus from power-up with both resets low and every input that the block must ignore driven to X. After the resets are released it checks in every cycle that ``alu_ctl``, ``reg_ack`` and ``reg_rdata`` carry no unknown bit, and it reads every register that reset defines. It then asserts each reset alone 20 ps before a ``clk`` edge and 20 ps before a ``cfg_clk`` edge. Throughout, it fails if a synchronous reset or gating net behind the synchronizers changes at any time other than a rising edge of its own clock (``rst_dist_n``, ``rst_core_n``, ``rst_access_n`` and the partitions' ``rst_local_n`` on ``clk``, ``cfg_rst_port_n`` and ``core_rst_port_n`` on ``cfg_clk``). It passes on the RTL. It fails on ``tests/cases/xcheck_lost_reset.patch``, which takes the reset off the slice's parity flags, and on ``tests/cases/reset_async_fanout.patch``, which takes the core side's reset straight from the crossed register-port synchronizer (``rst_access_n`` changed twice off a ``clk`` edge).
 
 The reset fan-out check (``python3 tests/reset_fanout.py [PATCH]``) elaborates the top's RTL with yosys, with ``imem_reset_sync`` kept as a black box, and follows each synchronizer output through combinational logic to the first sequential inputs. Each output must reach exactly one flip-flop, by its D input, on the synchronizer's own clock, and no clock or asynchronous pin, macro, clock gate or output port. On the RTL each output reaches exactly its capture flop (``rst_dist_n``, ``rst_access_n``, ``cfg_rst_port_n`` and ``core_rst_port_n``), and the check passes in about 7 s. It fails on ``tests/cases/reset_async_fanout.patch``, where the crossed register-port reset reaches four flip-flops of the core side.
 
 The scan shift simulation (``scripts/scan_shift_sim.sh LEVEL``) writes a placed partition's gate netlist, traces every chain from ``scan_in`` to ``scan_out``, and shifts a random pattern through all chains at once with ``scan_en`` and ``test_mode`` at 1, using the kit's cell models. On the placed partitions every chain passes: 8 of 8 in ``imem_slice`` (586 or 587 flops) and 6 of 6 in ``imem_adu`` (588 or 589). It fails on ``tests/cases/scan_shift_broken.txt``, which swaps two chains' scan inputs and cuts a third in the simulated copy. It is a zero-delay simulation, so shift timing is left to STA, and a mis-stitch that still forms a clean chain is followed by the trace and passes.
 
-``make ci`` (``scripts/ci.sh``) runs these checks, the function checks of the sign-off command at each level, each partition through placement and the top's synthesis, the floorplan check and scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, the failing case of each sign-off script that needs no routed layout, and ``signoff run --early`` at each level. The steps run in five lanes side by side:
+``make ci`` (``scripts/ci.sh``) runs these checks, the function checks of the sign-off command at each level, each partition through placement and the top's synthesis, the floorplan check and scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, the failing case of each sign-off script that needs no routed layout, ``signoff run --early`` at each level, and the parity-squash revision's patch and function checks. The steps run in six lanes side by side:
 
 * the function checks, one level after the other
 * the reset checks and the failing cases that need nothing built
 * the slice through placement, then the checks of its placed database, two at a time
 * the action-data unit likewise
 * the top's synthesis once both partitions are placed, because it reads their views, then its checks
+* ``make eco-rtl``, a copy of the patch with one context line changed that must not apply, and the function checks of ``signoff/imem_slice_eco.toml`` and ``signoff/zeolite_imem_eco.toml`` on the patched copy
 
 Each tool takes ``CI_JOBS`` cores (4 by default), so the lanes need about twice as many cores to finish in the time of the function checks. A step's report is printed when the step ends, and ``build/ci/times.txt`` gives each step's time in seconds. The last line counts the steps that passed, failed and failed as listed misses.
 
@@ -590,4 +591,4 @@ The sed script cuts every cell pin from ``rst_n`` in a copy of the netlist. ``u_
 Full sign-off
 ~~~~~~~~~~~~~
 
-``make signoff`` builds every level to GDS (``final-imem_slice``, ``final-imem_adu`` and then the top's ``TOP_FINAL_TARGET``, ``final-zeolite_imem`` unless you set it), runs ``signoff run`` on each level's configuration, which covers both modes, with its own ``--out`` under ``build/signoff_all/signoff``, and then every script above and the scan shift simulation of both routed partitions. Each step keeps its log in ``build/signoff_all`` and adds its last line to ``build/signoff_all/summary.txt``. A failed step does not stop the others, and the target fails if any step failed. ``make signoff-checks`` repeats the checks without building. The macro power check reads the power table and the IR analysis of the slice's sign-off run, and the M6 check reads the top's ``5_1_grt.odb``. The whole target has not been run: this pass ran its steps one by one (Routed designs above). A trial of ``make signoff-checks SIGNOFF_LEVELS= PARTITIONS=``, which leaves out the per-level steps, failed the flat timing, channel, M6 and macro power steps on their missing files, passed the bench latency step and failed the target, as it should.
+``make signoff`` builds every level to GDS (``final-imem_slice``, ``final-imem_adu`` and then the top's ``TOP_FINAL_TARGET``, ``final-zeolite_imem`` unless you set it), runs ``signoff run`` on each level's configuration, which covers both modes, with its own ``--out`` under ``build/signoff_all/signoff``, and then every script above, the scan shift simulation of both routed partitions, and the parity-squash revision's steps (``make eco-rtl``, the ECO on the routed slice, a whole ``signoff run`` of both of its configurations, and latency and bypass from its bench). The ECO step fails until the base slice's run in the same target gives SIGNOFF PASS, because the revision's frozen check compares against that database. ``make signoff-eco`` runs the revision's steps alone. Each step keeps its log in ``build/signoff_all`` and adds its last line to ``build/signoff_all/summary.txt``. A failed step does not stop the others, and the target fails if any step failed. ``make signoff-checks`` repeats the checks without building. The macro power check reads the power table and the IR analysis of the slice's sign-off run, and the M6 check reads the top's ``5_1_grt.odb``. The whole target has not been run: this pass ran its steps one by one (Routed designs above). A trial of ``make signoff-checks SIGNOFF_LEVELS= PARTITIONS=``, which leaves out the per-level steps, failed the flat timing, channel, M6 and macro power steps on their missing files, passed the bench latency step and failed the target, as it should.

@@ -126,6 +126,34 @@ source_lane() {
     FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} openroad -no_init -no_splash -exit scripts/pin_order.tcl
 }
 
+# Write a copy of the patch whose first context line no longer matches the
+# sources, then build the revision from it in a folder of its own
+eco_rtl_stale() {
+  local bad=$out/eco_bad
+  rm -rf $bad
+  mkdir -p $bad
+  awk '/^@@/ { hunk = 1 }
+    hunk && !changed && /^ / { $0 = $0 " /* stale */"; changed = 1 }
+    { print }' eco/parity_squash.patch > $bad/parity_squash.patch
+  if cmp -s eco/parity_squash.patch $bad/parity_squash.patch; then
+    echo "eco_rtl_stale: eco/parity_squash.patch has no context line to change"
+    return 2
+  fi
+  diff eco/parity_squash.patch $bad/parity_squash.patch
+  make --no-print-directory eco-rtl ECO_OUT=$bad ECO_PATCH=$bad/parity_squash.patch
+}
+
+# The parity-squash revision: its copy, a stale patch that must not apply,
+# and the function checks of both of its configurations
+eco_lane() {
+  step eco_rtl make --no-print-directory eco-rtl
+  step_fails eco_rtl_bad "eco-rtl: .* does not apply to the sources" eco_rtl_stale
+  for level in imem_slice zeolite_imem; do
+    step function_${level}_eco signoff run signoff/${level}_eco.toml --only lock,design,bench,coverage,mutants \
+      -j $cores --out $out/signoff/${level}_eco.function
+  done
+}
+
 # The slice through placement, then its checks and the failing cases on it
 slice_lane() {
   step flow_imem_slice make place-imem_slice NUM_CORES=$cores
@@ -173,6 +201,7 @@ top_lane() {
 # Run the lanes side by side
 function_lane &
 source_lane &
+eco_lane &
 slice_lane &
 adu_lane &
 top_lane &

@@ -73,11 +73,12 @@ You need the build machine's tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenR
 | `make report-imem_slice` | Timing of the placed slice at SS (likewise for each level) |
 | `make check-imem_slice` | The floorplan and scan check of the placed slice |
 | `make xcheck` | The four-state reset check of the RTL in Icarus |
-| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each, then the project's own scripts (outside CI) |
+| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each, then the project's own scripts (outside CI), then the parity-squash revision: `make eco-rtl`, the ECO on the routed slice (which fails until the base slice passes sign-off), a whole `signoff run` of both of its configurations, and latency and bypass from its bench |
+| `make signoff-eco` | The parity-squash revision's steps of `make signoff` alone, with their summary in `build/signoff_eco` |
 | `make eco-rtl` | The parity-squash revision's RTL, model and bench, patched in a copy (`build/eco/src`) |
 | `make handoff` | Each level's views with a manifest of commit and checksums, and the top's pin order (`build/handoff/base`); fails on a missing or stale view |
 | `make ci` | The checks of continuous integration (the test command) |
 
 The project's own scripts cover what `signoff` does not measure: flat timing across the hierarchy (`scripts/flat_timing.sh`), utilization, SLVT share, channel widths, M6 tracks over `u_slice1` and M6 use by gcell column (`scripts/odb_check.sh`), the top's pin order (`scripts/pin_order.tcl`), latency and bypass from the bench (`scripts/bench_latency.sh`), SRAM power per instance (`scripts/macro_power.sh`), the four-state gate-level check (`scripts/gate_xcheck.sh`), the scan shift simulation (`scripts/scan_shift_sim.sh`) and the parity-squash ECO rehearsal (`scripts/eco_rehearsal.tcl`). Each is seen to fail on a bad input; the Verification chapter lists them. The slice's channel-mouth cuts (`scripts/channel_cuts.tcl`), clock arrival by sink group (`scripts/clock_groups.tcl`), congestion map (`scripts/congestion_map.py`), markers by region (`scripts/slice_markers.py`) and router markers over the placed picture (`scripts/marker_map.py`) are reports for layout decisions.
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level, the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks, and `signoff run --early` at each level, in five lanes side by side, and ends with a line `N passed, N failed, N listed misses`. A step that fails as a listed miss has a row `ci:STEP` in `tests/pending`, with the lines that its log must hold; it still runs and prints its failure, and CI fails when an unlisted step fails, when a listed step fails in another way, or when a listed step passes. The one listed miss is the slice's floorplan check, whose eight chains hold 671 or 672 flops against about 650 since the per-row write registers, and whose placed utilization (29.3%) lies below the check's lower bound since the band was raised. In a fresh clone with an empty home folder at commit 45ca80f (`CI_JOBS=4`, 30.3 minutes, on a build machine whose other cores were routing) it ended `30 passed, 0 failed, 1 listed misses`; the CI run of commit a3afc19 on a new build machine passed in 1,225 s (20.4 minutes), 25 s over the aim of 20 minutes, and that of a6d36a5 in 636 s; in a fresh clone at 7e8f62b with an empty home folder (`.ci/run`, while the top's global route ran on 4 threads) it ended `30 passed, 0 failed, 1 listed misses` in about 13 minutes; and in a fresh clone at 0246b88 with an empty home folder (`CI_JOBS=2`, while the slice's hold ECO was routing on 14 threads) it ended `30 passed, 0 failed, 1 listed misses` in 16.5 minutes.
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level and, after `make eco-rtl`, on both configurations of the parity-squash revision (`signoff/imem_slice_eco.toml`, `signoff/zeolite_imem_eco.toml`), the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks and for `make eco-rtl` (a copy of the patch with one context line changed, which must not apply), and `signoff run --early` at each level, in six lanes side by side, and ends with a line `N passed, N failed, N listed misses`. A step that fails as a listed miss has a row `ci:STEP` in `tests/pending`, with the lines that its log must hold; it still runs and prints its failure, and CI fails when an unlisted step fails, when a listed step fails in another way, or when a listed step passes. The one listed miss is the slice's floorplan check, whose eight chains hold 671 or 672 flops against about 650 since the per-row write registers, and whose placed utilization (21.8%) lies below the check's lower bound since the band was raised. In a fresh clone with an empty home folder at commit 45ca80f (`CI_JOBS=4`, 30.3 minutes, on a build machine whose other cores were routing) it ended `30 passed, 0 failed, 1 listed misses`; the CI run of commit a3afc19 on a new build machine passed in 1,225 s (20.4 minutes), 25 s over the aim of 20 minutes, and that of a6d36a5 in 636 s; in a fresh clone at 7e8f62b with an empty home folder (`.ci/run`, while the top's global route ran on 4 threads) it ended `30 passed, 0 failed, 1 listed misses` in about 13 minutes; and in a fresh clone at 0246b88 with an empty home folder (`CI_JOBS=2`, while the slice's hold ECO was routing on 14 threads) it ended `30 passed, 0 failed, 1 listed misses` in 16.5 minutes. With the parity-squash steps added to a fresh clone of 45891ac, with an empty home folder (`CI_JOBS=2`, at a machine load of 17 to 22 on 15 cores), it ended `34 passed, 0 failed, 1 listed misses` in 1,299 s (21.7 minutes), of which the revision's function checks took 361 s for the slice and 754 s for the top.
