@@ -101,7 +101,7 @@ Power grid
 
 The block's grid ends in vertical M9 straps over the whole die, in pairs of 1.6 um straps 1.0 um apart at a pitch of 21.6 um. The M8 straps below them run east and west in the two edge strips and over the partitions' supply bands. You connect the block's supply on its M9 straps.
 
-Your chip grid must connect to the block's M9 straps on horizontal straps at a pitch of 20 um. Every IR figure of the block takes its sources at those crossings, at y 10, 30, 50, 70, 90 and 110 um on the revised outline (and also at 130 um on the 134.53 um outline of the first pass). A coarser chip grid makes the drops larger than the figures below.
+Your chip grid must connect to the block's M9 straps on horizontal straps at a pitch of 20 um, the first at y 10 um. Every IR figure of the block takes its sources at those crossings, which lie at y 10, 30, 50, 70, 90, 110 and 130 um on every M9 strap. A coarser chip grid makes the drops larger than the figures below.
 
 The drop limit of 3% on each rail is shared as 1% in each partition and 2% in the top, because the drops of the two levels add. The estimate in the Floorplan chapter gives the top 0.7%. The measured drops are well over it:
 

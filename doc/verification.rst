@@ -387,7 +387,7 @@ The four-state reset check (``make xcheck``, ``scripts/reset_xcheck.sh``) simula
 
 The reset fan-out check (``python3 tests/reset_fanout.py [PATCH]``) elaborates the top's RTL with yosys, with ``imem_reset_sync`` kept as a black box, and follows each synchronizer output through combinational logic to the first sequential inputs. Each output must reach exactly one flip-flop, by its D input, on the synchronizer's own clock, and no clock or asynchronous pin, macro, clock gate or output port. On the RTL each output reaches exactly its capture flop (``rst_dist_n``, ``rst_access_n``, ``cfg_rst_port_n`` and ``core_rst_port_n``), and the check passes in about 7 s. It fails on ``tests/cases/reset_async_fanout.patch``, where the crossed register-port reset reaches four flip-flops of the core side.
 
-The scan shift simulation (``scripts/scan_shift_sim.sh LEVEL``) writes a placed partition's gate netlist, traces every chain from ``scan_in`` to ``scan_out``, and shifts a random pattern through all chains at once with ``scan_en`` and ``test_mode`` at 1, using the kit's cell models. On the placed partitions every chain passes: 8 of 8 in ``imem_slice`` (586 or 587 flops) and 6 of 6 in ``imem_adu`` (588 or 589). It fails on ``tests/cases/scan_shift_broken.txt``, which swaps two chains' scan inputs and cuts a third in the simulated copy. It is a zero-delay simulation, so shift timing is left to STA, and a mis-stitch that still forms a clean chain is followed by the trace and passes.
+The scan shift simulation (``scripts/scan_shift_sim.sh LEVEL``) writes a placed level's gate netlist, traces every chain from ``scan_in`` to ``scan_out``, and shifts a random pattern through all chains at once with ``scan_en`` and ``test_mode`` at 1, using the kit's cell models. For the top it also writes the netlist of each partition from the database whose views the top reads (``build/LEVEL/LEVEL.final.odb``, else ``LEVEL.placed.odb``), follows each of the top's chains through the partition chain that it enters, and drives ``cfg_clk`` and ``cfg_rst_n`` like ``clk`` and ``rst_n``. On the placed levels every chain passes: 8 of 8 in ``imem_slice`` (671 or 672 flops), 6 of 6 in ``imem_adu`` (588 or 589) and 42 of 42 in ``zeolite_imem``. Chains 0 to 37 of the top pass the partitions' chains, and chains 38 to 41 are the top's own (512, 436 and 528 flops on ``clk`` and 89 on ``cfg_clk``). The top's run takes about 5 minutes. The check fails on ``tests/cases/scan_shift_broken.txt`` in the slice, which swaps two chains' scan inputs and cuts a third in the simulated copy, and on ``tests/cases/scan_shift_top_broken.txt`` in the top, which swaps the top's nets to a slice chain and a ``u_adu`` chain, swaps two ``clk`` chains and cuts the ``cfg_clk`` chain. With ``--expect-fail`` as well, it passes only when exactly the broken chains fail. It is a zero-delay simulation, so shift timing is left to STA, and a mis-stitch that still forms a clean chain is followed by the trace and passes.
 
 ``make ci`` (``scripts/ci.sh``) runs these checks, the function checks of the sign-off command at each level, each partition through placement and the top's synthesis, the floorplan check and scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, the failing case of each sign-off script that needs no routed layout, ``signoff run --early`` at each level, and the parity-squash revision's patch and function checks. The steps run in six lanes side by side:
 
@@ -585,10 +585,16 @@ Each script was seen to fail on the bad input below. The ones that need no layou
    * - ``scripts/gate_xcheck.sh --synth --edit tests/cases/gate_xcheck_no_reset.sed imem_slice``
      - ``GATE_XCHECK FAIL: imem_slice: 311 cycles checked, 622 checks found unknown control bits``
      - Synthesized slice, 15 s
+   * - ``scripts/scan_shift_sim.sh --break tests/cases/scan_shift_top_broken.txt zeolite_imem``
+     - ``SCAN FAIL`` (chains 9, 33, 38, 40 and 41 fail)
+     - Placed levels, 285 s
+   * - ``make ir-sources-zeolite_imem`` with the sources of the 1,155 um die
+     - ``differs ... (756 against 861 points)``
+     - The top's database
 
 The sed script cuts every cell pin from ``rst_n`` in a copy of the netlist. ``u_adu`` is no test for it, because its control outputs follow ``tr_valid`` within a cycle whether or not reset acts.
 
 Full sign-off
 ~~~~~~~~~~~~~
 
-``make signoff`` builds every level to GDS (``final-imem_slice``, ``final-imem_adu`` and then the top's ``TOP_FINAL_TARGET``, ``final-zeolite_imem`` unless you set it), runs ``signoff run`` on each level's configuration, which covers both modes, with its own ``--out`` under ``build/signoff_all/signoff``, and then every script above, the scan shift simulation of both routed partitions, and the parity-squash revision's steps (``make eco-rtl``, the ECO on the routed slice, a whole ``signoff run`` of both of its configurations, and latency and bypass from its bench). The ECO step fails until the base slice's run in the same target gives SIGNOFF PASS, because the revision's frozen check compares against that database. ``make signoff-eco`` runs the revision's steps alone. Each step keeps its log in ``build/signoff_all`` and adds its last line to ``build/signoff_all/summary.txt``. A failed step does not stop the others, and the target fails if any step failed. ``make signoff-checks`` repeats the checks without building. The macro power check reads the power table and the IR analysis of the slice's sign-off run, and the M6 check reads the top's ``5_1_grt.odb``. The whole target has not been run: this pass ran its steps one by one (Routed designs above). A trial of ``make signoff-checks SIGNOFF_LEVELS= PARTITIONS=``, which leaves out the per-level steps, failed the flat timing, channel, M6 and macro power steps on their missing files, passed the bench latency step and failed the target, as it should.
+``make signoff`` builds every level to GDS (``final-imem_slice``, ``final-imem_adu`` and then the top's ``TOP_FINAL_TARGET``, ``final-zeolite_imem`` unless you set it), checks that the top's IR sources in ``signoff/zeolite_imem_sources.toml`` are those that ``flow/zeolite_imem/ir_sources.tcl`` writes from its final database (``make ir-sources-zeolite_imem``), runs ``signoff run`` on each level's configuration, which covers both modes, with its own ``--out`` under ``build/signoff_all/signoff``, and then every script above, the scan shift simulation of both routed partitions and of the routed top through all 42 chains, with its failing case, and the parity-squash revision's steps (``make eco-rtl``, the ECO on the routed slice, a whole ``signoff run`` of both of its configurations, and latency and bypass from its bench). The ECO step fails until the base slice's run in the same target gives SIGNOFF PASS, because the revision's frozen check compares against that database. ``make signoff-eco`` runs the revision's steps alone. Each step keeps its log in ``build/signoff_all`` and adds its last line to ``build/signoff_all/summary.txt``. A failed step does not stop the others, and the target fails if any step failed. ``make signoff-checks`` repeats the checks without building. The macro power check reads the power table and the IR analysis of the slice's sign-off run, and the M6 check reads the top's ``5_1_grt.odb``. The whole target has not been run: this pass ran its steps one by one (Routed designs above). A trial of ``make signoff-checks SIGNOFF_LEVELS= PARTITIONS=``, which leaves out the per-level steps, failed the flat timing, channel, M6 and macro power steps on their missing files, passed the bench latency step and failed the target, as it should.

@@ -44,6 +44,7 @@ signoff-build:
 signoff-checks:
 	@rm -rf $(SIGNOFF_OUT)
 	@mkdir -p $(SIGNOFF_OUT)
+	$(call signoff_step,ir_sources,$(MAKE) --no-print-directory ir-sources-zeolite_imem)
 	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,signoff_$(level),\
 	  signoff run signoff/$(level).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/signoff/$(level)))
 	$(call signoff_step,flat_timing,scripts/flat_timing.sh)
@@ -59,6 +60,9 @@ signoff-checks:
 	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,gate_xcheck_$(level),scripts/gate_xcheck.sh $(level)))
 	$(foreach level,$(PARTITIONS),$(call signoff_step,scan_shift_$(level),\
 	  scripts/scan_shift_sim.sh $(level) $(call final_odb,$(level))))
+	$(call signoff_step,scan_shift_zeolite_imem,scripts/scan_shift_sim.sh zeolite_imem $(call final_odb,zeolite_imem))
+	$(call signoff_step,scan_shift_zeolite_imem_bad,scripts/scan_shift_sim.sh --break tests/cases/scan_shift_top_broken.txt \
+	  --expect-fail zeolite_imem $(call final_odb,zeolite_imem))
 	$(signoff_eco_steps)
 	@echo "summary in $(SIGNOFF_SUMMARY)"
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)

@@ -168,7 +168,7 @@ slice_lane() {
     env LEVEL=imem_slice ODB=build/imem_slice/imem_slice.placed.odb CONFIG=tests/cases/check_floorplan_m6.mk \
     openroad -no_init -exit scripts/check_floorplan.tcl
   spawn step scan_shift_imem_slice bash scripts/scan_shift_sim.sh imem_slice
-  spawn step_fails scan_shift_bad "SCAN FAIL" bash scripts/scan_shift_sim.sh --break tests/cases/scan_shift_broken.txt imem_slice
+  spawn step_fails scan_shift_bad "imem_slice: some chains failed" bash scripts/scan_shift_sim.sh --break tests/cases/scan_shift_broken.txt imem_slice
   spawn step early_imem_slice signoff run signoff/imem_slice.toml --early build/imem_slice/imem_slice.placed.odb \
     -j $cores --out $out/signoff/imem_slice.early
   wait

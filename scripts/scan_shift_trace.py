@@ -57,9 +57,10 @@ class Netlist:
         while self.take()[1] != ";":
             pass
 
-    # Read one net reference, a constant, or a concatenation
+    # Read one net reference, a constant, or a concatenation, as a list of
+    # (net, start, end) with None for a constant
     def reference(self):
-        kind, text, start, _ = self.peek()
+        kind, text, start, end = self.peek()
         if text == "{":
             self.take()
             parts = []
@@ -69,7 +70,7 @@ class Netlist:
                     return parts
         if kind == "constant":
             self.take()
-            return [None]
+            return [(None, start, end)]
         if kind not in ("name", "escaped"):
             raise TraceError(f"{self.path}: cannot read a net at offset {start}: '{text}'")
         self.take()
@@ -79,9 +80,9 @@ class Netlist:
             index = self.take()[1]
             if self.peek()[1] == ":":
                 raise TraceError(f"{self.path}: part select of {name} at offset {start}")
-            self.take("]")
+            end = self.take("]")[3]
             name = f"{name}[{index}]"
-        return [name]
+        return [(name, start, end)]
 
     def parse(self):
         while self.peek()[1] != "module":
@@ -99,9 +100,9 @@ class Netlist:
                 self.skip_statement()
             elif text == "assign":
                 self.take()
-                target = self.reference()
+                target = [bit[0] for bit in self.reference()]
                 self.take("=")
-                source = self.reference()
+                source = [bit[0] for bit in self.reference()]
                 self.take(";")
                 if len(target) != len(source):
                     raise TraceError(f"{self.path}: assign of unequal widths at offset {start}")
@@ -134,13 +135,18 @@ class Netlist:
         self.take("(")
         while self.peek()[1] != ")":
             self.take(".")
-            pin = self.take()[1]
+            pin = self.take()[1].lstrip("\\")
             self.take("(")
             start = self.peek()[2]
-            nets = [] if self.peek()[1] == ")" else self.reference()
+            bits = [] if self.peek()[1] == ")" else self.reference()
             end = self.peek()[2]
             self.take(")")
-            pins[pin] = (nets[0] if len(nets) == 1 else None, start, end)
+            pins[pin] = (bits[0][0] if len(bits) == 1 else None, start, end)
+            # A concatenation on a bus pin lists its bits from the highest
+            # index down to 0
+            if len(bits) > 1:
+                for index, bit in enumerate(reversed(bits)):
+                    pins[f"{pin}[{index}]"] = bit
             if self.peek()[1] == ",":
                 self.take()
         self.take(")")
@@ -157,8 +163,9 @@ class Netlist:
         return [f"{name}[{index}]" for index in range(lsb, msb + step, step)]
 
 
-# Follow the scan path from a net to the next scan input or scan port
-def next_stage(netlist, loads, forward, scan_outputs, net):
+# Follow the scan path from a net to the next scan input or scan port. A
+# scan input of a partition's instance ends the stage like a flop's.
+def next_stage(netlist, loads, forward, scan_outputs, blocks, net):
     ends = []
     stack = [(net, 0, 0)]
     seen = set()
@@ -171,8 +178,11 @@ def next_stage(netlist, loads, forward, scan_outputs, net):
             ends.append(("port", current, inverted, cells))
         for instance, pin in loads.get(current, []):
             master, pins = netlist.instances[instance]
+            block_input = re.fullmatch(r"scan_in\[(\d+)\]", pin)
             if SCAN_FLOP.match(master) and pin == "SI":
                 ends.append(("flop", instance, inverted, cells))
+            elif master in blocks and block_input:
+                ends.append(("block", (instance, int(block_input.group(1))), inverted, cells))
             elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
                 output = pins.get("Y", (None,))[0]
                 if output is not None:
@@ -182,7 +192,14 @@ def next_stage(netlist, loads, forward, scan_outputs, net):
     return ends
 
 
-def trace_chains(netlist):
+# Trace every chain from scan_in to scan_out. blocks maps a partition's
+# module to its own chains, which a chain of this netlist passes from the
+# instance's scan_in[N] to its scan_out[N]. Each chain lists its flops and
+# its stages, which are the scan inputs of this netlist that it passes: a
+# flop's SI or an instance's scan_in bit, with the position of the flop
+# behind it.
+def trace_chains(netlist, blocks=None):
+    blocks = blocks or {}
     loads = defaultdict(list)
     for name, (master, pins) in netlist.instances.items():
         for pin, (net, _, _) in pins.items():
@@ -206,19 +223,20 @@ def trace_chains(netlist):
     for index, start in enumerate(inputs):
         end = f"scan_out[{index}]"
         flops = []
-        inverters = 0
+        stages = []
+        parity = 0
         between = 0
         net = start
         where = start
         while True:
-            ends = next_stage(netlist, loads, forward, scan_outputs, net)
+            ends = next_stage(netlist, loads, forward, scan_outputs, blocks, net)
             if not ends:
                 raise TraceError(f"chain {index}: the path after {where} reaches no scan input and no scan_out")
             if len(ends) > 1:
-                found = ", ".join(end[1] for end in ends[:4])
+                found = ", ".join(str(end[1]) for end in ends[:4])
                 raise TraceError(f"chain {index}: the path after {where} forks to {found}")
             kind, name, inverted, cells = ends[0]
-            inverters += inverted
+            parity += inverted
             between += cells
             if kind == "port":
                 if name != end:
@@ -227,25 +245,52 @@ def trace_chains(netlist):
             if name in owner:
                 raise TraceError(f"chain {index}: reaches {name} a second time (first on chain {owner[name]})")
             owner[name] = index
-            flops.append(name)
-            net = netlist.instances[name][1].get("QN", (None,))[0]
-            if net is None:
-                raise TraceError(f"chain {index}: {name} has no QN net")
-            where = name
+            stages.append((kind, name, len(flops)))
+            if kind == "flop":
+                flops.append(name)
+                parity += 1
+                net = netlist.instances[name][1].get("QN", (None,))[0]
+                if net is None:
+                    raise TraceError(f"chain {index}: {name} has no QN net")
+                where = name
+            else:
+                instance, part = name
+                master, pins = netlist.instances[instance]
+                block_chains = blocks[master]
+                if part >= len(block_chains):
+                    raise TraceError(f"chain {index}: {instance} has no chain {part}")
+                flops.extend(f"{instance}/{flop}" for flop in block_chains[part]["flops"])
+                parity += block_chains[part]["invert"]
+                net = pins.get(f"scan_out[{part}]", (None,))[0]
+                if net is None:
+                    raise TraceError(f"chain {index}: {instance} scan_out[{part}] is not connected")
+                where = f"{instance} scan_out[{part}]"
         if not flops:
             raise TraceError(f"chain {index}: no scan flop between {start} and {end}")
-        chains.append({"flops": flops, "between": between, "invert": (len(flops) + inverters) % 2})
+        chains.append({"flops": flops, "stages": stages, "between": between, "invert": parity % 2})
 
     unchained = [
         name for name, (master, _) in netlist.instances.items()
         if SCAN_FLOP.match(master) and name not in owner
     ]
+    for name, (master, pins) in sorted(netlist.instances.items()):
+        if master in blocks:
+            for port in ("scan_in", "scan_out"):
+                width = sum(1 for pin in pins if re.fullmatch(rf"{port}\[\d+\]", pin))
+                if width != len(blocks[master]):
+                    raise TraceError(f"{name} has {width} {port} bits, but {master} has {len(blocks[master])} chains")
+            unchained.extend(
+                f"{name} chain {part}" for part in range(len(blocks[master]))
+                if (name, part) not in owner
+            )
     return chains, unchained
 
 
 # Read the deliberate breaks: swap CHAIN:FLOP CHAIN:FLOP, or cut CHAIN:FLOP
 # The opening paragraph of a file that starts with "deliberate test bug" is
-# its description and is skipped.
+# its description and is skipped. A break is made at the scan input of this
+# netlist that feeds the flop, so in a partition's instance only the first
+# flop of its chain can be named.
 def read_breaks(path, chains):
     breaks = []
     lines = open(path).read().split("\n")
@@ -265,7 +310,11 @@ def read_breaks(path, chains):
             chain, position = int(match.group(1)), int(match.group(2))
             if chain >= len(chains) or position >= len(chains[chain]["flops"]):
                 raise TraceError(f"{path}:{number}: no flop {position} on chain {chain}")
-            places.append(chains[chain]["flops"][position])
+            stage = [stage for stage in chains[chain]["stages"] if stage[2] == position]
+            if not stage:
+                raise TraceError(f"{path}:{number}: flop {position} of chain {chain} "
+                                 f"({chains[chain]['flops'][position]}) has no scan input in this netlist")
+            places.append((chain, stage[0][0], stage[0][1]))
         if words[0] == "swap" and len(places) == 2:
             breaks.append(("swap", places))
         elif words[0] == "cut" and len(places) == 1:
@@ -280,35 +329,55 @@ def read_breaks(path, chains):
 def write_broken(netlist, breaks, path):
     edits = []
     for kind, places in breaks:
-        spans = [netlist.instances[name][1]["SI"] for name in places]
+        spans = []
+        names = []
+        for _, stage, name in places:
+            if stage == "flop":
+                spans.append(netlist.instances[name][1]["SI"])
+                names.append(f"the SI of {name}")
+            else:
+                instance, part = name
+                spans.append(netlist.instances[instance][1][f"scan_in[{part}]"])
+                names.append(f"scan_in[{part}] of {instance}")
         texts = [netlist.text[start:end] for _, start, end in spans]
         if kind == "swap":
             edits.append((spans[0][1], spans[0][2], texts[1]))
             edits.append((spans[1][1], spans[1][2], texts[0]))
-            print(f"scan_shift: broken copy swaps the SI nets of {places[0]} and {places[1]}")
+            if all(stage == "flop" for _, stage, _ in places):
+                print(f"scan_shift: broken copy swaps the SI nets of {places[0][2]} and {places[1][2]}")
+            else:
+                print(f"scan_shift: broken copy swaps the nets of {names[0]} and {names[1]}")
         else:
             edits.append((spans[0][1], spans[0][2], "1'b0"))
-            print(f"scan_shift: broken copy ties the SI of {places[0]} to 0")
+            print(f"scan_shift: broken copy ties {names[0]} to 0")
     text = netlist.text
     for start, end, replacement in sorted(edits, reverse=True):
         text = text[:start] + replacement + text[end:]
     open(path, "w").write(text)
+    return sorted({chain for _, places in breaks for chain, _, _ in places})
 
 
+# The top's register-port clock and reset, where the netlist has them, are
+# driven like clk and rst_n
 def write_testbench(netlist, chains, cycles, path):
-    held_high = ("rst_n", "scan_en", "test_mode")
+    clocks = tuple(name for name in ("clk", "cfg_clk") if name in netlist.ports)
+    held_high = tuple(name for name in ("rst_n", "cfg_rst_n", "scan_en", "test_mode") if name in netlist.ports)
     count = len(chains)
     connections = []
     for name, (direction, _, _) in netlist.ports.items():
-        if name in ("clk", "scan_in", "scan_out") + held_high:
+        if name in clocks + ("scan_in", "scan_out") + held_high:
             connections.append(f".{name}({name})")
         elif direction == "input":
             connections.append(f".{name}('0)")
         else:
             connections.append(f".{name}()")
-    for name in ("clk", "scan_in", "scan_out") + held_high:
+    for name in ("clk", "scan_in", "scan_out", "rst_n", "scan_en", "test_mode"):
         if name not in netlist.ports:
             raise TraceError(f"the netlist has no {name} port")
+    clock_declarations = "\n".join(f"  logic {name} = 1'b0;" for name in clocks)
+    high_declarations = "\n".join(f"  logic {name} = 1'b1;" for name in held_high)
+    rise = " ".join(f"{name} = 1'b1;" for name in clocks)
+    fall = " ".join(f"{name} = 1'b0;" for name in clocks)
 
     settings = "\n".join(
         f"    length[{index}] = {len(chain['flops'])};\n    invert[{index}] = 1'b{chain['invert']};"
@@ -323,10 +392,8 @@ module scan_shift_tb;
   localparam int CHAINS = {count};
   localparam int CYCLES = {cycles};
 
-  logic clk = 1'b0;
-  logic rst_n = 1'b1;
-  logic scan_en = 1'b1;
-  logic test_mode = 1'b1;
+{clock_declarations}
+{high_declarations}
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
@@ -360,7 +427,7 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++)
         scan_in[chain] = pattern[chain][cycle];
-      #5 clk = 1'b1;
+      #5 {rise}
       #4;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (first_known[chain] < 0 && !$isunknown(scan_out[chain]))
@@ -373,7 +440,7 @@ module scan_shift_tb;
             mismatches[chain]++;
         end
       end
-      #1 clk = 1'b0;
+      #1 {fall}
       if ((cycle + 1) % 200 == 0)
         $display("scan_shift: %0d of %0d clocks", cycle + 1, CYCLES);
     end
@@ -403,9 +470,37 @@ def main():
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--extra", type=int, default=100, help="clocks beyond the longest chain")
     parser.add_argument("--break", dest="break_file", help="breaks to apply to the simulated copy")
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE=NETLIST",
+                        help="a partition's netlist, whose chains the netlist's chains pass")
     arguments = parser.parse_args()
 
     try:
+        # Trace each partition's own chains first
+        blocks = {}
+        block_files = []
+        for setting in arguments.block:
+            module, _, path = setting.partition("=")
+            if not path:
+                raise TraceError(f"--block {setting} is not MODULE=NETLIST")
+            print(f"scan_shift: reading {path}")
+            block = Netlist(path)
+            if block.module != module:
+                raise TraceError(f"{path} holds module {block.module}, not {module}")
+            _, msb, lsb = block.ports.get("scan_in", (None, None, None))
+            if msb is None or lsb != 0 or msb < lsb:
+                raise TraceError(f"{module} has no scan_in[N:0] port")
+            try:
+                block_chains, unchained = trace_chains(block)
+            except TraceError as error:
+                raise TraceError(f"{module}: {error}")
+            if unchained:
+                raise TraceError(f"{module}: {len(unchained)} scan flops are on no chain, "
+                                 f"for example {unchained[0]}")
+            lengths = [len(chain["flops"]) for chain in block_chains]
+            print(f"scan_shift: {module}, {len(block_chains)} chains of {min(lengths)} to {max(lengths)} flops")
+            blocks[module] = block_chains
+            block_files.append(path)
+
         print(f"scan_shift: reading {arguments.netlist}")
         netlist = Netlist(arguments.netlist)
         masters = defaultdict(int)
@@ -415,24 +510,34 @@ def main():
         plain_flops = sum(count for master, count in masters.items() if re.match(r"^DFF", master))
         print(f"scan_shift: {netlist.module}, {len(netlist.instances)} instances, "
               f"{scan_flops} scan flops, {plain_flops} plain flops")
+        for module in blocks:
+            if not masters[module]:
+                raise TraceError(f"{netlist.module} has no instance of {module}")
+            print(f"scan_shift: {masters[module]} instances of {module}")
 
-        chains, unchained = trace_chains(netlist)
+        chains, unchained = trace_chains(netlist, blocks)
         with open(f"{arguments.out}/chains.txt", "w") as listing:
             for index, chain in enumerate(chains):
+                passed = [name for kind, name, _ in chain["stages"] if kind == "block"]
                 print(f"scan_shift: chain {index} traced, {len(chain['flops'])} flops, "
                       f"{chain['between']} buffers and inverters, "
-                      f"{'inverting' if chain['invert'] else 'non-inverting'}")
+                      f"{'inverting' if chain['invert'] else 'non-inverting'}"
+                      + "".join(f", through {instance} chain {part}" for instance, part in passed))
                 for position, name in enumerate(chain["flops"]):
                     listing.write(f"{index} {position} {name}\n")
         if unchained:
-            raise TraceError(f"{len(unchained)} scan flops are on no chain, for example {unchained[0]}")
+            raise TraceError(f"{len(unchained)} scan flops or partition chains are on no chain, "
+                             f"for example {unchained[0]}")
 
         simulated = arguments.netlist
+        broken = []
         if arguments.break_file:
             simulated = f"{arguments.out}/netlist_broken.v"
-            write_broken(netlist, read_breaks(arguments.break_file, chains), simulated)
+            broken = write_broken(netlist, read_breaks(arguments.break_file, chains), simulated)
         with open(f"{arguments.out}/simulated.txt", "w") as record:
-            record.write(simulated + "\n")
+            record.write("\n".join([simulated] + block_files) + "\n")
+        with open(f"{arguments.out}/broken.txt", "w") as record:
+            record.write(" ".join(str(chain) for chain in broken) + "\n")
 
         cycles = max(len(chain["flops"]) for chain in chains) + arguments.extra
         write_testbench(netlist, chains, cycles, f"{arguments.out}/scan_shift_tb.sv")

@@ -1,4 +1,4 @@
-include = "signoff/zeolite_imem.limits.toml"
+include = ["signoff/zeolite_imem.limits.toml", "signoff/zeolite_imem_sources.toml"]
 design = "build/eco/designs/zeolite_imem.json"
 
 [[macro]]

@@ -242,3 +242,22 @@ corridor-zeolite_imem: $(zeolite_imem_results)/5_1_grt.odb
 	set -o pipefail; ODB=$< GUIDES=$(zeolite_imem_results)/route.guide \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/zeolite_imem/corridor.tcl \
 	  2>&1 | tee $(zeolite_imem_reports)/corridor.txt
+
+# IR sources written again from the final database and held against the
+# committed list that both sign-off configurations include. The rule reads
+# the database without building it, as the sign-off steps do. When the grid
+# or the outline changes, copy the new list over the committed one.
+zeolite_imem_sources := signoff/zeolite_imem_sources.toml
+IR_SOURCES_ODB ?= $(zeolite_imem_results)/6_final.odb
+.PHONY: ir-sources-zeolite_imem
+ir-sources-zeolite_imem:
+	@mkdir -p $(zeolite_imem_reports)
+	@test -f $(IR_SOURCES_ODB) || { echo "IR_SOURCES FAIL: no database $(IR_SOURCES_ODB)"; exit 1; }
+	ODB=$(IR_SOURCES_ODB) OUT=$(zeolite_imem_reports)/ir_sources.toml \
+	  openroad -no_init -no_splash -exit flow/zeolite_imem/ir_sources.tcl
+	@diff $(zeolite_imem_sources) $(zeolite_imem_reports)/ir_sources.toml > $(zeolite_imem_reports)/ir_sources.diff \
+	  || { head -20 $(zeolite_imem_reports)/ir_sources.diff; \
+	    echo "IR_SOURCES FAIL: $(zeolite_imem_sources) differs from $(zeolite_imem_reports)/ir_sources.toml" \
+	      "($$(grep -c '"M9"' $(zeolite_imem_sources)) against $$(grep -c '"M9"' $(zeolite_imem_reports)/ir_sources.toml) points)"; \
+	    exit 1; }
+	@echo "IR_SOURCES PASS: $(zeolite_imem_sources) holds every crossing of $(IR_SOURCES_ODB)"
