@@ -79,7 +79,7 @@ M8      H     Pairs of 1.1 um straps, 1.0 um apart                      Both str
 M9      V     Pairs of 1.6 um straps, 1.0 um apart, 21.6 um pitch       Whole die
 ======  ====  ========================================================  ======================================
 
-The top's M5 straps use the partitions' strap width, spacing and pitch. The pitch of 5.4 um does not divide the distance between two slices (308.448 um), so the die is cut into one span per partition, from the middle of the channel on its west to the middle of the channel on its east, and the straps in each span line up with those of its partition. A pair that would come within 0.5 um of the next span is left out, which leaves one pair in each channel. The M8 pairs lie in the south strip (centred at y 2.0), in the north strip (y 121.54) and over every band in which a partition has M5 pads. The bands are read from the blocks as placed, not from ``flow/common/supply.tcl``. The partitions' bands lie at y 10.48, 32.08, 53.68, 75.28 and 96.88, one under each M8 pair at a pitch of 21.6 um. In a slice, the pads of a band stand on runs of four strap pairs with gaps of four pairs, and each band's runs are shifted two pairs against the band below, so that an M6 wire of the top can pass a band through a gap. ``u_adu`` has pads on every pair and five more bands of its own, at y 38.3, 64.48, 86.08, 105.7 and 114.5, so that no cell of it lies more than about 6 um from a band. Each pair is 3.2 um high, exactly the height of a band. Via stacks from M8 down to M5 land where an M8 strap crosses a partition's M5 pad or a top strap in a channel or strip. Between the bands there is no via below M8, and neither M6 nor M7 carries a supply strap anywhere over a partition. The via cut pitch is 0.078 um from M5 to M8 and 0.114 um from M8 to M9, because pdngen's default arrays break the spacing rules of V6 and V8.
+The top's M5 straps use the partitions' strap width, spacing and pitch. The pitch of 5.4 um does not divide the distance between two slices (308.448 um), so the die is cut into one span per partition, from the middle of the channel on its west to the middle of the channel on its east, and the straps in each span line up with those of its partition. A pair that would come within 0.5 um of the next span is left out, which leaves one pair in each channel. The M8 pairs lie in the south strip (centred at y 2.0), in the north strip (y 143.14), over every band in which a partition has M5 pads and over each late supply band of the slice (y 107.68), 13 pairs in all (y 2.00, 10.48, 32.08, 53.68, 59.90, 75.28, 86.08, 96.88, 107.68, 118.48, 127.30, 136.10 and 143.14 um, as the pdn step prints them). The bands are read from the blocks as placed, not from ``flow/common/supply.tcl``. The partitions' bands lie at y 10.48, 32.08, 53.68, 75.28 and 96.88, one under each M8 pair at a pitch of 21.6 um. In a slice, the pads of a band stand on runs of four strap pairs with gaps of four pairs, and each band's runs are shifted two pairs against the band below, so that an M6 wire of the top can pass a band through a gap. ``u_adu`` has pads on every pair and five more bands of its own, at y 38.3, 64.48, 86.08, 105.7 and 114.5, so that no cell of it lies more than about 6 um from a band. Each pair is 3.2 um high, exactly the height of a band. Via stacks from M8 down to M5 land where an M8 strap crosses a partition's M5 pad or a top strap in a channel or strip. Between the bands there is no via below M8, and neither M6 nor M7 carries a supply strap anywhere over a partition. The via cut pitch is 0.078 um from M5 to M8 and 0.114 um from M8 to M9, because pdngen's default arrays break the spacing rules of V6 and V8.
 
 The sources for IR analysis are the crossings of the top's M9 straps with the chip grid above, which runs east and west at a pitch of 20 um with its first line at y 10 um. On the 146.14 um outline every M9 strap therefore has sources at y 10, 30, 50, 70, 90, 110 and 130 um. The straps repeat at 21.6 um over the whole die, 62 on VSS from x 4.216 to 1,321.816 um and 61 on VDD from x 6.816 to 1,302.816 um, which gives 861 sources.
 

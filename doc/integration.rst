@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``zeolite_imem`` is placed in every match-action stage between the match block on its north edge and the container ALU block on its south edge. It is a hard block of 1,194.912 by 146.14 um on the outline of the Floorplan chapter. It contains four ``imem_slice`` partitions along the south edge and one ``imem_adu`` partition in the middle. The block routes signals on M1 to M7 and carries its supply grid on M8 and M9.
+``zeolite_imem`` is placed in every match-action stage between the match block on its north edge and the container ALU block on its south edge. It is a hard block of 1,324.188 by 146.14 um on the outline of the Floorplan chapter. It contains four ``imem_slice`` partitions along the south edge and one ``imem_adu`` partition in the middle. The block routes signals on M1 to M7 and carries its supply grid on M8 and M9.
 
 No level of the block is signed off. The views of this version come from the first-pass databases. The top was routed on a 134.53 um outline with 10,926 router violations left, and its sign-off run failed (runs/r18_top_routed.rst). The slice views come from the routed slice of runs/r17_slice_routed.rst. You can use them to plan the floorplan, the pins and the grid, but not to close timing, DRC or LVS.
 
