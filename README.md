@@ -16,7 +16,7 @@ The design has three levels: the top `zeolite_imem`, the action-data unit `imem_
 
 The design is in its closure pass: every level reached GDS and a whole sign-off run in the first full pass, and this pass burns the violations down by class on a revised plan. **The action-data unit is signed off (SIGNOFF PASS, runs/r23_adu_rebuilt.rst); the instruction slice and the top are not.** The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and only its SIGNOFF PASS counts.
 
-**RTL freeze.** The RTL under `rtl/` was frozen at commit 88d6572. It has changed once since, at edcbeb0: each bank of the slice holds its write buffer, write address and decoded commit once for each macro row, so that each copy can stand beside its row's write pins (finding V2 of the Design review chapter). The function at the ports is the same, and the bench, coverage and mutant runs pass on it at every level.
+**RTL freeze.** The RTL under `rtl/` was frozen at commit 88d6572. It has changed twice since. At edcbeb0 each bank of the slice holds its write buffer, write address and decoded commit once for each macro row, so that each copy can stand beside its row's write pins (finding V2 of the Design review chapter), with the same function at the ports. At 94fd119 the top's register-port handshake keeps its state through a core reset, so that each transfer is made exactly once across a reset of either domain (Interface chapter, section Core reset). This changes only the top's own logic, and the slice and the unit keep their layouts. The bench, coverage and mutant runs pass on it at every level.
 
 **Two revisions.** The base revision is the RTL in `rtl/`. The parity-squash revision, which squashes a lane that fails parity in the same cycle and records the squash in `st_flags[7:4]`, is the patch `eco/parity_squash.patch` to the frozen RTL, model and bench, applied to a copy by `make eco-rtl`. Its function checks pass (`signoff/imem_slice_eco.toml`, `signoff/zeolite_imem_eco.toml`, with `--only design,bench,coverage,mutants`), and the bench gives latency 6 and bypass 2 on it. The base revision already holds the four squash-flag registers, with their clears and a set input tied to 0, because constant `st_flags[7:4]` outputs gave the slice's timing view no arc for those pins and left the top's capture registers unconstrained. The ECO therefore adds no flip-flop, only the set logic and the squash term at each lane's E5 valid register. The ECO on the routed database has not run, because the base slice is not signed off.
 
@@ -81,4 +81,4 @@ You need the build machine's tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenR
 
 The project's own scripts cover what `signoff` does not measure: flat timing across the hierarchy (`scripts/flat_timing.sh`), utilization, SLVT share, channel widths, M6 tracks over `u_slice1` and M6 use by gcell column (`scripts/odb_check.sh`), the top's pin order (`scripts/pin_order.tcl`), latency and bypass from the bench (`scripts/bench_latency.sh`), SRAM power per instance (`scripts/macro_power.sh`), the four-state gate-level check (`scripts/gate_xcheck.sh`), the scan shift simulation (`scripts/scan_shift_sim.sh`) and the parity-squash ECO rehearsal (`scripts/eco_rehearsal.tcl`). Each is seen to fail on a bad input; the Verification chapter lists them. The slice's channel-mouth cuts (`scripts/channel_cuts.tcl`), clock arrival by sink group (`scripts/clock_groups.tcl`), congestion map (`scripts/congestion_map.py`), markers by region (`scripts/slice_markers.py`) and router markers over the placed picture (`scripts/marker_map.py`) are reports for layout decisions.
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level and, after `make eco-rtl`, on both configurations of the parity-squash revision (`signoff/imem_slice_eco.toml`, `signoff/zeolite_imem_eco.toml`), the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks and for `make eco-rtl` (a copy of the patch with one context line changed, which must not apply), and `signoff run --early` at each level, in six lanes side by side, and ends with a line `N passed, N failed, N listed misses`. A step that fails as a listed miss has a row `ci:STEP` in `tests/pending`, with the lines that its log must hold; it still runs and prints its failure, and CI fails when an unlisted step fails, when a listed step fails in another way, or when a listed step passes. The one listed miss is the slice's floorplan check, whose eight chains hold 671 or 672 flops against about 650 since the per-row write registers, and whose placed utilization (21.8%) lies below the check's lower bound since the band was raised. In a fresh clone with an empty home folder at commit 45ca80f (`CI_JOBS=4`, 30.3 minutes, on a build machine whose other cores were routing) it ended `30 passed, 0 failed, 1 listed misses`; the CI run of commit a3afc19 on a new build machine passed in 1,225 s (20.4 minutes), 25 s over the aim of 20 minutes, and that of a6d36a5 in 636 s; in a fresh clone at 7e8f62b with an empty home folder (`.ci/run`, while the top's global route ran on 4 threads) it ended `30 passed, 0 failed, 1 listed misses` in about 13 minutes; and in a fresh clone at 0246b88 with an empty home folder (`CI_JOBS=2`, while the slice's hold ECO was routing on 14 threads) it ended `30 passed, 0 failed, 1 listed misses` in 16.5 minutes. With the parity-squash steps added to a fresh clone of 45891ac, with an empty home folder (`CI_JOBS=2`, at a machine load of 17 to 22 on 15 cores), it ended `34 passed, 0 failed, 1 listed misses` in 1,299 s (21.7 minutes), of which the revision's function checks took 361 s for the slice and 754 s for the top.
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level and, after `make eco-rtl`, on both configurations of the parity-squash revision (`signoff/imem_slice_eco.toml`, `signoff/zeolite_imem_eco.toml`), the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks and for `make eco-rtl` (a copy of the patch with one context line changed, which must not apply), and `signoff run --early` at each level, in six lanes side by side, and ends with a line `N passed, N failed, N listed misses`. A step that fails as a listed miss has a row `ci:STEP` in `tests/pending`, with the lines that its log must hold; it still runs and prints its failure, and CI fails when an unlisted step fails, when a listed step fails in another way, or when a listed step passes. The one listed miss is the slice's floorplan check, whose eight chains hold 671 or 672 flops against about 650 since the per-row write registers, and whose placed utilization (21.8%) lies below the check's lower bound since the band was raised. In a fresh clone of 6c834e9 with an empty home folder (`.ci/run`, `CI_JOBS=2`, while the slice's hold ECO routed on 6 threads) it ended `34 passed, 0 failed, 1 listed misses` in 19.1 minutes; in a clone of 45891ac with the revision's steps added (`CI_JOBS=2`, at a machine load of 17 to 22 on 15 cores) the revision's function checks took 361 s for the slice and 754 s for the top.
