@@ -25,18 +25,18 @@ imem_slice,bench_cycles,4000
 imem_slice,bench_latency_cycles,6
 imem_slice,bench_workload_end_ns,34855.8
 imem_slice,bench_workload_start_ns,31303.8
-imem_slice,cell_area_um2,5430.39
+imem_slice,cell_area_um2,5431.92
 imem_slice,core_area_um2,40255.5
 imem_slice,die_area_um2,40474.9
 imem_slice,excepted_endpoints,0
 imem_slice,exceptions,2
-imem_slice,hold_slack_ns,-0.010676
+imem_slice,hold_slack_ns,-0.012259
 imem_slice,period_ns,0.888
-imem_slice,power_mw,45.7474
-imem_slice,setup_slack_ns,-0.039635
+imem_slice,power_mw,45.7454
+imem_slice,setup_slack_ns,-0.038409
 imem_slice,synth_cells,29898
 imem_slice,timed_endpoints,29494
-imem_slice,wire_length_um,635828
+imem_slice,wire_length_um,635364
 zeolite_imem,alu_issue_ratio,1
 zeolite_imem,bench_alu_ops_per_cycle,160
 zeolite_imem,bench_alu_slots,160
@@ -45,16 +45,16 @@ zeolite_imem,bench_cycles,4000
 zeolite_imem,bench_latency_cycles,6
 zeolite_imem,bench_workload_end_ns,34855.8
 zeolite_imem,bench_workload_start_ns,31303.8
-zeolite_imem,cell_area_um2,2938.74
+zeolite_imem,cell_area_um2,2973.15
 zeolite_imem,core_area_um2,192646
 zeolite_imem,die_area_um2,193517
-zeolite_imem,excepted_endpoints,388
+zeolite_imem,excepted_endpoints,392
 zeolite_imem,exceptions,16
-zeolite_imem,hold_slack_ns,-0.196509
+zeolite_imem,hold_slack_ns,-0.198809
 zeolite_imem,max_delays_ns,0.888
 zeolite_imem,period_ns,0.888
-zeolite_imem,power_mw,238.876
-zeolite_imem,setup_slack_ns,-0.108365
-zeolite_imem,synth_cells,4365
-zeolite_imem,timed_endpoints,21946
-zeolite_imem,wire_length_um,1.32695e+06
+zeolite_imem,power_mw,239.063
+zeolite_imem,setup_slack_ns,-0.111641
+zeolite_imem,synth_cells,4443
+zeolite_imem,timed_endpoints,21966
+zeolite_imem,wire_length_um,1.33446e+06
