@@ -8,7 +8,7 @@ The design has three levels: the top `zeolite_imem`, the action-data unit `imem_
 
 ## Status
 
-**Latest runs (runs/r37, the build of 6cc0324, signoff 1.6d).** Every level was rebuilt from an empty build folder on a new build machine with the register-port mend of 94fd119, and each had a whole sign-off run with `--record`. The action-data unit passes (**SIGNOFF PASS**, 27 checks, its die-area goal included). The slice reproduced runs/r35 (run b) pass by pass and gives SIGNOFF OPEN with the same figures. The top routed clean again (0 router markers after 9 passes) and gives SIGNOFF OPEN, every failing check under its pending row. Its IR sources now cover every M9 strap of the die, and the scan shift simulation passes through all 42 of its chains. CI passed on 6c834e9 (`34 passed, 0 failed, 1 listed misses`).
+**Latest runs (runs/r37, the build of 6cc0324, signoff 1.6d).** Every level was rebuilt from an empty build folder on a new build machine with the register-port mend of 94fd119, and each had a whole sign-off run with `--record`. The action-data unit passes (**SIGNOFF PASS**, 27 checks, its die-area goal included). The slice reproduced runs/r35 (run b) pass by pass and gives SIGNOFF OPEN with the same figures. The top routed clean again (0 router markers after 9 passes) and gives SIGNOFF OPEN, every failing check under its pending row. Its IR sources now cover every M9 strap of the die, and the scan shift simulation passes through all 42 of its chains. CI passed in a fresh clone of 8bebea3 (`34 passed, 0 failed, 1 listed misses`, 12.3 minutes).
 
 The design is in its closure pass. Every level has reached GDS and a whole sign-off run, and this pass burns the violations down by class on a revised plan. **The action-data unit is signed off; the instruction slice and the top are not.** The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and only its SIGNOFF PASS counts.
 
@@ -76,4 +76,4 @@ You need the build machine's tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenR
 
 The project's own scripts cover what `signoff` does not measure: flat timing across the hierarchy (`scripts/flat_timing.sh`), utilization, SLVT share, channel widths, M6 tracks over `u_slice1` and M6 use by gcell column (`scripts/odb_check.sh`), the top's pin order (`scripts/pin_order.tcl`), latency and bypass from the bench (`scripts/bench_latency.sh`), SRAM power per instance (`scripts/macro_power.sh`), the four-state gate-level check (`scripts/gate_xcheck.sh`), the scan shift simulation (`scripts/scan_shift_sim.sh`) and the parity-squash ECO rehearsal (`scripts/eco_rehearsal.tcl`). Each is seen to fail on a bad input; the Verification chapter lists them. The slice's channel-mouth cuts (`scripts/channel_cuts.tcl`), clock arrival by sink group (`scripts/clock_groups.tcl`), congestion map (`scripts/congestion_map.py`), markers by region (`scripts/slice_markers.py`) and router markers over the placed picture (`scripts/marker_map.py`) are reports for layout decisions.
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level and, after `make eco-rtl`, on both configurations of the parity-squash revision (`signoff/imem_slice_eco.toml`, `signoff/zeolite_imem_eco.toml`), the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks and for `make eco-rtl` (a copy of the patch with one context line changed, which must not apply), and `signoff run --early` at each level, in six lanes side by side, and ends with a line `N passed, N failed, N listed misses`. A step that fails as a listed miss has a row `ci:STEP` in `tests/pending`, with the lines that its log must hold; it still runs and prints its failure, and CI fails when an unlisted step fails, when a listed step fails in another way, or when a listed step passes. The one listed miss is the slice's floorplan check, whose eight chains hold 671 or 672 flops against about 650 since the per-row write registers, and whose placed utilization (21.8%) lies below the check's lower bound since the band was raised. In a fresh clone of 6c834e9 with an empty home folder (`.ci/run`, `CI_JOBS=2`, while the slice's hold ECO routed on 6 threads) it ended `34 passed, 0 failed, 1 listed misses` in 19.1 minutes; in a clone of 45891ac with the revision's steps added (`CI_JOBS=2`, at a machine load of 17 to 22 on 15 cores) the revision's function checks took 361 s for the slice and 754 s for the top.
+The test command is `make ci`. It runs `signoff run --only lock,design,bench,coverage,mutants` at each level and, after `make eco-rtl`, on both configurations of the parity-squash revision (`signoff/imem_slice_eco.toml`, `signoff/zeolite_imem_eco.toml`), the four-state reset check and the reset fan-out check, the partitions' flow through placement and the top's synthesis, the floorplan check and the scan shift simulation of each placed partition, the gate-level four-state check of each synthesized netlist, a failing case for each of the project's own checks and for `make eco-rtl` (a copy of the patch with one context line changed, which must not apply), and `signoff run --early` at each level, in six lanes side by side, and ends with a line `N passed, N failed, N listed misses`. A step that fails as a listed miss has a row `ci:STEP` in `tests/pending`, with the lines that its log must hold; it still runs and prints its failure, and CI fails when an unlisted step fails, when a listed step fails in another way, or when a listed step passes. The one listed miss is the slice's floorplan check, whose eight chains hold 671 or 672 flops against about 650 since the per-row write registers, and whose placed utilization (21.8%) lies below the check's lower bound since the band was raised. In a fresh clone of 8bebea3 with an empty home folder (`.ci/run`, `CI_JOBS=4`, on an otherwise idle build machine) it ended `34 passed, 0 failed, 1 listed misses` in 12.3 minutes, and in one of 6c834e9 (`CI_JOBS=2`, while the slice's hold ECO routed on 6 threads) likewise in 19.1 minutes; in a clone of 45891ac with the revision's steps added (`CI_JOBS=2`, at a machine load of 17 to 22 on 15 cores) the revision's function checks took 361 s for the slice and 754 s for the top.
