@@ -111,7 +111,7 @@ While the core domain is in reset:
 * ``alu_ctl`` is 0 from the fourth ``clk`` edge after ``rst_n`` falls (the first edge after the fall is edge 1) until results taken after the release reach it.
 * Every sticky flag, counter, overrun bit and pending commit is cleared to 0, and a commit that was pending is dropped. A pending commit can still be written up to the third rising ``clk`` edge after ``rst_n`` falls, and never after it.
 * ``IW_STATUS.core_reset`` is set, so that software can tell a dropped commit from a completed one.
-* The register port holds ``reg_ack`` low from the third rising ``cfg_clk`` edge after ``rst_n`` falls, so a request that arrives waits and is served after the release. Each transfer is made once: one that ``reg_ack`` answered before the reset is not made again after it, even while ``reg_req`` is still high. An access that the core had started before the reset runs to its end, and its ``reg_ack`` follows the release. Its write to a register that the reset clears is lost. When the reset has taken down the ``reg_ack`` of a transfer whose ``reg_req`` is still high, the next transfer waits until the block has seen that ``reg_req`` fall, so its ``reg_ack`` can come up to about 7 ``cfg_clk`` cycles after its request.
+* The register port holds ``reg_ack`` low from the third rising ``cfg_clk`` edge after ``rst_n`` falls, so a request that arrives waits and is served after the release. Each transfer is made once: one that ``reg_ack`` answered before the reset is not made again after it, even while ``reg_req`` is still high. An access that the core had started before the reset either takes its whole effect before the reset reaches any register on its path, or makes nothing and is made after the release from the request that is still held. In both cases its ``reg_ack`` follows the release, and a write that took effect before the reset to a register that the reset clears is lost. When the reset has taken down the ``reg_ack`` of a transfer whose ``reg_req`` is still high, the next transfer waits until the block has seen that ``reg_req`` fall, so its ``reg_ack`` can come up to about 7 ``cfg_clk`` cycles after its request.
 
 The instruction memories, the write buffers, the default table and the default-table staging registers keep their contents. None of them is reset, so after power-up they are undefined until written, and software must write every default-table entry before a miss can reach it. The released reset reaches the top's core logic, ``u_adu`` and all four slices through the same number of register stages, so every core-domain register that the core reset clears leaves reset on the same edge.
 

@@ -193,7 +193,7 @@ Register port crossing
 
 The register port's request is captured in the ``cfg_clk`` domain and carried to the core domain by a four-phase handshake: a request level from ``cfg_clk`` through an ``imem_sync`` into ``clk``, and an acknowledge level back through another. Address, write data and the write bit are held in ``cfg_clk`` registers while the request is high, and the read data is held in ``clk`` registers while the acknowledge is high, so both cross qualified by a synchronized level. The core side captures the request, decodes the address into registers in the next cycle, and performs the access in the cycle after that, including the default-table read through ``dt_index`` and ``dt_rdata``.
 
-Each reset is also synchronized into the other domain. Both sides of the handshake are reset by the register-port reset alone, so it clears both, and both keep their state through a core reset. A core reset only holds ``reg_ack`` low and delays the answer to a request until the release, and the core side starts no access while the core is in reset but finishes one that is under way. After a register-port reset, the register-port side takes no request until it has seen the core side's reset through a synchronizer, because with a slow ``clk`` the core side could otherwise finish an abandoned access after the register-port side has left reset.
+Each reset is also synchronized into the other domain. Both sides of the handshake are reset by the register-port reset alone, so it clears both, and both keep their state through a core reset. A core reset only holds ``reg_ack`` low and delays the answer to a request until the release. The core side starts no access while the core is in reset. An access under way when the reset falls is made in ``PERFORM`` only if neither the top's copy of the reset nor the earlier copy that the partitions register (``rst_dist_n``) is asserted, so that its effect reaches the write buffers and the default table before their command registers are cleared. Otherwise the sequencer returns to idle without an acknowledge and makes the access after the release. After a register-port reset, the register-port side takes no request until it has seen the core side's reset through a synchronizer, because with a slow ``clk`` the core side could otherwise finish an abandoned access after the register-port side has left reset.
 
 The register-port side also keeps the core-reset flag of ``IW_STATUS``. The flag is a ``cfg_clk`` flip-flop without a reset of its own. It is set in every ``cfg_clk`` cycle in which the synchronized core reset is active and cleared when a write of ``IW_STATUS`` with bit 16 at 1 is acknowledged, so a set wins. A read of ``IW_STATUS`` takes the flag into bit 16 of the response as the response is captured, beside ``pending`` and ``overrun`` from the core.
 

@@ -5,6 +5,7 @@ module imem_regmap
 (
   input  logic                      clk,
   input  logic                      rst_core_n,
+  input  logic                      rst_ahead_n,
   input  logic                      rst_access_n,
   input  logic                      scan_en,
 
@@ -85,15 +86,25 @@ module imem_regmap
 
   // access sequencing
   logic [2:0] state;
+  logic       intact;
   logic       start;
   logic       perform;
   logic       write_access;
   logic       table_read;
   logic       respond_load;
 
-  // An access starts only outside the core reset, and one under way when it falls runs to its end.
-  assign start = state == IDLE && request_sync && rst_core_n;
-  assign perform = state == PERFORM;
+  // An access is made in PERFORM only when the core reset can reach no
+  // register on its path before the access has taken effect. The top's
+  // registers take rst_core_n on the edge that ends PERFORM, and the
+  // partitions' first registers (the slices' command_valid, the unit's
+  // dt_we_q) take their own copy of rst_ahead_n one edge later, which is
+  // rst_core_n one cycle ahead. Every register after those that an access
+  // needs has no reset. An access that meets the reset in PERFORM makes
+  // nothing, goes back to IDLE without an acknowledge, and starts again
+  // from its held request after the release.
+  assign intact = rst_core_n && rst_ahead_n;
+  assign start = state == IDLE && request_sync && intact;
+  assign perform = state == PERFORM && intact;
   assign respond_load = (perform && !table_read) || state == READ_ENTRY;
 
   always_ff @(posedge clk) begin
@@ -111,7 +122,9 @@ module imem_regmap
           state <= PERFORM;
         end
         PERFORM: begin
-          if (table_read) begin
+          if (!intact) begin
+            state <= IDLE;
+          end else if (table_read) begin
             state <= WAIT_INDEX;
           end else begin
             state <= RESPOND;

@@ -300,6 +300,7 @@ module zeolite_imem
   imem_regmap u_regmap (
     .clk           (clk),
     .rst_core_n    (rst_core_n),
+    .rst_ahead_n   (rst_dist_n),
     .rst_access_n  (rst_access_n),
     .scan_en       (scan_en),
     .request       (request),

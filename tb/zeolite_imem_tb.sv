@@ -1451,6 +1451,8 @@ module zeolite_imem_tb;
     run_held_request();
     run_held_clear();
     run_waiting_commit();
+    run_dt_commit_reset();
+    run_buffer_write_reset();
   endtask
 
   // A core reset drops the commit that busy lane 2 holds pending, and IW_STATUS must say so.
@@ -1645,6 +1647,205 @@ module zeolite_imem_tb;
       fail("the resets did not fall on both sides of the commit");
     end
     stop_traffic();
+    check_status();
+  endtask
+
+  // Sweeps of a core reset across one write. In each reset length, rst_n falls at each of the 16 clk cycles
+  // from the rise of reg_req and once just after reg_ack.
+  localparam int RESET_DELAYS = 16;
+  localparam int RESET_ROUNDS = 2 * (RESET_DELAYS + 1);
+
+  realtime reset_fall_time = 0.0;
+  int fell_before_take = 0;
+  int fell_before_ack = 0;
+  int fell_after_ack = 0;
+
+  always @(negedge rst_n) reset_fall_time = $realtime;
+
+  function automatic int round_delay(int round);
+    return round % (RESET_DELAYS + 1);
+  endfunction
+
+  function automatic int round_cycles(int round);
+    return (round <= RESET_DELAYS) ? 8 : 15;
+  endfunction
+
+  function automatic string round_name(int round);
+    if (round_delay(round) == RESET_DELAYS) begin
+      return $sformatf("round %0d (rst_n low %0d clk cycles from just after reg_ack)", round,
+                       round_cycles(round));
+    end
+    return $sformatf("round %0d (rst_n low %0d clk cycles from %0d clk cycles after reg_req)", round,
+                     round_cycles(round), round_delay(round));
+  endfunction
+
+  // Pulse rst_n for one round, and note whether it fell before the port took the request, before reg_ack
+  // or after it.
+  task automatic reset_round(input int round);
+    realtime take_time;
+    realtime ack_time;
+    fork
+      begin
+        if (round_delay(round) == RESET_DELAYS) begin
+          reset_after_ack(0, round_cycles(round));
+        end else begin
+          @(posedge reg_req);
+          repeat (round_delay(round)) @(posedge clk);
+          core_reset(round_cycles(round));
+        end
+      end
+      begin
+        @(posedge reg_req);
+        @(posedge cfg_clk);
+        take_time = $realtime;
+        @(posedge reg_ack);
+        ack_time = $realtime;
+      end
+    join
+    if (reset_fall_time < take_time) begin
+      fell_before_take++;
+    end else if (reset_fall_time < ack_time) begin
+      fell_before_ack++;
+    end else begin
+      fell_after_ack++;
+    end
+  endtask
+
+  task automatic report_rounds(input string sweep);
+    $display("%t %0s: rst_n fell before reg_req was taken in %0d rounds, before reg_ack in %0d, after it in %0d",
+             $time, sweep, fell_before_take, fell_before_ack, fell_after_ack);
+    if (fell_before_take == 0 || fell_before_ack == 0 || fell_after_ack == 0) begin
+      fail($sformatf("%0s: the resets did not fall on every side of the transfer", sweep));
+    end
+    fell_before_take = 0;
+    fell_before_ack = 0;
+    fell_after_ack = 0;
+  endtask
+
+  // A DT_COMMIT meets the swept core reset, with the three staging registers written beforehand to values that
+  // differ from the entry. Staging registers and table keep their contents through the reset, so the entry
+  // must read back as staged in every round.
+  task automatic run_dt_commit_reset();
+    int entry;
+    logic missed;
+    logic [32:0] expected;
+    logic [31:0] old_words [3];
+    logic [31:0] new_words [3];
+    logic [31:0] read_words [3];
+    logic [5:0] address;
+    $display("%t core resets across a default-table commit", $time);
+    for (int round = 0; round < RESET_ROUNDS; round++) begin
+      entry = round % 16;
+      for (int k = 0; k < 3; k++) begin
+        expected = model.read_value(dt_entry_address(entry, k));
+        old_words[k] = expected[31:0];
+      end
+      address = good_address[round % NGOOD];
+      if (address == old_words[2][5:0]) begin
+        address = good_address[(round + 1) % NGOOD];
+      end
+      new_words[0] = ~old_words[0];
+      new_words[1] = ~old_words[1];
+      new_words[2] = {26'h0, address};
+      write_register(A_DT_STAGE0, new_words[0]);
+      write_register(A_DT_STAGE1, new_words[1]);
+      write_register(A_DT_STAGE2, new_words[2]);
+      fork
+        write_register(A_DT_COMMIT, entry);
+        reset_round(round);
+      join
+
+      // read the entry back
+      missed = 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        transfer(1'b0, dt_entry_address(entry, k), 32'h0, read_words[k], expected);
+        missed = missed || read_words[k] !== new_words[k];
+      end
+      if (missed) begin
+        fail($sformatf("DT_COMMIT %0s: entry %0d reads %h %h %h, staged %h %h %h", round_name(round), entry,
+                       read_words[2], read_words[1], read_words[0], new_words[2], new_words[1], new_words[0]));
+
+        // commit again outside the reset, so that later rounds start from the model's entry
+        write_register(A_DT_COMMIT, entry);
+      end
+    end
+    report_rounds("default-table commit");
+    check_register(A_IW_STATUS, 32'h0001_0000);
+    write_register(A_IW_STATUS, 32'h0001_0000);
+  endtask
+
+  // controls of a slot, which do not depend on the immediate
+  function automatic logic [15:0] slot_controls(logic [SLOT_W-1:0] slot);
+    logic [CTL_W-1:0] word;
+    word = alu_word(slot, 16'h0);
+    return word[15:0];
+  endfunction
+
+  // One IW_BUF word write to a slice with nothing pending meets the swept core reset. After the release the
+  // buffer is committed to the spare address of idle lane 1, and a result of lane 1 at that address must issue
+  // the new word's two slots, whose controls differ from the old word's.
+  task automatic run_buffer_write_reset();
+    int slice;
+    int bank;
+    int word;
+    int alu;
+    int start;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] issued;
+    logic [31:0] written;
+    logic [31:0] rdata;
+    logic [32:0] expected;
+    logic [WORD_W-1:0] buffer;
+    $display("%t core resets across a buffer word write", $time);
+    for (int round = 0; round < RESET_ROUNDS; round++) begin
+      slice = round % NSLICE;
+      bank = (round / NSLICE) % NBANK;
+      word = (round / 2) % bank_words(bank);
+      buffer = model.write_buffer[NBANK*slice + bank];
+      old_word = buffer[32*word +: 32];
+      do begin
+        new_word = random_buffer_word(1'b0);
+      end while (slot_controls(new_word[15:0]) == slot_controls(old_word[15:0]) ||
+                 slot_controls(new_word[31:16]) == slot_controls(old_word[31:16]));
+      fork
+        buffer_word(slice, bank, word, new_word);
+        reset_round(round);
+      join
+
+      // clear the flag and commit
+      write_register(A_IW_STATUS, 32'h0001_0000);
+      commit(slice, 1, bank, spare_address);
+      transfer(1'b0, A_IW_STATUS, 32'h0, rdata, expected);
+      if (rdata !== 32'h0) begin
+        fail($sformatf("IW_BUF %0s: IW_STATUS reads 0x%08h after the commit to slice %0d", round_name(round),
+                       rdata, slice));
+      end
+
+      // send one result of lane 1 to the spare address, and take alu_ctl six cycles later
+      manual_clear();
+      manual_hit_lane(1, spare_address, '0, '0);
+      @(negedge clk);
+      start = clk_count + 1;
+      manual_armed = 1'b1;
+      while (clk_count < start + 6) begin
+        @(negedge clk);
+      end
+      alu = NSLOT*slice + BANK_SLOTS*bank + 2*word;
+      issued = {alu_ctl[CTL_W*(alu + 1) +: 16], alu_ctl[CTL_W*alu +: 16]};
+      written = {slot_controls(new_word[31:16]), slot_controls(new_word[15:0])};
+      if (issued !== written) begin
+        fail($sformatf("IW_BUF %0s: slice %0d bank %0d word %0d issues controls %h, written %h",
+                       round_name(round), slice, bank, word, issued, written));
+
+        // write the word and commit again outside the reset, so that later rounds start from the model's memory
+        buffer_word(slice, bank, word, new_word);
+        commit(slice, 1, bank, spare_address);
+        wait_cycles(8);
+      end
+    end
+    report_rounds("buffer word write");
+    check_register(A_IW_STATUS, 32'h0);
     check_status();
   endtask
 
