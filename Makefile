@@ -42,6 +42,10 @@ ci:
 xcheck:
 	bash scripts/reset_xcheck.sh
 
+# Access sequencer multicycle check in the bench
+multicycle:
+	MULTICYCLE_JOBS=$(NUM_CORES) bash scripts/multicycle_check.sh
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(PARTITIONS))
 

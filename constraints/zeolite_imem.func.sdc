@@ -75,6 +75,16 @@ set_input_delay {*}$port_clock -min 0 $port_scan_in
 set_output_delay {*}$port_clock -max 2500 $port_scan_out
 set_output_delay {*}$port_clock -min 0 $port_scan_out
 
+# access sequencer
+# The sequencer loads access_wdata when it starts an access, and idle under
+# the register-port reset, and reads it only in PERFORM, at least two edges
+# after the last load, through enables that PERFORM alone opens. Its paths
+# therefore get two core cycles, and hold stays on the launch edge.
+# scripts/multicycle_check.sh asserts both facts in simulation.
+set access_data [get_cells {u_regmap/access_wdata*}]
+set_multicycle_path 2 -setup -from $access_data
+set_multicycle_path 1 -hold -from $access_data
+
 # resets
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$port_clock 0 [get_ports cfg_rst_n]

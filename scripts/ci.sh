@@ -109,11 +109,15 @@ function_lane() {
   done
 }
 
-# Reset checks and the failing cases that need nothing built. The reset
-# checks share build/xcheck, so they run one after the other.
+# Reset checks, the multicycle check and the failing cases that need nothing
+# built. The reset checks share build/xcheck and the multicycle checks
+# build/multicycle, so they run one after the other.
 source_lane() {
   step reset_xcheck bash scripts/reset_xcheck.sh
   step_fails reset_xcheck_bad "XCHECK FAIL" bash scripts/reset_xcheck.sh tests/cases/xcheck_lost_reset.patch
+  step multicycle_check env MULTICYCLE_JOBS=$cores bash scripts/multicycle_check.sh
+  step_fails multicycle_check_bad "MULTICYCLE errors:" env MULTICYCLE_JOBS=$cores bash scripts/multicycle_check.sh \
+    tests/cases/multicycle_early_use.patch
   step reset_fanout python3 tests/reset_fanout.py
   step_fails reset_fanout_bad "RESET FANOUT FAIL" python3 tests/reset_fanout.py tests/cases/reset_async_fanout.patch
   step_fails reset_xcheck_fanout "XCHECK FAIL" bash scripts/reset_xcheck.sh tests/cases/reset_async_fanout.patch
