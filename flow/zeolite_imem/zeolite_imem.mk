@@ -6,7 +6,8 @@ zeolite_imem_reports := $(BUILD)/zeolite_imem/reports
 zeolite_imem_abstract := $(BUILD)/zeolite_imem/abstract
 zeolite_imem_rtl := $(call rtl_files,zeolite_imem)
 zeolite_imem_flow := $(filter-out %/abstract.tcl %/timing.tcl,$(wildcard flow/zeolite_imem/*.tcl flow/zeolite_imem/*.mk)) \
-  flow/common/supply.tcl flow/common/supply_late.tcl flow/common/pin_tracks.tcl
+  flow/common/supply.tcl flow/common/supply_late.tcl flow/common/pin_tracks.tcl flow/common/hold_eco.tcl \
+  flow/zeolite_imem/route_eco/clock_trim.tcl
 zeolite_imem_sdc := constraints/zeolite_imem.func.sdc constraints/zeolite_imem.scan_shift.sdc
 zeolite_imem_views := $(foreach block,$(PARTITIONS),$(block).lef $(block)_slow.lib $(block)_fast.lib $(block)_typ.lib)
 zeolite_imem_copies := $(addprefix $(zeolite_imem_src)/,$(zeolite_imem_rtl) $(zeolite_imem_flow) $(zeolite_imem_sdc))
@@ -30,6 +31,8 @@ zeolite_imem_cts_flow := $(call zeolite_imem_stage_files,$(addprefix flow/zeolit
 zeolite_imem_grt_flow := $(call zeolite_imem_stage_files,$(addprefix flow/zeolite_imem/,global_route.tcl \
   corridor.tcl route_repair.tcl bypass_hold.tcl wire_rc.tcl)) $(zeolite_imem_src)/grt_settings.txt
 zeolite_imem_drt_flow := $(zeolite_imem_src)/drt_settings.txt
+zeolite_imem_eco_flow := $(call zeolite_imem_stage_files,flow/common/hold_eco.tcl \
+  flow/zeolite_imem/route_eco/clock_trim.tcl) $(zeolite_imem_src)/eco_settings.txt
 zeolite_imem_route_mk := $(zeolite_imem_src)/flow/zeolite_imem/route.mk
 zeolite_imem_final_flow := $(call zeolite_imem_stage_files,flow/zeolite_imem/final_report.tcl)
 zeolite_imem_gds := $(addprefix $(zeolite_imem_src)/gds/,$(addsuffix .gds,$(PARTITIONS)))
@@ -41,15 +44,14 @@ zeolite_imem_late_orfs = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(BUILD)/zeolite_imem/orfs) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   HOLD_REPAIR_PARTITIONS="$(HOLD_REPAIR_PARTITIONS)"
 
-# Partitions up to whose inputs the top repairs hold, none by default. A
-# view from a placed database carries none of the partition's own hold
-# buffers, and the top would put thousands of them in its strips (runs/r11).
-# With the slices still placed, listing imem_adu met hold at its inputs but
-# put 1,333 more hold buffers in the north strip, and the bus wires that
-# they pushed onto M2 there cost 25 ps of setup at SS. The list is written
-# into the settings of the tree and the global route, so that a new list
-# on the command line rebuilds both.
-HOLD_REPAIR_PARTITIONS ?=
+# Partitions up to whose inputs the top repairs hold: those whose views come
+# from a routed database. A view from a placed database carries none of the
+# partition's own hold buffers, and the top would put thousands of them in
+# its strips (runs/r11). On routed views the slices' scan inputs need 140 to
+# 200 ps and some st_clear and iw_valid inputs up to 67 ps (runs/r37), which
+# only the top's wiring can give. The list is written into the settings of
+# the tree and the global route, so that a new list rebuilds both.
+HOLD_REPAIR_PARTITIONS ?= $(foreach block,$(PARTITIONS),$(if $(wildcard $(BUILD)/$(block)/$(block).final.odb),$(block)))
 
 .PHONY: synth-zeolite_imem floorplan-zeolite_imem place-zeolite_imem cts-zeolite_imem grt-zeolite_imem \
   route-zeolite_imem final-zeolite_imem report-zeolite_imem image-zeolite_imem image-routed-zeolite_imem \
@@ -59,7 +61,7 @@ floorplan-zeolite_imem: $(zeolite_imem_results)/2_floorplan.odb
 place-zeolite_imem: $(zeolite_imem_results)/3_place.odb
 cts-zeolite_imem: $(zeolite_imem_results)/4_cts.odb
 grt-zeolite_imem: $(zeolite_imem_results)/5_1_grt.odb
-route-zeolite_imem: $(zeolite_imem_results)/5_2_route.odb
+route-zeolite_imem: $(zeolite_imem_results)/5_2_eco.odb
 final-zeolite_imem: $(zeolite_imem_results)/6_final.gds
 abstracts-zeolite_imem: $(addprefix $(zeolite_imem_src)/abstract/,$(zeolite_imem_views))
 
@@ -81,7 +83,8 @@ $(zeolite_imem_src)/abstract/%: $(zeolite_imem_abstract)/% FORCE
 # tree alone
 zeolite_imem_grt_settings := GLOBAL_ROUTE_|SKIP_INCREMENTAL_REPAIR|PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|ROUTE_REPAIR_|SLEW_MARGIN
 zeolite_imem_drt_settings := DETAILED_ROUTE_|SKIP_ANTENNA_REPAIR_POST_DRT
-zeolite_imem_late_settings := $(zeolite_imem_grt_settings)|$(zeolite_imem_drt_settings)|PRE_FINAL_REPORT_TCL
+zeolite_imem_eco_settings := CLOCK_TRIM_
+zeolite_imem_late_settings := $(zeolite_imem_grt_settings)|$(zeolite_imem_drt_settings)|$(zeolite_imem_eco_settings)|PRE_FINAL_REPORT_TCL
 
 $(zeolite_imem_src)/tree_settings.txt: flow/zeolite_imem/route.mk FORCE
 	@mkdir -p $(@D)
@@ -101,6 +104,14 @@ $(zeolite_imem_src)/drt_settings.txt: flow/zeolite_imem/route.mk FORCE
 	@mkdir -p $(@D)
 	@grep -E '^export ($(zeolite_imem_drt_settings))' $< > $@.new || true
 	@cmp -s $@.new $@ || { echo "detailed route settings of zeolite_imem changed"; cp $@.new $@; }
+	@rm -f $@.new
+
+$(zeolite_imem_src)/eco_settings.txt: flow/zeolite_imem/route.mk Makefile FORCE
+	@mkdir -p $(@D)
+	@grep -E '^export ($(zeolite_imem_eco_settings))' $< > $@.new || true
+	@echo "HOLD_ECO_MARGIN = $(HOLD_ECO_MARGIN)" >> $@.new
+	@echo "HOLD_ECO_ITERATIONS = $(HOLD_ECO_ITERATIONS)" >> $@.new
+	@cmp -s $@.new $@ || { echo "route ECO settings of zeolite_imem changed"; cp $@.new $@; }
 	@rm -f $@.new
 
 # Partitions' own GDS, from the names that their final rules publish. As
@@ -187,11 +198,24 @@ $(zeolite_imem_results)/5_1_grt.odb: $(zeolite_imem_results)/4_cts.odb $(zeolite
 	grep '^corridor:' $(BUILD)/zeolite_imem/orfs/logs/asap7/zeolite_imem/base/5_1_grt.log \
 	  > $(zeolite_imem_reports)/corridor.txt
 
-$(zeolite_imem_results)/5_2_route.odb: $(zeolite_imem_results)/5_1_grt.odb $(zeolite_imem_drt_flow) | $(zeolite_imem_route_mk)
+$(zeolite_imem_results)/5_2_route_drt.odb: $(zeolite_imem_results)/5_1_grt.odb $(zeolite_imem_drt_flow) | $(zeolite_imem_route_mk)
 	$(zeolite_imem_late_orfs) do-5_2_route
+	cp $(zeolite_imem_results)/5_2_route.odb $@
+
+# Port registers' clock trim and hold repair on the routed top, from its
+# own extraction, then the new cells' nets routed again. The result takes
+# the detailed route's name, which the fill stage reads.
+$(zeolite_imem_results)/5_2_eco.odb: $(zeolite_imem_results)/5_2_route_drt.odb $(zeolite_imem_eco_flow) \
+    | $(zeolite_imem_route_mk)
+	rm -f $@
+	$(zeolite_imem_late_orfs) HOLD_ECO_IN=$(abspath $<) HOLD_ECO_OUT=$(abspath $@) \
+	  ECO_EDIT_TCL=$(abspath $(zeolite_imem_src))/flow/zeolite_imem/route_eco/clock_trim.tcl \
+	  HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) HOLD_ECO_ITERATIONS=$(HOLD_ECO_ITERATIONS) \
+	  RUN_SCRIPT=$(abspath $(zeolite_imem_src))/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco run
+	cp $@ $(zeolite_imem_results)/5_2_route.odb
 
 # Filler and final report, then the routed database under a fixed name
-$(zeolite_imem_results)/6_final.odb: $(zeolite_imem_results)/5_2_route.odb $(zeolite_imem_final_flow) | $(zeolite_imem_route_mk)
+$(zeolite_imem_results)/6_final.odb: $(zeolite_imem_results)/5_2_eco.odb $(zeolite_imem_final_flow) | $(zeolite_imem_route_mk)
 	$(zeolite_imem_late_orfs) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	ln -sf orfs/results/asap7/zeolite_imem/base/6_final.odb $(BUILD)/zeolite_imem/zeolite_imem.final.odb
 
