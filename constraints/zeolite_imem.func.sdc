@@ -81,9 +81,9 @@ set_output_delay {*}$port_clock -min 0 $port_scan_out
 # after the last load, through enables that PERFORM alone opens. Its paths
 # therefore get two core cycles, and hold stays on the launch edge.
 # scripts/multicycle_check.sh asserts both facts in simulation.
-set access_data [get_cells {u_regmap/access_wdata*}]
-set_multicycle_path 2 -setup -from $access_data
-set_multicycle_path 1 -hold -from $access_data
+set_multicycle_path 2 -setup -from [get_cells {u_regmap/access_wdata*}]
+# Keep the hold check of these paths on the launch edge.
+set_multicycle_path 1 -hold -from [get_cells {u_regmap/access_wdata*}]
 
 # resets
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
