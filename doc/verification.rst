@@ -29,7 +29,7 @@ The top level is verified by one self-checking testbench, ``zeolite_imem_tb``, w
      - A commit to lane 1 while lane 1 carries a result in every cycle, with status reads and a default-table write served meanwhile. Overrun from a buffer write and from a commit, and the write going through on one idle cycle. A commit of newly written buffer words is cancelled while it waits, and the old instruction must still be read after the lane goes idle. A commit after the cancel shows that the cancel, sent with undefined bits set, left the buffers alone. A later commit shows that the dropped buffer word never landed, and commits are left pending in all four slices
      - L1
    * - ``+test=core_reset``
-     - ``rst_n`` alone under traffic, during a read, during a write and before a request. Status and the pending commit are cleared, the results sampled on the fourth and fifth edges after the release are dropped and taken, and a request in the first ``cfg_clk`` cycle after the release is served. Then a commit to slice 1, lane 2, address 9 waits on busy lane 2 and ``rst_n`` alone drops it. ``IW_STATUS`` must read ``core_reset`` at 1 with ``pending`` at 0, the flag must survive a write of zeros to it and a write of bit 16 to another register, the old word must still run at the address, and the commit repeated after the clear must land. Three sweeps across a core reset follow. A write of ``DT_STAGE0`` is held 2 to 17 ``cfg_clk`` cycles past its acknowledge while ``rst_n`` pulses for 8 to 15 ``clk`` cycles from the next cycle, and the next transfer, raised as soon as ``reg_ack`` is low, is a write of the complement that must read back or a read that must return the held value (48 rounds). With a commit waiting on busy lane 2, a write of ``0x0001_0000`` to ``IW_STATUS`` and then a commit are each held 60 cycles past their acknowledge while ``rst_n`` pulses for 40 to 60 ``clk`` cycles from 1 to 4 cycles after it, and ``IW_STATUS`` must then read ``0x0001_0000`` (12 rounds). A commit waits for its acknowledge on busy lane 3 while ``rst_n`` is low for 4 or 7 ``clk`` cycles, falling 0 to 15 ``clk`` cycles after ``reg_req`` rises, and ``IW_STATUS`` must show it pending or dropped but never overrun, with both outcomes over the 32 rounds. A commit whose ``reg_req`` was first sampled with ``rst_n`` low must be pending
+     - ``rst_n`` alone under traffic, during a read, during a write and before a request. Status and the pending commit are cleared, the results sampled on the fourth and fifth edges after the release are dropped and taken, and a request in the first ``cfg_clk`` cycle after the release is served. Then a commit to slice 1, lane 2, address 9 waits on busy lane 2 and ``rst_n`` alone drops it. ``IW_STATUS`` must read ``core_reset`` at 1 with ``pending`` at 0, the flag must survive a write of zeros to it and a write of bit 16 to another register, the old word must still run at the address, and the commit repeated after the clear must land. Three sweeps across a core reset follow. A write of ``DT_STAGE0`` is held 2 to 17 ``cfg_clk`` cycles past its acknowledge while ``rst_n`` pulses for 8 to 15 ``clk`` cycles from the next cycle, and the next transfer, raised as soon as ``reg_ack`` is low, is a write of the complement that must read back or a read that must return the held value (48 rounds). With a commit waiting on busy lane 2, a write of ``0x0001_0000`` to ``IW_STATUS`` and then a commit are each held 60 cycles past their acknowledge while ``rst_n`` pulses for 40 to 60 ``clk`` cycles from 1 to 4 cycles after it, and ``IW_STATUS`` must then read ``0x0001_0000`` (12 rounds). A commit waits for its acknowledge on busy lane 3 while ``rst_n`` is low for 4 or 7 ``clk`` cycles, falling 0 to 15 ``clk`` cycles after ``reg_req`` rises, and ``IW_STATUS`` must show it pending or dropped but never overrun, with both outcomes over the 32 rounds. A commit whose ``reg_req`` was first sampled with ``rst_n`` low must be pending. Two more sweeps cut one write each with ``rst_n`` low for 8 or 15 ``clk`` cycles, falling at each of the 16 ``clk`` cycles after ``reg_req`` rises and once just after ``reg_ack`` (34 rounds each). A ``DT_COMMIT`` of staged values that differ from the entry must read back through ``DT_FIELD0``, ``DT_FIELD1`` and ``DT_ADDR``. An ``IW_BUF`` word write to a slice with nothing pending is committed after the release to the spare address of idle lane 1, and a result at that address must issue the new word's controls. Each sweep fails unless its resets fall before the port takes the request, between that and ``reg_ack``, and after ``reg_ack``
      - L2, R2
    * - ``+test=cfg_reset``
      - ``cfg_rst_n`` alone during a read, with ``reg_ack`` high, during a write and with no transfer, while traffic runs and a commit waits. A request in the first ``cfg_clk`` cycle after each release must return its own data. Then a ``DT_COMMIT`` is cut by ``cfg_rst_n`` falling 20 ps before each of the first twelve ``clk`` edges after ``reg_req`` is sampled, under misses on the entry. Each time the entry must read back as the whole old or the whole new entry, the misses must show one of the two and never the old after the new, and both outcomes must occur over the twelve
@@ -241,7 +241,7 @@ Under Icarus, ``+test=idle +xidle`` passed in 248 s, so no X reached ``alu_ctl``
 
 All of them were made before the sweeps and the cancel checks were added, and the first four also before the commit run gained its check of the dropped buffer word, a change that none of them executes. The bench as it stands has not been run under Icarus. The ECC run was stopped after 21 minutes without a verdict, because its 16,400 saturation cycles with every lane in error are slow under Icarus, so it has passed under Verilator only.
 
-Every check of the bench was seen to fail once. Each of the following faults was put into a copy of the model or the bench under ``build/``, and the named run failed on it. The last two are in the RTL. The first is the RTL as it stood before the core-reset flag, and the second is a copy under ``build/`` that gates the address bits of ``dt_wdata`` with the core side's register-port reset.
+Every check of the bench was seen to fail once. Each of the following faults was put into a copy of the model or the bench under ``build/``, and the named run failed on it. The last three are in the RTL. The first is the RTL as it stood before the core-reset flag, the second is a copy under ``build/`` that gates the address bits of ``dt_wdata`` with the core side's register-port reset, and the third is the register map of ``f2edf53``, which started an access while the core reset was one edge away and performed it while the registers on its path were being cleared.
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +283,9 @@ Every check of the bench was seen to fail once. Each of the following faults was
    * - A ``DT_COMMIT`` cut by ``cfg_rst_n`` at its decode writes the new field with address 0
      - ``cfg_reset``
      - ``alu_ctl`` mismatch
+   * - An access that starts on the last edges before a core reset is acknowledged after the release and never made (the RTL of ``f2edf53``)
+     - ``core_reset``
+     - the entry reads its old value in 6 of 34 rounds, and the committed buffer issues the old word in 6 of 34
 
 Mutation results
 ----------------
@@ -381,7 +384,9 @@ What is not checked
 Other checks
 ------------
 
-Three checks of the project's own stand beside the bench. CI runs all three, each with its failing case.
+Four checks of the project's own stand beside the bench. CI runs all four, each with its failing case.
+
+The multicycle check (``make multicycle``, ``scripts/multicycle_check.sh [PATCH]``) backs the two-cycle exception on the paths from ``u_regmap/access_wdata`` in the functional constraints. It builds the bench with Verilator inside a monitor (``tests/multicycle_tb.sv``) that reads the register map's sequencer, and runs all eleven runs. On every ``clk`` edge with ``scan_en`` low, each load of ``access_wdata`` must follow a cycle with ``start`` high and lead into ``DECODE``, or keep the sequencer idle under the register-port reset. Every enable that reads ``access_wdata`` (``write_access``, ``table_read``, ``send``, the commit, cancel and buffer writes, the ECC flag clear, and the command and staging clock gates) may be high only in ``PERFORM``, at least two edges after the last load and with the value unchanged since. On the RTL of ``fdd437a`` the eleven runs gave 11,498 ``PERFORM`` cycles, 11,501 loads and 10,586 captures, the shortest from load to capture being two edges, and the check took 78 s on four threads. It fails in all eleven runs on ``tests/cases/multicycle_early_use.patch``, which also opens the access gate in ``DECODE``, while the bench itself still passes there. The check reads the RTL only. Several registers that read ``access_wdata`` capture on every edge with the term masked outside ``PERFORM`` (``iw_valid``, ``pending``, ``overrun``, ``st_clear``, ``ecc_flags`` and two gate enables), and no check shows that the netlist's masking of a late ``access_wdata`` is free of hazards at the edge into ``PERFORM``.
 
 The four-state reset check (``make xcheck``, ``scripts/reset_xcheck.sh``) simulates the top's RTL in Icarus from power-up with both resets low and every input that the block must ignore driven to X. After the resets are released it checks in every cycle that ``alu_ctl``, ``reg_ack`` and ``reg_rdata`` carry no unknown bit, and it reads every register that reset defines. It then asserts each reset alone 20 ps before a ``clk`` edge and 20 ps before a ``cfg_clk`` edge. Throughout, it fails if a synchronous reset or gating net behind the synchronizers changes at any time other than a rising edge of its own clock (``rst_dist_n``, ``rst_core_n``, ``rst_access_n`` and the partitions' ``rst_local_n`` on ``clk``, ``cfg_rst_port_n`` and ``core_rst_port_n`` on ``cfg_clk``). It passes on the RTL. It fails on ``tests/cases/xcheck_lost_reset.patch``, which takes the reset off the slice's parity flags, and on ``tests/cases/reset_async_fanout.patch``, which takes the core side's reset straight from the crossed register-port synchronizer (``rst_access_n`` changed twice off a ``clk`` edge).
 
