@@ -45,13 +45,19 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # converge still reaches the GDS with its violations counted
 export DETAILED_ROUTE_END_ITERATION = 15
 
-# Route ECO. The port registers' clocks are trimmed to within the window
-# below the latest of them, which keeps them inside sign-off's limit of 5%
-# of the period round their mean, and hold is then repaired from the same
-# extraction (flow/common/hold_eco.tcl).
+# Route ECO. The port registers' clocks are trimmed to within sign-off's
+# limit of 5% of the period round their mean, less a margin, by delaying
+# the early ones in steps of about one buffer. The long bypass wires are
+# split, and hold is then repaired from a new extraction
+# (flow/common/hold_eco.tcl).
 export CLOCK_TRIM_LIMIT = 44.4
-export CLOCK_TRIM_WINDOW = 50
+export CLOCK_TRIM_MARGIN = 10
+export CLOCK_TRIM_STEP = 28
 export CLOCK_TRIM_CELL = BUFx4_ASAP7_75t_L
+# Bypass loads slower than this at SS get one more repeater (ps, against
+# sign-off's 320)
+export BYPASS_SPLIT_SLEW = 290
+export BYPASS_SPLIT_CELL = BUFx12f_ASAP7_75t_L
 
 # Final report. The GDS rule merges the partitions' own GDS.
 export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL)/final_report.tcl

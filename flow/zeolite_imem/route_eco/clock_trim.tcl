@@ -4,17 +4,19 @@
 # of their mean clock arrival. These are the bypass registers and the ends
 # of the core scan chains. On the routed top of runs/r37 one group of
 # bypass leaves came 65 ps after the mean at SS, behind a clock net that
-# the route laid 265 um long, and others up to 40 ps before it, which the
-# estimates at global route had not shown. The latest register sets the
-# window: every leaf buffer whose registers all lie on port paths, and one
-# of which comes earlier than CLOCK_TRIM_WINDOW below it, gets delay
-# buffers at its input while its latest register stays inside the window.
-# The new buffer's net is short, and the leaf's own routed net stays as it
-# is. A port register that shares its leaf with other registers gets them
-# at its own clock pin. The arrivals are read at SS from an extraction of the route.
+# the route laid 265 um long, and others up to 86 ps before it, which the
+# estimates at global route had not shown. The latest register stays, and
+# every leaf buffer whose registers all lie on port paths and start below
+# a floor gets delay buffers at its input, as long as its latest register
+# stays below the latest of all. The floor is the lowest that brings every
+# port register within the limit less CLOCK_TRIM_MARGIN of their new mean,
+# so that the least delay is added. The new buffer's net is short, and the
+# leaf's own routed net stays as it is. A port register that shares its
+# leaf with other registers gets the buffers at its own clock pin. The arrivals are read at SS from an extraction of the route.
 proc eco_edit {block} {
   set limit [expr {$::env(CLOCK_TRIM_LIMIT) * 1.0}]
-  set window [expr {$::env(CLOCK_TRIM_WINDOW) * 1.0}]
+  set margin [expr {$::env(CLOCK_TRIM_MARGIN) * 1.0}]
+  set step [expr {$::env(CLOCK_TRIM_STEP) * 1.0}]
   set cell $::env(CLOCK_TRIM_CELL)
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
@@ -40,6 +42,7 @@ proc eco_edit {block} {
   }
   read_spef $spef
   file delete $copy
+  set ::eco_extracted 1
 
   # Collect the port registers: the bypass stages and the chain ends that
   # the scan ports reach through their port buffers
@@ -112,20 +115,15 @@ proc eco_edit {block} {
   # output, is what it adds: the pins' old arrivals came from the
   # extraction, which no longer describes the nets that the buffers split.
   set dbu [$block getDbUnitsPerMicron]
-  set floor [expr {$high - $window}]
   set arrivals [dict create]
   dict for {name register} $registers {
     dict set arrivals $name [clock_arrival_ps $name/CLK]
   }
-  set targets [dict create]
+
+  # Units that take delay: a leaf buffer whose clock loads are all port
+  # registers, else each port register alone
+  set units [dict create]
   dict for {leaf names} [leaf_groups $registers] {
-    set early {}
-    foreach name $names {
-      if {[dict get $arrivals $name] < $floor} {
-        lappend early $name
-      }
-    }
-    if {![llength $early]} continue
     set leaf_inst [$block findInst $leaf]
     set loads 0
     foreach iterm [[[$leaf_inst findITerm Y] getNet] getITerms] {
@@ -134,11 +132,61 @@ proc eco_edit {block} {
       }
     }
     if {$loads == [llength $names] && [$leaf_inst findITerm A] ne "NULL"} {
-      dict set targets $leaf [list $leaf/A $leaf_inst $names]
+      dict set units $leaf [list $leaf/A $leaf_inst $names]
     } else {
-      foreach name $early {
-        dict set targets $name [list $name/CLK [dict get $registers $name] [list $name]]
+      foreach name $names {
+        dict set units $name [list $name/CLK [dict get $registers $name] [list $name]]
       }
+    }
+  }
+
+  # Pick the lowest floor, and so the least delay, that brings the
+  # registers within the limit less the margin of their mean, planning with
+  # the step of one buffer
+  proc planned_steps {times floor high step} {
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    if {$earliest >= $floor} {
+      return 0
+    }
+    set steps [expr {int(ceil(($floor - $earliest) / $step))}]
+    while {$steps > 0 && $latest + $steps * $step > $high} {
+      incr steps -1
+    }
+    return $steps
+  }
+  set best ""
+  for {set floor [expr {$high - 2 * $limit}]} {$floor <= $high} {set floor [expr {$floor + 1.0}]} {
+    set planned {}
+    dict for {key unit} $units {
+      set times [lmap name [lindex $unit 2] {dict get $arrivals $name}]
+      set steps [planned_steps $times $floor $high $step]
+      lappend planned {*}[lmap time $times {expr {$time + $steps * $step}}]
+    }
+    set plan_mean [expr {[::tcl::mathop::+ {*}$planned] / [llength $planned]}]
+    set deviation [expr {max([tcl::mathfunc::max {*}$planned] - $plan_mean, $plan_mean - [tcl::mathfunc::min {*}$planned])}]
+    if {![info exists best_deviation] || $deviation < $best_deviation} {
+      set best_deviation $deviation
+      set fallback $floor
+    }
+    if {$deviation <= $limit - $margin} {
+      set best $floor
+      break
+    }
+  }
+  if {$best eq ""} {
+    set best $fallback
+    puts [format "clock trim: no floor keeps the registers within %.1f ps, best %.1f ps" [expr {$limit - $margin}] $best_deviation]
+  }
+  set floor $best
+  puts [format "clock trim: floor %.1f ps, %.1f ps below the latest register" $floor [expr {$high - $floor}]]
+
+  # Delay the units that start below the floor
+  set targets [dict create]
+  dict for {key unit} $units {
+    set times [lmap name [lindex $unit 2] {dict get $arrivals $name}]
+    if {[planned_steps $times $floor $high $step] > 0} {
+      dict set targets $key $unit
     }
   }
   set changed [dict create]
