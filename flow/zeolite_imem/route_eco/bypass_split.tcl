@@ -1,7 +1,7 @@
 # Bypass wire split on the routed top
 
 # One repeater a hop leaves up to 300 um of M6 and M7 between a bypass
-# repeater and its register, and those wires, at about 11 ohm/um, put 361
+# repeater and its register, and those wires, at about 12 ohm/um, put 361
 # pins of runs/r37 over the 320 ps slew limit at SS (546 ps at
 # u_byp_a.q[266]/D, whose input setup then missed by 54 ps). The slow loads
 # of each such net get one more repeater, halfway along the wire's L from
