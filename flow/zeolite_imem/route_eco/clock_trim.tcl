@@ -197,7 +197,7 @@ proc eco_edit {block} {
     dict for {key target} $targets {
       lassign $target pin at names
       lassign [$at getLocation] x y
-      set parent [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+      set parent [[$at findITerm [lindex [split $pin /] end]] getNet]
       set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name clock_trim_${added} -net_name clock_trim_net_${added}]
