@@ -2,54 +2,54 @@
 
 Zeolite-IMEM is the action instruction memory and decode unit of one match-action stage of a switch pipeline. Each cycle it takes up to four table results from the match block on its north edge, corrects their action data, reads the instructions that they address from 48 SRAM macros, merges the four lanes slot by slot, and drives 32 bits of controls to each of 160 container ALUs on its south edge, six cycles after the result arrived. It also carries the pipeline's 512-bit metadata bypass bus from west to east in exactly two cycles. It is built in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, for 1.125 GHz at SS, 0.63 V, 100 C.
 
-![Routed top on its 1,324.188 x 146.14 um outline (runs/r37): four slices along the south edge, the action-data unit in the middle, bypass and register-port cells in the strips and channels](runs/img/zeolite_imem_r37_routed.png)
+![Routed top on its 1,324.188 x 146.14 um outline (runs/r38): four slices along the south edge, the action-data unit in the middle, bypass and register-port cells in the strips and channels](runs/img/zeolite_imem_r38_routed.png)
 
 The design has three levels: the top `zeolite_imem`, the action-data unit `imem_adu` (one partition) and the instruction slice `imem_slice` (one partition, placed four times, twelve `fakeram7_64x256` each). The specification is in `doc/`: the function in `doc/specification.rst`, every port and register in `doc/interface.rst`, the floorplan and its derivations in `doc/floorplan.rst`, the partitions' port budgets in `doc/budgets.rst`, the review of the plan in `doc/design_review.rst` and the testbench in `doc/verification.rst`.
 
 ## Status
 
-**Latest runs (runs/r37, the build of 6cc0324, signoff 1.6d).** Every level was rebuilt from an empty build folder on a new build machine with the register-port mend of 94fd119, and each had a whole sign-off run with `--record`. The action-data unit passes (**SIGNOFF PASS**, 27 checks, its die-area goal included). The slice reproduced runs/r35 (run b) pass by pass and gives SIGNOFF OPEN with the same figures. The top routed clean again (0 router markers after 9 passes) and gives SIGNOFF OPEN, every failing check under its pending row. Its IR sources now cover every M9 strap of the die, and the scan shift simulation passes through all 42 of its chains. CI passed in a fresh clone of 8bebea3 (`34 passed, 0 failed, 1 listed misses`, 12.3 minutes).
+**Latest runs (runs/r38 for the top, the flow of af9086c; runs/r37 for the partitions; signoff 1.6d).** The top was laid out again with the register map's mend for an access that a core reset meets (fdd437a), the two-cycle exception on `access_wdata`, hold repair up to the routed partitions' inputs and a new route ECO that trims the port registers' clocks and splits the long bypass wires. It gives SIGNOFF OPEN, 22 checks pass, routing and LVS pass, with hold (-15.5 ps against -198.8), slew (29 pins against 361), output setup at `byp_out` (-93.1 against -111.6 ps), port skew (50.3 against 82.3 ps) and IR drop (2.60% against 3.10%) better than on runs/r37, and core setup worse (-70.8 ps at `byp_in[285]` against -55.1 ps). The action-data unit passes (**SIGNOFF PASS**, run again on the RTL of fdd437a). The slice is as in runs/r37. CI passed in a fresh clone of bb74642 (`36 passed, 0 failed, 1 listed misses`, 21.0 minutes with `CI_JOBS=3`). Commit 23b84e3 adds a second ECO round for the `byp_in` setup misses, which this record does not cover.
 
 The design is in its closure pass. Every level has reached GDS and a whole sign-off run, and this pass burns the violations down by class on a revised plan. **The action-data unit is signed off; the instruction slice and the top are not.** The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and only its SIGNOFF PASS counts.
 
-**RTL freeze.** The RTL under `rtl/` was frozen at commit 88d6572. It has changed twice since. At edcbeb0 each bank of the slice holds its write buffer, write address and decoded commit once for each macro row, so that each copy can stand beside its row's write pins (finding V2 of the Design review chapter), with the same function at the ports. At 94fd119 the top's register-port handshake keeps its state through a core reset, so that each transfer is made exactly once across a reset of either domain (Interface chapter, section Core reset). This changes only the top's own logic, and the slice and the unit keep their layouts. The bench, coverage and mutant runs pass on it at every level.
+**RTL freeze.** The RTL under `rtl/` was frozen at commit 88d6572. It has changed three times since. At edcbeb0 each bank of the slice holds its write buffer, write address and decoded commit once for each macro row, so that each copy can stand beside its row's write pins (finding V2 of the Design review chapter), with the same function at the ports. At 94fd119 the top's register-port handshake keeps its state through a core reset, so that each transfer is made exactly once across a reset of either domain (Interface chapter, section Core reset). At fdd437a the register map makes an access that a core reset meets either wholly before the reset reaches the registers on its path or after the release, so that every access that `reg_ack` answers has been made (same section). Both change only the top's own logic, and the slice and the unit keep their layouts. The bench, coverage and mutant runs pass on it at every level. The functional constraints give the access sequencer's `access_wdata` paths two cycles, which `make multicycle` asserts in simulation (Verification chapter, section Other checks).
 
 **Two revisions.** The base revision is the RTL in `rtl/`. The parity-squash revision, which squashes a lane that fails parity in the same cycle and records the squash in `st_flags[7:4]`, is the patch `eco/parity_squash.patch` to the frozen RTL, model and bench, applied to a copy by `make eco-rtl`. CI applies it, fails a copy whose context no longer matches, and runs the function checks of `signoff/imem_slice_eco.toml` and `signoff/zeolite_imem_eco.toml` on the patched copy, and these pass. The bench gives latency 6 and bypass 2 on it. The base revision already holds the four squash-flag registers, with their clears and a set input tied to 0, because constant `st_flags[7:4]` outputs gave the slice's timing view no arc for those pins. The ECO therefore adds no flip-flop, only the set logic and the squash term at each lane's E5 valid register. The ECO on the routed database was rehearsed on the slice of runs/r32 (runs/r34): 16 cells added and 4 removed, frozen and LVS pass, and E4 to E5 misses by 12.7 ps. In `make signoff` it runs only after the base slice passes, so that step fails today as a listed miss.
 
 **Outlines.** The outlines at RTL freeze are goals of the locked limits: `imem_slice` at most 29,281 um2, `imem_adu` at most 6,738 um2, `zeolite_imem` at most 146,000 um2. Three layouts of the slice at 29,233 um2 overflowed every global route (runs/r19, runs/r21), because the band between the macro rows needs about twice the horizontal tracks that 20 um give, and at 36,119 um2 no detailed route converged (runs/r29, runs/r31). The flow draws the slice at 298.026 x 135.81 um (40,475 um2, 138% of its goal) with a band of 41.6 um and channels of 39.0, 39.0 and 20.0 um (runs/r32), and the top at 1,324.188 x 146.14 um (193,517 um2). Both goals stay open. The unit is drawn at 6,737 um2.
 
-Where each level stands. Unless the row says otherwise, the figures come from runs/r37.
+Where each level stands. Unless the row says otherwise, the figures come from runs/r38 (top) and runs/r37 (partitions).
 
 | Level | Reached | Sign-off | Run |
 |---|---|---|---|
 | `imem_adu` | GDS at 79.974 x 84.24 um (6,737 um2), 0 global-route overflow, 0 router violations | **SIGNOFF PASS**, 27 checks pass; setup +10.8 ps, hold +0.45 ps at FF, IR 0.46% and 0.50%, DRC 0 | runs/r37, runs/r23 |
 | `imem_slice` | GDS at 298.026 x 135.81 um (40,475 um2): global route 25 overflow, detailed route from 28,720 violations to 3 after its 33 passes, hold ECO (1,029 buffers, 34 far registers moved to a nearer leaf) and its route to 3 markers on `net10235`, late supply band, timing ECO | SIGNOFF OPEN, 22 checks pass, DRC and IR pass; open on routing (3 markers), LVS (1 short), slack, clocks (port skew), electrical (12 slew pins) and the die-area goal | runs/r37, runs/r35, runs/r32 |
-| `zeolite_imem` | GDS at 1,324.188 x 146.14 um (193,517 um2), merged with the partitions' GDS: global route 0 overflow, detailed route from 10,737 violations to 0 after 9 passes | SIGNOFF OPEN, 22 checks pass, routing and LVS pass; open on DRC (1,026 M6.W.2 at the west edge of `u_adu`), slack, clocks (port skew 82.3 ps), electrical (361 slew pins), IR (3.10%), levels (the slice) and the die-area goal | runs/r37, runs/r36 |
+| `zeolite_imem` | GDS at 1,324.188 x 146.14 um (193,517 um2), merged with the partitions' GDS: global route 0 overflow, detailed route from 10,800 violations to 0 after 9 passes, route ECO (73 clock trim buffers, 592 bypass split repeaters, 139 hold buffers) and its route to 0 | SIGNOFF OPEN, 22 checks pass, routing and LVS pass; open on DRC (1,059 M6.W.2 at the west edge of `u_adu`), slack, clocks (port skew 50.3 ps), electrical (29 slew pins), IR (2.60%), levels (the slice) and the die-area goal | runs/r38 |
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 5% OCV, 27 ps uncertainty | 0.888 ns | adu +10.8 ps; slice -38.4 ps (50 endpoints, `st_perr[1]` from an SRAM through the parity tree); top -55.1 ps inside `u_regmap` (6 endpoints) and -111.6 ps at `byp_out` (73); flat timing not run on these layouts (-649.9 ps on the first pass, runs/r18) | sign-off, runs/r37 |
-| Hold at SS and FF | no violation | adu +0.45 ps at FF; slice -12.3 ps at SS (a scan head) and -7.5 ps at FF (`iw_wdata[23]`); top -198.8 ps at SS and -141.4 ps at FF at the slices' scan inputs | sign-off, runs/r37 |
+| Clock `clk` at SS, 5% OCV, 27 ps uncertainty | 0.888 ns | adu +10.8 ps; slice -38.4 ps (50 endpoints, `st_perr[1]` from an SRAM through the parity tree); top -70.8 ps at `byp_in[285]` (4 endpoints) and -93.1 ps at `byp_out` (102); flat timing not run on these layouts (-649.9 ps on the first pass, runs/r18) | sign-off, runs/r38, runs/r37 |
+| Hold at SS and FF | no violation | adu +0.45 ps at FF; slice -12.3 ps at SS (a scan head) and -7.5 ps at FF (`iw_wdata[23]`); top -15.5 ps at SS and -25.2 ps at FF at `byp_in` bits into stage A | sign-off, runs/r38, runs/r37 |
 | ALU operations a cycle | at least 160 | 160 of 160 slots (`bench_alu_ops_per_cycle`) | signoff bench |
 | Latency, table result to `alu_ctl` | at most 6 cycles | 6 in both revisions (`scripts/bench_latency.sh`) | signoff bench |
 | Bypass, `byp_in` to `byp_out` | exactly 2 cycles | 2 in both revisions | signoff bench |
 | Die area | slice 29,281, unit 6,738, top 146,000 um2 | 40,475, 6,737 and 193,517 um2, all routed | Floorplan chapter, runs/r37 |
 | Utilization, slice | 48% | 21.8% placed on the 298.026 um slice (`check-imem_slice`) | runs/r32 |
 | Utilization, action-data unit | 52% | 52.3% routed, within 2 points | `scripts/odb_check.sh utilization`, runs/r20 |
-| SLVT share | at most 28% | adu 0.32%, slice 11.61% and top 0.22% (first pass) | `scripts/odb_check.sh slvt_share` |
-| Scan chains | at most about 650 flops | slice 8 of 671 or 672 (listed miss), adu 6 of 588 or 589, top 512, 436 and 528 on `clk` and 89 on `cfg_clk`; shift simulation passes through every chain of the routed partitions and all 42 of the routed top | `scripts/scan_shift_sim.sh`, runs/r37 |
+| SLVT share | at most 28% | adu 0.32%, slice 11.61% and top 0.84% (runs/r38) | `scripts/odb_check.sh slvt_share` |
+| Scan chains | at most about 650 flops | slice 8 of 671 or 672 (listed miss), adu 6 of 588 or 589, top 512, 436 and 528 on `clk` and 89 on `cfg_clk`; shift simulation passes through every chain of the routed partitions (runs/r37) and all 42 of the routed top (runs/r38) | `scripts/scan_shift_sim.sh` |
 | Channels between partitions | at most 12 um | 10.314 to 10.422 um | Floorplan chapter |
-| Static IR drop | 1% a partition, 2% the top | adu 0.46% and 0.50%; slice 0.88% on VDD (runs/r35, pass); top 3.10% on VDD and 3.05% on VSS with a source on every M9 strap | sign-off `ir`, runs/r37 |
+| Static IR drop | 1% a partition, 2% the top | adu 0.46% and 0.50%; slice 0.88% on VDD (runs/r35, pass); top 2.58% on VDD and 2.60% on VSS with a source on every M9 strap | sign-off `ir`, runs/r38 |
 | SRAM power for IR analysis | 3 mW a macro | every SRAM charged 3.159 to 3.164 mW in the slice's IR run, at least the budget | `scripts/macro_power.sh`, runs/r17 |
 | Parity-squash ECO (E4 to E5 through the new gate) | no negative slack | -12.7 ps in lane 2 on the slice of runs/r32 | runs/r34 |
 
-What is closed: the function checks `lock`, `design`, `bench`, `coverage` and `mutants` at every level in both revisions (coverage at least 90% of lines and branches, in CI); every check of the action-data unit's whole sign-off run (SIGNOFF PASS); in the slice's whole run the equivalence of its final netlist to the RTL, gate-level simulation, grid, macros, placement, power, crossings, corners, parasitics, SDC, exceptions, IR and DRC; in the top's whole run placement, structure, equivalence, crossings, gate-level simulation, routing, LVS, grid, macros, power, corners, parasitics, SDC and exceptions; the four-state reset check of the RTL and the gate-level four-state check; the reset fan-out check; the scan shift simulation of every level, the top through all 42 chains; the top's IR sources, checked against its final database; the early sign-off run on every level; latency and bypass from the bench in both revisions; the macro power that the IR runs charge.
+What is closed: the function checks `lock`, `design`, `bench`, `coverage` and `mutants` at every level in both revisions (coverage at least 90% of lines and branches, in CI); every check of the action-data unit's whole sign-off run (SIGNOFF PASS); in the slice's whole run the equivalence of its final netlist to the RTL, gate-level simulation, grid, macros, placement, power, crossings, corners, parasitics, SDC, exceptions, IR and DRC; in the top's whole run placement, structure, equivalence, crossings, gate-level simulation, routing, LVS, grid, macros, power, corners, parasitics, SDC and exceptions; the four-state reset check of the RTL and the gate-level four-state check; the reset fan-out check; the multicycle check of the access sequencer; the scan shift simulation of every level, the top through all 42 chains; the top's IR sources, checked against its final database; the early sign-off run on every level; latency and bypass from the bench in both revisions; the macro power that the IR runs charge.
 
 What is open, each with its row in `signoff/pending` (the sign-off command's checks) or `tests/pending` (the project's own checks and CI steps):
 
 * The slice does not route clean, and not at its outline. Its route ends at 3 markers on `net10235` at the channel edge of lane 0's bank-1 macro, a short to VDD that LVS also reports. Setup misses by 38.4 ps from lane 1's bank-2 SRAM through the parity tree to `st_perr[1]`, and hold by 12.3 ps at SS at a chain head behind `scan_in[4]` and by 7.5 ps at FF from `iw_wdata[23]`, port nets that the hold ECO leaves alone. Port skew is 78.7 ps against 44.4 ps, because the write registers capture `iw_wdata` at the ports and are clocked `WRITE_CLOCK_LAG` (80 ps) late for hold at the SRAMs' data inputs, so the lag and the limit cannot both hold without a register stage. 12 pins at SS exceed the slew limit, and `repair_design` stops on the routed database with RSZ-0074.
-* The top: its setup misses by 55.1 ps inside `u_regmap`, from `access_wdata[4]` to `iw_valid[2]`, a path that the access sequencer uses two cycles after it loads `access_wdata` but that the constraints time in one, and by 111.6 ps at `byp_out` behind the strip repeater of the last bypass hop. Hold misses by 198.8 ps at SS at the slices' scan inputs, which the top does not repair. 361 pins at SS exceed the slew limit, mostly at the bypass strip repeaters' inputs. Port skew is 82.3 ps (102 register-map and bypass registers). IR drop is 3.10% on VDD and 3.05% on VSS, in the channel west of `u_slice3` and at the clock trunk beside `u_adu`. DRC finds 1,026 M6.W.2 markers along the west edge of `u_adu`, and the die-area goal is open.
-* Flat timing across the hierarchy was last run on the first-pass layouts (runs/r18), and the whole `make signoff` target has not been run. Its steps were run one by one (runs/r37).
+* The top: its setup misses by 70.8 ps at SS from `byp_in[285]` into stage A (4 endpoints), behind hop wires whose slew the bypass split read under its threshold, and by 93.1 ps at `byp_out` behind the strip repeater of the last bypass hop. Hold misses by 15.5 ps at SS and 25.2 ps at FF at `byp_in` bits into stage A. 29 pins at SS exceed the slew limit. Port skew is 50.3 ps (29 bypass registers of the latest leaf group), because the clock trim planned against the port registers' own mean and not the mean of all `clk` registers that the limit counts from. IR drop is 2.58% on VDD and 2.60% on VSS. DRC finds 1,059 M6.W.2 markers along the west edge of `u_adu`, and the die-area goal is open. Core setup is worse than on runs/r36, where it was met, so this layout does not yet reach those figures on every check.
+* Flat timing across the hierarchy was last run on the first-pass layouts (runs/r18), and the whole `make signoff` target has not been run. Its steps were run one by one (runs/r37, runs/r38).
 * The action-data unit's hold at FF is thin (+0.45 ps).
 * The ECO on the routed slice and both revisions' hand-off views wait for a signed-off slice and top. `make handoff` and the pin-order listing exist and fail today on the missing and stale views, as they should.
 
