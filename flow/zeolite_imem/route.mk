@@ -58,9 +58,6 @@ export CLOCK_TRIM_CELL = BUFx4_ASAP7_75t_L
 # sign-off's 320)
 export BYPASS_SPLIT_SLEW = 290
 export BYPASS_SPLIT_CELL = BUFx12f_ASAP7_75t_L
-# Stage A inputs whose setup slack at SS stays below this after the ECO get
-# a repeater on their slowest wire in a second round (ps)
-export SETUP_SPLIT_MARGIN = 10
 
 # Final report. The GDS rule merges the partitions' own GDS.
 export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL)/final_report.tcl

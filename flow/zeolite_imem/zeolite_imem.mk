@@ -7,8 +7,7 @@ zeolite_imem_abstract := $(BUILD)/zeolite_imem/abstract
 zeolite_imem_rtl := $(call rtl_files,zeolite_imem)
 zeolite_imem_flow := $(filter-out %/abstract.tcl %/timing.tcl,$(wildcard flow/zeolite_imem/*.tcl flow/zeolite_imem/*.mk)) \
   flow/common/supply.tcl flow/common/supply_late.tcl flow/common/pin_tracks.tcl flow/common/hold_eco.tcl \
-  flow/zeolite_imem/route_eco/clock_trim.tcl flow/zeolite_imem/route_eco/bypass_split.tcl \
-  flow/zeolite_imem/route_eco/setup_split.tcl
+  flow/zeolite_imem/route_eco/clock_trim.tcl flow/zeolite_imem/route_eco/bypass_split.tcl
 zeolite_imem_sdc := constraints/zeolite_imem.func.sdc constraints/zeolite_imem.scan_shift.sdc
 zeolite_imem_views := $(foreach block,$(PARTITIONS),$(block).lef $(block)_slow.lib $(block)_fast.lib $(block)_typ.lib)
 zeolite_imem_copies := $(addprefix $(zeolite_imem_src)/,$(zeolite_imem_rtl) $(zeolite_imem_flow) $(zeolite_imem_sdc))
@@ -35,8 +34,6 @@ zeolite_imem_drt_flow := $(zeolite_imem_src)/drt_settings.txt
 zeolite_imem_eco_edits := $(addprefix flow/zeolite_imem/route_eco/,clock_trim.tcl bypass_split.tcl)
 zeolite_imem_eco_flow := $(call zeolite_imem_stage_files,flow/common/hold_eco.tcl $(zeolite_imem_eco_edits)) \
   $(zeolite_imem_src)/eco_settings.txt
-zeolite_imem_setup_eco_flow := $(call zeolite_imem_stage_files,flow/common/hold_eco.tcl \
-  flow/zeolite_imem/route_eco/setup_split.tcl) $(zeolite_imem_src)/setup_eco_settings.txt
 zeolite_imem_route_mk := $(zeolite_imem_src)/flow/zeolite_imem/route.mk
 zeolite_imem_final_flow := $(call zeolite_imem_stage_files,flow/zeolite_imem/final_report.tcl)
 zeolite_imem_gds := $(addprefix $(zeolite_imem_src)/gds/,$(addsuffix .gds,$(PARTITIONS)))
@@ -65,7 +62,7 @@ floorplan-zeolite_imem: $(zeolite_imem_results)/2_floorplan.odb
 place-zeolite_imem: $(zeolite_imem_results)/3_place.odb
 cts-zeolite_imem: $(zeolite_imem_results)/4_cts.odb
 grt-zeolite_imem: $(zeolite_imem_results)/5_1_grt.odb
-route-zeolite_imem: $(zeolite_imem_results)/5_2_setup_eco.odb
+route-zeolite_imem: $(zeolite_imem_results)/5_2_eco.odb
 final-zeolite_imem: $(zeolite_imem_results)/6_final.gds
 abstracts-zeolite_imem: $(addprefix $(zeolite_imem_src)/abstract/,$(zeolite_imem_views))
 
@@ -88,8 +85,7 @@ $(zeolite_imem_src)/abstract/%: $(zeolite_imem_abstract)/% FORCE
 zeolite_imem_grt_settings := GLOBAL_ROUTE_|SKIP_INCREMENTAL_REPAIR|PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|ROUTE_REPAIR_|SLEW_MARGIN
 zeolite_imem_drt_settings := DETAILED_ROUTE_|SKIP_ANTENNA_REPAIR_POST_DRT
 zeolite_imem_eco_settings := CLOCK_TRIM_|BYPASS_SPLIT_
-zeolite_imem_setup_eco_settings := SETUP_SPLIT_
-zeolite_imem_late_settings := $(zeolite_imem_grt_settings)|$(zeolite_imem_drt_settings)|$(zeolite_imem_eco_settings)|$(zeolite_imem_setup_eco_settings)|PRE_FINAL_REPORT_TCL
+zeolite_imem_late_settings := $(zeolite_imem_grt_settings)|$(zeolite_imem_drt_settings)|$(zeolite_imem_eco_settings)|PRE_FINAL_REPORT_TCL
 
 $(zeolite_imem_src)/tree_settings.txt: flow/zeolite_imem/route.mk FORCE
 	@mkdir -p $(@D)
@@ -117,14 +113,6 @@ $(zeolite_imem_src)/eco_settings.txt: flow/zeolite_imem/route.mk Makefile FORCE
 	@echo "HOLD_ECO_MARGIN = $(HOLD_ECO_MARGIN)" >> $@.new
 	@echo "HOLD_ECO_ITERATIONS = $(HOLD_ECO_ITERATIONS)" >> $@.new
 	@cmp -s $@.new $@ || { echo "route ECO settings of zeolite_imem changed"; cp $@.new $@; }
-	@rm -f $@.new
-
-$(zeolite_imem_src)/setup_eco_settings.txt: flow/zeolite_imem/route.mk Makefile FORCE
-	@mkdir -p $(@D)
-	@grep -E '^export ($(zeolite_imem_setup_eco_settings)|BYPASS_SPLIT_CELL)' $< > $@.new || true
-	@echo "HOLD_ECO_MARGIN = $(HOLD_ECO_MARGIN)" >> $@.new
-	@echo "HOLD_ECO_ITERATIONS = $(HOLD_ECO_ITERATIONS)" >> $@.new
-	@cmp -s $@.new $@ || { echo "setup ECO settings of zeolite_imem changed"; cp $@.new $@; }
 	@rm -f $@.new
 
 # Partitions' own GDS, from the names that their final rules publish. As
@@ -228,19 +216,8 @@ $(zeolite_imem_results)/5_2_eco.odb: $(zeolite_imem_results)/5_2_route_drt.odb $
 	  RUN_SCRIPT=$(abspath $(zeolite_imem_src))/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_hold_eco run
 	cp $@ $(zeolite_imem_results)/5_2_route.odb
 
-# Setup split of the stage A inputs that still miss on the ECO's route, with
-# hold repaired again, in a round of its own
-$(zeolite_imem_results)/5_2_setup_eco.odb: $(zeolite_imem_results)/5_2_eco.odb $(zeolite_imem_setup_eco_flow) \
-    | $(zeolite_imem_route_mk)
-	rm -f $@
-	$(zeolite_imem_late_orfs) HOLD_ECO_IN=$(abspath $<) HOLD_ECO_OUT=$(abspath $@) \
-	  ECO_EDIT_TCL="$(abspath $(zeolite_imem_src))/flow/zeolite_imem/route_eco/setup_split.tcl" \
-	  HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) HOLD_ECO_ITERATIONS=$(HOLD_ECO_ITERATIONS) \
-	  RUN_SCRIPT=$(abspath $(zeolite_imem_src))/flow/common/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_setup_eco run
-	cp $@ $(zeolite_imem_results)/5_2_route.odb
-
 # Filler and final report, then the routed database under a fixed name
-$(zeolite_imem_results)/6_final.odb: $(zeolite_imem_results)/5_2_setup_eco.odb $(zeolite_imem_final_flow) | $(zeolite_imem_route_mk)
+$(zeolite_imem_results)/6_final.odb: $(zeolite_imem_results)/5_2_eco.odb $(zeolite_imem_final_flow) | $(zeolite_imem_route_mk)
 	$(zeolite_imem_late_orfs) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	ln -sf orfs/results/asap7/zeolite_imem/base/6_final.odb $(BUILD)/zeolite_imem/zeolite_imem.final.odb
 

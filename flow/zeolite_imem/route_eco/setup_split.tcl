@@ -1,5 +1,7 @@
 # Setup split of the bypass input hops on the routed top
 
+# Not part of the flow. It ran as a second route ECO round at commit
+# 23b84e3 and made byp_in[285] slower (runs/r38), so the flow leaves it out.
 # After the clock trim and the bypass split, three byp_in bits still missed
 # setup at SS (byp_in[285] by 70.8 ps), each behind a long wire from the
 # port buffer to the hop repeater whose slew stayed under the split's
