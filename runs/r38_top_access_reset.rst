@@ -77,6 +77,17 @@ DRC (M6.W.2)                      1,048                         1,026           
 
 The register map's miss is gone, and hold, slew, output setup and the worst port skew are better than in both earlier layouts. Core setup is not: three ``byp_in`` bits still miss at SS (-70.8, -16.7 and -15.0 ps), and 29 port registers lie over the limit against one in runs/r36. ``byp_in[285]`` runs from its port buffer through its hop repeater (145.8 ps with the wire ahead of it) and its split repeater (160.2 ps) to ``u_byp_a.q[285]``, whose clock the trim left 21 ps before the mean. The split repeater's input still reads 305.9 ps of slew, and the wire from the port buffer 274.8 ps, both under or just over the threshold at which the split had read them. The port skew's misses are the bypass registers of the latest group, 50.3 ps after the mean. Sign-off counts that mean over all 1,482 registers on ``clk`` (0.5728 ns), while the trim planned against the mean of the port registers alone (597.4 ps expected), so its plan of +34.2 ps was measured from the wrong reference. The trim must take the mean of every register on the clock, as ``mean_clock_arrival`` gives it. The remaining hold misses are ``byp_in`` bits into stage A at 3 endpoints at SS and 25 at FF, where the split shortened the wires after the first hold repair had read them. The worst slew pins are now two gates inside ``u_regmap`` (0.477 ns).
 
+Second ECO round, taken out again
+---------------------------------
+
+Commit 23b84e3 added a second round after the ECO (``flow/zeolite_imem/route_eco/setup_split.tcl``): each stage A input with setup slack under 10 ps in the round's own extraction got one more repeater on the wire of its path whose load had the largest slew. It put 5 repeaters (``byp_in[285]``, ``[320]``, ``[286]``, ``[289]`` and ``[266]``) and 21 hold buffers, and its route went from 418 violations after pass 0 to 7, 4 and 0 in 48 minutes. Sign-off's timing checks on that database (the run was stopped after them, so it left no record) read::
+
+    fail setup/func/SS: -0.091105 ns (at least 0), byp_in[285] to u_byp_a.q[285]$_DFF_P_/D; 3 of 5269 endpoints miss, by 0.1354 ns in all
+    fail output_setup/func/SS: -0.093094 ns (at least 0), u_byp_b.q[265]$_DFF_P_/QN to byp_out[265]; 102 of 5707 endpoints miss, by 2.934 ns in all
+    fail hold/func/FF: -0.007533 ns (at least 0), byp_in[87] to u_byp_a.q[87]$_DFF_P_/D; 12 of 5188 endpoints miss, by 0.0388 ns in all
+
+Hold at SS passed, but ``byp_in[285]`` got 20.3 ps slower. For that bit the round chose the wire from the hop repeater to the first split repeater, which was too short for another repeater to gain, while the longer wire from the port buffer, at 274.8 ps of slew, stayed as it was. Commit 40cfabf takes the round out of the flow. The script stays in the tree, outside the build, and runs at 23b84e3. The build folder was put back to the databases of this record's ECO, which the flow of 40cfabf makes.
+
 What was not run
 ----------------
 
