@@ -8,7 +8,7 @@ The design has three levels: the top `zeolite_imem`, the action-data unit `imem_
 
 ## Status
 
-**Latest runs (runs/r38 for the top, the flow of af9086c; runs/r37 for the partitions; signoff 1.6d).** The top was laid out again with the register map's mend for an access that a core reset meets (fdd437a), the two-cycle exception on `access_wdata`, hold repair up to the routed partitions' inputs and a new route ECO that trims the port registers' clocks and splits the long bypass wires. It gives SIGNOFF OPEN, 22 checks pass, routing and LVS pass, with hold (-15.5 ps against -198.8), slew (29 pins against 361), output setup at `byp_out` (-93.1 against -111.6 ps), port skew (50.3 against 82.3 ps) and IR drop (2.60% against 3.10%) better than on runs/r37, and core setup worse (-70.8 ps at `byp_in[285]` against -55.1 ps). The action-data unit passes (**SIGNOFF PASS**, run again on the RTL of fdd437a). The slice is as in runs/r37. CI passed in a fresh clone of bb74642 (`36 passed, 0 failed, 1 listed misses`, 21.0 minutes with `CI_JOBS=3`). A second ECO round for the `byp_in` setup misses (23b84e3) made `byp_in[285]` slower (-91.1 ps) and was taken out of the flow again at 40cfabf. Its script stays in the tree, outside the build (runs/r38).
+**Latest runs (runs/r38 for the top, the flow of af9086c; runs/r37 for the partitions; signoff 1.6d).** The top was laid out again with the register map's mend for an access that a core reset meets (fdd437a), the two-cycle exception on `access_wdata`, hold repair up to the routed partitions' inputs and a new route ECO that trims the port registers' clocks and splits the long bypass wires. It gives SIGNOFF OPEN, 22 checks pass, routing and LVS pass, with hold (-15.5 ps against -198.8), slew (29 pins against 361), output setup at `byp_out` (-93.1 against -111.6 ps), port skew (50.3 against 82.3 ps) and IR drop (2.60% against 3.10%) better than on runs/r37, and core setup worse (-70.8 ps at `byp_in[285]` against -55.1 ps). The action-data unit passes (**SIGNOFF PASS**, run again on the RTL of fdd437a). The slice is as in runs/r37. CI passed in a fresh clone of 40cfabf with an empty home folder (`36 passed, 0 failed, 1 listed misses`, 16.1 minutes with `CI_JOBS=4`). A second ECO round for the `byp_in` setup misses (23b84e3) made `byp_in[285]` slower (-91.1 ps) and was taken out of the flow again at 40cfabf. Its script stays in the tree, outside the build (runs/r38).
 
 The design is in its closure pass. Every level has reached GDS and a whole sign-off run, and this pass burns the violations down by class on a revised plan. **The action-data unit is signed off; the instruction slice and the top are not.** The sign-off command (`signoff`, installed on the build machine) is the project's sign-off, and only its SIGNOFF PASS counts.
 
